@@ -1,0 +1,344 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, pixel stream and registers of fpf
+.. ----------------------------------------------------------------------------
+
+=====================================
+Chifeng-FPF interface specification
+=====================================
+
+1 Overview
+==========
+
+The block ``fpf`` filters a raster stream of depth pixels from the
+phase-to-depth unit on its west edge and sends the filtered stream to the
+point-cloud unit on its east edge. A register port on the north edge sets its
+parameters, reports its counters and gives access to the memory BIST and to
+scan. All pixel ports are synchronous to ``clk`` and all register ports to
+``reg_clk``. The two clocks are asynchronous.
+
+``NUM_ENGINES`` is the only design parameter. Its value sets the pixel
+spacing ``S = 48 / NUM_ENGINES`` (24 cycles with two engines, 16 with
+three). Every figure below that depends on it is given for two engines, with
+the three-engine value in parentheses.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The block has the ports listed in the table below. Widths are in bits.
+
+================  =====  =====  ========  ==========================================
+Port              Dir    Width  Clock     Function
+================  =====  =====  ========  ==========================================
+clk               in     1      -         core clock, 120 MHz
+rst_n             in     1      -         core reset, active low
+reg_clk           in     1      -         register port clock, 25 MHz
+reg_rst_n         in     1      -         register port reset, active low
+pix_in_valid      in     1      clk       input pixel present
+pix_in_depth      in     14     clk       input depth
+pix_in_amp        in     12     clk       input amplitude
+pix_in_sof        in     1      clk       first pixel of a frame
+pix_in_sol        in     1      clk       first pixel of a line
+pix_in_eol        in     1      clk       last pixel of a line
+pix_in_eof        in     1      clk       last pixel of a frame
+pix_out_valid     out    1      clk       output pixel present
+pix_out_depth     out    14     clk       filtered depth
+pix_out_code      out    2      clk       filter decision
+pix_out_sof       out    1      clk       first pixel of a frame
+pix_out_sol       out    1      clk       first pixel of a line
+pix_out_eol       out    1      clk       last pixel of a line
+pix_out_eof       out    1      clk       last pixel of a frame
+reg_req           in     1      reg_clk   access request
+reg_write         in     1      reg_clk   1 for a write, 0 for a read
+reg_addr          in     8      reg_clk   register address
+reg_wdata         in     16     reg_clk   write data
+reg_ack           out    1      reg_clk   access done
+reg_rdata         out    16     reg_clk   read data
+================  =====  =====  ========  ==========================================
+
+2.2 Port timing
+---------------
+
+Inputs are sampled on the rising edge of their clock and outputs change after
+it. The budgets below count from the mean clock arrival at the block's
+registers. Inputs are driven by a cell of the strength of ``sg13g2_buf_2``
+and every output is loaded with 20 fF.
+
+==============================  ====  ========  =======================
+Ports                           Edge  Clock     Budget outside the block
+==============================  ====  ========  =======================
+pix_in_*                        west  clk       3.7 ns input delay
+pix_out_*                       east  clk       3.3 ns output delay
+reg_req, reg_write, reg_addr,   north reg_clk   16 ns input delay
+reg_wdata
+reg_ack, reg_rdata              north reg_clk   16 ns output delay
+==============================  ====  ========  =======================
+
+3 Resets
+========
+
+Each reset is asserted low and may be asserted at any time, independently of
+the other and of either clock. Both clocks must run while a reset is low.
+The minimum lengths below cover every synchronizer, pipeline and handshake
+that a reset must clear.
+
+=========  ============================  ==========================================
+Reset      Minimum length                What it clears
+=========  ============================  ==========================================
+rst_n      8 reg_clk periods (320 ns)    all core state, the register file (to the
+                                         reset values of section 6), the clk side
+                                         of the register handshake, and, through
+                                         a synchronizer, the reg_clk side of it
+reg_rst_n  4 reg_clk periods (160 ns)    the reg_clk side of the handshake and,
+                                         through a synchronizer, the clk side of
+                                         it; the register file keeps its contents
+=========  ============================  ==========================================
+
+While ``rst_n`` is low, and until the first pixel with ``pix_in_sof`` after
+it has ended, pixels are ignored, ``pix_out_valid`` is low, and a held
+register request is not acknowledged. ``reg_ack`` is low from two
+``reg_clk`` edges after either reset is asserted.
+
+A register request that the port still holds when a reset of either domain
+ends is served exactly once after both resets have ended, and acknowledged
+once. A write that was served before a reset and whose request is still held
+afterwards is therefore executed a second time. An access made in the first
+``reg_clk`` cycle after a reset ends is served normally.
+
+A reset of ``reg_rst_n`` alone never changes a register of the register file
+and never interrupts the pixel stream. A write whose strobe falls in the
+cycle in which the ``clk`` side is cleared either completes or does not
+start, so a register always holds its old or its new value.
+
+4 Pixel stream
+==============
+
+4.1 Input
+---------
+
+A pixel is present on a rising edge of ``clk`` at which ``pix_in_valid`` is
+high. The source sends frames in raster order, each line of exactly W
+pixels, where W is the ``LINE_WIDTH`` register, and each frame of H >= 3
+lines. The markers are given in the table below. There is no backpressure.
+
+========  ==================================================
+Marker    Set on
+========  ==================================================
+sof       pixel (0, 0) of a frame
+sol       every pixel of column 0
+eol       every pixel of column W - 1
+eof       pixel (H - 1, W - 1) of a frame
+========  ==================================================
+
+The input depth is valid when ``pix_in_depth`` is not 0 and ``pix_in_amp``
+is at least ``AMP_MIN``. A pixel with an invalid depth still takes its place
+in the raster.
+
+The filter counts rows and columns itself. A pixel with ``pix_in_sof``
+starts a frame at (0, 0) when the filter is between frames (after reset,
+after an accepted ``pix_in_eof``, or after a BIST run or scan mode). The
+position then advances by one column per pixel and wraps to the next row
+after column W - 1. The rules for markers that disagree with this count are
+given below. Each such pixel adds one to ``MARKER_ERRORS``.
+
+===============================================  ========================================
+Case                                             Outcome
+===============================================  ========================================
+pixel between frames without pix_in_sof          dropped, no output
+pix_in_sof inside a frame                        marker ignored, pixel kept at its place
+pix_in_sol or pix_in_eol not matching the        marker ignored, pixel kept at its place
+column
+pix_in_eof not in column W - 1 or in a row       marker ignored, frame goes on
+below 2
+===============================================  ========================================
+
+4.2 Spacing and overrun
+-----------------------
+
+Pixels must be at least S cycles apart (24, or 16 with three engines). A
+pixel that arrives fewer than S cycles after the previous pixel with
+``pix_in_valid`` high is an overrun and adds one to ``OVERRUN_COUNT``. An
+overrun pixel keeps its raster position, but it is not stored, so every
+window that uses it sees an invalid point there. The window that it
+completes (section 4.4) is not fitted and leaves with code 3 at the normal
+latency. The output count is therefore kept.
+
+Note that the spacing is measured from input pixels only. The flush events
+of section 4.3 never make a pixel an overrun.
+
+4.3 Frame end and flush
+-----------------------
+
+An accepted ``pix_in_eof`` at cycle E starts the flush, which consists of
+2W + 2 flush events at cycles E + kS for k = 1 to 2W + 2. They complete the
+windows of the frame's last two rows. The flush runs on its own schedule
+whatever the input does.
+
+The next frame may start at any time after ``pix_in_eof``, subject only to
+the spacing rule. Its pixels are filtered normally. A new ``LINE_WIDTH``
+takes effect at the first ``pix_in_sof`` that arrives while no flush is
+running, so both frames of an overlap use the same W.
+
+4.4 Windows and latency
+-----------------------
+
+Each output pixel is the center of a 5x5 window. Points of the window that
+lie outside the frame are not used. The event that completes the window
+centered at stream position k = rW + c (row r, column c) is the input pixel
+or flush event at stream position k + 2W + 2. For an interior pixel this is
+the last pixel of its window. For the last two columns of a line it is one
+of the first two pixels of the next line, and for the last two rows of a
+frame it is a flush event.
+
+Every pixel leaves exactly L = 67 cycles after the event that completes its
+window. If the completing pixel is sampled at the rising edge that ends cycle
+E, the output pixel is on ``pix_out_*`` during cycle E + 67. For a flush
+event, E is its cycle from section 4.3. Outputs leave in raster order, one
+for every pixel of every frame that was started with an accepted
+``pix_in_sof`` and ended with an accepted ``pix_in_eof``. A frame that a BIST
+run, scan mode or a reset abandons leaves only the outputs whose windows
+were completed before.
+
+4.5 Output
+----------
+
+``pix_out_valid`` is high for one cycle for each output pixel and low
+otherwise. The output markers are computed from the pixel's position, so
+they are correct even where the input markers were not. The code has the
+values below.
+
+====  ===========  =========================================================
+Code  Name         Depth sent
+====  ===========  =========================================================
+0     pass         the input depth
+1     replaced     the depth of the fitted plane at the pixel
+2     outlier      0
+3     no fit       0; the input depth was invalid, a fit was singular, or the
+                   window was not fitted (overrun)
+====  ===========  =========================================================
+
+The decision rule and the fit arithmetic are given in *Chifeng-FPF
+specification*, sections 7 and 8.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
+when the access is done, with ``reg_rdata`` valid for a read (0 for a
+write). The master then lowers ``reg_req``, and the block lowers
+``reg_ack`` within two ``reg_clk`` edges. The master may raise ``reg_req``
+again once ``reg_ack`` is low. An access takes about five ``reg_clk``
+cycles. Every address can be read or written. Unmapped addresses read 0 and
+ignore writes, and they are acknowledged like any other.
+
+5.2 Registers
+-------------
+
+The registers are listed below. All are 16 bits wide, and unused bits read
+0. RW registers read back what was written, after the clamp where one is
+given. "Clear" means that any write sets the counter to 0. Counters
+saturate at 0xFFFF. In scan mode, writes to the RW parameter registers
+(0x01 to 0x08) are ignored.
+
+=======  ===============  ======  =======  ==================================================
+Address  Name             Access  Reset    Contents
+=======  ===============  ======  =======  ==================================================
+0x00     ID               RO      0x4650   block identifier
+0x01     LINE_WIDTH       RW      640      [10:0] W, clamped to 8..1024 on write
+0x02     THR_SCALE        RW      2560     [15:0] threshold scale
+0x03     AMP_MIN          RW      16       [11:0] least amplitude of a valid depth
+0x04     WEIGHT_LO        RW      0x9CEF   weights of intervals 0 to 3, [3:0] is interval 0
+0x05     WEIGHT_HI        RW      0x0136   weights of intervals 4 to 7, [3:0] is interval 4
+0x06     MIN_SUPPORT      RW      90       [8:0] least weight sum of a fit
+0x07     DET_FLOOR        RW      256      [15:0] determinant floor, in units of 64
+0x08     DECISION         RW      0x00C4   [3:0] pass limit, [7:4] replace limit, each in
+                                           half thresholds
+0x09     STATUS           RO      0        [0] frame active, [1] flush running, [2] BIST
+                                           busy, [3] scan mode, [4] input held until the
+                                           next pix_in_sof
+0x0A     OVERRUN_COUNT    RO      0        overrun pixels; clear
+0x0B     MARKER_ERRORS    RO      0        pixels with a marker error; clear
+0x0C     FRAME_COUNT      RO      0        frames ended with an accepted eof; clear; wraps
+0x10     BIST_CTRL        RW      0        [0] start (write 1; reads 0), [7:4] slot mask
+0x11     BIST_STATUS      RO      0        [0] busy, [1] done, [2] fail
+0x12     BIST_FAIL        RO      0        bit i set when SRAM i failed
+0x13     BIST_FAIL_ADDR   RO      0        [8:0] first failing address, [12:9] its SRAM,
+                                           [15] valid
+0x20     TEST_CTRL        RW      0        [0] scan mode, [1] capture (write 1; reads 0)
+0x21     SCAN_IN          RW      0        chain heads; a write in scan mode shifts
+0x22     SCAN_OUT         RO      0        chain tails of the last shift
+=======  ===============  ======  =======  ==================================================
+
+5.3 Requests that meet
+----------------------
+
+The outcome where two requests meet on one register or resource is given in
+the table below.
+
+======================================  ===================================================
+Case                                    Outcome
+======================================  ===================================================
+parameter write (0x02 to 0x08) during   takes effect within 4 cycles; a window in flight
+traffic                                 may use the old or the new value (order free), so
+                                        parameters should be written between frames
+LINE_WIDTH write during a frame         takes effect at the next pix_in_sof with no flush
+                                        running
+counter clear in the cycle of an        the clear wins and the event is not counted
+increment
+BIST start while BIST busy              ignored
+BIST start during traffic               the frame is abandoned, as in section 7
+BIST start or capture in scan mode      ignored
+SCAN_IN write outside scan mode         stored, no shift
+access during a BIST run or in scan     served normally
+mode
+======================================  ===================================================
+
+6 BIST
+======
+
+A write of BIST_CTRL with bit 0 set starts March C- at 120 MHz on every line
+slot selected in bits [7:4], slot 0 first, one slot (four SRAMs) at a time.
+The SRAM index used by BIST_FAIL and BIST_FAIL_ADDR is
+``i = 8 * kind + 2 * slot + bank``, with kind 0 for depth and 1 for
+threshold and bank 0 for even columns. The run is as follows.
+
+1. Pixel acceptance stops at once. The frame in progress and its flush are
+   abandoned, and outputs already in the pipeline still leave.
+2. ``A_MEN`` and ``A_BIST_MEN`` are held low for at least one cycle on each
+   side of every change of ``A_BIST_EN``.
+3. Each slot is tested with the elements w0; up (r0, w1); up (r1, w0);
+   down (r0, w1); down (r1, w0); r0, with words 0x0000 and 0xFFFF, one
+   operation per cycle (10 x 512 cycles per slot).
+4. BIST_STATUS shows busy until the last slot ends, then done, and fail when
+   any SRAM failed.
+5. Pixels are accepted again from the next ``pix_in_sof``.
+
+A mask of 0 ends the run at once with done set and no fail.
+
+7 Scan access
+=============
+
+Scan is reached through the register port. Writing TEST_CTRL bit 0 with 1
+enters scan mode. Pixels are then ignored, the SRAMs are disabled, and the
+chained flip-flops receive a clock only for a shift or a capture. Each write
+of SCAN_IN gives one shift of the 16 chains, whose heads take bits 0 to 15
+of the written word. SCAN_OUT then holds the bits that left the chain tails
+in that shift. A write of TEST_CTRL with bits 0 and 1 set gives one capture
+cycle. Writing TEST_CTRL bit 0 with 0 leaves scan mode and resets the core
+for 16 cycles, so the pipeline does not restart from the shifted contents.
+The parameter registers are part of the chains and return to their reset
+values. Pixels are accepted again from the next ``pix_in_sof``, and no
+output pixel leaves before it.
+
+Before the chains are stitched in the layout flow, each chain has length 0,
+so the heads of a shift appear in SCAN_OUT at once. A test that shifts a
+marker pattern longer than the longest chain and checks that it returns
+intact after at most that many shifts therefore holds for the RTL and for
+the stitched netlist.

@@ -1,0 +1,475 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Chifeng-FPF specification
+.. ----------------------------------------------------------------------------
+
+===========================
+Chifeng-FPF specification
+===========================
+
+1 Design
+========
+
+Chifeng-FPF is the flying-pixel and multipath outlier filter of an indirect
+time-of-flight depth processor. It sits between the phase-to-depth unit on
+its west edge and the point-cloud unit on its east edge. Each pixel's depth
+is compared with a plane fitted robustly to its 5x5 neighborhood, and the
+pixel is passed, replaced by the plane's value or invalidated. The block is
+built flat in IHP SG13G2 as one hardened level and top module ``fpf``. It
+runs at 120 MHz (8.333 ns), holds 16 SRAM macros of 512x16 and about 34,000
+standard cells, and has one sizing parameter, ``NUM_ENGINES``, of 2 or 3.
+
+The ports, the pixel stream, the registers and the test access are given in
+*Chifeng-FPF interface specification*. This document gives the function
+exactly, the pipeline, the clocking and the physical plan. Symbols used
+throughout are S = 48 / ``NUM_ENGINES`` (the pixel spacing), W (line width)
+and H (frame height).
+
+2 Data flow
+===========
+
+The units form one pipeline from west to east, as listed below. The cell
+counts are planning estimates for two engines and are replaced by the trial
+synthesis figures in *Chifeng-FPF run table*.
+
+===============  ===================  ==========================================  =======
+Unit             Module               Function                                    Cells
+===============  ===================  ==========================================  =======
+Input unit       fpf_input            pixel register, validity, threshold,         1,000
+                                      position, markers, overrun, flush events
+Line buffer      fpf_linebuf          16 SRAM wrappers, address and write          2,500
+                                      pipelines, capture registers
+Window former    fpf_window           column assembly, 5x5 window, masks,          2,500
+                                      engine dispatch
+Fit engine       fpf_engine           one window per slot of 48 cycles, three      5,500
+                                      fits                                         each
+Solver           fpf_solver           shared 3x3 solve by Cramer's rule           15,000
+Output unit      fpf_output           decision, code, markers, output register       800
+Register port    fpf_regport,         request and acknowledge port, register       1,000
+                 fpf_regs             file
+Test             fpf_bist, fpf_test   memory BIST, scan access                     1,500
+===============  ===================  ==========================================  =======
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``fpf_sram``, ``fpf_clock_gate``, ``fpf_sync`` and
+``fpf_reset_sync``. The scan chain ends sit behind ``fpf_scan_link``.
+
+3 Events
+========
+
+3.1 Event kinds
+---------------
+
+Every change of the window is an event at one raster position (r, c). The
+kinds of event and the resources they use are given below. A pixel event is
+an input pixel that is accepted into a frame, and a flush event is made by
+the input unit after ``pix_in_eof`` (interface specification, section 4.3).
+Rows H and H + 1 of a frame are the flush rows.
+
+==========================  ==========  ===========  =================  ============
+Event                       SRAM read   SRAM write   Window             Completes
+==========================  ==========  ===========  =================  ============
+pixel, row 0 or 1           no          yes          unchanged          nothing
+pixel, row 2, column 0, 1   yes         yes          head register      nothing
+pixel, row >= 2, else       yes         yes          shift or head      see 3.2
+overrun pixel               no          no           as above, with an  see 3.2
+                                                     invalid column
+flush, rows H and H + 1     yes         no           shift or head      see 3.2
+flush, row H + 2, col 0, 1  no          no           unchanged          see 3.2
+==========================  ==========  ===========  =================  ============
+
+An event at (r, c) completes the window centered at (r - 2, c - 2) when
+c >= 2 and r >= 2, and the window centered at (r - 3, W - 2 + c) when c < 2
+and r >= 3. Every pixel of a frame is the center of exactly one completed
+window.
+
+Note that a flush event and a pixel event of the next frame can fall in the
+same cycle. Only the kinds in the rows above can meet in one cycle with legal
+input (a flush of row H with a pixel of row 0, H + 1 with row 1, and H + 2
+with row 2), and they use different resources. The front end carries both in
+one cycle.
+
+3.2 Engine dispatch
+-------------------
+
+Windows go to the engines in turn. A window goes to the engine whose turn it
+is when that engine's last slot began at least 48 cycles before. Otherwise,
+and for a window completed by an overrun pixel, the window is not fitted: a
+no-fit token takes its place, the turn does not advance, and the pixel
+leaves with code 3 at the normal latency.
+
+With legal input, window-completing events are at least S cycles apart, so
+every window is fitted. The next frame's first completing pixel (2, 2)
+follows the last flush event by at least S cycles.
+
+4 Input unit
+============
+
+4.1 Validity and threshold
+--------------------------
+
+The input depth d is valid when d is not 0 and the amplitude is at least
+``AMP_MIN``. The noise threshold is the amplitude's reciprocal times the
+programmed scale. With a = max(amp, 1), e the index of the leading one of a,
+and f bits 10 to 6 of ``a << (11 - e)``::
+
+    RT[f]     = floor(2^21 / (65 + 2 f))          f = 0 .. 31
+    recip     = RT[f] >> e
+    threshold = min(65535, (recip * THR_SCALE) >> 12)
+
+At the reset value of THR_SCALE (2560), an amplitude of 1,000 gives a
+threshold of 20 depth units and an amplitude of 100 gives 201.
+
+4.2 Position and frame control
+------------------------------
+
+The input unit counts the column (0 to W - 1) and the row of each pixel, and
+a line sequence number ``line_seq`` of three bits that advances at every row
+of every frame, without restarting at ``pix_in_sof``. Row r of a frame is
+stored in line slot ``line_seq mod 4``. The next frame's row 0 takes the
+sequence number after the previous frame's last row, so it replaces the
+oldest row, which the flush's row H reads before it is written (section 5.3).
+The marker rules and the overrun rule are those of the interface
+specification, section 4. The flush events of a frame carry the positions
+(H, 0) to (H + 2, 1) and the frame's own W.
+
+5 Line buffer
+=============
+
+5.1 Organization
+----------------
+
+Each of the four line slots has an even and an odd column bank for depth and
+the same for threshold, which is 16 SRAMs (RM_IHPSG13_1P_512x16_c2_bm_bist)
+for lines of up to 1,024 pixels. Column c is at address c / 2 of the bank of
+its parity. SRAM index i = 8 * kind + 2 * slot + bank, with kind 0 for depth
+and 1 for threshold. The words are given below.
+
+==========  =========================================================
+Word        Bits
+==========  =========================================================
+depth       [15] tag, [14] valid, [13:0] depth
+threshold   [15:0] threshold
+==========  =========================================================
+
+The tag is bit 2 of the row's ``line_seq``. A word read for row q is taken
+as valid only when its valid bit is set and its tag equals bit 2 of
+``line_seq`` of row q. A word that an overrun did not write therefore reads
+as invalid. Note that this fails only where two overruns fall in one column
+four rows apart, and the older row's point is then taken.
+
+5.2 Pipeline
+------------
+
+Cycle E is the cycle in which the event's pixel is on the input ports, or the
+flush event's cycle. The front end's stages are given below.
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+E      pixel on the ports
+E+1    input register, position, validity, overrun check, reciprocal table
+E+2    event record; threshold product; read address registers of the event's
+       parity near each strip
+E+3    SRAM read (address and enables at the macro pins); write address and
+       data registers of the previous cycle's write
+E+4    capture registers beside each macro load the read data
+E+5    column assembly: tag and valid check, slot to row order, row mask
+E+6    window update and hand-off to an engine (window valid at the engine
+       input)
+E+7    slot cycle 0 of the engine
+=====  ==========================================================================
+
+A pixel's write reaches the macro pins one cycle after its read would (in
+cycle E+4). When a read of the same bank parity is at the pins in that cycle,
+the write waits one cycle. Reads are at least S cycles apart, so a write
+waits at most once, and writes never queue. Only the macros in use have
+``A_MEN`` raised.
+
+5.3 Order of reads and writes
+-----------------------------
+
+With legal input the next frame's pixel (0, c) arrives no earlier than the
+flush event (H, c), and (1, c) no earlier than (H + 1, c), because both
+streams advance at S cycles per position and the next frame starts at least
+S cycles after ``pix_in_eof``. Each such pixel therefore writes its word after
+the flush has read the word it replaces. Overrun pixels write nothing, so
+they cannot break this order.
+
+5.4 Macro timing
+----------------
+
+The macro's clock-to-output is 6.25 ns at the slow corner, so read data is
+registered at once in capture registers beside each macro's pins. The macro's
+input hold is 0.85 to 0.93 ns at the slow corner, so the SRAM clock pins are
+planned about 0.5 ns ahead of the register tree's mean arrival, and delay
+cells are placed on the shared address and data nets ahead of their fan-out.
+Each wrapper ties ``A_DLY`` to 1 and the bit masks to all ones, uses the
+macro's BIST port for the BIST, and holds ``A_MEN`` and ``A_BIST_MEN`` low
+in scan mode.
+
+6 Window former
+===============
+
+The window former keeps the last five columns of five rows in a main
+register M (oldest column first) and the first two columns of the current
+line in a head register. A column holds, for each of the rows r - 4 to r, the
+point's valid bit, depth and threshold. An event at column c >= 3 shifts its
+column into M. An event at column 2 loads M with two empty columns, the two
+head columns and its own column. Events at columns 0 and 1 write their
+column into the head register and leave M unchanged. An overrun pixel's
+column is all invalid.
+
+The window handed to an engine is M for an event at column c >= 2, M moved
+by one column (the newest position empty) for column 0, and by two columns
+for column 1. Points of rows outside 0 to H - 1 and of columns outside 0 to
+W - 1 are handed over as invalid. The flush's last two events therefore need
+no read and do not change M, and the next frame's (2, 0) and (2, 1) can
+arrive before them without disturbing their windows.
+
+The window bus to the engines packs point p = 5 i + j (row i from the top,
+y = i - 2, column j from the left, x = j - 2) in bits [31 p + 30 : 31 p] as
+{valid, depth[13:0], threshold[15:0]}. The center pixel's output markers go
+with it.
+
+7 Fit engines and solver
+========================
+
+7.1 Slot
+--------
+
+An engine holds its window for a slot of exactly 48 cycles, during which it
+makes three fits. The steps are listed below. The result of the final fit
+leaves the engine at slot cycle 58, while the engine may already hold its
+next window.
+
+=====================================================  ============  =========
+Step                                                   Slot cycles   Length
+=====================================================  ============  =========
+pass 0, plain fit                                      0 to 6        7
+request 1 to the solver                                7
+solver round trip 1                                    7 to 17       10
+pass 1, reweighted against plane 1                     17 to 26      10
+request 2                                              27
+solver round trip 2                                    27 to 37      10
+pass 2, reweighted against plane 2                     37 to 46      10
+request 3                                              47            1
+final plane received                                   57
+result to the output unit                              58
+=====================================================  ============  =========
+
+7.2 Weights and moments
+-----------------------
+
+For point (x, y) with depth d and threshold t, z = d - d_c, where d_c is the
+center depth. In pass 0 every valid point has weight 15, so that the
+support and the determinant floor have the same scale in all three fits. In
+passes 1 and 2 the residual against the previous plane (a, b, c in 1/16
+units) and its weight are::
+
+    r = 16 z - (a + b x + c y)
+    q = number of k with |r| >= 8 M_k t,  M = (1, 2, 3, 4, 6, 8, 12)
+    w = weight q of {WEIGHT_HI, WEIGHT_LO} for a valid point, else 0
+
+M is in half thresholds, so the intervals end at 0.5, 1, 1.5, 2, 3, 4 and 6
+thresholds. Each fit accumulates nine moments over the 25 points: the sums
+of w, wx, wy, wx², wxy, wy², wz, wxz and wyz. Their ranges and the packing of
+the request are given in the table below.
+
+========  ===========  ========================
+Moment    Width        Range
+========  ===========  ========================
+sw        9, unsigned  0 to 375
+sx, sy    10, signed   -300 to 300
+sxx, syy  10, unsigned 0 to 750
+sxy       11, signed   -540 to 540
+sz, sxz,  24, signed   below 2^23 in magnitude
+syz
+========  ===========  ========================
+
+The request packs {sw, sx, sy, sxx, sxy, syy, sz, sxz, syz}, most significant
+first, in 132 bits.
+
+7.3 Solver arithmetic
+---------------------
+
+The solver computes the plane z = a + b x + c y from the normal equations by
+Cramer's rule with one reciprocal of the determinant. Every step is exact
+integer arithmetic::
+
+    C00 = sxx syy - sxy²     C01 = sxy sy - sx syy    C02 = sx sxy - sxx sy
+    C11 = sw syy - sy²       C12 = sx sy - sw sxy     C22 = sw sxx - sx²
+    D   = sw C00 + sx C01 + sy C02
+    Na  = C00 sz + C01 sxz + C02 syz
+    Nb  = C01 sz + C11 sxz + C12 syz
+    Nc  = C02 sz + C12 sxz + C22 syz
+    singular = D = 0  or  D < 64 DET_FLOOR  or  sw < MIN_SUPPORT
+    n   = index of the leading one of D
+    Dn  = D >> (n - 15) for n >= 15, else D << (15 - n)
+    R   = floor(2^31 / Dn)
+    a   = floor((Na R + 2^(n + 11)) / 2^(n + 12)), and b, c alike from Nb, Nc
+    a, b, c clamped to -524288 .. 524287, and all 0 when singular
+
+The plane is in 1/16 depth units relative to the center depth. D is never
+negative and below 2^28, the cofactors fit in 21 bits and the numerators in
+47 bits. With weight 15, a frame corner of nine points has a weight sum of
+135 and D = 1,093,500, and three points in an L have 45 and D = 3,375, so
+the reset values of MIN_SUPPORT (90) and DET_FLOOR (256, that is 16,384)
+fit the corner and reject the L.
+
+A window is not fitted when any of its three fits is singular.
+
+7.4 Solver timing
+-----------------
+
+A request in slot cycle t returns in cycle t + 10. The round trip is one
+transport register each way, up to two cycles of waiting and a solver core of
+six cycles. With two engines the core takes one request every two cycles and
+shares each multiplier between the two cycles. With three engines it takes
+one every cycle. Requests that meet wait in order of age (the later pass
+first, then the lower engine), and a return delay absorbs the wait, so every
+result arrives exactly 10 cycles after its request. Two engines' requests
+are at least one cycle apart or in the same cycle, and each engine requests
+every 10 cycles at most, so no request waits more than two cycles.
+
+8 Output unit
+=============
+
+The output unit takes the final plane a, the center pixel and the fit flag,
+and decides as follows, with t_c the center threshold and the limits of the
+DECISION register in half thresholds::
+
+    no fit       if the window was not fitted, the center is invalid, or a fit was singular
+    pass         else if |a| < 8 t_c PASS_LIMIT
+    replaced     else if |a| < 8 t_c REPLACE_LIMIT, depth = clamp(d_c + floor((a + 8) / 16), 1, 16383)
+    outlier      else
+
+The result is registered twice, so the pixel leaves at E + 67, as
+counted in the table below.
+
+===========================================  ======
+Stage                                        Cycles
+===========================================  ======
+input register                               1
+input register to window in the engine       6
+slot up to the final request                 47
+final solver round trip                      10
+engine result register                       1
+decision register                            1
+output register                              1
+total L from the completing event            67
+===========================================  ======
+
+A no-fit token is delayed in the output unit by the same 59 cycles as an
+engine's window, so the output order and the latency are kept.
+
+9 Clocks and resets
+===================
+
+9.1 Clock domains
+-----------------
+
+The block has the two clocks and resets listed below.
+
+==========  ===============================  ==========  ==========================
+Clock       Period                           Reset       Domain
+==========  ===============================  ==========  ==========================
+clk         8.333 ns (40 ns in scan shift)   rst_n       everything but the port
+reg_clk     40 ns, asynchronous to clk       reg_rst_n   register port interface
+==========  ===============================  ==========  ==========================
+
+The register file lives on ``clk``. A port request is passed to ``clk`` by a
+toggle through a two-flop synchronizer, and the acknowledge returns the same
+way. Address, write and write data are registered on the ``reg_clk`` side
+when the request is taken and held until the acknowledge has returned, and
+the read data is held on the ``clk`` side, so every multi-bit crossing is
+qualified by a synchronized toggle.
+
+9.2 Reset behavior
+------------------
+
+``rst_n`` clears the core asynchronously through a reset synchronizer. The
+``reg_clk`` side sees it through a two-flop synchronizer and clears its
+handshake state synchronously, with ``reg_ack`` low. ``reg_rst_n`` reaches
+the ``reg_clk`` side through a two-flop synchronizer, so its state is
+cleared synchronously and the request registers stay unchanged for at least
+one ``reg_clk`` edge. It reaches the ``clk`` side through another two-flop
+synchronizer, which clears the ``clk`` side synchronously. A write strobe on
+``clk`` lasts one cycle and a synchronous clear cannot cut it, so a register
+holds its old or its new value. The ``clk`` side is cleared within three
+``clk`` cycles of the assertion, before the ``reg_clk`` side clears its
+toggle (at least two ``reg_clk`` edges), so no toggle is left unequal.
+
+The minimum lengths follow from this. For ``rst_n``, the ``reg_clk`` side
+must see the reset and clear its toggle before the core leaves reset:
+two synchronizer edges and one clearing edge are 3 ``reg_clk`` periods
+(120 ns), and the minimum is set at 8 periods (320 ns). For ``reg_rst_n``,
+the two-flop synchronizer and one clearing edge need 3 periods, and the
+minimum is set at 4 (160 ns).
+
+10 Test
+=======
+
+10.1 Modes
+----------
+
+The table below gives the three timing modes. Each mode has its own SDC,
+sharing one file of clocks and port budgets.
+
+=====  ========  ========  ===============================================
+Mode   clk       reg_clk   Held by case analysis
+=====  ========  ========  ===============================================
+func   8.333 ns  40 ns     scan mode 0, scan enable 0, BIST enable 0
+shift  40 ns     40 ns     scan mode 1, scan enable 1
+bist   8.333 ns  40 ns     scan mode 0
+=====  ========  ========  ===============================================
+
+The ``bist`` mode leaves the BIST enable free, so that the paths into the
+SRAMs' ``A_BIST_EN`` are timed at 8.333 ns.
+
+10.2 Scan
+---------
+
+The chained flip-flops sit behind one root clock gate, which is open in
+functional mode and which the test controller opens for one ``clk`` cycle
+per shift or capture in scan mode. Every functional clock gate has its test
+enable tied to scan mode. The access path is not chained and stays on the
+ungated clock: the port interface on ``reg_clk``, the handshake
+synchronizers, the ``clk`` side of the handshake (edge detect, decode, write
+strobes, read multiplexer, read-data hold and acknowledge), the test
+controller and the reset synchronizers. The configuration registers are
+chained. In scan mode the core's reset synchronizer is bypassed, so
+``rst_n`` reaches the flip-flops directly. The 16 chains run from the
+SCAN_IN word to the SCAN_OUT word and are stitched by location after global
+placement, balanced within one flip-flop.
+
+10.3 Memory BIST
+----------------
+
+The memory BIST runs March C- at 120 MHz through the macros' BIST ports, one
+line slot at a time, as given in the interface specification, section 6.
+Each active macro then draws about 2 mA, 40 times its share in the stress
+run, so the grid over the macros is also analysed with the BIST's activity.
+Every wrapper checks by assertion that neither enable is high in the cycle
+before, of or after a change of ``A_BIST_EN``.
+
+11 Floorplan and power grid
+===========================
+
+The outline is a rectangle about twice as wide east-west as tall, at 52%
+utilization (cells and macros over the core), fixed at RTL freeze. The SRAMs
+form two strips flush with the core's north and south edges, eight macros
+each, with their pin edges facing the central band. The north strip holds
+the depth line buffers (orientation R0) and the south strip the threshold
+line buffers (MX). The north strip has a gap near its middle for the
+register port's pins and wires. The central band holds the logic in data-flow
+order from west to east. Signals are routed on Metal1 to Metal5.
+
+The power grid has Metal1 rails on every row, Metal5 straps over the macros
+crossing their Metal4 supply pins, TopMetal1 straps north to south and
+TopMetal2 straps east to west. Each rail is fed by five TopMetal2 taps on the
+north and south edges: VDD at 1/6, 1/2 and 5/6 of the width on the north
+edge and 1/3 and 2/3 on the south edge, and VSS at 1/3 and 2/3 on the north
+edge and 1/6, 1/2 and 5/6 on the south edge. Static drop is held to 1.6% of
+the supply per rail at the stress run's power, which is 2% at 1.25 times that
+power. Current density is held under 70% of the technology's DC limit in
+every strap, via and tap.
