@@ -96,9 +96,10 @@ reg_rst_n  4 reg_clk periods (160 ns)    the reg_clk side of the handshake and,
                                          it; the register file keeps its contents
 =========  ============================  ==========================================
 
-While ``rst_n`` is low, and until the first pixel with ``pix_in_sof`` after
-it has ended, pixels are ignored, ``pix_out_valid`` is low, and a held
-register request is not acknowledged. ``reg_ack`` is low from two
+While ``rst_n`` is low, pixels are ignored, ``pix_out_valid`` is low, and a
+held register request is not acknowledged. After it ends, the filter is
+between frames, so pixels up to the first ``pix_in_sof`` are dropped and
+counted as marker errors (section 4.1). ``reg_ack`` is low from two
 ``reg_clk`` edges after either reset is asserted.
 
 A register request that the port still holds when a reset of either domain
@@ -160,10 +161,17 @@ below 2
 Pixels must be at least S cycles apart (24, or 16 with three engines). A
 pixel that arrives fewer than S cycles after the previous pixel with
 ``pix_in_valid`` high is an overrun and adds one to ``OVERRUN_COUNT``. An
-overrun pixel keeps its raster position, but it is not stored, so every
-window that uses it sees an invalid point there. The window that it
-completes (section 4.4) is not fitted and leaves with code 3 at the normal
-latency. The output count is therefore kept.
+overrun pixel keeps its raster position, but it neither reads nor writes the
+line buffer. The column of five points that it brings into the window is
+therefore invalid, and later windows see an invalid point at the pixel
+itself. The window that it completes (section 4.4) is not fitted and leaves
+with code 3 at the normal latency, so the output count is kept.
+
+Overruns can move the rest of the stream earlier, so that a pixel of the
+next frame that completes a window falls in the same cycle as a flush event.
+Only one window can complete in a cycle. The pixel's window is then dropped,
+with no output, and the pixel is counted as an overrun. A ``pix_in_eof``
+while a flush is still running is a marker error and is ignored.
 
 Note that the spacing is measured from input pixels only. The flush events
 of section 4.3 never make a pixel an overrun.

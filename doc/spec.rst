@@ -98,7 +98,11 @@ no-fit token takes its place, the turn does not advance, and the pixel
 leaves with code 3 at the normal latency.
 
 With legal input, window-completing events are at least S cycles apart, so
-every window is fitted. The next frame's first completing pixel (2, 2)
+every window is fitted. A window whose center is invalid still takes an
+engine and advances the turn. Parameters are taken as they stand in the
+pixel's input register cycle (AMP_MIN, THR_SCALE) or in the cycle in which
+they are used by the engine and the output unit (weights, support, floor,
+decision limits). The next frame's first completing pixel (2, 2)
 follows the last flush event by at least S cycles.
 
 4 Input unit
@@ -117,7 +121,7 @@ and f bits 10 to 6 of ``a << (11 - e)``::
     threshold = min(65535, (recip * THR_SCALE) >> 12)
 
 At the reset value of THR_SCALE (2560), an amplitude of 1,000 gives a
-threshold of 20 depth units and an amplitude of 100 gives 201.
+threshold of 20 depth units and an amplitude of 100 gives 202.
 
 4.2 Position and frame control
 ------------------------------
@@ -155,7 +159,10 @@ The tag is bit 2 of the row's ``line_seq``. A word read for row q is taken
 as valid only when its valid bit is set and its tag equals bit 2 of
 ``line_seq`` of row q. A word that an overrun did not write therefore reads
 as invalid. Note that this fails only where two overruns fall in one column
-four rows apart, and the older row's point is then taken.
+four rows apart, and the older row's point is then taken. The SRAM contents
+after power-up are unknown, and ``line_seq`` resets to 0. Only an overrun in
+the first rows after a reset can make a window read a word that was never
+written.
 
 5.2 Pipeline
 ------------
@@ -192,8 +199,11 @@ With legal input the next frame's pixel (0, c) arrives no earlier than the
 flush event (H, c), and (1, c) no earlier than (H + 1, c), because both
 streams advance at S cycles per position and the next frame starts at least
 S cycles after ``pix_in_eof``. Each such pixel therefore writes its word after
-the flush has read the word it replaces. Overrun pixels write nothing, so
-they cannot break this order.
+the flush has read the word it replaces. Overrun pixels write nothing, but
+the spacing of later pixels is measured from them, so after overruns the
+next frame can run ahead of the flush. The line buffer then follows the
+actual order of reads and writes, and the outcome is the one that the
+reference model gives for the same cycles.
 
 5.4 Macro timing
 ----------------

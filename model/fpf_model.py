@@ -1,0 +1,1087 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# fpf_model.py  Bit-exact reference model and fixed test cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import bisect
+import os
+import sys
+from collections import namedtuple
+from dataclasses import dataclass, field
+
+# ----------------------------------------------------------------------------
+# Block constants
+# ----------------------------------------------------------------------------
+
+SLOT_CYCLES    = 48
+LATENCY        = 67
+PLANE_MIN      = -(1 << 19)
+PLANE_MAX      = (1 << 19) - 1
+DEPTH_MAX      = 16383
+PASS0_WEIGHT   = 15
+INTERVAL_STEPS = (1, 2, 3, 4, 6, 8, 12)
+
+# (x, y) of window point p = 5 i + j
+OFFSETS = [(j - 2, i - 2) for i in range(5) for j in range(5)]
+CENTER  = 12
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+ID             = 0x00
+LINE_WIDTH     = 0x01
+THR_SCALE      = 0x02
+AMP_MIN        = 0x03
+WEIGHT_LO      = 0x04
+WEIGHT_HI      = 0x05
+MIN_SUPPORT    = 0x06
+DET_FLOOR      = 0x07
+DECISION       = 0x08
+
+RESET_VALUES = {
+    ID:          0x4650,
+    LINE_WIDTH:  640,
+    THR_SCALE:   2560,
+    AMP_MIN:     16,
+    WEIGHT_LO:   0x9CEF,
+    WEIGHT_HI:   0x0136,
+    MIN_SUPPORT: 90,
+    DET_FLOOR:   256,
+    DECISION:    0x00C4,
+}
+
+FIELD_MASKS = {
+    LINE_WIDTH:  0x07FF,
+    THR_SCALE:   0xFFFF,
+    AMP_MIN:     0x0FFF,
+    WEIGHT_LO:   0xFFFF,
+    WEIGHT_HI:   0xFFFF,
+    MIN_SUPPORT: 0x01FF,
+    DET_FLOOR:   0xFFFF,
+    DECISION:    0x00FF,
+}
+
+
+class Registers:
+
+    def __init__(self):
+        self.values = dict(RESET_VALUES)
+
+    def write(self, address, data):
+        if address not in FIELD_MASKS:
+            return
+        value = data & FIELD_MASKS[address]
+        if address == LINE_WIDTH:
+            value = min(max(value, 8), 1024)
+        self.values[address] = value
+
+    def copy(self):
+        other = Registers()
+        other.values = dict(self.values)
+        return other
+
+    @property
+    def line_width(self):
+        return self.values[LINE_WIDTH]
+
+    @property
+    def thr_scale(self):
+        return self.values[THR_SCALE]
+
+    @property
+    def amp_min(self):
+        return self.values[AMP_MIN]
+
+    @property
+    def weights(self):
+        table = (self.values[WEIGHT_HI] << 16) | self.values[WEIGHT_LO]
+        return [(table >> (4 * q)) & 15 for q in range(8)]
+
+    @property
+    def min_support(self):
+        return self.values[MIN_SUPPORT]
+
+    @property
+    def det_floor(self):
+        return self.values[DET_FLOOR]
+
+    @property
+    def pass_limit(self):
+        return self.values[DECISION] & 15
+
+    @property
+    def replace_limit(self):
+        return (self.values[DECISION] >> 4) & 15
+
+# ----------------------------------------------------------------------------
+# Input validity and threshold
+# ----------------------------------------------------------------------------
+
+RECIPROCAL_TABLE = [(1 << 21) // (65 + 2 * f) for f in range(32)]
+
+
+def threshold(amplitude, scale):
+    a = max(amplitude, 1)
+    e = a.bit_length() - 1
+    f = ((a << (11 - e)) >> 6) & 31
+    recip = RECIPROCAL_TABLE[f] >> e
+    return min(65535, (recip * scale) >> 12)
+
+
+def depth_valid(depth, amplitude, amp_min):
+    return depth != 0 and amplitude >= amp_min
+
+# ----------------------------------------------------------------------------
+# Solver
+# ----------------------------------------------------------------------------
+
+Plane = namedtuple("Plane", "a b c singular")
+
+
+def clamp_plane(value):
+    return min(max(value, PLANE_MIN), PLANE_MAX)
+
+
+def cofactors(moments):
+    sw, sx, sy, sxx, sxy, syy = moments[:6]
+    c00 = sxx * syy - sxy * sxy
+    c01 = sxy * sy - sx * syy
+    c02 = sx * sxy - sxx * sy
+    c11 = sw * syy - sy * sy
+    c12 = sx * sy - sw * sxy
+    c22 = sw * sxx - sx * sx
+    d = sw * c00 + sx * c01 + sy * c02
+    return c00, c01, c02, c11, c12, c22, d
+
+
+def determinant(moments):
+    return cofactors(moments)[-1]
+
+
+def solve(moments, det_floor, min_support):
+    sw, sz, sxz, syz = moments[0], moments[6], moments[7], moments[8]
+    c00, c01, c02, c11, c12, c22, d = cofactors(moments)
+
+    # numerators
+    na = c00 * sz + c01 * sxz + c02 * syz
+    nb = c01 * sz + c11 * sxz + c12 * syz
+    nc = c02 * sz + c12 * sxz + c22 * syz
+
+    if d == 0 or d < 64 * det_floor or sw < min_support:
+        return Plane(0, 0, 0, True)
+
+    # one reciprocal of the normalized determinant
+    n = d.bit_length() - 1
+    if n >= 15:
+        normalized = d >> (n - 15)
+    else:
+        normalized = d << (15 - n)
+    reciprocal = (1 << 31) // normalized
+
+    def quotient(numerator):
+        rounded = (numerator * reciprocal + (1 << (n + 11))) >> (n + 12)
+        return clamp_plane(rounded)
+
+    return Plane(quotient(na), quotient(nb), quotient(nc), False)
+
+# ----------------------------------------------------------------------------
+# Fit engine
+# ----------------------------------------------------------------------------
+
+Point = namedtuple("Point", "valid depth threshold")
+EMPTY = Point(False, 0, 0)
+
+
+def residual_interval(residual, point_threshold):
+    magnitude = abs(residual)
+    return sum(1 for step in INTERVAL_STEPS if magnitude >= 8 * step * point_threshold)
+
+
+def accumulate(points, weights, center_depth):
+    sums = [0] * 9
+    for (x, y), point, w in zip(OFFSETS, points, weights):
+        if w == 0:
+            continue
+        z = point.depth - center_depth
+        sums[0] += w
+        sums[1] += w * x
+        sums[2] += w * y
+        sums[3] += w * x * x
+        sums[4] += w * x * y
+        sums[5] += w * y * y
+        sums[6] += w * z
+        sums[7] += w * x * z
+        sums[8] += w * y * z
+    return tuple(sums)
+
+
+def reweight(points, plane, center_depth, weight_table, intervals=None):
+    weights = []
+    for (x, y), point in zip(OFFSETS, points):
+        if not point.valid:
+            weights.append(0)
+            continue
+        residual = 16 * (point.depth - center_depth) - (plane.a + plane.b * x + plane.c * y)
+        q = residual_interval(residual, point.threshold)
+        if intervals is not None:
+            intervals[q] += 1
+        weights.append(weight_table[q])
+    return weights
+
+
+def fit_window(points, registers, intervals=None):
+    center_depth = points[CENTER].depth
+    weight_table = registers.weights
+
+    weights = [PASS0_WEIGHT if point.valid else 0 for point in points]
+    planes = []
+    for fit in range(3):
+        if fit > 0:
+            weights = reweight(points, planes[-1], center_depth, weight_table, intervals)
+        moments = accumulate(points, weights, center_depth)
+        planes.append(solve(moments, registers.det_floor, registers.min_support))
+    return planes
+
+# ----------------------------------------------------------------------------
+# Output decision
+# ----------------------------------------------------------------------------
+
+PASS     = 0
+REPLACED = 1
+OUTLIER  = 2
+NO_FIT   = 3
+
+
+def decide(fitted, center, plane_a, registers):
+    if not fitted or not center.valid:
+        return NO_FIT, 0
+    if abs(plane_a) < 8 * center.threshold * registers.pass_limit:
+        return PASS, center.depth
+    if abs(plane_a) < 8 * center.threshold * registers.replace_limit:
+        depth = center.depth + ((plane_a + 8) >> 4)
+        return REPLACED, min(max(depth, 1), DEPTH_MAX)
+    return OUTLIER, 0
+
+# ----------------------------------------------------------------------------
+# Stream records
+# ----------------------------------------------------------------------------
+
+InputPixel = namedtuple("InputPixel", "cycle depth amp sof sol eol eof")
+
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass
+class Frame:
+    index:      int
+    width:      int
+    base_seq:   int
+    height:     int = None
+    eof_cycle:  int = None
+
+
+@dataclass
+class Event:
+    cycle:      int
+    flush:      bool
+    frame:      Frame
+    row:        int
+    column:     int
+    line_seq:   int
+    overrun:    bool = False
+    point:      Point = EMPTY
+
+    @property
+    def reads(self):
+        if self.flush:
+            return self.row < self.frame.height + 2
+        return self.row >= 2 and not self.overrun
+
+    @property
+    def writes(self):
+        return not self.flush and not self.overrun
+
+
+@dataclass
+class Output:
+    event_cycle: int
+    frame:       int
+    row:         int
+    column:      int
+    code:        int
+    depth:       int
+    sof:         bool
+    sol:         bool
+    eol:         bool
+    eof:         bool
+
+    @property
+    def port_cycle(self):
+        return self.event_cycle + LATENCY
+
+
+@dataclass
+class Result:
+    outputs:        list
+    events:         list
+    frames:         list
+    overruns:       int
+    marker_errors:  int
+    intervals:      list = field(default_factory=lambda: [0] * 8)
+    codes:          list = field(default_factory=lambda: [0] * 4)
+    no_engine:      int = 0
+
+# ----------------------------------------------------------------------------
+# Input unit: position, markers, overrun and flush schedule
+# ----------------------------------------------------------------------------
+
+
+class FrontEnd:
+
+    def __init__(self, registers, spacing):
+        self.registers = registers
+        self.spacing = spacing
+        self.in_frame = False
+        self.frame = None
+        self.row = 0
+        self.column = 0
+        self.line_seq = 0
+        self.next_seq = 0
+        self.width = registers.line_width
+        self.previous_cycle = None
+        self.flush_frame = None
+        self.flush_next = 0
+        self.flush_end = -1
+        self.frames = []
+        self.events = []
+        self.overruns = 0
+        self.marker_errors = 0
+
+    def flush_running(self, cycle):
+        return cycle <= self.flush_end
+
+    def emit_flush(self, cycle):
+        while self.flush_frame is not None:
+            frame = self.flush_frame
+            event_cycle = frame.eof_cycle + self.flush_next * self.spacing
+            if event_cycle > cycle:
+                return
+            index = self.flush_next - 1
+            row = frame.height + index // frame.width
+            seq = (frame.base_seq + row) & 7
+            self.events.append(Event(event_cycle, True, frame, row, index % frame.width, seq))
+            self.flush_next += 1
+            if self.flush_next > 2 * frame.width + 2:
+                self.flush_frame = None
+
+    def start_frame(self, cycle):
+        if not self.flush_running(cycle):
+            self.width = self.registers.line_width
+        self.frame = Frame(len(self.frames), self.width, self.next_seq)
+        self.frames.append(self.frame)
+        self.in_frame = True
+        self.row = 0
+        self.column = 0
+        self.line_seq = self.next_seq
+
+    def advance(self):
+        self.column += 1
+        if self.column == self.width:
+            self.column = 0
+            self.row += 1
+            self.line_seq = (self.line_seq + 1) & 7
+
+    def pixel(self, pixel):
+        self.emit_flush(pixel.cycle)
+
+        overrun = self.previous_cycle is not None and pixel.cycle - self.previous_cycle < self.spacing
+        self.previous_cycle = pixel.cycle
+
+        # frame start or drop
+        if self.in_frame:
+            self.advance()
+            wrong_sof = pixel.sof
+        elif pixel.sof:
+            self.start_frame(pixel.cycle)
+            wrong_sof = False
+        else:
+            self.marker_errors += 1
+            return
+
+        # marker check against the frame's own count
+        last_column = self.column == self.width - 1
+        eof_allowed = last_column and self.row >= 2
+        wrong_sol = pixel.sol != (self.column == 0)
+        wrong_eol = pixel.eol != last_column
+        wrong_eof = pixel.eof and not eof_allowed
+        if wrong_sof or wrong_sol or wrong_eol or wrong_eof:
+            self.marker_errors += 1
+        if overrun:
+            self.overruns += 1
+
+        registers = self.registers
+        valid = depth_valid(pixel.depth, pixel.amp, registers.amp_min)
+        point = Point(valid, pixel.depth, threshold(pixel.amp, registers.thr_scale))
+        self.events.append(Event(pixel.cycle, False, self.frame, self.row, self.column,
+                                 self.line_seq, overrun, point))
+
+        # accepted eof starts the flush
+        if pixel.eof and eof_allowed:
+            if self.flush_frame is not None:
+                raise ModelError("eof at cycle %d while a flush is running" % pixel.cycle)
+            frame = self.frame
+            frame.height = self.row + 1
+            frame.eof_cycle = pixel.cycle
+            self.in_frame = False
+            self.next_seq = (self.line_seq + 1) & 7
+            self.flush_frame = frame
+            self.flush_next = 1
+            self.flush_end = pixel.cycle + (2 * frame.width + 2) * self.spacing
+
+    def finish(self):
+        self.emit_flush(float("inf"))
+
+# ----------------------------------------------------------------------------
+# Line buffer: SRAM words with tags, read and write timing
+# ----------------------------------------------------------------------------
+
+Word = namedtuple("Word", "tag valid depth threshold")
+
+READ_OFFSET  = 3
+WRITE_OFFSET = 4
+
+
+def line_buffer_reads(events):
+    read_pins = set()
+    for event in events:
+        if event.reads:
+            read_pins.add((event.cycle + READ_OFFSET, event.column & 1))
+
+    operations = []
+    write_pins = set()
+    for index, event in enumerate(events):
+        parity = event.column & 1
+        if event.reads:
+            operations.append((event.cycle + READ_OFFSET, 0, index))
+        if event.writes:
+            cycle = event.cycle + WRITE_OFFSET
+            while (cycle, parity) in read_pins:
+                cycle += 1
+            if (cycle, parity) in write_pins:
+                raise ModelError("two writes to one bank in cycle %d" % cycle)
+            write_pins.add((cycle, parity))
+            operations.append((cycle, 1, index))
+    operations.sort()
+
+    memory = {}
+    read_words = [None] * len(events)
+    for cycle, is_write, index in operations:
+        event = events[index]
+        if is_write:
+            point = event.point
+            word = Word((event.line_seq >> 2) & 1, point.valid, point.depth, point.threshold)
+            memory[(event.line_seq & 3, event.column)] = word
+        else:
+            read_words[index] = [memory.get((slot, event.column)) for slot in range(4)]
+    return read_words
+
+
+def assemble_column(event, words):
+    if event.overrun:
+        return [EMPTY] * 5
+    column = []
+    for age in range(4, 0, -1):
+        row = event.row - age
+        seq = (event.line_seq - age) & 7
+        word = words[seq & 3] if words is not None else None
+        inside = row >= 0 and (not event.flush or row < event.frame.height)
+        if inside and word is not None and word.valid and word.tag == (seq >> 2) & 1:
+            column.append(Point(True, word.depth, word.threshold))
+        else:
+            column.append(EMPTY)
+    column.append(event.point if not event.flush and event.point.valid else EMPTY)
+    return column
+
+# ----------------------------------------------------------------------------
+# Window former
+# ----------------------------------------------------------------------------
+
+Window = namedtuple("Window", "event frame row column points")
+
+
+def form_windows(events, read_words):
+    main = [[EMPTY] * 5 for _ in range(5)]
+    head = [[EMPTY] * 5, [EMPTY] * 5]
+    windows = []
+    for index, event in enumerate(events):
+        r = event.row
+        c = event.column
+        changes = r >= 2 and not (event.flush and r == event.frame.height + 2)
+        if changes:
+            column = assemble_column(event, read_words[index])
+            if c >= 3:
+                main = main[1:] + [column]
+            elif c == 2:
+                main = [[EMPTY] * 5, [EMPTY] * 5, head[0], head[1], column]
+            else:
+                head[c] = column
+
+        width = event.frame.width
+        if r >= 2 and c >= 2:
+            columns = main
+            center = (r - 2, c - 2)
+        elif r >= 3 and c < 2:
+            columns = main[1 + c:] + [[EMPTY] * 5] * (1 + c)
+            center = (r - 3, width - 2 + c)
+        else:
+            continue
+
+        points = []
+        for i in range(5):
+            for j in range(5):
+                inside = 0 <= center[1] + j - 2 < width
+                points.append(columns[j][i] if inside else EMPTY)
+        windows.append(Window(event, event.frame, center[0], center[1], points))
+    return windows
+
+# ----------------------------------------------------------------------------
+# Complete model
+# ----------------------------------------------------------------------------
+
+
+def apply_writes(registers, writes):
+    for address, data in writes:
+        registers.write(address, data)
+
+
+def run(pixels, config=(), stream_writes=(), num_engines=2):
+    spacing = SLOT_CYCLES // num_engines
+    registers = Registers()
+    apply_writes(registers, config)
+
+    # input unit, with writes made during the stream
+    front = FrontEnd(registers, spacing)
+    history = [(-1, registers.copy())]
+    pending = sorted(stream_writes)
+    for pixel in sorted(pixels, key=lambda p: p.cycle):
+        while pending and pending[0][0] <= pixel.cycle:
+            cycle, address, data = pending.pop(0)
+            registers.write(address, data)
+            history.append((cycle, registers.copy()))
+        front.pixel(pixel)
+    front.finish()
+    for cycle, address, data in pending:
+        registers.write(address, data)
+        history.append((cycle, registers.copy()))
+    history_cycles = [cycle for cycle, _ in history]
+
+    # flush events come ahead of a pixel of the same cycle
+    events = sorted(front.events, key=lambda e: (e.cycle, not e.flush))
+    windows = form_windows(events, line_buffer_reads(events))
+
+    result = Result([], events, front.frames, front.overruns, front.marker_errors)
+    turn = 0
+    last_start = [None] * num_engines
+    previous_cycle = None
+    for window in windows:
+        event_cycle = window.event.cycle
+        if previous_cycle is not None and event_cycle <= previous_cycle:
+            raise ModelError("two outputs in cycle %d" % (event_cycle + LATENCY))
+        previous_cycle = event_cycle
+
+        # engine dispatch in turn
+        engine_free = last_start[turn] is None or event_cycle - last_start[turn] >= SLOT_CYCLES
+        if window.event.overrun or not engine_free:
+            code, depth = NO_FIT, 0
+            result.no_engine += 1
+        else:
+            last_start[turn] = event_cycle
+            turn = (turn + 1) % num_engines
+            in_force = history[bisect.bisect_right(history_cycles, event_cycle) - 1][1]
+            center = window.points[CENTER]
+            intervals = result.intervals if center.valid else None
+            planes = fit_window(window.points, in_force, intervals)
+            fitted = not any(plane.singular for plane in planes)
+            code, depth = decide(fitted, center, planes[-1].a, in_force)
+
+        frame = window.frame
+        result.codes[code] += 1
+        result.outputs.append(Output(
+            event_cycle, frame.index, window.row, window.column, code, depth,
+            window.row == 0 and window.column == 0,
+            window.column == 0,
+            window.column == frame.width - 1,
+            window.row == frame.height - 1 and window.column == frame.width - 1))
+    return result
+
+# ----------------------------------------------------------------------------
+# Case file formats
+# ----------------------------------------------------------------------------
+
+HEADER          = "generated by model/fpf_model.py; do not edit"
+CONFIG_END      = "FFFFFF"
+STREAM_END      = "FFFFFFFFFFFF"
+
+
+def config_lines(config):
+    return ["%06X" % ((address << 16) | data) for address, data in config] + [CONFIG_END]
+
+
+def writes_lines(stream_writes):
+    lines = ["%012X" % ((cycle << 24) | (address << 16) | data)
+             for cycle, address, data in stream_writes]
+    return lines + [STREAM_END]
+
+
+def stim_lines(pixels):
+    lines = []
+    previous = 0
+    for pixel in pixels:
+        gap = pixel.cycle - previous
+        if not 0 <= gap <= 0xFFFF:
+            raise ModelError("gap of %d cycles does not fit the stimulus word" % gap)
+        previous = pixel.cycle
+        markers = (pixel.sof << 3) | (pixel.sol << 2) | (pixel.eol << 1) | pixel.eof
+        lines.append("%012X" % ((gap << 32) | (markers << 26) | (pixel.amp << 14) | pixel.depth))
+    return lines + [STREAM_END]
+
+
+def expect_lines(outputs):
+    lines = []
+    for output in outputs:
+        if output.event_cycle >= 1 << 24:
+            raise ModelError("event cycle %d does not fit the expect word" % output.event_cycle)
+        markers = (output.sof << 3) | (output.sol << 2) | (output.eol << 1) | output.eof
+        word = (output.event_cycle << 24) | (output.code << 20) | (markers << 16) | output.depth
+        lines.append("%012X" % word)
+    return lines + [STREAM_END]
+
+
+def counts_lines(result):
+    return ["%04X" % min(result.overruns, 0xFFFF), "%04X" % min(result.marker_errors, 0xFFFF)]
+
+
+def read_words(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+def parse_config(path):
+    config = []
+    for word in read_words(path):
+        if word == 0xFFFFFF:
+            break
+        config.append((word >> 16, word & 0xFFFF))
+    return config
+
+
+def parse_writes(path):
+    writes = []
+    for word in read_words(path):
+        if word == 0xFFFFFFFFFFFF:
+            break
+        writes.append((word >> 24, (word >> 16) & 0xFF, word & 0xFFFF))
+    return writes
+
+
+def parse_stim(path):
+    pixels = []
+    cycle = 0
+    for word in read_words(path):
+        if word == 0xFFFFFFFFFFFF:
+            break
+        cycle += word >> 32
+        pixels.append(InputPixel(cycle, word & 0x3FFF, (word >> 14) & 0xFFF,
+                                 (word >> 29) & 1, (word >> 28) & 1,
+                                 (word >> 27) & 1, (word >> 26) & 1))
+    return pixels
+
+# ----------------------------------------------------------------------------
+# Scene generation
+# ----------------------------------------------------------------------------
+
+MASK64 = (1 << 64) - 1
+
+
+class Random:
+
+    def __init__(self, seed):
+        self.state = seed & MASK64
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & MASK64
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+        return z ^ (z >> 31)
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, numerator, denominator):
+        return self.below(denominator) < numerator
+
+    def gauss(self):
+        # sum of twelve uniforms, standard deviation 4096
+        return sum(self.below(4096) for _ in range(12)) - 24570
+
+
+@dataclass
+class Surface:
+    start:      int
+    depth:      int
+    slope_x:    int
+    slope_y:    int
+    amplitude:  int
+    amp_slope:  int
+
+
+def make_surfaces(random, width, count):
+    starts = sorted(random.between(8, width - 8) for _ in range(count - 1))
+    surfaces = []
+    for start in [0] + starts:
+        surfaces.append(Surface(
+            start,
+            random.between(900, 12000),
+            random.between(-96, 96),
+            random.between(-160, 160),
+            random.between(200, 3000),
+            random.between(-8, 8)))
+    return surfaces
+
+
+def surface_depth(surface, row, column):
+    return surface.depth + (surface.slope_x * (column - surface.start) + surface.slope_y * row) // 16
+
+
+def surface_amplitude(surface, row, column):
+    amplitude = surface.amplitude + surface.amp_slope * (column - surface.start) // 4 + 9 * row
+    return min(max(amplitude, 200), 3000)
+
+
+def scene_frame(random, width, height, surface_count, noise=(5, 4), tail=(1, 16),
+                invalid=(1, 256)):
+    surfaces = make_surfaces(random, width, surface_count)
+    slants = [random.between(-2, 2) for _ in surfaces]
+    frame = []
+    for row in range(height):
+        edges = [surface.start + slant * row for surface, slant in zip(surfaces, slants)]
+        edges[0] = 0
+        line = []
+        for column in range(width):
+            index = max(i for i, edge in enumerate(edges) if edge <= column)
+            surface = surfaces[index]
+            depth = surface_depth(surface, row, column)
+            amplitude = surface_amplitude(surface, row, column)
+
+            # flying pixels between the surfaces at an edge
+            if index > 0 and column - edges[index] < 2 and random.chance(1, 2):
+                behind = surfaces[index - 1]
+                share = random.between(1, 3)
+                depth = (share * depth + (4 - share) * surface_depth(behind, row, column)) // 4
+                amplitude = (amplitude + surface_amplitude(behind, row, column)) // 3
+
+            # noise scaled to the pixel's own threshold, with a heavy tail
+            pixel_threshold = threshold(amplitude, RESET_VALUES[THR_SCALE])
+            offset = random.gauss() * noise[0] * pixel_threshold // (4096 * noise[1])
+            if random.chance(*tail):
+                sign = 1 if random.chance(1, 2) else -1
+                offset += sign * random.between(3 * pixel_threshold, 8 * pixel_threshold)
+            depth = min(max(depth + offset, 1), DEPTH_MAX)
+
+            # a few invalid pixels
+            if random.chance(*invalid):
+                depth = 0
+            elif random.chance(*invalid):
+                amplitude = random.between(0, RESET_VALUES[AMP_MIN] - 1)
+            line.append((depth, amplitude))
+        frame.append(line)
+    return frame
+
+
+def frame_stream(frame, start, spacing):
+    height = len(frame)
+    width = len(frame[0])
+    pixels = []
+    cycle = start
+    for row in range(height):
+        for column in range(width):
+            if row or column:
+                cycle += spacing(row, column)
+            depth, amplitude = frame[row][column]
+            pixels.append(InputPixel(
+                cycle, depth, amplitude,
+                int(row == 0 and column == 0),
+                int(column == 0),
+                int(column == width - 1),
+                int(row == height - 1 and column == width - 1)))
+    return pixels
+
+
+def every(cycles):
+    return lambda row, column: cycles
+
+# ----------------------------------------------------------------------------
+# Fixed cases
+# ----------------------------------------------------------------------------
+
+SPACING = 24
+
+
+@dataclass
+class Case:
+    name:           str
+    description:    list
+    pixels:         list
+    config:         list = field(default_factory=list)
+    stream_writes:  list = field(default_factory=list)
+    expected:       dict = field(default_factory=dict)
+    write_deadline: int = None
+
+
+def case_workload():
+    random = Random(0x574F524B)
+    frame = scene_frame(random, 640, 6, 8)
+    pixels = frame_stream(frame, SPACING, every(SPACING))
+    return Case("workload", [
+        "Stress run of one frame, W = 640 and H = 6, one pixel every 24 cycles exactly.",
+        "Registers keep their reset values.",
+        "The scene holds eight tilted planes with step edges and flying pixels between them,",
+        "amplitude 200 to 3000, depth noise of 1.25 thresholds (standard deviation) with a",
+        "tail of 3 to 8 thresholds on one pixel in 16, and about one pixel in 128 invalid."],
+        pixels, expected={"overruns": 0, "marker_errors": 0})
+
+
+def case_wide():
+    random = Random(0x57494445)
+    pixels = []
+    start = SPACING
+    for _ in range(2):
+        frame = scene_frame(random, 1024, 4, 10)
+        pixels += frame_stream(frame, start, every(SPACING))
+        start = pixels[-1].cycle + SPACING
+    return Case("wide", [
+        "W = 1024, two frames of 4 lines, one pixel every 24 cycles.",
+        "The second frame's sof comes 24 cycles after the first frame's eof, so its first",
+        "two rows and pixels (2, 0) and (2, 1) fall in the cycles of the flush events.",
+        "Registers: LINE_WIDTH = 1024."],
+        pixels, config=[(LINE_WIDTH, 1024)], expected={"overruns": 0, "marker_errors": 0})
+
+
+def small_spacing(random):
+    def spacing(row, column):
+        if row >= 2 and random.chance(1, 4):
+            return random.between(25, 40)
+        return SPACING
+    return spacing
+
+
+def case_small():
+    random = Random(0x534D414C)
+    plan = [(9, 6, 34), (9, 3, 24), (9, 5, 25), (9, 4, 600), (8, 3, None)]
+    pixels = []
+    start = SPACING
+    for width, height, gap in plan:
+        frame = scene_frame(random, width, height, 1, tail=(1, 12))
+        pixels += frame_stream(frame, start, small_spacing(random))
+        if gap is not None:
+            start = pixels[-1].cycle + gap
+    write_cycle = 10 * SPACING
+    last_sof = [p.cycle for p in pixels if p.sof][-1]
+    return Case("small", [
+        "Odd line width W = 9, frames of H = 6, 3, 5 and 4 lines with gaps of 34, 24 and 25",
+        "cycles after each eof, then a gap of 600 cycles and a last frame of 3 lines at W = 8.",
+        "Pixel spacing is 24 cycles, and 25 to 40 cycles on about one pixel in four from row 2.",
+        "Registers: LINE_WIDTH = 9 before the stream. LINE_WIDTH = 8 is written during the",
+        "stream, started at stream cycle %d and done before stream cycle %d (the last" % (write_cycle, last_sof),
+        "frame's sof). small.writes holds it as {cycle[23:0], addr[7:0], data[15:0]}.",
+        "Every sof after the write but the last falls while a flush is running, so W = 8",
+        "applies only from the last frame."],
+        pixels, config=[(LINE_WIDTH, 9)], stream_writes=[(write_cycle, LINE_WIDTH, 8)],
+        expected={"overruns": 0, "marker_errors": 0}, write_deadline=last_sof)
+
+
+def case_overrun():
+    random = Random(0x4F56454E)
+    width = 32
+    frame = scene_frame(random, width, 6, 1, tail=(1, 12), invalid=(0, 1))
+    pixels = frame_stream(frame, 4 * SPACING, every(SPACING))
+
+    # markers in error
+    def position(row, column):
+        return row * width + column
+
+    def change(row, column, **markers):
+        index = position(row, column)
+        pixels[index] = pixels[index]._replace(**markers)
+
+    change(1, 10, sol=1)
+    change(1, 25, sof=1)
+    change(1, 31, eof=1)
+    change(2, 20, eol=1)
+    change(3, 15, eof=1)
+
+    # one pixel 23 cycles after the previous one, the rest of the stream one cycle earlier
+    early = position(4, 13)
+    pixels[early:] = [p._replace(cycle=p.cycle - 1) for p in pixels[early:]]
+
+    # pixels before the first sof
+    dropped = [InputPixel(k * SPACING, 1000 + k, 500, 0, int(k == 1), 0, 0) for k in range(1, 4)]
+    pixels = dropped + pixels
+    return Case("overrun", [
+        "W = 32, H = 6. Three pixels come before the first sof and are dropped. Pixel (4, 13)",
+        "comes 23 cycles after the previous pixel (an overrun), and the pixels after it keep",
+        "24-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at",
+        "(1, 31) in row 1, eol at (2, 20), eof at (3, 15) in a wrong column.",
+        "Registers: LINE_WIDTH = 32."],
+        pixels, config=[(LINE_WIDTH, width)], expected={"overruns": 1, "marker_errors": 8})
+
+
+def case_overlap():
+    random = Random(0x4F564C50)
+    pixels = []
+    start = SPACING
+    for gap in (30, 24, None):
+        frame = scene_frame(random, 640, 6, 6)
+        pixels += frame_stream(frame, start, every(SPACING))
+        if gap is not None:
+            start = pixels[-1].cycle + gap
+    return Case("overlap", [
+        "W = 640, H = 6, three frames, one pixel every 24 cycles.",
+        "The second frame starts 30 cycles after the first frame's eof, so its pixels fall 6",
+        "cycles after flush events and pixel (2, 0) falls between the last two flush events.",
+        "The third frame starts 24 cycles after the second frame's eof, so its first pixels",
+        "fall in the cycles of flush events.",
+        "Registers keep their reset values."],
+        pixels, expected={"overruns": 0, "marker_errors": 0})
+
+
+CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap]
+
+# ----------------------------------------------------------------------------
+# Case generation and check
+# ----------------------------------------------------------------------------
+
+
+def frames_summary(result):
+    sizes = ", ".join("%dx%d" % (frame.width, frame.height) for frame in result.frames)
+    return "Frames (W x H): %s." % sizes
+
+
+def case_files(case):
+    result = run(case.pixels, case.config, case.stream_writes)
+
+    # the outcome must not depend on when the bench's write lands
+    if case.write_deadline is not None:
+        late = [(case.write_deadline - 1, address, data) for _, address, data in case.stream_writes]
+        if run(case.pixels, case.config, late).outputs != result.outputs:
+            raise ModelError("case %s depends on the time of its register write" % case.name)
+
+    pixel_count = sum(frame.width * frame.height for frame in result.frames)
+    if len(result.outputs) != pixel_count:
+        raise ModelError("case %s gives %d outputs for %d pixels"
+                         % (case.name, len(result.outputs), pixel_count))
+    for key, value in case.expected.items():
+        if getattr(result, key) != value:
+            raise ModelError("case %s has %s = %d" % (case.name, key, getattr(result, key)))
+
+    registers = Registers()
+    apply_writes(registers, case.config)
+    invalid = sum(1 for p in case.pixels if not depth_valid(p.depth, p.amp, registers.amp_min))
+    codes = result.codes
+    text = [HEADER] + case.description + [
+        frames_summary(result),
+        "Input pixels %d (%d with an invalid depth), output pixels %d, last completing"
+        % (len(case.pixels), invalid, len(result.outputs)),
+        "event at stream cycle %d." % result.outputs[-1].event_cycle,
+        "Output codes: pass %d, replaced %d, outlier %d, no fit %d."
+        % tuple(codes),
+        "Residual intervals 0 to 7 in passes 1 and 2: %s." % ", ".join(map(str, result.intervals)),
+        "Expected counters: OVERRUN_COUNT %d, MARKER_ERRORS %d, as in %s.counts."
+        % (result.overruns, result.marker_errors, case.name)]
+
+    return {
+        case.name + ".txt":    text,
+        case.name + ".cfg":    config_lines(case.config),
+        case.name + ".writes": writes_lines(case.stream_writes),
+        case.name + ".stim":   stim_lines(case.pixels),
+        case.name + ".expect": expect_lines(result.outputs),
+        case.name + ".counts": counts_lines(result),
+    }
+
+
+def write_cases(directory):
+    os.makedirs(directory, exist_ok=True)
+    for make_case in CASES:
+        files = case_files(make_case())
+        for name, lines in files.items():
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        print("wrote %s" % ", ".join(sorted(files)))
+    return 0
+
+
+def check_cases(directory):
+    failures = 0
+    for make_case in CASES:
+        case = make_case()
+        files = case_files(case)
+        problems = []
+
+        # files as generated
+        for name, lines in files.items():
+            path = os.path.join(directory, name)
+            if not os.path.exists(path):
+                problems.append("missing " + path)
+                continue
+            with open(path) as handle:
+                if handle.read() != "\n".join(lines) + "\n":
+                    problems.append("differs " + path)
+
+        # model run on the files as they stand
+        base = os.path.join(directory, case.name)
+        try:
+            result = run(parse_stim(base + ".stim"), parse_config(base + ".cfg"),
+                         parse_writes(base + ".writes"))
+            with open(base + ".expect") as handle:
+                if expect_lines(result.outputs) != handle.read().split():
+                    problems.append("expect does not follow from stim " + base)
+            with open(base + ".counts") as handle:
+                if counts_lines(result) != handle.read().split():
+                    problems.append("counts do not follow from stim " + base)
+        except (OSError, ValueError, ModelError) as error:
+            problems.append("cannot run %s: %s" % (base, error))
+
+        for problem in problems:
+            print(problem)
+        if not problems:
+            print("%-8s %6d outputs match" % (case.name, len(files[case.name + ".expect"]) - 1))
+        failures += len(problems)
+
+    if failures:
+        print("CHECK FAIL (%d)" % failures)
+        return 1
+    print("CHECK PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chifeng-FPF reference model")
+    group = parser.add_mutually_exclusive_group(required=True)
+    group.add_argument("--write-cases", metavar="DIR", help="write the fixed cases")
+    group.add_argument("--check", metavar="DIR", help="recompute the fixed cases and compare")
+    arguments = parser.parse_args()
+    if arguments.write_cases:
+        return write_cases(arguments.write_cases)
+    return check_cases(arguments.check)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
