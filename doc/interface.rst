@@ -302,7 +302,8 @@ counter clear in the cycle of an        the clear wins and the event is not coun
 increment
 BIST start while BIST busy              ignored
 BIST start during traffic               the frame is abandoned, as in section 7
-BIST start or capture in scan mode      ignored
+BIST start in scan mode                 ignored
+capture outside scan mode               ignored; TEST_CTRL bit 0 still takes effect
 SCAN_IN write outside scan mode         stored, no shift
 access during a BIST run or in scan     served normally
 mode
@@ -328,7 +329,11 @@ threshold and bank 0 for even columns. The run is as follows.
    any SRAM failed.
 5. Pixels are accepted again from the next ``pix_in_sof``.
 
-A mask of 0 ends the run at once with done set and no fail.
+A mask of 0 ends the run at once with done set and no fail, and abandons
+the frame like any start. A reset during a run drops ``A_BIST_EN`` next to
+an access, which the macro forbids. The line buffer's contents are not kept
+across a reset, so this does no harm, but the SRAM wrapper's assertion
+reports it in simulation.
 
 7 Scan access
 =============
