@@ -107,6 +107,19 @@ module fpf_bist (
 
   assign next_slot_bit = 4'b0001 << next_slot;
 
+  // The front end still accesses the SRAMs for up to three cycles after
+  // input_hold rises, so the functional enables are taken away only after
+  // four cycles and A_BIST_EN rises one cycle later.
+  logic [3:0] hold_delay_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_delay_q <= 4'd0;
+    end else begin
+      hold_delay_q <= {hold_delay_q[2:0], busy_q} & {4{busy_q}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q         <= RUN_IDLE;
@@ -141,7 +154,7 @@ module fpf_bist (
           end
         end
         RUN_HOLD: begin
-          if (wait_end) begin
+          if (wait_end && hold_delay_q[3]) begin
             slot_q        <= next_slot;
             remaining_q   <= remaining_q & ~next_slot_bit;
             bist_enable_q <= 1'b1;
@@ -335,7 +348,7 @@ module fpf_bist (
     end
   end
 
-  assign sram_hold         = busy_q;
+  assign sram_hold         = hold_delay_q[3];
   assign input_hold        = input_hold_q;
   assign bist_busy         = busy_q;
   assign bist_done         = done_q;

@@ -4,6 +4,7 @@
 
 module fpf_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        men,
   input  logic        wen,
@@ -49,12 +50,14 @@ module fpf_sram (
   // BIST enable change check
   // --------------------------------------------------------------------------
 
-  // The history flops have no reset so that the check also covers the
-  // cycles around a reset edge.
+  // The check starts two cycles after reset, so that a random start state
+  // of the history flops reports nothing. A reset during a BIST run is
+  // therefore not checked.
   logic any_men;
   logic bist_en_q;
   logic bist_en_qq;
   logic any_men_q;
+  logic [1:0] history_q;
 
   assign any_men = macro_men | macro_bist_men;
 
@@ -64,10 +67,21 @@ module fpf_sram (
     any_men_q  <= any_men;
   end
 
-  // The checks pass while the history is still unknown after power-up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_q <= 2'd0;
+    end else begin
+      history_q <= {history_q[0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
-    bist_en_before_and_at: assert (((bist_en != bist_en_q) && (any_men || any_men_q)) !== 1'b1);
-    bist_en_after: assert (((bist_en_q != bist_en_qq) && any_men) !== 1'b1);
+    if (history_q[0]) begin
+      bist_en_before_and_at: assert (!((bist_en != bist_en_q) && (any_men || any_men_q)));
+    end
+    if (history_q[1]) begin
+      bist_en_after: assert (!((bist_en_q != bist_en_qq) && any_men));
+    end
   end
 
 endmodule
