@@ -169,9 +169,11 @@ with code 3 at the normal latency, so the output count is kept.
 
 Overruns can move the rest of the stream earlier, so that a pixel of the
 next frame that completes a window falls in the same cycle as a flush event.
-Only one window can complete in a cycle. The pixel's window is then dropped,
-with no output, and the pixel is counted as an overrun. A ``pix_in_eof``
-while a flush is still running is a marker error and is ignored.
+Only one window can complete in a cycle. The flush event then goes first,
+and the pixel's event is lost: the pixel is not stored and its window has no
+output. A ``pix_in_eof`` accepted while a flush is still running starts a
+new flush, and the rest of the old one is dropped. Neither case can arise
+without overruns.
 
 Note that the spacing is measured from input pixels only. The flush events
 of section 4.3 never make a pixel an overrun.

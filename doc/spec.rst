@@ -15,8 +15,9 @@ its west edge and the point-cloud unit on its east edge. Each pixel's depth
 is compared with a plane fitted robustly to its 5x5 neighborhood, and the
 pixel is passed, replaced by the plane's value or invalidated. The block is
 built flat in IHP SG13G2 as one hardened level and top module ``fpf``. It
-runs at 120 MHz (8.333 ns), holds 16 SRAM macros of 512x16 and about 34,000
-standard cells, and has one sizing parameter, ``NUM_ENGINES``, of 2 or 3.
+runs at 120 MHz (8.333 ns), holds 16 SRAM macros of 512x16 and about 56,000
+standard cells, and has one sizing parameter, ``NUM_ENGINES``, of 2 or 3,
+set to 2.
 
 The ports, the pixel stream, the registers and the test access are given in
 *Chifeng-FPF interface specification*. This document gives the function
@@ -28,25 +29,27 @@ and H (frame height).
 ===========
 
 The units form one pipeline from west to east, as listed below. The cell
-counts are planning estimates for two engines and are replaced by the trial
-synthesis figures in *Chifeng-FPF run table*.
+counts are those of the trial synthesis with two engines (run R01 of
+*Chifeng-FPF run table*). The plan's estimate of 34,000 cells was corrected
+to about 56,000 at that run, because no value of ``NUM_ENGINES`` comes near
+it (three engines give 77,600).
 
 ===============  ===================  ==========================================  =======
 Unit             Module               Function                                    Cells
 ===============  ===================  ==========================================  =======
-Input unit       fpf_input            pixel register, validity, threshold,         1,000
+Input unit       fpf_input            pixel register, validity, threshold,         1,766
                                       position, markers, overrun, flush events
-Line buffer      fpf_linebuf          16 SRAM wrappers, address and write          2,500
+Line buffer      fpf_linebuf          16 SRAM wrappers, address and write            766
                                       pipelines, capture registers
-Window former    fpf_window           column assembly, 5x5 window, masks,          2,500
+Window former    fpf_window           column assembly, 5x5 window, masks,          3,536
                                       engine dispatch
-Fit engine       fpf_engine           one window per slot of 48 cycles, three      5,500
+Fit engine       fpf_engine           one window per slot of 48 cycles, three      9,075
                                       fits                                         each
-Solver           fpf_solver           shared 3x3 solve by Cramer's rule           15,000
-Output unit      fpf_output           decision, code, markers, output register       800
-Register port    fpf_regport,         request and acknowledge port, register       1,000
+Solver           fpf_solver           shared 3x3 solve by Cramer's rule           25,884
+Output unit      fpf_output           decision, code, markers, output register     1,183
+Register port    fpf_regport,         request and acknowledge port, register       1,072
                  fpf_regs             file
-Test             fpf_bist, fpf_test   memory BIST, scan access                     1,500
+Test             fpf_bist, fpf_test   memory BIST, scan access                       887
 ===============  ===================  ==========================================  =======
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
@@ -70,11 +73,11 @@ Event                       SRAM read   SRAM write   Window             Complete
 ==========================  ==========  ===========  =================  ============
 pixel, row 0 or 1           no          yes          unchanged          nothing
 pixel, row 2, column 0, 1   yes         yes          head register      nothing
-pixel, row >= 2, else       yes         yes          shift or head      see 3.2
+pixel, row >= 2, else       yes         yes          see section 6      see 3.2
 overrun pixel               no          no           as above, with an  see 3.2
                                                      invalid column
-flush, rows H and H + 1     yes         no           shift or head      see 3.2
-flush, row H + 2, col 0, 1  no          no           unchanged          see 3.2
+flush, rows H and H + 1     yes         no           see section 6      see 3.2
+flush, row H + 2, col 0, 1  no          no           empty column in M  see 3.2
 ==========================  ==========  ===========  =================  ============
 
 An event at (r, c) completes the window centered at (r - 2, c - 2) when
@@ -133,7 +136,18 @@ stored in line slot ``line_seq mod 4``. The next frame's row 0 takes the
 sequence number after the previous frame's last row, so it replaces the
 oldest row, which the flush's row H reads before it is written (section 5.3).
 The marker rules and the overrun rule are those of the interface
-specification, section 4. The flush events of a frame carry the positions
+specification, section 4. The spacing counter restarts at every cycle with
+``pix_in_valid`` high, dropped and held pixels included, and only pixels
+accepted into a frame are counted as overruns. Pixels are ignored and not
+counted while the input is held by a BIST run or scan mode. When a hold
+abandons a frame in mid-row, ``line_seq`` advances by one, so that the words
+of the partial row fail the tag check of the next frame's row 0. The latched
+line width resets to 640, and the cycle of the flush's last event counts as
+a cycle with the flush running.
+
+The threshold product is split in two cycles: two partial products are
+registered in cycle E+2, and their sum and clamp feed the write data
+registers in cycle E+3. The flush events of a frame carry the positions
 (H, 0) to (H + 2, 1) and the frame's own W.
 
 5 Line buffer
@@ -225,16 +239,17 @@ register M (oldest column first) and the first two columns of the current
 line in a head register. A column holds, for each of the rows r - 4 to r, the
 point's valid bit, depth and threshold. An event at column c >= 3 shifts its
 column into M. An event at column 2 loads M with two empty columns, the two
-head columns and its own column. Events at columns 0 and 1 write their
-column into the head register and leave M unchanged. An overrun pixel's
-column is all invalid.
+head columns and its own column. An event at column 0 or 1 shifts an empty
+column into M and writes its own column into the head register. An overrun
+pixel's column is all invalid. The window handed to an engine is always M,
+taken straight from its flip-flops.
 
-The window handed to an engine is M for an event at column c >= 2, M moved
-by one column (the newest position empty) for column 0, and by two columns
-for column 1. Points of rows outside 0 to H - 1 and of columns outside 0 to
-W - 1 are handed over as invalid. The flush's last two events therefore need
-no read and do not change M, and the next frame's (2, 0) and (2, 1) can
-arrive before them without disturbing their windows.
+Points of rows outside 0 to H - 1 and of columns outside 0 to W - 1 are
+handed over as invalid, with depth and threshold 0. The flush's last two
+events need no read and write nothing into the head register, so the next
+frame's (2, 0) and (2, 1) can arrive before them without disturbing their
+windows. The row count of the window former saturates at 4, and only a
+frame of three rows masks a row above row 0 during its flush.
 
 The window bus to the engines packs point p = 5 i + j (row i from the top,
 y = i - 2, column j from the left, x = j - 2) in bits [31 p + 30 : 31 p] as
