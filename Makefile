@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# Makefile  Chifeng-FPF build, from RTL to placed layout
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------- design
+DESIGN      ?= design.json
+TOP         := fpf
+BUILD       := build/fpf
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC         := $(wildcard constraints/*.sdc)
+MODES       := func shift bist
+
+SRAM        := RM_IHPSG13_1P_512x16_c2_bm_bist
+SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+export FPF_BUILD := $(BUILD)
+
+.PHONY: all synth floorplan place flow-ci checks check-floorplan eqcheck early picture clean FORCE
+all: place
+
+# ---------------------------------------------------------------- stamps
+# A stage is redone when the content of its inputs changes.  Each stage's
+# stamp holds a hash of its inputs and is rewritten only when that changes.
+define hash
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(2); echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+
+# ---------------------------------------------------------------- synthesis
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/1_synth.sum: FORCE
+	$(call hash,$@,$(DESIGN) $(RTL) $(SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON))
+
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sum
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD) constraints/fpf_func.sdc $(RTL) > $(LOGS)/1_synth.log 2>&1
+	@grep -E $(SYNTH_SUMMARY) $(LOGS)/1_synth.log
+
+# ---------------------------------------------------------------- layout stages
+# stage OUTPUT, SCRIPT, INPUT, MORE_INPUTS
+define stage
+$(STAMPS)/$(2).sum: $(3) FORCE
+	$$(call hash,$$@,$(3) flow/$(2).tcl $(4) $(FLOW_COMMON))
+
+$(1): $(STAMPS)/$(2).sum
+	$(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(LOGS)/$(2).log 2>&1
+endef
+
+$(eval $(call stage,$(BUILD)/2_1_floorplan.odb,2_1_floorplan,$(BUILD)/1_synth.v,))
+$(eval $(call stage,$(BUILD)/2_2_macro_place.odb,2_2_macro_place,$(BUILD)/2_1_floorplan.odb,))
+$(eval $(call stage,$(BUILD)/2_3_scan_swap.odb,2_3_scan_swap,$(BUILD)/2_2_macro_place.odb,flow/scan_rules.tcl))
+$(eval $(call stage,$(BUILD)/2_4_pin_place.odb,2_4_pin_place,$(BUILD)/2_3_scan_swap.odb,))
+$(eval $(call stage,$(BUILD)/2_floorplan.odb,2_5_pdn,$(BUILD)/2_4_pin_place.odb,flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/3_1_place_global.odb,3_1_place_global,$(BUILD)/2_floorplan.odb,$(SDC)))
+$(BUILD)/3_1_place_global.v: $(BUILD)/3_1_place_global.odb
+$(eval $(call stage,$(BUILD)/3_2_place_detail.odb,3_2_place_detail,$(BUILD)/3_1_place_global.odb,$(SDC) flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/3_3_place_report.txt,3_3_place_report,$(BUILD)/3_2_place_detail.odb,$(SDC)))
+
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_2_place_detail.odb $(BUILD)/3_3_place_report.txt
+	@cat $(BUILD)/3_3_place_report.txt
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_place_detail.def --netlist $(BUILD)/1_synth.v
+
+# ---------------------------------------------------------------- checks
+# Every mode's constraints against the placed design, then the floorplan
+# targets against the placed DEF and the settings.
+checks: $(BUILD)/3_1_place_global.odb
+	@for mode in $(MODES); do \
+	    FPF_CHECK_DB=$< FPF_MODE=$$mode $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(LOGS)/checks_$$mode.log 2>&1 \
+	        || { grep -E '^FAIL|Error' $(LOGS)/checks_$$mode.log; exit 1; }; \
+	    tail -1 $(LOGS)/checks_$$mode.log; \
+	done
+
+check-floorplan: $(BUILD)/3_1_place_global.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_1_place_global.def --netlist $(BUILD)/1_synth.v
+
+flow-ci: checks check-floorplan
+
+# ---------------------------------------------------------------- equivalence
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+# EQ_NETLIST=$(BUILD)/3_1_place_global.v checks the placed netlist instead.
+EQ_NETLIST ?= $(BUILD)/1_synth.v
+EQ      := $(BUILD)/equivalence
+EQ_REAL  = $(realpath $(BUILD))/equivalence
+space   := $(subst ,, )
+comma   := ,
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	$(SYNTH_REF) $(EQ)/in/ref.v $(RTL) > $(LOGS)/equivalence_ref.log 2>&1
+	cp $(EQ_NETLIST) $(EQ)/in/netlist.v
+	cp -r $(BUILD)/1_stages $(EQ)/in/stages
+	cp $(SLOW_LIBS) $(EQ)/in/
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'in/%',$(notdir $(SLOW_LIBS))))|g" \
+	    $(EQUIV_JOB) > $(EQ)/job.yaml
+	cd $(EQ_REAL) && $(EQUIV_RUN) job.yaml > $(EQ_REAL)/equivalence.out 2>&1; \
+	    status=$$?; tail -5 $(EQ_REAL)/equivalence.out; exit $$status
+
+# ---------------------------------------------------------------- early sign-off
+early: $(BUILD)/3_place.def
+	signoff run signoff/fpf.toml --early $(BUILD)/3_place.def --out build/signoff-early
+
+$(BUILD)/3_place.def: $(BUILD)/3_2_place_detail.odb
+	cp $(BUILD)/3_2_place_detail.def $@
+
+# ---------------------------------------------------------------- picture
+picture: doc/fpf_placed.png
+
+doc/fpf_placed.png: $(BUILD)/3_2_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FPF_DEF=$(BUILD)/3_2_place_detail.def FPF_PNG=$@ \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ---------------------------------------------------------------- housekeeping
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

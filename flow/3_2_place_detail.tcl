@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# 3_2_place_detail.tcl  Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $build_dir/3_1_place_global.odb
+read_sdc $mode_sdc(func)
+source $layer_rc_script
+set_thread_count $thread_count
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# ---------------------------------------------------------------- repair
+# Buffers for slew, capacitance and fanout, on the high-fanout resets and
+# enables above all, then setup repair on placement parasitics, before the
+# cells are legalized.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+source flow/supply.tcl
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $build_dir/3_2_place_detail.odb
+write_def $build_dir/3_2_place_detail.def

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Layout and synthesis settings by stage
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- design
+set design_top          fpf
+set build_dir           [expr {[info exists ::env(FPF_BUILD)] ? $::env(FPF_BUILD) : "build/fpf"}]
+set thread_count        4
+array set mode_sdc      {func constraints/fpf_func.sdc shift constraints/fpf_shift.sdc bist constraints/fpf_bist.sdc}
+
+# ---------------------------------------------------------------- technology
+# Cells come from the flow platform's views, which sign-off reads too, and
+# the SRAM from the kit, since the platform lacks this size.
+set platform_dir        $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef            $platform_dir/lef/sg13g2_tech.lef
+set cell_lef            $platform_dir/lef/sg13g2_stdcell.lef
+set sram_master         RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_lef            $sram_dir/lef/$sram_master.lef
+set slow_libs           [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                              $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+# The SRAM has no -40 C view; its fast corner is characterized at -55 C.
+set fast_libs           [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                              $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set layer_rc_script     $platform_dir/setRC.tcl
+set site_name           CoreSite
+set site_width          0.48
+set row_height          3.78
+# Metal1 to Metal5 tracks on the cells' grid: one a site across, nine a row.
+set track_x             {0.24 0.48}
+set track_y             {0.21 0.42}
+
+# ---------------------------------------------------------------- synthesis
+# Scan flip-flops are swapped in after the floorplan, and the clock gates
+# that the RTL instantiates are the only ones wanted.
+set dont_use_cells      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set clock_gate_cell     sg13g2_slgcp_1
+set tie_high            {sg13g2_tiehi L_HI}
+set tie_low             {sg13g2_tielo L_LO}
+
+# ---------------------------------------------------------------- floorplan
+set target_utilization  0.52
+set aspect_ratio        0.5
+set core_margin_x       4.80
+set core_margin_y       3.78
+
+# ---------------------------------------------------------------- macros
+# Each strip holds four slots of two banks, west to east by slot and bank
+# ({slot bank}).  Neighbours stand macro_spacing apart, and the gap for the
+# register port takes the place of one spacing in the middle.
+set macro_spacing       4.80
+set north_gap           163.20
+set macro_order         {{0 0} {0 1} {1 0} {1 1} gap {2 0} {2 1} {3 0} {3 1}}
+set north_orientation   R0
+set south_orientation   MX
+# Keep-out on the pin edge and on both sides of every macro.
+set halo_pin_edge       7.56
+set halo_side           2.40
+# Rows along the pin edges that global placement leaves free for the
+# capture registers' neighbours and the hold delay cells added later.
+set capture_band        15.12
+
+# ---------------------------------------------------------------- pins
+set pin_layer_west_east Metal3
+set pin_layer_north     Metal2
+set pin_pitch_west_east 5.04
+set pin_pitch_north     2.88
+set pin_width           0.20
+set pin_depth           0.80
+
+# ---------------------------------------------------------------- power grid
+set rail_width          0.44
+set macro_strap_layer   Metal5
+set macro_strap_width   2.00
+set macro_strap_pitch   10.00
+set vertical_layer      TopMetal1
+set vertical_width      5.00
+set vertical_spacing    5.00
+set vertical_pairs      24
+set horizontal_layer    TopMetal2
+set horizontal_width    5.00
+set horizontal_spacing  5.00
+set horizontal_pitch    60.00
+set tap_layer           TopMetal2
+set tap_height          10.00
+# Tap positions as fractions of the block width.
+set vdd_taps            {north {1/6 1/2 5/6} south {1/3 2/3}}
+set vss_taps            {north {1/3 2/3} south {1/6 1/2 5/6}}
+
+# ---------------------------------------------------------------- scan
+set scan_swap           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                         sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+# The unchained access path: port interface, synchronizers, test controller,
+# reset synchronizers and the clk side of the handshake in the register file.
+set scan_exclude        {u_regport.* u_test.* *u_reset_sync* *_sync.* u_regs.core_ready_q*
+                         u_regs.req_seen_q* u_regs.write_strobe_q* u_regs.rdata_hold_q*}
+
+# ---------------------------------------------------------------- placement
+set signal_layers       Metal1-Metal5
+set place_density       0.62
+set timing_driven       1
+set routability_driven  1
+
+# ---------------------------------------------------------------- routing estimate
+# Share of each layer's tracks held back from the congestion estimate.
+set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
