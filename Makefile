@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/xcheck.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -24,7 +25,8 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 export FPF_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place flow-ci checks check-floorplan eqcheck early picture clean FORCE
+.PHONY: all synth floorplan place flow-ci checks check-floorplan eqcheck early picture clean FORCE \
+        function model-test ci
 all: place
 
 # ---------------------------------------------------------------- stamps
@@ -122,6 +124,35 @@ picture: doc/fpf_placed.png
 doc/fpf_placed.png: $(BUILD)/3_2_place_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FPF_DEF=$(BUILD)/3_2_place_detail.def FPF_PNG=$@ \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ---------------------------------------------------------------- verification
+# The sign-off command judges the RTL and the testbench; each group gets its
+# own output folder, because a run empties its folder first.
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/fpf.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-function
+
+model-test:
+	python3 -m pytest -q model/test_fpf_model.py
+	python3 model/fpf_model.py --check tests/cases
+
+# ---------------------------------------------------------------- continuous integration
+# The README's test command: function checks, the reference model, the flow
+# through global placement with its checks, equivalence and early sign-off.
+CI_STEPS := model-test function flow-ci eqcheck early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------- housekeeping
 clean:
