@@ -55,6 +55,7 @@
   "bench": {
     "top": "fpf_tb",
     "files": [
+      "tb/fpf_tb_pkg.sv",
       "tb/fpf_tb.sv"
     ],
     "inc": [],
