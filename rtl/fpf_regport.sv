@@ -55,6 +55,16 @@ module fpf_regport (
 
   assign port_ready = reg_reset_sync_n & core_reset_sync_n;
 
+  // A core reset clears the acknowledge toggle at the same time as it
+  // reaches u_core_reset_sync. The toggle gets one stage more, so the port
+  // is cleared before a toggle changed by the reset can look like an
+  // acknowledge.
+  logic ack_toggle_late_q;
+
+  always_ff @(posedge reg_clk) begin
+    ack_toggle_late_q <= ack_toggle_sync;
+  end
+
   // --------------------------------------------------------------------------
   // Request and acknowledge
   // --------------------------------------------------------------------------
@@ -70,7 +80,7 @@ module fpf_regport (
   logic        accept;
   logic        complete;
 
-  assign toggles_equal = (ack_toggle_sync == req_toggle_q);
+  assign toggles_equal = (ack_toggle_late_q == req_toggle_q);
   assign accept        = reg_req & ~pending_q & ~ack_q & toggles_equal;
   assign complete      = pending_q & toggles_equal;
 

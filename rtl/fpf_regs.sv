@@ -138,10 +138,10 @@ module fpf_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge access_rst_n) begin
-    if (!access_rst_n) begin
-      rdata_hold_q <= 16'd0;
-    end else if (start && !req_write) begin
+  // The read data is held through a core reset, because the port can still
+  // take an acknowledge that crossed just before the reset.
+  always_ff @(posedge clk) begin
+    if (start && !req_write) begin
       rdata_hold_q <= read_data;
     end
   end
