@@ -424,6 +424,13 @@ holds its old or its new value. The ``clk`` side is cleared within three
 ``clk`` cycles of the assertion, before the ``reg_clk`` side clears its
 toggle (at least two ``reg_clk`` edges), so no toggle is left unequal.
 
+A core reset clears the acknowledge toggle at the moment that it reaches
+the ``reg_clk`` side's synchronizer. The acknowledge toggle therefore passes
+three flip-flops on the ``reg_clk`` side and the reset two, so the port is
+cleared before a toggle changed by the reset can be taken for an
+acknowledge. The read data is held through a core reset, because an
+acknowledge that crossed just before the reset can still be taken.
+
 The minimum lengths follow from this. For ``rst_n``, the ``reg_clk`` side
 must see the reset and clear its toggle before the core leaves reset:
 two synchronizer edges and one clearing edge are 3 ``reg_clk`` periods

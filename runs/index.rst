@@ -1,0 +1,23 @@
+.. ----------------------------------------------------------------------------
+.. index.rst  Chifeng-FPF run table
+.. ----------------------------------------------------------------------------
+
+======================
+Chifeng-FPF run table
+======================
+
+Every run that decided something is listed below, with its record. Slack is
+at the slow corner in mode ``func``, hold with the clocks that the stage
+had, congestion as global-route places and tracks over capacity, and area
+as standard-cell area.
+
+====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
+Run   Stage reached        Commit      WNS ns    TNS ns    Hold ns           Congestion  DRC    Area um²
+====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
+R01   synthesis, 2 and 3   c5404c6     +0.17     -         -                 -           -      798,121
+      engines                          (est.)                                                   (2 engines)
+R02   detailed placement   96c02ce     +0.515    0         -0.268 (ideal)    8 / 8       -      959,395
+====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
+
+The records are *R01 Trial synthesis with two and three engines* and *R02
+First placement of the design*.
