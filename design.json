@@ -70,6 +70,7 @@
       "+test=small",
       "+test=overrun",
       "+test=overlap",
+      "+test=sparse",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_port",

@@ -79,10 +79,10 @@ DR-12  serious   Restarting the line slot at      ``line_seq`` continues across 
                  a row that the flush still       row 0 replaces the oldest row.  lines
                  needed when H is not a multiple
                  of 4.
-DR-13  serious   A next-frame write could meet a  A write waits one cycle when a  ``overlap``, ``wide``;
-                 flush read on one SRAM, and      read of its bank parity is at   assertion of one access
-                 pixel (2, 0) could shift the     the pins; columns 0 and 1 go    per macro and cycle in
-                 window before the last flush     to a head register and the      the front-end unit test
+DR-13  serious   A next-frame write could meet a  A write waits one cycle when a  ``sparse`` (252 writes
+                 flush read on one SRAM, and      read of its bank parity is at   wait), ``overlap`` (pixel
+                 pixel (2, 0) could shift the     the pins; columns 0 and 1 go    (2, 0) between the last
+                 window before the last flush     to a head register and the      two flush events)
                  window was handed over.          last flush events do not
                                                   change the window.
 DR-14  serious   Unit weights in the plain fit    Valid points of the plain fit   model unit tests (corner

@@ -160,31 +160,38 @@ def determinant(moments):
     return cofactors(moments)[-1]
 
 
+def numerators(moments):
+    sz, sxz, syz = moments[6:9]
+    c00, c01, c02, c11, c12, c22, _ = cofactors(moments)
+    return (c00 * sz + c01 * sxz + c02 * syz,
+            c01 * sz + c11 * sxz + c12 * syz,
+            c02 * sz + c12 * sxz + c22 * syz)
+
+
+def normalize(d):
+    n = d.bit_length() - 1
+    if n >= 15:
+        return n, d >> (n - 15)
+    return n, d << (15 - n)
+
+
+def quotient(numerator, reciprocal, n):
+    rounded = (numerator * reciprocal + (1 << (n + 11))) >> (n + 12)
+    return clamp_plane(rounded)
+
+
 def solve(moments, det_floor, min_support):
-    sw, sz, sxz, syz = moments[0], moments[6], moments[7], moments[8]
-    c00, c01, c02, c11, c12, c22, d = cofactors(moments)
-
-    # numerators
-    na = c00 * sz + c01 * sxz + c02 * syz
-    nb = c01 * sz + c11 * sxz + c12 * syz
-    nc = c02 * sz + c12 * sxz + c22 * syz
-
+    sw = moments[0]
+    d = determinant(moments)
     if d == 0 or d < 64 * det_floor or sw < min_support:
         return Plane(0, 0, 0, True)
 
     # one reciprocal of the normalized determinant
-    n = d.bit_length() - 1
-    if n >= 15:
-        normalized = d >> (n - 15)
-    else:
-        normalized = d << (15 - n)
+    n, normalized = normalize(d)
     reciprocal = (1 << 31) // normalized
-
-    def quotient(numerator):
-        rounded = (numerator * reciprocal + (1 << (n + 11))) >> (n + 12)
-        return clamp_plane(rounded)
-
-    return Plane(quotient(na), quotient(nb), quotient(nc), False)
+    na, nb, nc = numerators(moments)
+    return Plane(quotient(na, reciprocal, n), quotient(nb, reciprocal, n),
+                 quotient(nc, reciprocal, n), False)
 
 # ----------------------------------------------------------------------------
 # Fit engine
@@ -231,7 +238,7 @@ def reweight(points, plane, center_depth, weight_table, intervals=None):
     return weights
 
 
-def fit_window(points, registers, intervals=None):
+def fit_window(points, registers, intervals=None, sums=None):
     center_depth = points[CENTER].depth
     weight_table = registers.weights
 
@@ -241,6 +248,8 @@ def fit_window(points, registers, intervals=None):
         if fit > 0:
             weights = reweight(points, planes[-1], center_depth, weight_table, intervals)
         moments = accumulate(points, weights, center_depth)
+        if sums is not None:
+            sums.append(moments)
         planes.append(solve(moments, registers.det_floor, registers.min_support))
     return planes
 
@@ -963,7 +972,130 @@ def case_overlap():
         pixels, expected={"overruns": 0, "marker_errors": 0})
 
 
-CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap]
+# ----------------------------------------------------------------------------
+# Sparse case: islands of a few points
+# ----------------------------------------------------------------------------
+
+# 2^31 leaves a remainder below this after division by the mantissa, so the
+# reciprocal's last restoring steps decide by a small margin
+TIE_REMAINDER = 512
+
+
+def island_shape(random, height, width, row, column):
+    free = [(x, y) for x, y in OFFSETS
+            if (x or y) and 0 <= row + y < height and 0 <= column + x < width]
+    chosen = []
+    for _ in range(random.between(3, 6)):
+        chosen.append(free.pop(random.below(len(free))))
+    return chosen
+
+
+def island_points(island, registers):
+    points = []
+    for offset in OFFSETS:
+        if offset in island:
+            depth, amplitude = island[offset]
+            valid = depth_valid(depth, amplitude, registers.amp_min)
+            points.append(Point(valid, depth, threshold(amplitude, registers.thr_scale)))
+        else:
+            points.append(EMPTY)
+    return points
+
+
+def island_reciprocal(points, registers):
+    sums = []
+    planes = fit_window(points, registers, sums=sums)
+    if any(plane.singular for plane in planes):
+        return None
+    n, normalized = normalize(determinant(sums[-1]))
+    if (1 << 31) % normalized >= TIE_REMAINDER:
+        return None
+    return planes[-1], sums[-1], n, (1 << 31) // normalized
+
+
+def exposes_reciprocal(points, registers):
+    found = island_reciprocal(points, registers)
+    if found is None:
+        return False
+    plane, sums, n, reciprocal = found
+    center = points[CENTER]
+    outcome = decide(True, center, plane.a, registers)
+    lower = quotient(numerators(sums)[0], reciprocal - 1, n)
+    return outcome[0] == REPLACED and decide(True, center, lower, registers) != outcome
+
+
+def island_depths(random, shape, amplitudes, plane, offset):
+    base, slope_x, slope_y = plane
+    depths = {(0, 0): base + offset + random.between(-3, 3)}
+    for x, y in shape:
+        depths[(x, y)] = base + slope_x * x + slope_y * y + random.between(-2, 2)
+    return {point: (min(max(depth, 1), DEPTH_MAX), amplitudes[point]) for point, depth in depths.items()}
+
+
+def place_island(random, frame, row, column, registers):
+    height = len(frame)
+    width = len(frame[0])
+    while True:
+        shape = island_shape(random, height, width, row, column)
+        plane = (random.between(1500, 12000), random.between(-40, 40), random.between(-40, 40))
+        amplitudes = {offset: random.between(60, 200) for offset in shape + [(0, 0)]}
+        center_threshold = threshold(amplitudes[(0, 0)], registers.thr_scale)
+        offset = random.between(center_threshold, 6 * center_threshold)
+        if random.chance(1, 2):
+            offset = -offset
+
+        # first a determinant with a close reciprocal, then depths whose
+        # replaced depth changes if the reciprocal is one lower
+        island = island_depths(random, shape, amplitudes, plane, offset)
+        if island_reciprocal(island_points(island, registers), registers) is None:
+            continue
+        for _ in range(200):
+            island = island_depths(random, shape, amplitudes, plane, offset)
+            if exposes_reciprocal(island_points(island, registers), registers):
+                break
+        else:
+            continue
+
+        for y in range(-2, 3):
+            for x in range(-2, 3):
+                if 0 <= row + y < height and 0 <= column + x < width:
+                    frame[row + y][column + x] = island.get((x, y), (0, frame[row + y][column + x][1]))
+        return
+
+
+def case_sparse():
+    random = Random(0x53504152)
+    width = 64
+    config = [(LINE_WIDTH, width), (MIN_SUPPORT, 15), (DET_FLOOR, 1), (DECISION, 0xF1)]
+    registers = Registers()
+    apply_writes(registers, config)
+
+    pixels = []
+    start = SPACING
+    for height in (9, 10, 6):
+        frame = scene_frame(random, width, height, 2, invalid=(1, 4))
+        for index, row in enumerate(range(2, height - 2, 4)):
+            for column in range(3 + 6 * (index % 2), width - 2, 12):
+                place_island(random, frame, row, column, registers)
+        pixels += frame_stream(frame, start, every(SPACING))
+        start = pixels[-1].cycle + 71
+    return Case("sparse", [
+        "W = 64, three frames of H = 9, 10 and 6, one pixel every 24 cycles. The next frame's",
+        "sof comes 71 cycles after each eof, so its pixels arrive one cycle before a flush",
+        "event, and a pixel's write waits for that event's read when both use the same bank.",
+        "The waiting rows use line slots 1 and 2 in the second frame, 3 and 0 in the third.",
+        "More than half of the pixels are invalid, so many windows hold few points and some",
+        "fits turn singular only after reweighting. Islands are centered in row 2 at columns",
+        "3 + 12 k and in row 6 at columns 9 + 12 k: 3 to 6 low-amplitude points near a plane",
+        "and a center off it, with the rest of the 5 x 5 window invalid. Each island's last",
+        "fit has a determinant whose reciprocal lies just above an integer (2^31 mod Dn below",
+        "512), and its replaced depth would change if the reciprocal were one lower.",
+        "Registers: LINE_WIDTH = 64, MIN_SUPPORT = 15, DET_FLOOR = 1 (determinants from 64),",
+        "DECISION = 0xF1 (pass below half a threshold, replace below 7.5 thresholds)."],
+        pixels, config=config, expected={"overruns": 0, "marker_errors": 0})
+
+
+CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse]
 
 # ----------------------------------------------------------------------------
 # Case generation and check

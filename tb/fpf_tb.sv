@@ -1959,7 +1959,7 @@ module fpf_tb;
     wait_cycles(8);
 
     case (test_name)
-      "workload", "wide", "small", "overrun", "overlap": run_case_test(test_name);
+      "workload", "wide", "small", "overrun", "overlap", "sparse": run_case_test(test_name);
       "registers":  run_registers();
       "reset_core": run_reset_core();
       "reset_port": run_reset_port();
