@@ -15,6 +15,9 @@ SYNTH_REF       = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --t
 PNR            := laypnr
 PNR_FLAGS      := -exit
 PNR_VERSION    := $(shell $(PNR) -version 2>/dev/null | head -1)
+# Options that only laypnr takes, which the flow's scripts add through hooks.
+PNR_HOOKS      := tools/layout_hooks.tcl
+export FPF_LAYOUT_HOOKS := $(PNR_HOOKS)
 
 # ---------------------------------------------------------------- equivalence
 EQUIV          := eqcheck
