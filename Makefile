@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# Makefile  Chifeng-FPF build, from RTL to placed layout
+# Makefile  Chifeng-FPF build, from RTL to GDS
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/scan.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -25,9 +26,9 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 export FPF_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place flow-ci checks check-floorplan eqcheck early picture clean FORCE \
-        function model-test ci
-all: place
+.PHONY: all synth floorplan place cts route final gds flow-ci checks check-floorplan eqcheck eqcheck-scan \
+        early picture clean FORCE function model-test ci
+all: gds
 
 # ---------------------------------------------------------------- stamps
 # A stage is redone when the content of its inputs changes.  Each stage's
@@ -38,7 +39,7 @@ define hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(PNR_HOOKS)
 
 # ---------------------------------------------------------------- synthesis
 synth: $(BUILD)/1_synth.v
@@ -67,13 +68,39 @@ $(eval $(call stage,$(BUILD)/2_4_pin_place.odb,2_4_pin_place,$(BUILD)/2_3_scan_s
 $(eval $(call stage,$(BUILD)/2_floorplan.odb,2_5_pdn,$(BUILD)/2_4_pin_place.odb,flow/supply.tcl))
 $(eval $(call stage,$(BUILD)/3_1_place_global.odb,3_1_place_global,$(BUILD)/2_floorplan.odb,$(SDC)))
 $(BUILD)/3_1_place_global.v: $(BUILD)/3_1_place_global.odb
-$(eval $(call stage,$(BUILD)/3_2_place_detail.odb,3_2_place_detail,$(BUILD)/3_1_place_global.odb,$(SDC) flow/supply.tcl))
-$(eval $(call stage,$(BUILD)/3_3_place_report.txt,3_3_place_report,$(BUILD)/3_2_place_detail.odb,$(SDC)))
+$(eval $(call stage,$(BUILD)/3_2_scan_stitch.odb,3_2_scan_stitch,$(BUILD)/3_1_place_global.odb,))
+$(BUILD)/3_2_scan_stitch.v: $(BUILD)/3_2_scan_stitch.odb
+$(eval $(call stage,$(BUILD)/3_3_place_detail.odb,3_3_place_detail,$(BUILD)/3_2_scan_stitch.odb,$(SDC) flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/3_4_place_report.txt,3_4_place_report,$(BUILD)/3_3_place_detail.odb,$(SDC)))
+$(eval $(call stage,$(BUILD)/4_cts.odb,4_cts,$(BUILD)/3_3_place_detail.odb,$(SDC) flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/5_1_grt.odb,5_1_grt,$(BUILD)/4_cts.odb,$(SDC) flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/5_2_route.odb,5_2_route,$(BUILD)/5_1_grt.odb,$(SDC) flow/supply.tcl))
+$(eval $(call stage,$(BUILD)/6_final.odb,6_final,$(BUILD)/5_2_route.odb,$(SDC) flow/supply.tcl))
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 floorplan: $(BUILD)/2_floorplan.odb
-place: $(BUILD)/3_2_place_detail.odb $(BUILD)/3_3_place_report.txt
-	@cat $(BUILD)/3_3_place_report.txt
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_place_detail.def --netlist $(BUILD)/1_synth.v
+place: $(BUILD)/3_3_place_detail.odb $(BUILD)/3_4_place_report.txt
+	@cat $(BUILD)/3_4_place_report.txt
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_place_detail.def --netlist $(BUILD)/1_synth.v
+cts: $(BUILD)/4_cts.odb
+	@cat $(BUILD)/4_cts.txt
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+	@cat $(BUILD)/6_final.txt
+gds: $(BUILD)/6_final.gds
+
+# ---------------------------------------------------------------- GDS
+# The routed DEF is merged with the drawn cells and SRAMs by KLayout, with
+# every LEF named, since the reader would otherwise look beside the DEF.
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_KIT)/lef/$(SRAM).lef
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(BUILD)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(LOGS)/6_gds.log 2>&1
+	@tail -1 $(LOGS)/6_gds.log
 
 # ---------------------------------------------------------------- checks
 # Every mode's constraints against the placed design, then the floorplan
@@ -111,19 +138,33 @@ eqcheck: $(EQ_NETLIST)
 	cd $(EQ_REAL) && $(EQUIV_RUN) job.yaml > $(EQ_REAL)/equivalence.out 2>&1; \
 	    status=$$?; tail -5 $(EQ_REAL)/equivalence.out; exit $$status
 
+# The stitched netlist is compared with scan held inactive: a copy has the
+# scan enable tied low and each chain link fed from its head again, so
+# that the SCAN_OUT word reads as in the RTL.
+EQ_SCAN_DB ?= $(BUILD)/3_2_scan_stitch.odb
+
+eqcheck-scan: $(EQ_SCAN_DB)
+	FPF_HOLD_DB=$(EQ_SCAN_DB) FPF_HOLD_NETLIST=$(BUILD)/scan_held.v \
+	    $(PNR) $(PNR_FLAGS) flow/scan_hold.tcl > $(LOGS)/scan_hold.log 2>&1
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/scan_held.v
+
 # ---------------------------------------------------------------- early sign-off
 early: $(BUILD)/3_place.def
 	signoff run signoff/fpf.toml --early $(BUILD)/3_place.def --out build/signoff-early
 
-$(BUILD)/3_place.def: $(BUILD)/3_2_place_detail.odb
-	cp $(BUILD)/3_2_place_detail.def $@
+$(BUILD)/3_place.def: $(BUILD)/3_3_place_detail.odb
+	cp $(BUILD)/3_3_place_detail.def $@
 
 # ---------------------------------------------------------------- picture
-picture: doc/fpf_placed.png
+picture: doc/fpf_placed.png doc/fpf_routed.png
 
-doc/fpf_placed.png: $(BUILD)/3_2_place_detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FPF_DEF=$(BUILD)/3_2_place_detail.def FPF_PNG=$@ \
+doc/fpf_placed.png: $(BUILD)/3_3_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FPF_DEF=$(BUILD)/3_3_place_detail.def FPF_PNG=$@ \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+doc/fpf_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FPF_DEF=$(BUILD)/6_final.def FPF_PNG=$@ \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 # ---------------------------------------------------------------- verification
 # The sign-off command judges the RTL and the testbench; each group gets its

@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------- design
 set design_top          fpf
 set build_dir           [expr {[info exists ::env(FPF_BUILD)] ? $::env(FPF_BUILD) : "build/fpf"}]
-set thread_count        4
+set thread_count        [expr {[info exists ::env(FPF_THREADS)] ? $::env(FPF_THREADS) : 4}]
 array set mode_sdc      {func constraints/fpf_func.sdc shift constraints/fpf_shift.sdc bist constraints/fpf_bist.sdc}
 
 # ---------------------------------------------------------------- technology
@@ -94,6 +94,9 @@ set scan_swap           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2
 # reset synchronizers and the clk side of the handshake in the register file.
 set scan_exclude        {u_regport.* u_test.* *u_reset_sync* *_sync.* u_regs.core_ready_q*
                          u_regs.req_seen_q* u_regs.write_strobe_q* u_regs.rdata_hold_q*}
+# Chains are stitched in bands of this many rows.
+set scan_chains         16
+set scan_band_rows      2
 
 # ---------------------------------------------------------------- placement
 set signal_layers       Metal1-Metal5
@@ -101,6 +104,45 @@ set place_density       0.62
 set timing_driven       1
 set routability_driven  1
 
-# ---------------------------------------------------------------- routing estimate
-# Share of each layer's tracks held back from the congestion estimate.
+# ---------------------------------------------------------------- clock tree
+# The IHP cells allow a fanout of 8, on clock nets too.
+set cts_cluster_size    8
+set cts_max_skew        0.15
+# The SRAM clock pins get a tree of their own, built after the register
+# tree and padded with delay cells until they run this far ahead of the
+# registers' mean arrival at the slow corner.  Its root stands this far
+# inside the clock port, and each leaf buffer drives this many SRAMs.
+set sram_clock_lead     0.50
+set sram_root_offset    10.0
+set sram_clock_buffer   sg13g2_buf_16
+set sram_leaf_srams     4
+set sram_clock_delay    sg13g2_buf_2
+set sram_delay_limit    12
+
+# ---------------------------------------------------------------- timing repair
+# The repairs from the clock tree on read the bist mode's constraints,
+# which leave scan enable and BIST enable free, and free scan mode too.
+# Shift paths, the reset synchronizer's bypass and the BIST paths are then
+# repaired with the functional ones, at the functional period.
+set repair_mode         bist
+set repair_free_pins    {u_test.scan_mode_q$_DFF_PP0_/Q}
+set hold_margin         0.10
+set sram_hold_delay     sg13g2_dlygate4sd1_1
+
+# ---------------------------------------------------------------- routing
+# Share of each layer's tracks held back from global routing, which
+# leaves the crowded lower layers room for the detailed router.
 set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_round_limit 3
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------- tool hooks
+# Options that only the installed layout tool takes come from a hook file
+# that the make include names; without it the commands run plain.
+proc tool_options {command} {
+    return {}
+}
+if {[info exists ::env(FPF_LAYOUT_HOOKS)]} {
+    source $::env(FPF_LAYOUT_HOOKS)
+}

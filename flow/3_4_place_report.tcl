@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# 3_3_place_report.tcl  Placed timing by unit and routing congestion
+# 3_4_place_report.tcl  Placed timing by unit and routing congestion
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/3_2_place_detail.odb
+read_db $build_dir/3_3_place_detail.odb
 read_sdc $mode_sdc(func)
 source $layer_rc_script
 set_thread_count $thread_count
@@ -23,9 +23,8 @@ proc unit_of {pin_name} {
 }
 
 # ---------------------------------------------------------------- critical flops
-# Every endpoint within near_critical of failing is listed by its unit.
-# Until the chains are stitched every SCD pin shares its flop's D net, so
-# each flop is counted once, at its worst pin.
+# Every endpoint within near_critical of failing is listed by its unit,
+# and each flop is counted once, at its worst pin.
 set near_critical 1.0
 set setup_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
                      -endpoint_path_count 1 -slack_max $near_critical]
@@ -73,7 +72,7 @@ dict for {flop row} $flops {
 }
 
 # ---------------------------------------------------------------- report
-set report [open $build_dir/3_3_place_report.txt w]
+set report [open $build_dir/3_4_place_report.txt w]
 puts $report "Setup at the slow corner, functional mode, placement parasitics"
 puts $report [format "  %-28s %10.3f ns" "worst slack" [worst_slack -max]]
 puts $report [format "  %-28s %10.3f ns" "total negative slack" [total_negative_slack -max]]
@@ -105,26 +104,26 @@ puts $report ""
 close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $build_dir/3_3_setup_paths.txt
+    > $build_dir/3_4_setup_paths.txt
 
 # ---------------------------------------------------------------- congestion
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $build_dir/3_3_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/3_4_congestion.rpt
 
 set places 0
 set excess 0
-foreach line [split [read [open $build_dir/3_3_congestion.rpt]] \n] {
+foreach line [split [read [open $build_dir/3_4_congestion.rpt]] \n] {
     if {[regexp {congestion:(\d+)} $line -> over]} {
         incr places
         incr excess $over
     }
 }
-set report [open $build_dir/3_3_place_report.txt a]
+set report [open $build_dir/3_4_place_report.txt a]
 puts $report "Global routing estimate"
 puts $report [format "  %-28s %10d" "congested places" $places]
 puts $report [format "  %-28s %10d" "tracks over capacity" $excess]
 close $report
 
-puts [read [open $build_dir/3_3_place_report.txt]]
+puts [read [open $build_dir/3_4_place_report.txt]]

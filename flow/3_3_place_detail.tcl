@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# 3_2_place_detail.tcl  Electrical repair and legal placement
+# 3_3_place_detail.tcl  Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/3_1_place_global.odb
+read_db $build_dir/3_2_scan_stitch.odb
 read_sdc $mode_sdc(func)
 source $layer_rc_script
 set_thread_count $thread_count
@@ -12,9 +12,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
 # ---------------------------------------------------------------- repair
-# Buffers for slew, capacitance and fanout, on the high-fanout resets and
-# enables above all, then setup repair on placement parasitics, before the
-# cells are legalized.
+# A buffer on every switching port, then buffers for slew, capacitance and
+# fanout, on the high-fanout resets and enables above all, then setup
+# repair on placement parasitics, before the cells are legalized.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -27,5 +28,5 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db  $build_dir/3_2_place_detail.odb
-write_def $build_dir/3_2_place_detail.def
+write_db  $build_dir/3_3_place_detail.odb
+write_def $build_dir/3_3_place_detail.def
