@@ -171,7 +171,7 @@ doc/fpf_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 # own output folder, because a run empties its folder first.
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/fpf.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-function
@@ -179,6 +179,29 @@ function:
 model-test:
 	python3 -m pytest -q model/test_fpf_model.py
 	python3 model/fpf_model.py --check tests/cases
+
+# ---------------------------------------------------------------- sign-off
+# Every stage to GDS, the whole sign-off run, then the project's own checks
+# of what the command does not measure. Each step runs even when an earlier
+# one fails, and the target fails unless the verdict is SIGNOFF PASS and
+# every own check passes.
+SIGNOFF_OUT := build/signoff/fpf
+SIGNOFF_FLAGS ?=
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+
+signoff: gds
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(LOGS)/signoff.log; \
+	tail -1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "FAILED: sign-off verdict"; failed=1; }; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --netlist $(BUILD)/1_synth.v \
+	    || { echo "FAILED: floorplan targets"; failed=1; }; \
+	python3 scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(BUILD)/6_final.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) \
+	    || { echo "FAILED: current density"; failed=1; }; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || { echo "FAILED: four-state reset check"; failed=1; }; \
+	$(MAKE) --no-print-directory scan-sim || { echo "FAILED: scan shift simulation"; failed=1; }; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command: function checks, the reference model, the flow

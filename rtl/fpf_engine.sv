@@ -206,7 +206,13 @@ module fpf_engine (
   logic [4:0][13:0]   residual_depths;
   logic signed [22:0] residual_q [5];
 
-  assign residual_depths = depth_grid[bounded_row(residual_row_q)];
+  // The row index is a signal of its own, not a call inside the index,
+  // because a simulator built for line coverage can mistake the call for a
+  // side effect and select the wrong row.
+  logic [2:0] residual_row;
+
+  assign residual_row    = bounded_row(residual_row_q);
+  assign residual_depths = depth_grid[residual_row];
 
   for (genvar j = 0; j < 5; j++) begin : g_residual
     logic signed [22:0] residual;
@@ -232,9 +238,12 @@ module fpf_engine (
   logic [3:0]         weight_q [5];
   logic signed [14:0] depth_q [5];
 
-  assign select_depths     = depth_grid[bounded_row(select_row_q)];
-  assign select_thresholds = threshold_grid[bounded_row(select_row_q)];
-  assign select_valids     = valid_grid[bounded_row(select_row_q)];
+  logic [2:0] select_row;
+
+  assign select_row        = bounded_row(select_row_q);
+  assign select_depths     = depth_grid[select_row];
+  assign select_thresholds = threshold_grid[select_row];
+  assign select_valids     = valid_grid[select_row];
 
   for (genvar j = 0; j < 5; j++) begin : g_weight
     logic [15:0] threshold;
