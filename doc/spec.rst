@@ -505,3 +505,22 @@ edge and 1/6, 1/2 and 5/6 on the south edge. Static drop is held to 1.6% of
 the supply per rail at the stress run's power, which is 2% at 1.25 times that
 power. Current density is held under 70% of the technology's DC limit in
 every strap, via and tap.
+
+12 RTL freeze
+=============
+
+The RTL is frozen from commit 709cf5e on, and the outline with it. The
+outline follows from 52% utilization of the synthesized cell and macro area
+(821,201 um² of standard cells and 724,949 um² of SRAM) at an aspect of
+about 2:1, as given below. The supply taps at the fractions of section 11
+then stand at the coordinates given in *Chifeng-FPF integration notes*,
+section 3. A later change of the RTL needs a reason from a report, a review
+or a failing test.
+
+======  ==========================
+Item    Size
+======  ==========================
+Die     2444.16 x 1228.50 um
+Core    2434.56 x 1220.94 um
+======  ==========================
+

@@ -17,7 +17,10 @@ Run   Stage reached        Commit      WNS ns    TNS ns    Hold ns           Con
 R01   synthesis, 2 and 3   c5404c6     +0.17     -         -                 -           -      798,121
       engines                          (est.)                                                   (2 engines)
 R02   detailed placement   96c02ce     +0.515    0         -0.268 (ideal)    8 / 8       -      959,395
+R03   routed, whole        7ab55bc     +0.616    0         +0.089            0           0      995,569
+      sign-off
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
-The records are *R01 Trial synthesis with two and three engines* and *R02
-First placement of the design*.
+The records are *R01 Trial synthesis with two and three engines*, *R02
+First placement of the design* and *R03 First routed layout and whole
+sign-off run*.
