@@ -16,7 +16,7 @@ foreach layer {Metal1 Metal5 TopMetal1 TopMetal2} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 
-# About 1,600 pixels across the die.
+# About 800 pixels across the die.
 set die [[ord::get_db_block] getDieArea]
-set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1600}]
+set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 800}]
 save_image -resolution $microns_per_pixel {*}$hidden $::env(FPF_PNG)
