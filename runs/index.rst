@@ -19,8 +19,10 @@ R01   synthesis, 2 and 3   c5404c6     +0.17     -         -                 -  
 R02   detailed placement   96c02ce     +0.515    0         -0.268 (ideal)    8 / 8       -      959,395
 R03   routed, whole        7ab55bc     +0.616    0         +0.089            0           0      995,569
       sign-off
+R04   clean rebuild,       709cf5e     +0.616    0         +0.089            0           0      995,569
+      SIGNOFF PASS
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
-First placement of the design* and *R03 First routed layout and whole
-sign-off run*.
+First placement of the design*, *R03 First routed layout and whole
+sign-off run* and *R04 Clean rebuild and whole sign-off run*.
