@@ -201,6 +201,7 @@ signoff: gds
 	    || { echo "FAILED: current density"; failed=1; }; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || { echo "FAILED: four-state reset check"; failed=1; }; \
 	$(MAKE) --no-print-directory scan-sim || { echo "FAILED: scan shift simulation"; failed=1; }; \
+	$(MAKE) --no-print-directory bist-grid || { echo "FAILED: grid with one line slot under BIST"; failed=1; }; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- continuous integration
@@ -223,3 +224,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ---------------------------------------------------------------- hand-off and grid under BIST
+# Included last, because its rules use the paths set above.
+include flow/handoff.mk
