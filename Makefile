@@ -26,7 +26,7 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 export FPF_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route final gds flow-ci checks check-floorplan eqcheck eqcheck-scan \
+.PHONY: all synth floorplan place cts route final gds flow-ci checks check-floorplan eqcheck eqcheck-scan check-chains \
         early picture clean FORCE function model-test ci
 all: gds
 
@@ -115,7 +115,10 @@ checks: $(BUILD)/3_1_place_global.odb
 check-floorplan: $(BUILD)/3_1_place_global.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_1_place_global.def --netlist $(BUILD)/1_synth.v
 
-flow-ci: checks check-floorplan
+check-chains: $(BUILD)/3_2_scan_stitch.odb
+	python3 scripts/check_chains.py $(BUILD)/3_2_scan_chains.txt --netlist $(BUILD)/3_2_scan_stitch.v
+
+flow-ci: checks check-floorplan check-chains
 
 # ---------------------------------------------------------------- equivalence
 # The checker refuses paths through links and inputs in its own folder, so
