@@ -21,8 +21,11 @@ R03   routed, whole        7ab55bc     +0.616    0         +0.089            0  
       sign-off
 R04   clean rebuild,       709cf5e     +0.616    0         +0.089            0           0      995,569
       SIGNOFF PASS
+R05   make signoff, all    55c33b4     +0.616    0         +0.089            0           0      995,569
+      own checks, PASS
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
 First placement of the design*, *R03 First routed layout and whole
-sign-off run* and *R04 Clean rebuild and whole sign-off run*.
+sign-off run*, *R04 Clean rebuild and whole sign-off run* and *R05 Sign-off
+run of the frozen design*.
