@@ -116,6 +116,12 @@ The own checks printed these lines:
    build/bistgrid/slot2/density.txt:Worst: 33.5% (VDD wire on Metal1 at (1219.13, 1224.72))
    build/bistgrid/slot3/density.txt:Worst: 35.1% (VSS wire on Metal5 at (2041.80, 11.28))
 
+The same build folder was then judged with the release bars
+(``signoff run signoff/fpf.toml --release``, at commit 54fe83c, whose
+changes since 55c33b4 are documents only), which allow no open item. The
+verdict was again ``SIGNOFF PASS fpf: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``.
+
 3 Not run
 =========
 
