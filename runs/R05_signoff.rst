@@ -118,7 +118,8 @@ The own checks printed these lines:
 
 The same build folder was then judged with the release bars
 (``signoff run signoff/fpf.toml --release``, at commit 54fe83c, whose
-changes since 55c33b4 are documents only), which allow no open item. The
+changes since 55c33b4 are documents and a chain check for CI), which allow
+no open item. The
 verdict was again ``SIGNOFF PASS fpf: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``.
 
