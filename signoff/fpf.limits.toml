@@ -76,3 +76,9 @@ max    = 68.0
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0.0
+
+# outline fixed at RTL freeze: 2444.16 x 1228.50 um die, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3000000.0
+max    = 3005000.0
