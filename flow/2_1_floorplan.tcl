@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# 2_1_floorplan.tcl  Outline, rows and tracks from the synthesized area
+# 2_1_floorplan.tcl  Frozen outline, rows and tracks
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -31,13 +31,12 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- outline
-# The core is twice as wide as tall.  Its height is a whole number of rows
-# and its width a whole number of sites.
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_bounds utilization_min utilization_max
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    error [format "floorplan: utilization %.2f%% of the frozen core lies outside %.0f%% to %.0f%%" \
+               [expr {100 * $utilization}] [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+}
 
 # Both strips must fit in the width: eight macros, six spacings and the gap.
 set sram        [$db findMaster $sram_master]
@@ -69,7 +68,7 @@ puts $outline [format "macro_area_um2   %.1f" $macro_area]
 puts $outline [format "macro_count      %d" [llength $macros]]
 puts $outline [format "core_um          %.2f %.2f" $core_width $core_height]
 puts $outline [format "die_um           %.2f %.2f" $die_width $die_height]
-puts $outline [format "utilization      %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $outline [format "utilization      %.4f" $utilization]
 close $outline
 puts [read [open $build_dir/2_1_floorplan.txt]]
 

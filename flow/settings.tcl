@@ -39,10 +39,14 @@ set tie_high            {sg13g2_tiehi L_HI}
 set tie_low             {sg13g2_tielo L_LO}
 
 # ---------------------------------------------------------------- floorplan
-set target_utilization  0.52
-set aspect_ratio        0.5
+# The core is fixed from RTL freeze on (specification, section 12), and the
+# floorplan stage stops when the synthesized cells and macros fill less or
+# more of it than the bounds.
+set core_width          2434.56
+set core_height         1220.94
 set core_margin_x       4.80
 set core_margin_y       3.78
+set utilization_bounds  {0.50 0.54}
 
 # ---------------------------------------------------------------- macros
 # Each strip holds four slots of two banks, west to east by slot and bank

@@ -7,11 +7,12 @@ import argparse
 import re
 import sys
 import tkinter
+import tomllib
 from fractions import Fraction
 
 # ---------------------------------------------------------------- targets
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
+FROZEN_CORE_UM = (2434.56, 1220.94)
+UTILIZATION_BOUNDS = (0.50, 0.54)
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -111,6 +112,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the cell area")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--taps", default="build/fpf/2_5_supply_taps.txt", help="the flow's tap table")
+    parser.add_argument("--config", default="signoff/fpf.toml", help="sign-off configuration with the power sources")
     args = parser.parse_args()
 
     tcl = settings(args.settings)
@@ -132,8 +135,11 @@ def main():
     aspect = core_width / core_height
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         failures.append("core is %.1f x %.1f um, aspect %.3f, not %.1f:1" % (core_width, core_height, aspect, ASPECT))
-    if number("aspect_ratio") != 1 / ASPECT or number("target_utilization") != UTILIZATION:
-        failures.append("settings aim at utilization %s and aspect %s" % (value("target_utilization"), value("aspect_ratio")))
+    frozen = (number("core_width"), number("core_height"))
+    if frozen != FROZEN_CORE_UM:
+        failures.append("settings give a core of %.2f x %.2f um, frozen at %.2f x %.2f um" % (frozen + FROZEN_CORE_UM))
+    if abs(core_width - FROZEN_CORE_UM[0]) > 1e-3 or abs(core_height - FROZEN_CORE_UM[1]) > 1e-3:
+        failures.append("core is %.2f x %.2f um, frozen at %.2f x %.2f um" % ((core_width, core_height) + FROZEN_CORE_UM))
 
     # ------------------------------------------------------------ utilization
     # Cells as synthesized plus macros over the core, as the plan defines it.
@@ -149,9 +155,9 @@ def main():
     placed = sum(sizes[master][0] * sizes[master][1] for master, *rest in design["components"].values()
                  if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     placed_utilization = placed / (core_width * core_height)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append("utilization %.1f%%, target %.0f%% +-%.0f" % (100 * utilization, 100 * UTILIZATION,
-                                                                     100 * UTILIZATION_TOLERANCE))
+    if not UTILIZATION_BOUNDS[0] <= utilization <= UTILIZATION_BOUNDS[1]:
+        failures.append("utilization %.2f%%, outside %.0f%% to %.0f%%" % ((100 * utilization,) +
+                                                                      tuple(100 * b for b in UTILIZATION_BOUNDS)))
 
     # ------------------------------------------------------------ macros
     width, height = sizes[sram]
@@ -282,9 +288,41 @@ def main():
         if len(found) != len(wanted):
             failures.append("%s has %d taps, expected %d" % (net, len(found), len(wanted)))
 
+    # ------------------------------------------------------------ power analysis taps
+    # The feed points of the sign-off power analysis must be the centres of
+    # the taps that the flow drew, as its tap table and the DEF give them.
+    table = []
+    try:
+        lines = open(args.taps).read().split("\n")
+    except OSError as error:
+        lines = []
+        failures.append("no tap table: %s" % error)
+    for line in lines[1:]:
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 7:
+            failures.append("unreadable tap table line: %s" % line)
+            continue
+        x1, y1, x2, y2 = (float(v) for v in words[3:])
+        table.append((words[0], TAP_LAYER, round((x1 + x2) / 2, 2), round((y1 + y2) / 2, 2)))
+    drawn = sorted((net, layer, round((x1 + x2) / 2, 2), round((y1 + y2) / 2, 2))
+                   for net in ("VDD", "VSS") for layer, x1, y1, x2, y2 in design["pins"].get(net, (None, []))[1])
+    with open(args.config, "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    analysed = sorted((net, layer, round(x, 2), round(y, 2)) for net, points in sources.items() for layer, x, y in points)
+    if not analysed:
+        failures.append("the power analysis has no sources")
+    for label, taps in (("tap table", sorted(table)), ("DEF", drawn)):
+        for tap in sorted(set(analysed) - set(taps)):
+            failures.append("power analysis source %s %s (%.2f, %.2f) is no tap centre in the %s" % (tap + (label,)))
+        for tap in sorted(set(taps) - set(analysed)):
+            failures.append("%s tap %s %s (%.2f, %.2f) is no power analysis source" % ((label,) + tap))
+
     # ------------------------------------------------------------ verdict
     print("core %.2f x %.2f um, aspect %.3f" % (core_width, core_height, aspect))
     print("utilization %.2f%% as synthesized, %.2f%% as placed" % (100 * utilization, 100 * placed_utilization))
+    print("%d power analysis sources against %d tap table rows and %d drawn taps" % (len(analysed), len(table), len(drawn)))
     print("%d SRAMs, %d signal pins, %d rows and %s cells checked against the keep-outs" %
           (len(macros), len(signal_pins), len(design["rows"]), len(cells) if legal else "no unlegalized"))
     for failure in failures:
