@@ -26,7 +26,7 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 export FPF_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route final gds flow-ci checks check-floorplan eqcheck eqcheck-scan check-chains \
+.PHONY: drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function model-test ci
 all: gds
 
@@ -130,7 +130,7 @@ EQ_REAL  = $(realpath $(BUILD))/equivalence
 space   := $(subst ,, )
 comma   := ,
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ) && mkdir -p $(EQ)/in
 	$(SYNTH_REF) $(EQ)/in/ref.v $(RTL) > $(LOGS)/equivalence_ref.log 2>&1
 	cp $(EQ_NETLIST) $(EQ)/in/netlist.v
@@ -146,10 +146,10 @@ eqcheck: $(EQ_NETLIST)
 # that the SCAN_OUT word reads as in the RTL.
 EQ_SCAN_DB ?= $(BUILD)/3_2_scan_stitch.odb
 
-eqcheck-scan: $(EQ_SCAN_DB)
+equivalence-scan: $(EQ_SCAN_DB)
 	FPF_HOLD_DB=$(EQ_SCAN_DB) FPF_HOLD_NETLIST=$(BUILD)/scan_held.v \
 	    $(PNR) $(PNR_FLAGS) flow/scan_hold.tcl > $(LOGS)/scan_hold.log 2>&1
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/scan_held.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/scan_held.v
 
 # ---------------------------------------------------------------- early sign-off
 early: $(BUILD)/3_place.def
@@ -207,10 +207,22 @@ signoff: gds
 	$(MAKE) --no-print-directory bist-grid || { echo "FAILED: grid with one line slot under BIST"; failed=1; }; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- extra DRC rules
+# The kit's extra rules take about an hour on this die, so the regular runs
+# leave them out and this run of its own adds them: a copy of the
+# configuration with extra_rules set, judged on the DRC group alone.
+DRC_EXTRA := build/drc-extra
+
+drc-extra: gds
+	@mkdir -p $(DRC_EXTRA)/config
+	sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA)/config/fpf.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/config/fpf.toml
+	$(SIGNOFF) run $(DRC_EXTRA)/config/fpf.toml --only drc --out $(DRC_EXTRA)/run | tee $(LOGS)/drc_extra.log
+
 # ---------------------------------------------------------------- continuous integration
 # The README's test command: function checks, the reference model, the flow
 # through global placement with its checks, equivalence and early sign-off.
-CI_STEPS := model-test function flow-ci eqcheck early
+CI_STEPS := model-test function flow-ci equivalence early
 
 ci:
 	@passed=0; failed=0; \

@@ -76,7 +76,7 @@ the specification's size was corrected (run R01). The solver's multipliers
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of every mode, pin orders |
 | `make function` | the sign-off command's function groups |
 | `make xcheck`, `make scan-sim` | four-state reset check; scan shift simulation through every chain |
-| `make eqcheck`, `make early` | equivalence, and early sign-off of the placed design |
+| `make equivalence`, `make early` | equivalence, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
