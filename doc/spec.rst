@@ -231,6 +231,37 @@ Each wrapper ties ``A_DLY`` to 1 and the bit masks to all ones, uses the
 macro's BIST port for the BIST, and holds ``A_MEN`` and ``A_BIST_MEN`` low
 in scan mode.
 
+The SRAM clock lead is the register tree's mean clock arrival less the
+arrival at an SRAM clock pin (``A_CLK`` or ``A_BIST_CLK``). The lead covers
+the hold of an SRAM input launched by a register with no delay cell on its
+path when::
+
+    lead >= H + U - T + (A_m - A_r)
+
+H is the largest hold time of the macro's address, data and control inputs
+at the slews of the final layout, and U is the hold uncertainty of ``clk``.
+T is the shortest launch delay into an SRAM input, which is the clock-to-
+output of sg13g2_sdfrbpq_1 at the smallest load of its table, because most
+SRAM inputs have no delay cell. A_r is the earliest clock arrival of a
+register that drives an SRAM input and A_m is the register tree's mean. The
+need is taken at nominal delays. The sign-off hold check applies the 5%
+derates to every SRAM input path with its wires. The figures of the final
+layout (run R08 of *Chifeng-FPF run table*) are given below in ns.
+
+=======================  =======  =======
+Term                     Slow     Fast
+=======================  =======  =======
+H (``A_ADDR``)           0.876    0.347
+U                        0.050    0.050
+T                        0.289    0.119
+A_m - A_r                0.017    0.007
+Required lead            0.654    0.285
+=======================  =======  =======
+
+The lead is built to 0.5 ns at the slow corner on placement parasitics.
+The build measures it again on the final layout at both corners and fails
+when it falls below the required lead.
+
 6 Window former
 ===============
 
@@ -511,16 +542,24 @@ every strap, via and tap.
 
 The RTL is frozen from commit 709cf5e on, and the outline with it. The
 outline follows from 52% utilization of the synthesized cell and macro area
-(821,201 um² of standard cells and 724,949 um² of SRAM) at an aspect of
-about 2:1, as given below. The supply taps at the fractions of section 11
-then stand at the coordinates given in *Chifeng-FPF integration notes*,
-section 3. A later change of the RTL needs a reason from a report, a review
-or a failing test.
+(820,689 um² of standard cells and 724,949 um² of SRAM, as the floorplan
+stage reads them) at an aspect of about 2:1. The core area is
+1,545,638 um² / 0.52 = 2,972,381 um². Its height is rounded to a whole
+number of 3.78 um rows (323 rows, 1220.94 um) and its width to a whole
+number of 0.48 um sites (2434.56 um), which gives an aspect of 1.994. The die
+adds a margin of 4.80 um east and west and 3.78 um north and south. The sizes below are set once in the flow's settings. The floorplan
+stage reports the utilization that each synthesis gives in the fixed core,
+and stops when it leaves 50% to 54%.
 
-======  ==========================
-Item    Size
-======  ==========================
-Die     2444.16 x 1228.50 um
-Core    2434.56 x 1220.94 um
-======  ==========================
+======  ==========================  ===============
+Item    Size                        Area
+======  ==========================  ===============
+Die     2444.16 x 1228.50 um        3,002,651 um²
+Core    2434.56 x 1220.94 um        2,972,452 um²
+======  ==========================  ===============
+
+The supply taps at the fractions of section 11 then stand at the coordinates
+given in *Chifeng-FPF integration notes*, section 3, and the sign-off power
+analysis is fed at their centres. A later change of the RTL needs a reason
+from a report, a review or a failing test.
 
