@@ -205,6 +205,8 @@ signoff: gds
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || { echo "FAILED: four-state reset check"; failed=1; }; \
 	$(MAKE) --no-print-directory scan-sim || { echo "FAILED: scan shift simulation"; failed=1; }; \
 	$(MAKE) --no-print-directory bist-grid || { echo "FAILED: grid with one line slot under BIST"; failed=1; }; \
+	$(MAKE) --no-print-directory clock-tree || { echo "FAILED: SRAM clock lead"; failed=1; }; \
+	$(MAKE) --no-print-directory worst-paths || { echo "FAILED: worst path report"; failed=1; }; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- extra DRC rules
@@ -240,6 +242,7 @@ clean:
 
 FORCE:
 
-# ---------------------------------------------------------------- hand-off and grid under BIST
-# Included last, because its rules use the paths set above.
+# ---------------------------------------------------------------- hand-off, grid and reports
+# Included last, because their rules use the paths set above.
 include flow/handoff.mk
+include flow/reports.mk

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# reports.mk  Congestion, clock tree and worst path reports
+# ----------------------------------------------------------------------------
+
+.PHONY: congestion clock-tree worst-paths
+
+REPORTS         := build/reports
+REPORT_THREADS  := 4
+REPORT_ENV       = FPF_THREADS=$(REPORT_THREADS)
+
+# ---------------------------------------------------------------- congestion
+# Global routing is taken again on the final database in a session of its
+# own, which writes nothing back.
+CONGESTION      := $(REPORTS)/congestion
+
+congestion: doc/fpf_congestion.png
+
+doc/fpf_congestion.png: $(BUILD)/6_final.odb flow/congestion.tcl scripts/congestion_map.py
+	@mkdir -p $(CONGESTION)
+	$(REPORT_ENV) FPF_CONGESTION_DIR=$(CONGESTION) $(PNR) $(PNR_FLAGS) flow/congestion.tcl \
+	    > $(CONGESTION)/congestion.log 2>&1 || { tail -3 $(CONGESTION)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(CONGESTION) --png $@ --summary $(REPORTS)/congestion.txt
+
+# ---------------------------------------------------------------- clock tree
+# Each corner is read in a session of its own.  A corner whose session
+# fails leaves no folder, and the check then fails on it.
+CLOCK_TREE      := $(REPORTS)/clock_tree
+CLOCK_CORNERS   := slow fast
+
+clock-tree: $(BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_tree.py
+	@mkdir -p $(CLOCK_TREE)
+	@for corner in $(CLOCK_CORNERS); do \
+	    rm -rf $(CLOCK_TREE)/$$corner; \
+	    $(REPORT_ENV) FPF_CORNER=$$corner FPF_CLOCK_DIR=$(CLOCK_TREE) $(PNR) $(PNR_FLAGS) flow/clock_tree.tcl \
+	        > $(CLOCK_TREE)/$$corner.log 2>&1 || { tail -2 $(CLOCK_TREE)/$$corner.log; rm -rf $(CLOCK_TREE)/$$corner; }; \
+	done
+	python3 scripts/check_clock_tree.py $(CLOCK_TREE) --corners $(CLOCK_CORNERS) \
+	    --constraints constraints/fpf_clocks.sdc --report $(REPORTS)/clock_tree.txt
+
+# ---------------------------------------------------------------- worst paths
+# Setup at the slow corner and hold at the fast one, one session for each
+# mode and corner, compared with the last whole sign-off run.
+WORST_PATHS     := $(REPORTS)/worst_paths
+SIGNOFF_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_OUT)/report.json build/signoff-full/report.json))
+
+worst-paths: $(BUILD)/6_final.odb flow/worst_paths.tcl scripts/worst_paths.py
+	@mkdir -p $(WORST_PATHS)
+	@for corner in slow fast; do \
+	    for mode in $(MODES); do \
+	        rm -f $(WORST_PATHS)/$${mode}_$$corner.json; \
+	        $(REPORT_ENV) FPF_CORNER=$$corner FPF_MODE=$$mode FPF_PATHS_DIR=$(WORST_PATHS) $(PNR) $(PNR_FLAGS) \
+	            flow/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1 \
+	            || { tail -2 $(WORST_PATHS)/$${mode}_$$corner.log; rm -f $(WORST_PATHS)/$${mode}_$$corner.json; }; \
+	    done; \
+	done
+	python3 scripts/worst_paths.py $(WORST_PATHS) $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT)) \
+	    --report $(REPORTS)/worst_paths.txt
