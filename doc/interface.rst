@@ -66,15 +66,15 @@ it. The budgets below count from the mean clock arrival at the block's
 registers. Inputs are driven by a cell of the strength of ``sg13g2_buf_2``
 and every output is loaded with 20 fF.
 
-==============================  ====  ========  =======================
-Ports                           Edge  Clock     Budget outside the block
-==============================  ====  ========  =======================
-pix_in_*                        west  clk       3.7 ns input delay
-pix_out_*                       east  clk       3.3 ns output delay
-reg_req, reg_write, reg_addr,   north reg_clk   16 ns input delay
+==============================  =====  ========  ========================
+Ports                           Edge   Clock     Budget outside the block
+==============================  =====  ========  ========================
+pix_in_*                        west   clk       3.7 ns input delay
+pix_out_*                       east   clk       3.3 ns output delay
+reg_req, reg_write, reg_addr,   north  reg_clk   16 ns input delay
 reg_wdata
-reg_ack, reg_rdata              north reg_clk   16 ns output delay
-==============================  ====  ========  =======================
+reg_ack, reg_rdata              north  reg_clk   16 ns output delay
+==============================  =====  ========  ========================
 
 3 Resets
 ========

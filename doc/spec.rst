@@ -331,16 +331,16 @@ thresholds. Each fit accumulates nine moments over the 25 points: the sums
 of w, wx, wy, wx², wxy, wy², wz, wxz and wyz. Their ranges and the packing of
 the request are given in the table below.
 
-========  ===========  ========================
-Moment    Width        Range
-========  ===========  ========================
-sw        9, unsigned  0 to 375
-sx, sy    10, signed   -300 to 300
-sxx, syy  10, unsigned 0 to 750
-sxy       11, signed   -540 to 540
-sz, sxz,  24, signed   below 2^23 in magnitude
+========  ============  ========================
+Moment    Width         Range
+========  ============  ========================
+sw        9, unsigned   0 to 375
+sx, sy    10, signed    -300 to 300
+sxx, syy  10, unsigned  0 to 750
+sxy       11, signed    -540 to 540
+sz, sxz,  24, signed    below 2^23 in magnitude
 syz
-========  ===========  ========================
+========  ============  ========================
 
 The request packs {sw, sx, sy, sxx, sxy, syy, sz, sxz, syz}, most significant
 first, in 132 bits.

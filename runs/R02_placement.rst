@@ -44,7 +44,8 @@ so neither was kept.
 The figures before and after setup repair are given below.
 
 ============================  ========  ========  ================  ==============  ==========  ======
-Stage                         WNS ns    TNS ns    Hold ns slow/fast Congestion      Area um²    Util %
+Stage                         WNS ns    TNS ns    Hold ns           Congestion      Area um²    Util %
+                                                  slow / fast
 ============================  ========  ========  ================  ==============  ==========  ======
 synthesis, tool estimate      +0.19     -         -                 -               821,201     52.00
 detailed placement, repair    -1.514    -415.6    -0.292 / -0.138   54 / 69         965,560     56.85

@@ -27,7 +27,8 @@ detailed placement            +0.529    -0.274 / -0.132    19 (est.)    969,080 
                                         (ideal clocks)
 clock tree and repair         +0.502    +0.312 / +0.101    -            995,518     64,598  57.88
 global route                  +0.696    +0.310 / +0.101    0 real       995,569     64,605  57.88
-detailed route                DRC 0, antenna 0
+detailed route                -         -                  DRC 0,
+                                                           antenna 0
 final, extracted              +0.608    +0.298 / +0.092    -            995,569     64,605  57.88
 ============================  ========  =================  ===========  ==========  ======  ======
 
