@@ -87,8 +87,9 @@ sources.VSS = [["TopMetal2",  819.72, 1223.50], ["TopMetal2", 1634.44, 1223.50],
                ["TopMetal2",  412.36,    5.00], ["TopMetal2", 1227.08,    5.00], ["TopMetal2", 2041.80,    5.00]]
 
 # ---------------------------------------------------------------- decks
-# The deck leaves out the extra rules, as a release run does above 10,000
-# cells.
+# The kit's extra rules take 30 minutes on this die against 12 for the main
+# rules, so the regular runs leave them out.  make drc-extra runs them in a
+# run of its own, recorded as run R07 in runs/.
 [decks]
 extra_rules = false
 
