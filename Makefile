@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/srampower.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -204,6 +205,7 @@ signoff: gds
 	    || { echo "FAILED: current density"; failed=1; }; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || { echo "FAILED: four-state reset check"; failed=1; }; \
 	$(MAKE) --no-print-directory scan-sim || { echo "FAILED: scan shift simulation"; failed=1; }; \
+	$(MAKE) --no-print-directory grid-stress || { echo "FAILED: grid at the stress run"; failed=1; }; \
 	$(MAKE) --no-print-directory bist-grid || { echo "FAILED: grid with one line slot under BIST"; failed=1; }; \
 	$(MAKE) --no-print-directory clock-tree || { echo "FAILED: SRAM clock lead"; failed=1; }; \
 	$(MAKE) --no-print-directory worst-paths || { echo "FAILED: worst path report"; failed=1; }; \
@@ -244,5 +246,6 @@ FORCE:
 
 # ---------------------------------------------------------------- hand-off, grid and reports
 # Included last, because their rules use the paths set above.
+include flow/grid.mk
 include flow/handoff.mk
 include flow/reports.mk

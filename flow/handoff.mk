@@ -1,103 +1,160 @@
 # ----------------------------------------------------------------------------
-# handoff.mk  Hand-off views and the grid under memory BIST
+# handoff.mk  Hand-off views and their checks
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff bist-grid
+.PHONY: handoff ir-map
 
 # ---------------------------------------------------------------- hand-off views
+# Every view comes from the final database.  The timing views and the
+# checks take one corner a session, setup at the slow corner and hold at
+# the fast one.
 HANDOFF          := build/handoff
+HANDOFF_WORK     := $(HANDOFF)/work
+HANDOFF_LOGS     := $(HANDOFF)/logs
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SETUP_CORNER     := slow_1p08V_125C
+HOLD_CORNER      := fast_1p32V_m40C
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fpf_$(corner).lib)
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fpf_$(corner).spef)
-HANDOFF_SDCS     := $(addprefix $(HANDOFF)/,$(SDC))
-PIN_ORDERS       := $(foreach edge,west north east,$(BUILD)/pins_$(edge).txt)
-HANDOFF_VIEWS    := $(HANDOFF)/fpf.gds $(HANDOFF)/fpf.lef $(HANDOFF)/fpf.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                    $(HANDOFF_SDCS) $(addprefix $(HANDOFF)/,$(notdir $(PIN_ORDERS)))
-HANDOFF_LOGS     := $(HANDOFF)/logs
+HANDOFF_SDCS     := $(foreach mode,$(MODES),$(HANDOFF)/fpf_$(mode).sdc)
+HANDOFF_NETLISTS := $(HANDOFF)/fpf.v $(HANDOFF)/fpf_physical.v
+PIN_ORDERS       := $(foreach edge,west north east,$(HANDOFF)/pins_$(edge).txt)
 HANDOFF_ENV       = FPF_HANDOFF=$(HANDOFF)
-
-$(PIN_ORDERS): $(BUILD)/2_4_pin_place.odb
+HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 
 $(HANDOFF)/fpf.gds: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/fpf.v: $(BUILD)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/pins_%.txt: $(BUILD)/pins_%.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The mode files source the shared clocks file by its path from the project
-# root, which the copies keep under their own constraints folder.
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/fpf.lef: $(BUILD)/6_final.odb flow/7_1_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_1_abstract.tcl > $(HANDOFF_LOGS)/7_1_abstract.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/7_1_abstract.log
 
+$(HANDOFF)/fpf.v: $(BUILD)/6_final.odb flow/7_4_netlists.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_4_netlists.tcl > $(HANDOFF_LOGS)/7_4_netlists.log 2>&1
+$(HANDOFF)/fpf_physical.v: $(HANDOFF)/fpf.v
+
+$(HANDOFF)/pins_west.txt: $(BUILD)/6_final.odb flow/7_5_pin_orders.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl > $(HANDOFF_LOGS)/7_5_pin_orders.log 2>&1
+$(HANDOFF)/pins_north.txt $(HANDOFF)/pins_east.txt: $(HANDOFF)/pins_west.txt
+
+# ---------------------------------------------------------------- Liberty and SPEF
 # The timing views read the functional constraints in one file, without
 # set_driving_cell, which would add the slow input buffer to every arc.
-$(HANDOFF)/fpf_func_views.sdc: constraints/fpf_func.sdc constraints/fpf_clocks.sdc
+$(HANDOFF_WORK)/fpf_func_views.sdc: constraints/fpf_func.sdc constraints/fpf_clocks.sdc
 	@mkdir -p $(@D)
 	sed -e '/^source constraints\/fpf_clocks.sdc/{r constraints/fpf_clocks.sdc' -e 'd}' $< \
 	    | grep -v '^set_driving_cell' > $@
 
-$(HANDOFF)/fpf_%.lib $(HANDOFF)/fpf_%.spef: $(BUILD)/6_final.odb $(HANDOFF)/fpf_func_views.sdc flow/7_2_timing_model.tcl
-	@mkdir -p $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) FPF_CORNER=$* FPF_VIEWS_SDC=$(HANDOFF)/fpf_func_views.sdc \
-	    $(PNR) $(PNR_FLAGS) flow/7_2_timing_model.tcl > $(HANDOFF_LOGS)/7_2_timing_model_$*.log 2>&1
-	@tail -1 $(HANDOFF_LOGS)/7_2_timing_model_$*.log
+$(HANDOFF)/fpf_%.spef: $(BUILD)/6_final.def flow/7_2_parasitics.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) FPF_CORNER=$* openroad -no_splash -exit flow/7_2_parasitics.tcl > $(HANDOFF_LOGS)/7_2_parasitics_$*.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/7_2_parasitics_$*.log
 
-# OpenROAD must read the abstract, and every Liberty view must parse and
-# hold every port of the netlist.
-handoff: $(HANDOFF_VIEWS)
+$(HANDOFF)/fpf_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/fpf_%.spef $(HANDOFF_WORK)/fpf_func_views.sdc flow/7_3_timing_model.tcl
+	$(HANDOFF_ENV) FPF_CORNER=$* FPF_VIEWS_SDC=$(HANDOFF_WORK)/fpf_func_views.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/7_3_timing_model.tcl > $(HANDOFF_LOGS)/7_3_timing_model_$*.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/7_3_timing_model_$*.log
+
+# ---------------------------------------------------------------- stand-alone constraints
+# Each mode's port budgets follow the mean clock arrival, measured on the
+# routed block at the setup and the hold corner and written in as numbers.
+# arrival_rule MODE, CORNER
+define arrival_rule
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(BUILD)/6_final.odb $(HANDOFF)/fpf_$(2).spef $(SDC) flow/7_6_clock_arrival.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) FPF_MODE=$(1) FPF_CORNER=$(2) FPF_ARRIVALS=$$@ \
+	    $(PNR) $(PNR_FLAGS) flow/7_6_clock_arrival.tcl > $(HANDOFF_LOGS)/7_6_clock_arrival_$(1)_$(2).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/7_6_clock_arrival_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(SETUP_CORNER) $(HOLD_CORNER),$(eval $(call arrival_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/fpf_%.sdc: $(HANDOFF_WORK)/arrival_%_$(SETUP_CORNER).txt $(HANDOFF_WORK)/arrival_%_$(HOLD_CORNER).txt \
+                      $(SDC) flow/7_7_mode_sdc.tcl
+	FPF_MODE=$* FPF_MODE_SDC=$@ FPF_SETUP_ARRIVALS=$(word 1,$^) FPF_HOLD_ARRIVALS=$(word 2,$^) \
+	    tclsh flow/7_7_mode_sdc.tcl
+
+# ---------------------------------------------------------------- grid reports
+# The stress run's grid analysis, and one line slot under memory BIST.
+# Each report reads the analysis's voltage files and the current-density
+# check of its current files, and fails where a limit is missed.
+BIST_REPORT_SLOT ?= 0
+STRESS_SCALE     ?=
+GRID_REPORTS     := $(HANDOFF)/grid_stress.txt $(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt
+IR_LIMIT_PCT     := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/fpf.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+GRID_DENSITY_LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
+
+# The report judges the tables of the density check, whose own exit status
+# is therefore left aside.
+# grid_report OUTPUT, GRID_FOLDER, TITLE, OPTIONS
+define grid_report
+	@for net in VDD VSS; do for kind in voltage current; do test -s $(2)/$$net.$$kind.csv \
+	    || { echo "FAIL: $(2)/$$net.$$kind.csv is missing, so there is no grid analysis to report"; exit 1; }; \
+	done; done
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/check_current_density.py --ir $(2) --def $(BUILD)/6_final.def $(GRID_DENSITY_LEFS) \
+	    > $(HANDOFF_WORK)/$(notdir $(basename $(1)))_density.log 2>&1 || true
+	python3 scripts/grid_report.py --run "$(3)" --grid $(2) --density $(HANDOFF_WORK)/$(notdir $(basename $(1)))_density.log \
+	    --netlist $(HANDOFF)/fpf.v --drop-limit $(IR_LIMIT_PCT) $(4) > $(HANDOFF_WORK)/$(notdir $(1)); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(notdir $(1)); \
+	    test $$status -eq 0 && cp $(HANDOFF_WORK)/$(notdir $(1)) $(1)
+endef
+
+$(HANDOFF)/grid_stress.txt: $(wildcard $(STRESSGRID)/*.csv $(STRESSGRID)/grid.txt) $(HANDOFF)/fpf.v \
+                            scripts/grid_report.py scripts/check_current_density.py
+	$(call grid_report,$@,$(STRESSGRID),stress run,$(if $(STRESS_SCALE),--scale $(STRESS_SCALE)))
+
+$(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt: $(wildcard $(BISTGRID)/slot$(BIST_REPORT_SLOT)/*.csv) \
+        $(wildcard $(BISTGRID)/slot$(BIST_REPORT_SLOT)/grid.txt) $(HANDOFF)/fpf.v \
+        scripts/grid_report.py scripts/check_current_density.py
+	$(call grid_report,$@,$(BISTGRID)/slot$(BIST_REPORT_SLOT),line slot $(BIST_REPORT_SLOT) under memory BIST)
+
+# The picture needs matplotlib, which a new machine lacks.
+doc/fpf_ir_drop.png: $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir_map.py
+	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
+	    || { echo "FAIL: no voltage files in $(STRESSGRID)"; exit 1; }
+	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install -q matplotlib
+	python3 scripts/ir_map.py --grid $(STRESSGRID) --abstract $(HANDOFF)/fpf.lef --def $(BUILD)/6_final.def \
+	    --macro-lef $(SRAM_LEF) --title "fpf static IR drop, stress run" --out $@
+
+ir-map: doc/fpf_ir_drop.png
+
+# ---------------------------------------------------------------- read-back check
+# OpenROAD reads the netlist, SPEF and stand-alone constraints of each mode
+# and gives its worst slack, which must lie within 2% of the clock period
+# of the sign-off run's figure.
+HANDOFF_TIMING   := $(foreach mode,$(MODES),$(HANDOFF_WORK)/timing_$(mode)_setup.txt $(HANDOFF_WORK)/timing_$(mode)_hold.txt)
+
+# timing_rule MODE, CHECK, CORNER, SIDE
+define timing_rule
+$(HANDOFF_WORK)/timing_$(1)_$(2).txt: $(HANDOFF)/fpf.v $(HANDOFF)/fpf_$(3).spef $(HANDOFF)/fpf_$(1).sdc flow/7_9_check_timing.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	FPF_MODE=$(1) FPF_CORNER=$(3) FPF_SIDE=$(4) FPF_NETLIST=$(HANDOFF)/fpf.v FPF_SPEF=$(HANDOFF)/fpf_$(3).spef \
+	FPF_SDC=$(HANDOFF)/fpf_$(1).sdc FPF_RESULT=$$@ \
+	    openroad -no_splash -exit flow/7_9_check_timing.tcl > $(HANDOFF_LOGS)/7_9_check_timing_$(1)_$(2).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/7_9_check_timing_$(1)_$(2).log; exit 1; }
+	@grep -E '^  ' $(HANDOFF_LOGS)/7_9_check_timing_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),setup,$(SETUP_CORNER),max)))
+$(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),hold,$(HOLD_CORNER),min)))
+
+HANDOFF_VIEWS    := $(HANDOFF)/fpf.gds $(HANDOFF)/fpf.lef $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
+                    $(HANDOFF_SDCS) $(PIN_ORDERS) $(GRID_REPORTS)
+
+# Both checks run, and the target fails if either finds a fault.
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) doc/fpf_ir_drop.png
+	@failed=0; \
 	$(HANDOFF_ENV) FPF_NETLIST=$(HANDOFF)/fpf.v FPF_LIBS="$(HANDOFF_LIBS)" \
-	    openroad -no_splash -exit flow/7_3_check_views.tcl > $(HANDOFF_LOGS)/7_3_check_views.log 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/7_3_check_views.log; exit 1; }
-	@grep -E '^(PASS|  )' $(HANDOFF_LOGS)/7_3_check_views.log
-	@cd $(HANDOFF) && ls -l --block-size=K $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | awk '{printf "  %8s  %s\n", $$5, $$9}'
-
-# ---------------------------------------------------------------- grid under BIST
-# One line slot (four SRAMs) runs March C- at the core clock on top of the
-# stress run's logic power.  Each slot is solved in a session of its own.
-# The layout tool's solver read a dead-end Metal1 rail about eight times too
-# resistive, so OpenROAD solves the grid, as the sign-off command does.
-BISTGRID         ?= build/bistgrid
-BIST_SLOTS       ?= 0 1 2 3
-BIST_CLOCK_MHZ   := 120
-BIST_POWER       ?= $(SIGNOFF_OUT)/power/instances.tsv
-BIST_SCALE       ?= 1
-BIST_LIMIT_PCT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/fpf.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
-BIST_THREADS     ?= 2
-SRAM_TYP_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-BIST_GRIDS        = $(foreach slot,$(BIST_SLOTS),$(BISTGRID)/slot$(slot)/grid.txt)
-BIST_RESULTS      = $(foreach slot,$(BIST_SLOTS),$(BISTGRID)/slot$(slot)/density.txt)
-
-$(BISTGRID)/sram_power.txt: $(SRAM_TYP_LIB) scripts/sram_access_power.py
-	@mkdir -p $(@D)
-	python3 scripts/sram_access_power.py --lib $< --clock-mhz $(BIST_CLOCK_MHZ) > $@ || { cat $@; rm $@; exit 1; }
-
-$(BISTGRID)/slot%/grid.txt: $(BUILD)/6_final.def $(BISTGRID)/sram_power.txt $(BIST_POWER) flow/bist_grid.tcl FORCE
-	@mkdir -p $(@D)
-	FPF_BIST_OUT=$(@D) FPF_BIST_SLOT=$* FPF_BIST_POWER=$(BIST_POWER) FPF_BIST_SCALE=$(BIST_SCALE) \
-	FPF_BIST_SRAM_W=$$(awk '$$1 == "macro_w" {print $$2}' $(BISTGRID)/sram_power.txt) \
-	FPF_IR_LIMIT_PCT=$(BIST_LIMIT_PCT) FPF_THREADS=$(BIST_THREADS) \
-	    openroad -no_splash -threads $(BIST_THREADS) -exit flow/bist_grid.tcl > $(@D)/grid.log 2>&1; \
-	    status=$$?; test -s $@ && cat $@ || tail -3 $(@D)/grid.log; exit $$status
-
-$(BISTGRID)/slot%/density.txt: $(BISTGRID)/slot%/grid.txt scripts/check_current_density.py
-	python3 scripts/check_current_density.py --ir $(@D) --def $(BUILD)/6_final.def \
-	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) \
-	    > $(@D)/density.log 2>&1; status=$$?; \
-	    grep -E '^(Worst|PASS|FAIL)' $(@D)/density.log | sed 's/^/  slot $* /'; \
-	    test $$status -eq 0 && cp $(@D)/density.log $@
-
-bist-grid: $(BIST_GRIDS) $(BIST_RESULTS)
-	@cat $(BISTGRID)/sram_power.txt
-	@cat $(BIST_GRIDS)
-	@grep -H '^Worst' $(BIST_RESULTS)
+	    openroad -no_splash -exit flow/7_8_check_views.tcl > $(HANDOFF_LOGS)/7_8_check_views.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL|Error|  )' $(HANDOFF_LOGS)/7_8_check_views.log; \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py --lef $(HANDOFF)/fpf.lef --netlist $(HANDOFF)/fpf.v \
+	    --physical-netlist $(HANDOFF)/fpf_physical.v --gds $(HANDOFF)/fpf.gds --layer-map $(PLATFORM)/sg13g2.map \
+	    --pin-orders $(PIN_ORDERS) --layout $(BUILD)/6_final.def \
+	    --signed-gds $(BUILD)/6_final.gds --signoff-report $(SIGNOFF_REPORT) --timing $(HANDOFF_TIMING) \
+	    | tee $(HANDOFF_LOGS)/handoff_check.log || failed=1; \
+	cd $(HANDOFF) && ls -l --block-size=K $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | awk '{printf "  %8s  %s\n", $$5, $$9}'; \
+	test $$failed -eq 0

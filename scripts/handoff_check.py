@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# handoff_check.py  Hand-off views against each other and sign-off
+# ----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import klayout.db as kdb
+
+SLACK_SHARE = 0.02
+SUPPLY_NETS = ("VDD", "VSS")
+
+
+class Failures(list):
+    def add(self, text):
+        print(f"FAIL: {text}")
+        self.append(text)
+
+
+# ---------------------------------------------------------------- readers
+def read_lef(path, top):
+    """Pins of the macro: name -> direction, use and (layer, box) shapes."""
+    pins = {}
+    macro = pin = layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif macro != top:
+            continue
+        elif words[0] == "PIN":
+            pin = pins.setdefault(words[1], {"direction": None, "use": "SIGNAL", "shapes": []})
+            name = words[1]
+        elif words[0] == "END" and pin is not None and words[1:2] == [name]:
+            pin = layer = None
+        elif pin is None:
+            continue
+        elif words[0] == "DIRECTION":
+            pin["direction"] = words[1].lower()
+        elif words[0] == "USE":
+            pin["use"] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer:
+            pin["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+    return pins
+
+
+def read_ports(path):
+    """Every bit of every port of the netlist's module, with its direction."""
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);")
+    for line in Path(path).read_text().splitlines():
+        match = declaration.match(line)
+        if not match:
+            if line.startswith("endmodule"):
+                break
+            continue
+        direction, msb, lsb, names = match.groups()
+        for name in (word.strip() for word in names.split(",")):
+            if msb is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+    return ports
+
+
+def read_layer_map(path):
+    """GDS layer and datatype of each metal's labels and pin shapes."""
+    labels, shapes = {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) != 4 or words[0].startswith("#"):
+            continue
+        if words[0] == "NAME" and words[1].endswith("/PIN"):
+            labels[(int(words[2]), int(words[3]))] = words[1][:-len("/PIN")]
+        elif words[1] == "PIN,LEFPIN":
+            shapes[words[0]] = (int(words[2]), int(words[3]))
+    return labels, shapes
+
+
+def read_gds_pins(path, label_layers, shape_layers):
+    """Labels of the top cell as (name, layer, x, y), and pin shapes by layer."""
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    labels, shapes = [], {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        if key in label_layers:
+            for shape in top.shapes(index).each(kdb.Shapes.STexts):
+                text = shape.text
+                labels.append((text.string, label_layers[key], text.x * layout.dbu, text.y * layout.dbu))
+        for layer, pin_key in shape_layers.items():
+            if key == pin_key:
+                shapes[layer] = kdb.Region(top.shapes(index))
+    return top.name, layout.dbu, labels, shapes
+
+
+def read_pin_orders(paths):
+    entries = []
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and words[0].isdigit():
+                entries.append((Path(path).name, words[1], words[3]))
+    return entries
+
+
+def inside(point, box, margin=0.001):
+    x, y = point
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ---------------------------------------------------------------- pins
+def check_pins(arguments, failures):
+    pins = read_lef(arguments.lef, arguments.top)
+    if not pins:
+        failures.add(f"{arguments.lef} holds no pins of {arguments.top}")
+        return
+    signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    ports = read_ports(arguments.netlist)
+    physical = read_ports(arguments.physical_netlist)
+
+    # abstract against the netlists
+    for name in sorted(set(ports) - set(signal)):
+        failures.add(f"port {name} of {Path(arguments.netlist).name} is no signal pin of the abstract")
+    for name in sorted(set(signal) - set(ports)):
+        failures.add(f"pin {name} of the abstract is no port of {Path(arguments.netlist).name}")
+    for name in sorted(set(signal) & set(ports)):
+        if signal[name]["direction"] != ports[name]:
+            failures.add(f"pin {name} is {signal[name]['direction']} in the abstract, {ports[name]} in the netlist")
+    if set(physical) != set(pins):
+        failures.add(f"{Path(arguments.physical_netlist).name} has ports {sorted(set(physical) ^ set(pins))[:10]} "
+                     f"where the abstract differs")
+    print(f"  abstract       {len(signal)} signal pins, {len(pins) - len(signal)} supply pins")
+    print(f"  netlists       {len(ports)} ports, {len(physical)} with the supplies")
+
+    # abstract against the GDS labels
+    label_layers, shape_layers = read_layer_map(arguments.layer_map)
+    top, dbu, labels, shapes = read_gds_pins(arguments.gds, label_layers, shape_layers)
+    if top != arguments.top:
+        failures.add(f"the GDS top cell is {top}, not {arguments.top}")
+    by_name = defaultdict(list)
+    for name, layer, x, y in labels:
+        by_name[name].append((layer, x, y))
+    signal_labels = {name for name in by_name if name not in SUPPLY_NETS}
+    for name in sorted(set(signal) - signal_labels):
+        failures.add(f"pin {name} of the abstract has no label in the GDS")
+    for name in sorted(signal_labels - set(signal)):
+        failures.add(f"the GDS labels {name}, which is no signal pin of the abstract")
+    placed = 0
+    for name, entries in sorted(by_name.items()):
+        if name not in pins:
+            continue
+        for layer, x, y in entries:
+            boxes = [box for pin_layer, box in pins[name]["shapes"] if pin_layer == layer]
+            if not any(inside((x, y), box) for box in boxes):
+                failures.add(f"the GDS label {name} on {layer} at ({x:.3f}, {y:.3f}) lies on no {layer} shape "
+                             f"of its pin in the abstract")
+                continue
+            region = shapes.get(layer)
+            point = kdb.Box(round(x / dbu), round(y / dbu), round(x / dbu), round(y / dbu))
+            if region is None or region.interacting(kdb.Region(point.enlarged(1, 1))).is_empty():
+                failures.add(f"the GDS label {name} on {layer} stands on no pin shape")
+                continue
+            placed += 1
+    for net in SUPPLY_NETS:
+        taps = len([shape for shape in pins.get(net, {"shapes": []})["shapes"]])
+        if len(by_name.get(net, [])) != taps or taps != 5:
+            failures.add(f"{net} has {taps} taps in the abstract and {len(by_name.get(net, []))} labels in the GDS, "
+                         f"not 5 each")
+    print(f"  GDS labels     {len(labels)}, {placed} on their pin's layer and shape")
+
+    # pin orders against the abstract
+    entries = read_pin_orders(arguments.pin_orders)
+    listed = defaultdict(list)
+    for file, name, layer in entries:
+        listed[name].append((file, layer))
+    for name in sorted(set(signal) - set(listed)):
+        failures.add(f"pin {name} is in no pin order file")
+    for name, places in sorted(listed.items()):
+        if name not in signal:
+            failures.add(f"{places[0][0]} lists {name}, which is no signal pin of the abstract")
+        elif len(places) > 1:
+            failures.add(f"{name} is listed {len(places)} times in the pin orders")
+        elif places[0][1] not in {layer for layer, box in signal[name]["shapes"]}:
+            failures.add(f"{places[0][0]} gives {name} on {places[0][1]}, the abstract on another layer")
+    print(f"  pin orders     {len(entries)} pins in {len(arguments.pin_orders)} files")
+
+
+# ---------------------------------------------------------------- timing
+def check_timing(arguments, failures):
+    report_path = Path(arguments.signoff_report)
+    if not report_path.is_file():
+        failures.add(f"no sign-off report at {report_path}, so the hand-off timing cannot be compared")
+        return
+    report = json.loads(report_path.read_text())
+    figures = report.get("figures", {})
+    inputs = report.get("inputs", {})
+    print(f"  sign-off       {report_path}, verdict {report.get('verdict')}")
+
+    # The figures must belong to this layout and this GDS.
+    for name, path in (("layout", arguments.layout), ("GDS", arguments.gds)):
+        recorded = inputs.get(arguments.signed[name])
+        if recorded is None:
+            failures.add(f"the sign-off report records no {arguments.signed[name]}")
+        elif recorded != sha256(path):
+            failures.add(f"the {name} {path} is not the one that sign-off judged "
+                         f"({arguments.signed[name]} was {recorded[:12]})")
+
+    period = figures.get("period_clk_ns")
+    if period is None:
+        failures.add("the sign-off report gives no period_clk_ns")
+        return
+    limit = SLACK_SHARE * period
+    print(f"  {'mode':<6} {'check':<5} {'corner':<18} {'hand-off':>9} {'sign-off':>9} {'difference':>10} "
+          f"{'limit':>7}  (ns)")
+    results = 0
+    for path in arguments.timing:
+        words = Path(path).read_text().split()
+        if len(words) != 4:
+            failures.add(f"{path} does not hold one slack")
+            continue
+        mode, check, corner, slack = words[0], words[1], words[2], float(words[3])
+        key = f"{check}_slack_{mode}_{corner}_ns"
+        if key not in figures:
+            failures.add(f"the sign-off report gives no {key}")
+            continue
+        difference = slack - figures[key]
+        verdict = "pass" if abs(difference) <= limit else "FAIL"
+        print(f"  {mode:<6} {check:<5} {corner:<18} {slack:>9.3f} {figures[key]:>9.3f} {difference:>+10.3f} "
+              f"{limit:>7.3f}  {verdict}")
+        if verdict != "pass":
+            failures.add(f"{mode} {check} slack at {corner} is {slack:.3f} ns, sign-off's {figures[key]:.3f} ns, "
+                         f"more than {limit:.3f} ns apart")
+        results += 1
+    if results == 0:
+        failures.add("no timing result to compare")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off views against each other and the sign-off report")
+    parser.add_argument("--top", default="fpf")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True, help="logical netlist")
+    parser.add_argument("--physical-netlist", required=True, help="netlist with physical cells and supplies")
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--layer-map", required=True, help="the platform's LEF/DEF to GDS layer map")
+    parser.add_argument("--pin-orders", nargs="+", required=True)
+    parser.add_argument("--layout", required=True, help="the DEF that the views come from, as sign-off names it")
+    parser.add_argument("--signed-gds", required=True, help="the GDS path as the sign-off report records it")
+    parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--timing", nargs="+", required=True, help="slack files of the hand-off timing runs")
+    arguments = parser.parse_args()
+    arguments.signed = {"layout": arguments.layout, "GDS": arguments.signed_gds}
+
+    failures = Failures()
+    print("Pins")
+    check_pins(arguments, failures)
+    print("Timing")
+    check_timing(arguments, failures)
+    if failures:
+        print(f"FAIL: {len(failures)} faults in the hand-off views")
+        return 1
+    print("PASS: abstract, netlists, GDS labels and pin orders agree, and the hand-off timing is within "
+          f"{100 * SLACK_SHARE:.0f}% of the clock period of sign-off's")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
