@@ -9,94 +9,226 @@ Chifeng-FPF integration notes
 1 Block
 =======
 
-``fpf`` is delivered as one hardened block with its GDS, LEF abstract,
-Liberty views, final netlist, SPEF and the SDC of each mode. The block sits
-between the phase-to-depth unit on its west edge and the point-cloud unit on
-its east edge, with the register port on its north edge. The figures below
-are those of run R02 (*Chifeng-FPF run table*). The outline is fixed at RTL
-freeze, and the pin and tap positions follow from it.
+``fpf`` is delivered as one hardened block. It sits between the
+phase-to-depth unit on its west edge and the point-cloud unit on its east
+edge, with the register port on its north edge. The outline is fixed from
+RTL freeze on (*Chifeng-FPF specification*, section 12), and the pin and tap
+positions follow from it. The origin is the lower left corner of the die.
 
-=============  ==========================
+=============  ==============================================
 Item           Value
-=============  ==========================
+=============  ==============================================
 Die            2444.16 x 1228.50 um
-Core           2434.56 x 1220.94 um
+Core           2434.56 x 1220.94 um, 4.80 um in from east and
+               west, 3.78 um from north and south
 Signal layers  Metal1 to Metal5
-Supply layers  Metal5, TopMetal1, TopMetal2
-=============  ==========================
+Supply layers  Metal1 rails, Metal5 over the SRAMs, TopMetal1
+               and TopMetal2
+Supply         VDD and VSS, 1.20 V nominal
+=============  ==============================================
+
+``make handoff`` builds the views listed below into ``build/handoff`` from
+the final database of the signed-off layout, and checks them as section 9
+describes.
+
+=================================  ==========================================================
+View                               Files
+=================================  ==========================================================
+GDS                                ``fpf.gds``
+Final netlist                      ``fpf.v`` (logic cells and SRAMs), ``fpf_physical.v``
+                                   (with fill cells and supply connections, for LVS)
+Constraints by mode                ``fpf_func.sdc``, ``fpf_shift.sdc``, ``fpf_bist.sdc``
+Floorplan abstract                 ``fpf.lef``
+Timing views                       ``fpf_slow_1p08V_125C.lib``, ``fpf_typ_1p20V_25C.lib``,
+                                   ``fpf_fast_1p32V_m40C.lib``
+Parasitics                         ``fpf_slow_1p08V_125C.spef``, ``fpf_typ_1p20V_25C.spef``,
+                                   ``fpf_fast_1p32V_m40C.spef``
+Pin orders                         ``pins_west.txt``, ``pins_east.txt``, ``pins_north.txt``
+Scan chain order                   ``fpf_scan_chains.txt``
+IR drop and electromigration       ``grid_stress.txt``, ``grid_bist_slot0.txt``
+=================================  ==========================================================
 
 2 Pins
 ======
 
-The signal pins lie on three edges, as given below. The flow writes each
-edge's order, layer and pin centres to ``build/fpf/pins_west.txt``,
-``pins_east.txt`` and ``pins_north.txt``, which are handed to the
-neighbours. Each depth bit of the output stands at the same height as the
-same bit of the input, so the neighbours can route straight across.
+The signal pins lie on three edges, as given below. Every pin is a
+rectangle 0.20 um wide and 0.80 um deep on the die edge. Each pin order file
+lists the pins in the order in which the neighbour must route them, with
+layer, direction and the position of the pin centre along the edge. Each
+depth bit of the output stands at the same height as the same bit of the
+input, so the neighbours can route straight across.
 
-=====  ========  ========  ========================================================
-Edge   Layer     Pitch     Order
-=====  ========  ========  ========================================================
-west   Metal3    5.04 um   north to south: pix_in_depth[13:0], pix_in_valid, clk,
-                           rst_n, pix_in_sof, pix_in_sol, pix_in_eol, pix_in_eof,
-                           pix_in_amp[11:0]
-east   Metal3    5.04 um   north to south: pix_out_depth[13:0], pix_out_valid,
-                           pix_out_sof, pix_out_sol, pix_out_eol, pix_out_eof,
-                           pix_out_code[1:0]
-north  Metal2    2.88 um   west to east in the gap of the north SRAM strip:
-                           reg_clk, reg_rst_n, reg_req, reg_write, reg_addr[7:0],
-                           reg_wdata[15:0], reg_ack, reg_rdata[15:0]
-=====  ========  ========  ========================================================
+=====  ======  =======  =====================================  ====================================
+Edge   Layer   Pitch    Order                                  Span
+=====  ======  =======  =====================================  ====================================
+west   Metal3  5.04 um  north to south: pix_in_depth[13:0],    33 pins, y 533.6 to 694.9 um
+                        pix_in_valid, clk, rst_n, pix_in_sof,
+                        pix_in_sol, pix_in_eol, pix_in_eof,
+                        pix_in_amp[11:0]
+east   Metal3  5.04 um  north to south: pix_out_depth[13:0],   21 pins, y 594.1 to 694.9 um
+                        pix_out_valid, pix_out_sof,
+                        pix_out_sol, pix_out_eol,
+                        pix_out_eof, pix_out_code[1:0]
+north  Metal2  2.88 um  west to east: reg_clk, reg_rst_n,      45 pins, x 1158.5 to 1285.2 um, in
+                        reg_req, reg_write, reg_addr[7:0],     the gap of the north SRAM strip
+                        reg_wdata[15:0], reg_ack,
+                        reg_rdata[15:0]
+=====  ======  =======  =====================================  ====================================
+
+The budgets outside the block are those of *Chifeng-FPF interface
+specification*, section 2.2: 3.7 ns for the pixel inputs and 3.3 ns for the
+pixel outputs on ``clk``, and 16 ns each way for the register port on
+``reg_clk``. Each input is driven by a cell of the strength of
+``sg13g2_buf_2``, and each output is loaded with 20 fF. In the stand-alone
+constraints the budgets are counted from the block's clock arrival at the
+setup corner (for ``-max``) and at the hold corner (for ``-min``), written in
+as numbers with the reference register named in each file's header.
 
 3 Supply
 ========
 
-Each rail is fed from the chip's core ring by five TopMetal2 taps of 5 x 10 um
-on the north and south edges, listed below with the lower left corner of each
-tap. The taps are the block's only supply pins.
+Each rail is fed from the chip's core ring by five TopMetal2 taps of 5 x 10
+um on the north and south edges, which are the block's only supply pins. The
+abstract gives them as POWER and GROUND pins. The table below gives the
+lower left corner of each tap, its centre, and its current at 1.25 times the
+stress run's power (run R09 of *Chifeng-FPF run table*).
 
-=====  ======  ========  ==========  ==========
-Net    Edge    Fraction  x (um)      y (um)
-=====  ======  ========  ==========  ==========
-VDD    north   1/6       399.86      1218.50
-VDD    north   1/2       1214.58     1218.50
-VDD    north   5/6       2029.30     1218.50
-VDD    south   1/3       807.22      0.00
-VDD    south   2/3       1621.94     0.00
-VSS    north   1/3       817.22      1218.50
-VSS    north   2/3       1631.94     1218.50
-VSS    south   1/6       409.86      0.00
-VSS    south   1/2       1224.58     0.00
-VSS    south   5/6       2039.30     0.00
-=====  ======  ========  ==========  ==========
+=====  ======  ========  ==================  ====================  ========
+Net    Edge    Fraction  Lower left (um)     Centre (um)           Current
+=====  ======  ========  ==================  ====================  ========
+VDD    north   1/6       399.86, 1218.50     402.36, 1223.50       7.7 mA
+VDD    north   1/2       1214.58, 1218.50    1217.08, 1223.50      6.6 mA
+VDD    north   5/6       2029.30, 1218.50    2031.80, 1223.50      8.3 mA
+VDD    south   1/3       807.22, 0.00        809.72, 5.00          8.5 mA
+VDD    south   2/3       1621.94, 0.00       1624.44, 5.00         9.3 mA
+VSS    north   1/3       817.22, 1218.50     819.72, 1223.50       8.8 mA
+VSS    north   2/3       1631.94, 1218.50    1634.44, 1223.50      9.1 mA
+VSS    south   1/6       409.86, 0.00        412.36, 5.00          7.3 mA
+VSS    south   1/2       1224.58, 0.00       1227.08, 5.00         6.7 mA
+VSS    south   5/6       2039.30, 0.00       2041.80, 5.00         8.7 mA
+=====  ======  ========  ==================  ====================  ========
 
-The static drop inside the block is held to 1.6% of the supply at the
-stress run's power. The chip's own drop up to the taps adds to it, so the
-chip's budget must leave room for the block's share.
+The core ring must reach every tap on TopMetal2 and overlap the whole tap,
+so that each tap is fed at the die edge. Each rail draws about 32 mA in the
+stress run and 40.5 mA at 1.25 times that power. The block's own static drop
+at 1.25 times the stress power is 0.57% per rail, and 0.70% with one line
+slot under memory BIST. The requirement of 2% per rail covers the block and
+the chip's grid up to the taps together, so the chip's grid must hold its
+drop to the taps under 1.3% of the supply. The worst tap carries 23% of the
+technology's DC limit at 125 C.
 
-4 Clocks, resets and timing
-===========================
+4 Keep-outs and routing over the block
+======================================
+
+The abstract obstructs Metal1 to Metal5 over the whole block, except a notch
+of one minimum spacing around each signal pin, so chip routing must not
+enter those layers inside the outline. On TopMetal1 and TopMetal2 the
+abstract obstructs only the block's own straps (24 TopMetal1 pairs north to
+south and TopMetal2 pairs east to west every 60 um), and chip routing may
+use the tracks between them. A chip wire on TopMetal2 over the block must
+keep the kit's spacing to the straps and must not touch the taps except
+where the core ring joins them.
+
+5 Clocks and resets
+===================
 
 ``clk`` (120 MHz) and ``reg_clk`` (25 MHz) are asynchronous, and every
-crossing between them inside the block is synchronized. Port budgets are
-counted from the mean clock arrival at the block's registers, as given in
-*Chifeng-FPF interface specification*, section 2.2. The SDC of each mode is
-``constraints/fpf_func.sdc``, ``fpf_shift.sdc`` and ``fpf_bist.sdc``, all
-sourcing ``constraints/fpf_clocks.sdc``. In mode ``shift`` the chip must
-run ``clk`` at 25 MHz (40 ns).
+crossing between them inside the block is synchronized. The chip's clock
+tree must balance each clock to the block's insertion delay, given below
+from the final layout (run R08 of *Chifeng-FPF run table*), measured from
+the clock pin to the register clock pins.
 
-Both resets may be asserted asynchronously and must last at least their
-minimum lengths (320 ns for ``rst_n`` and 160 ns for ``reg_rst_n``) with both
-clocks running.
+==========================  ===================  ===================
+Tree                        Slow, mean (range)   Fast, mean (range)
+==========================  ===================  ===================
+clk, registers              2.065 (1.979-2.136)  0.889 (0.842-0.921)
+clk, SRAM clock pins        1.185 (1.182-1.187)  0.534 (0.532-0.536)
+reg_clk, registers          0.484 (0.484-0.485)  0.214 (0.213-0.214)
+==========================  ===================  ===================
 
-5 Test
-======
+The SRAM clock pins run ahead of the register tree's mean arrival by 0.88 ns
+at the slow corner and 0.35 ns at the fast corner, which holds the SRAM
+inputs. The lead is inside the block and needs nothing from the chip. In
+mode ``shift`` the chip must run ``clk`` at 25 MHz (40 ns).
+
+Both resets are active low, may be asserted asynchronously and must last
+at least 320 ns (``rst_n``) and 160 ns (``reg_rst_n``), with both clocks
+running (*Chifeng-FPF interface specification*, section 3).
+
+6 Register port
+===============
+
+The register port is a request and acknowledge handshake on ``reg_clk``.
+Its transfer rules, the register map and the outcome of requests that meet
+are given in *Chifeng-FPF interface specification*, section 5. The port
+accepts no transfer while either side is in reset.
+
+7 Test access
+=============
 
 Scan and memory BIST are reached only through the register port, so the
-chip's test controller drives the block with register writes (interface
-specification, sections 6 and 7). The 16 scan chains and their order are
-written by the flow to ``build/fpf/3_2_scan_chains.txt``. Registers that
-reset to 1 are built from reset flip-flops that hold the complement, so a
-pattern generator must invert those bits. The capture registers beside the
-SRAMs hold unknown values after power-up until each SRAM has been read, for
-example by one BIST run.
+chip's test controller drives the block with register writes.
+
+==========================  ===========================================================
+Action                      Register writes
+==========================  ===========================================================
+enter scan mode             TEST_CTRL = 0x1
+one shift of all 16 chains  SCAN_IN = bits for the 16 chain heads; SCAN_OUT then holds
+                            the 16 bits that left the chain tails
+one capture cycle           TEST_CTRL = 0x3
+leave scan mode             TEST_CTRL = 0x0 (the core is then reset for 16 cycles)
+start BIST                  BIST_CTRL = slot mask in [7:4], bit 0 set
+BIST result                 BIST_STATUS: busy, done, fail; BIST_FAIL: failing SRAMs;
+                            BIST_FAIL_ADDR: first failing address and its SRAM
+==========================  ===========================================================
+
+The 16 chains hold 431 or 432 flip-flops each. ``fpf_scan_chains.txt``
+lists each chain's flip-flops by instance name, index 0 next to the chain's
+bit of SCAN_IN. Registers that reset to 1 are built from reset flip-flops
+that hold the complement, so a pattern generator must invert those bits. The
+capture registers beside the SRAMs hold unknown values after power-up until
+each SRAM has been read, for example by one BIST run. The details are in
+*Chifeng-FPF interface specification*, sections 6 and 7.
+
+8 Fill and density
+==================
+
+The block holds filler cells in its rows and no metal or active fill. The
+chip's fill is run over the merged GDS and must keep the kit's spacing to
+every shape of the block, leave the SRAM macros unfilled, and keep fill off
+the signal pins and the supply taps. The kit's density rules were not run on
+the block alone, so the chip's density check must cover windows that lie over
+the block. The block's DRC, with the kit's main and extra rules, is clean
+without fill (runs R07 and R09).
+
+9 Corners, views and their checks
+=================================
+
+The views are made at the three corners listed below. The SRAM's Liberty
+has no -40 C view, so its fast view is the one characterized at -55 C,
+which each fast Liberty states in its header.
+
+==================  ===============================  ==================================
+Corner              Cells                            SRAM
+==================  ===============================  ==================================
+slow_1p08V_125C     1.08 V, 125 C                    1.08 V, 125 C
+typ_1p20V_25C       1.20 V, 25 C                     1.20 V, 25 C
+fast_1p32V_m40C     1.32 V, -40 C                    1.32 V, -55 C
+==================  ===============================  ==================================
+
+The parasitics of each corner are extracted from the final layout, the slow
+and fast ones with the resistance and capacitance scaled to the kit's
+corner rules. The check of ``make handoff`` holds the abstract's pins to
+the netlist's ports and to the GDS's labels, reads each Liberty view with
+every port, and times the hand-off netlist with each mode's stand-alone
+constraints and the SPEF. Its worst slack must lie within 2% of the clock
+period of the sign-off figures. The hand-off hold slack is 0.04 ns below
+the sign-off figure, because the stand-alone constraints give the output
+paths no clock reconvergence credit against the port budgets.
+
+The SRAM's timing and power rest on the kit's own model of the macro and
+are estimates in that sense: its setup, hold and clock-to-output in every
+timing figure, and its energy per access in the power and grid figures. The
+SRAM's power in the grid analyses is computed from the access counts of the
+stress run and the Liberty's energy per access, because the sign-off power
+analysis gives the macros about a tenth of that (run R08).

@@ -37,6 +37,11 @@ $(HANDOFF)/fpf.v: $(BUILD)/6_final.odb flow/7_4_netlists.tcl
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_4_netlists.tcl > $(HANDOFF_LOGS)/7_4_netlists.log 2>&1
 $(HANDOFF)/fpf_physical.v: $(HANDOFF)/fpf.v
 
+# The chain order, head first, for the chip's pattern generation.
+$(HANDOFF)/fpf_scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/3_2_scan_chains.txt $@
+
 $(HANDOFF)/pins_west.txt: $(BUILD)/6_final.odb flow/7_5_pin_orders.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl > $(HANDOFF_LOGS)/7_5_pin_orders.log 2>&1
@@ -143,7 +148,7 @@ $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),setup,$(SETUP_CORNER),
 $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),hold,$(HOLD_CORNER),min)))
 
 HANDOFF_VIEWS    := $(HANDOFF)/fpf.gds $(HANDOFF)/fpf.lef $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                    $(HANDOFF_SDCS) $(PIN_ORDERS) $(GRID_REPORTS)
+                    $(HANDOFF_SDCS) $(PIN_ORDERS) $(HANDOFF)/fpf_scan_chains.txt $(GRID_REPORTS)
 
 # Both checks run, and the target fails if either finds a fault.
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) doc/fpf_ir_drop.png
