@@ -273,9 +273,68 @@ module fpf_tb;
                      item.window.column, item.window.frame, item.window.cycle);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // MIN_SUPPORT written during a stream
+  // --------------------------------------------------------------------------
+
+  // The three fits of the window completed at E use the support in force
+  // during their round trips, E + 14 to E + 64, the plain fit up to E + 24.
+  // A write counts as in flight from its request to four cycles after its
+  // acknowledge.
+  localparam logic [15:0] SUPPORT_HIGH = 16'd511;
+  localparam logic [15:0] SUPPORT_LOW  = 16'd90;
+
+  typedef struct {
+    longint first;
+    longint last;
+    bit     high;
+  } support_write_t;
+
+  bit             support_rule       = 1'b0;
+  bit             support_start_high = 1'b0;
+  support_write_t support_writes[$];
+  int             support_plain_high = 0;
+  int             support_free       = 0;
+  int             support_low        = 0;
+
+  // Support over cycles first to last, if no write was in flight then
+  function automatic bit support_known(longint first, longint last, output bit high);
+    high = support_start_high;
+    foreach (support_writes[i]) begin
+      if (support_writes[i].first > last)
+        break;
+      if (support_writes[i].last < 0 || support_writes[i].last >= first)
+        return 1'b0;
+      high = support_writes[i].high;
+    end
+    return 1'b1;
+  endfunction
+
+  // MIN_SUPPORT 511 exceeds every weight sum, so a plain fit made under it is
+  // singular and the window leaves with code 3 whatever its later fits see.
+  function automatic void apply_support_rule(ref expect_t item);
+    bit high;
+    if (support_known(item.window.cycle + 14, item.window.cycle + 24, high) && high) begin
+      support_plain_high++;
+      item.code  = 2'd3;
+      item.depth = 14'd0;
+    end else if (support_known(item.window.cycle + 14, item.window.cycle + 64, high) && !high) begin
+      support_low++;
+    end else begin
+      support_free++;
+      if (pix_out_code == 2'd3 && pix_out_depth == 14'd0) begin
+        item.code  = 2'd3;
+        item.depth = 14'd0;
+      end
+    end
+  endfunction
+
   function automatic void compare_output(expect_t item);
     logic [3:0] markers;
     longint     latency;
+
+    if (item.known && support_rule)
+      apply_support_rule(item);
 
     markers = {pix_out_sof, pix_out_sol, pix_out_eol, pix_out_eof};
     assert (markers == item.window.markers)
@@ -1012,6 +1071,52 @@ module fpf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // FRAME_COUNT past 4096 with the smallest frames
+  // --------------------------------------------------------------------------
+
+  localparam int BURST_FRAMES = 4100;
+
+  // Frames of W = 8 and H = 3 with one pixel per cycle keep the run short.
+  // Every pixel but the first is an overrun and each eof restarts the flush,
+  // so the outputs of the burst are not judged.
+  task automatic run_frame_burst();
+    pixel_t pixel;
+    longint next;
+    longint last;
+
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    wait_outputs_drained(200);
+    judge_outputs = 1'b0;
+
+    next = cycle + 40;
+    for (int frame = 0; frame < BURST_FRAMES; frame++) begin
+      for (int k = 0; k < 24; k++) begin
+        pixel = scene_pixel(k / 8, k % 8, 8, 3, 5000);
+        pixel.cycle = next;
+        push_pixel(pixel);
+        next++;
+      end
+    end
+    wait_cycle(next + 2);
+    check_counters(16'hFFFF, 0, BURST_FRAMES, "after 4,100 frames of one pixel per cycle");
+
+    // outputs are judged again once the last flush has left
+    wait_cycle(model.flush_end + LATENCY + 10);
+    expected.delete();
+    model.windows.delete();
+    judge_outputs = 1'b1;
+
+    push_frame(cycle + 40, 3, SPACING, last);
+    wait_stream_done(3000);
+    check_counters(16'hFFFF, 0, BURST_FRAMES + 1, "after a frame at full spacing that follows the burst");
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // registers: reset values, read-back, clamps, unmapped space, counters
   // --------------------------------------------------------------------------
 
@@ -1217,6 +1322,82 @@ module fpf_tb;
     reg_write_checked(ADDR_MARKER_ERRORS, 16'h0001);
     reg_write_checked(ADDR_FRAME_COUNT, 16'h0001);
     check_counters(0, 0, 0, "after clearing saturated counters");
+
+    support_during_stream();
+  endtask
+
+  // One support write, logged as in flight from its planned request on
+  task automatic support_write(input bit high, input longint start_ps, output access_t result);
+    support_write_t entry;
+    int             index;
+    entry.first = cycle_at(start_ps);
+    entry.last  = -1;
+    entry.high  = high;
+    index = support_writes.size();
+    support_writes.push_back(entry);
+    reg_access(1'b1, ADDR_MIN_SUPPORT, high ? SUPPORT_HIGH : SUPPORT_LOW, start_ps, result);
+    assert (result.acked) else fail("MIN_SUPPORT write during the stream was not acknowledged");
+    if (result.req_cycle < entry.first)
+      support_writes[index].first = result.req_cycle;
+    support_writes[index].last = result.ack_cycle + 4;
+  endtask
+
+  // Support lowered a few cycles after a window's plain fit returned, at
+  // offsets that step through the slot, and raised again after 0 to 3 pixels
+  task automatic support_trials(output int exposed);
+    access_t result;
+    longint  ready;
+    longint  event_cycle;
+    longint  start_ps;
+    int      offset;
+    int      trial;
+
+    exposed = 0;
+    wait (replay_active);
+    ready = stream_base + 400;
+    trial = 0;
+    foreach (case_expect[k]) begin
+      event_cycle = stream_base + longint'(case_expect[k][47:24]);
+      if (event_cycle + 14 <= ready)
+        continue;
+      offset = (trial % 2 == 0) ? 0 : 5 * ((trial / 2) % 5);
+      start_ps = next_reg_negedge(clk_first_ps + (event_cycle + 24 + offset) * clk_period_ps);
+      if (start_ps <= now_ps())
+        continue;
+      if (cycle_at(start_ps) <= event_cycle + 28 && case_expect[k][21:20] != 2'd3)
+        exposed++;
+      support_write(1'b0, start_ps, result);
+      wait_cycles((trial % 4) * SPACING);
+      support_write(1'b1, next_reg_negedge(now_ps() + 1), result);
+      ready = result.ack_cycle + 4;
+      trial++;
+    end
+    $display("%0d MIN_SUPPORT changes in the stream, %0d of them within four cycles after a fitted window's plain fit",
+             2 * trial, exposed);
+  endtask
+
+  // The small case under MIN_SUPPORT 511, lowered to 90 and raised again
+  // many times while it plays
+  task automatic support_during_stream();
+    int exposed;
+
+    load_case("small");
+    prepare_case();
+    apply_case_cfg();
+    reg_write_checked(ADDR_MIN_SUPPORT, SUPPORT_HIGH);
+    support_writes.delete();
+    support_start_high = 1'b1;
+    support_rule = 1'b1;
+    fork
+      play_case(1'b0);
+      support_trials(exposed);
+    join
+    support_rule = 1'b0;
+    reg_write_checked(ADDR_MIN_SUPPORT, SUPPORT_LOW);
+    $display("support rule: %0d windows held to code 3 by their plain fit, %0d at the low support, %0d free",
+             support_plain_high, support_low, support_free);
+    assert (exposed > 0) else fail("no support write fell right after a fitted window's plain fit");
+    assert (support_low > 0) else fail("no window was fitted wholly at the low support");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1648,9 +1829,45 @@ module fpf_tb;
     traffic_ready = 1'b0;
     wait_cycles(200);
     wait_outputs_drained(400);
+    reset_in_scan_shifts(offsets);
     pulse_core_reset(RESET_CORE_PS);
     wait_cycles(20);
     play_case(1'b1);
+  endtask
+
+  // rst_n in each cycle of a SCAN_IN write in scan mode. The reset leaves
+  // scan mode, and a parameter written afterwards must read back, which
+  // needs the core clock running again.
+  task automatic reset_in_scan_shifts(ref longint offsets[$]);
+    access_t     result;
+    longint      release_ps;
+    logic [15:0] value;
+    logic [15:0] scale;
+    int          count;
+
+    count = 0;
+    foreach (offsets[i]) begin
+      if (offsets[i] < 0)
+        continue;
+      count++;
+      value = 16'hC000 + 16'(count);
+      scale = 16'h3000 + 16'(count);
+
+      enter_scan_mode();
+      transfer_with_reset(1'b1, offsets[i], 1'b1, ADDR_SCAN_IN, value, 1'b0, result, release_ps);
+      scan_mode_on = 1'b0;
+      judge_outputs = 1'b1;
+      assert (result.acked) else fail("SCAN_IN write held through rst_n in scan mode was not served");
+
+      reg_expect(ADDR_TEST_CTRL, 16'h0000, "TEST_CTRL after rst_n in a scan shift");
+      reg_expect(ADDR_SCAN_OUT, 16'h0000, "SCAN_OUT after rst_n in a scan shift");
+      reg_expect(ADDR_SCAN_IN, (result.ack_ps > release_ps) ? value : 16'h0000,
+                 $sformatf("SCAN_IN after rst_n at %0d ps into a scan shift", offsets[i]));
+      reg_write_checked(ADDR_THR_SCALE, scale);
+      reg_expect(ADDR_THR_SCALE, scale, $sformatf("THR_SCALE written after rst_n at %0d ps into a scan shift",
+                                                  offsets[i]));
+    end
+    sweep_iterations += count;
   endtask
 
   // FRAME_COUNT seen by a read, against the frames that ended after a clear
@@ -1901,6 +2118,7 @@ module fpf_tb;
   function automatic real watchdog_ms(string name);
     case (name)
       "workload":  return 2.0;
+      "overrun":   return 2.0;
       "wide":      return 3.5;
       "overlap":   return 4.0;
       "registers": return 3.0;
@@ -1959,7 +2177,11 @@ module fpf_tb;
     wait_cycles(8);
 
     case (test_name)
-      "workload", "wide", "small", "overrun", "overlap", "sparse": run_case_test(test_name);
+      "workload", "wide", "small", "overlap", "sparse": run_case_test(test_name);
+      "overrun": begin
+        run_case_test(test_name);
+        run_frame_burst();
+      end
       "registers":  run_registers();
       "reset_core": run_reset_core();
       "reset_port": run_reset_port();
