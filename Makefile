@@ -27,7 +27,7 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 export FPF_BUILD := $(BUILD)
 
-.PHONY: drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
+.PHONY: mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function model-test ci
 all: gds
 
@@ -222,6 +222,18 @@ drc-extra: gds
 	sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA)/config/fpf.toml
 	grep -q '^extra_rules = true' $(DRC_EXTRA)/config/fpf.toml
 	$(SIGNOFF) run $(DRC_EXTRA)/config/fpf.toml --only drc --out $(DRC_EXTRA)/run | tee $(LOGS)/drc_extra.log
+
+# ---------------------------------------------------------------- mutant proofs
+# Proofs that three surviving mutants change nothing that the engine or
+# the test controller shows, with checks that must fail beside each.  They
+# take about ten minutes and run outside CI.
+FORMAL := build/formal
+
+mutant-proofs:
+	rm -rf $(FORMAL) && mkdir -p $(FORMAL)
+	cp tests/formal/* $(RTL) $(FORMAL)/
+	cd $(FORMAL) && python3 make_probes.py fpf_engine.sv
+	$(FORMAL)/prove.sh
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command: function checks, the reference model, the flow

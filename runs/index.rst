@@ -23,9 +23,18 @@ R04   clean rebuild,       709cf5e     +0.616    0         +0.089            0  
       SIGNOFF PASS
 R05   make signoff, all    55c33b4     +0.616    0         +0.089            0           0      995,569
       own checks, PASS
+R06   mutant check with    -           -         -         -                 -           -      -
+      new tests, proofs
+R07   DRC with the kit's   c72bbbf     -         -         -                 -           0      -
+      extra rules
+R08   SRAM power,          c72bbbf     -         -         -                 0           -      995,569
+      congestion, clock                                                      new route
+      trees
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
 First placement of the design*, *R03 First routed layout and whole
-sign-off run*, *R04 Clean rebuild and whole sign-off run* and *R05 Sign-off
-run of the frozen design*.
+sign-off run*, *R04 Clean rebuild and whole sign-off run*, *R05 Sign-off
+run of the frozen design*, *R06 Surviving mutants of the sign-off mutant
+check*, *R07 DRC with the kit's extra rules* and *R08 SRAM power, congestion
+and clock trees measured*.

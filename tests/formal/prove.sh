@@ -1,0 +1,38 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# prove.sh  Mutant proofs with the checks that must fail
+# ----------------------------------------------------------------------------
+
+# Runs in a folder that holds these files, the RTL and the probe copies.
+# A task passes only when it ends as expected; a task that ends in an
+# error, a time-out or no answer fails the whole run.
+cd "$(dirname "$0")"
+failed=0
+
+run() {
+    local file=$1 task=$2 expected=$3 result
+    timeout 1800 sby -f "$file" "$task" > "log.$file.$task" 2>&1
+    result=$(grep -o 'DONE ([A-Z]*' "log.$file.$task" | tail -1 | cut -c7-)
+    if [ "$result" = "$expected" ]; then
+        printf "%-16s %-10s expected %-4s got %-4s pass\n" "$file" "$task" "$expected" "$result"
+    else
+        printf "%-16s %-10s expected %-4s got %-4s FAIL\n" "$file" "$task" "$expected" "${result:-none}"
+        failed=1
+    fi
+}
+
+# Mutant 9: the test controller's step register without a reset
+run test_reset.sby prove     PASS
+run test_reset.sby two_edges PASS
+run test_reset.sby no_sync   FAIL
+
+# Mutants 101 and 104: the returned plane is held while it is read, and the
+# mutated registers equal the original ones wherever engine 1 reads them
+run plane_hold.sby prove     PASS
+run plane_hold.sby wider     FAIL
+run plane_read.sby prove     PASS
+run plane_read.sby strict    FAIL
+
+./fanout.sh > fanout.txt || failed=1
+echo "fan-out of the engine's registers written to fanout.txt"
+exit $failed
