@@ -23,7 +23,7 @@ R04   clean rebuild,       709cf5e     +0.616    0         +0.089            0  
       SIGNOFF PASS
 R05   make signoff, all    55c33b4     +0.616    0         +0.089            0           0      995,569
       own checks, PASS
-R06   mutant check with    -           -         -         -                 -           -      -
+R06   mutant check with    2467a51     -         -         -                 -           -      -
       new tests, proofs
 R07   DRC with the kit's   c72bbbf     -         -         -                 -           0      -
       extra rules
