@@ -6,6 +6,9 @@
 Chifeng-FPF specification
 ===========================
 
+:Version: 1.0
+:Release: commit 891b145, release run R09 of *Chifeng-FPF run table*
+
 1 Design
 ========
 

@@ -30,11 +30,14 @@ R07   DRC with the kit's   c72bbbf     -         -         -                 -  
 R08   SRAM power,          c72bbbf     -         -         -                 0           -      995,569
       congestion, clock                                                      new route
       trees
+R09   release run: make    891b145     +0.616    0         +0.089            0           0      995,569
+      signoff, handoff,
+      --release, PASS
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
 First placement of the design*, *R03 First routed layout and whole
 sign-off run*, *R04 Clean rebuild and whole sign-off run*, *R05 Sign-off
 run of the frozen design*, *R06 Surviving mutants of the sign-off mutant
-check*, *R07 DRC with the kit's extra rules* and *R08 SRAM power, congestion
-and clock trees measured*.
+check*, *R07 DRC with the kit's extra rules*, *R08 SRAM power, congestion
+and clock trees measured*, and *R09 Release run of version 1.0*.
