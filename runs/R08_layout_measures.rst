@@ -144,7 +144,27 @@ of hold slack. A copy of the clock constraints with a hold uncertainty of
 0.15 ns made the check fail at the fast corner (need 0.385 ns against 0.353
 ns).
 
-5 Not done
+5 Checks seen to fail
+====================
+
+The new checks were each run once on a bad input. The floorplan check, with
+one VDD source of the power analysis moved 20 um east in a copy of the
+configuration, printed four failures:
+
+.. code-block:: text
+
+   FAIL power analysis source VDD TopMetal2 (1237.08, 1223.50) is no tap centre in the tap table
+   FAIL tap table tap VDD TopMetal2 (1217.08, 1223.50) is no power analysis source
+   FAIL power analysis source VDD TopMetal2 (1237.08, 1223.50) is no tap centre in the DEF
+   FAIL DEF tap VDD TopMetal2 (1217.08, 1223.50) is no power analysis source
+
+The floorplan stage, with utilization bounds of 53% to 54%, stopped with
+``floorplan: utilization 52.00% of the frozen core lies outside 53% to
+54%``. The stress-run grid analysis, with a limit of 0.5%, failed on both
+rails (``VDD 6.85 0.571 FAIL``). The clock-tree check failed as section 4
+says.
+
+6 Not done
 ==========
 
 The congestion picture is not drawn from the flow's own global route. The
