@@ -145,7 +145,7 @@ of hold slack. A copy of the clock constraints with a hold uncertainty of
 ns).
 
 5 Checks seen to fail
-====================
+=====================
 
 The new checks were each run once on a bad input. The floorplan check, with
 one VDD source of the power analysis moved 20 um east in a copy of the
