@@ -12,11 +12,10 @@ R06 Surviving mutants of the sign-off mutant check
 The mutant check of the whole sign-off run left five survivors of its draw,
 three of the 30 mutants over all modules and two of the 20 in control logic.
 Each was traced to a state or sequence that no run reached, or shown to be
-unobservable. Three new checks went into the testbench. Mutant 9 was proved
-equivalent with the open formal tools (SBY with ABC's PDR, and Yices for the
-checks that must fail). For mutants 101 and 104 the timing facts were
-proved, but the last step rests on a data-flow argument, so they still
-count as survivors. ``make mutant-proofs`` runs every proof from
+unobservable. Three new checks went into the testbench, and the other three
+mutants were proved equivalent with the open formal tools (SBY with ABC's
+PDR, ABC's signal correspondence and ``dprove``, and Yices for the checks
+that must fail). ``make mutant-proofs`` runs every proof from
 ``tests/formal`` in about ten minutes. The RTL and the draw are unchanged.
 
 The survivors are listed below, numbered as the command numbers them.
@@ -30,10 +29,10 @@ Number  Change                                                       Answer
                                                                       equivalent
 10      register file: ``frame_count_q[12]`` stuck at 0               new check in
                                                                       ``overrun``
-101     engine 1: ``plane_b_q`` loads when ``rsp_valid`` is low       survives, partly
-                                                                      proved
-104     engine 1: ``plane_c_q`` loads in every cycle                  survives, partly
-                                                                      proved
+101     engine 1: ``plane_b_q`` loads when ``rsp_valid`` is low       proved
+                                                                      equivalent
+104     engine 1: ``plane_c_q`` loads in every cycle                  proved
+                                                                      equivalent
 ======  ===========================================================  ===============
 
 2 Mutants answered by tests
@@ -135,8 +134,8 @@ step register that holds its value through the reset, which stops the core
 clock (``THR_SCALE written after rst_n at 50698 ps into a scan shift: address
 02 reads 0a00, expected 3007``), but not the mutant of the draw.
 
-3.2 Mutants 101 and 104, plane registers of engine 1, partly proved
--------------------------------------------------------------------
+3.2 Mutants 101 and 104, plane registers of engine 1
+----------------------------------------------------
 
 Mutant 101 loads ``plane_b_q`` in every cycle without ``rsp_valid`` and holds
 it in the cycle with it, and mutant 104 loads ``plane_c_q`` in every cycle.
@@ -148,8 +147,8 @@ only in the residual stage. In those cycles both mutated registers hold the
 plane of the last response, so the mutants differ only where nothing reads
 them.
 
-The argument was checked in three steps, of which the first two are proofs
-and the third is a listing read by hand:
+The argument was checked in three steps, each a proof with a check beside
+it that must fail:
 
 1. Plane hold. On the window former, both engines and the solver, with
    every other input free and the solver's datapath cut to a free value, PDR
@@ -163,16 +162,32 @@ and the third is a listing read by hand:
    ``residual_valid_q`` and to ``plane_c_q`` in every cycle with
    ``offset_valid_q`` or ``residual_valid_q`` (221 s). The same assertions
    one cycle earlier fail at step 23.
-3. Data flow. Yosys lists, for each register, the registers that its next
-   state reaches through logic alone. ``plane_b_q`` reaches only
-   ``residual_q`` of columns 0, 1, 3 and 4, ``plane_c_q`` only
-   ``row_offset_q``, which is loaded only with ``offset_valid_q`` or
-   ``residual_valid_q``, ``residual_q`` only ``weight_q``, ``weight_q`` only
-   the row registers and the row registers only the sums, which load only
-   with ``accumulate_valid_q``. A residual of cycle t reaches a sum only if
-   ``select_valid_q`` is set and ``select_plain_q`` clear in cycle t + 1,
-   which follows only ``residual_valid_q`` in cycle t. No plane register
-   reaches a port directly.
+3. Engine equivalence. The fit engine was compared with each mutant in a
+   two-copy miter with shared inputs. The plane hold of step 1 is built into
+   the inputs rather than assumed: within the hold, ``rsp_valid`` is masked
+   and the held plane replaces ``rsp_plane``. Every output port is asserted
+   equal in every cycle after reset, together with invariants that say where
+   the copies may differ (the mutated register outside the hold, and the
+   residual, weight and row registers only in cycles whose valid bits mark
+   them as not consumed). The multipliers and the weight table are cut to
+   free values, and both copies take the same value whenever the inputs of
+   the cut logic are equal. ABC first merged the registers that are equal in
+   both copies (``scorr``) and then proved the rest with ``dprove``. With the
+   hold shortened, the same miter without the invariants fails on an output.
+
+   The results are listed below.
+
+   ======  ==================  ============  ==================  ======================
+   Mutant  Latches after       Proof         Hold shortened to   Shortened hold
+           merging (of 2,727)
+   ======  ==================  ============  ==================  ======================
+   101     1,094               proved, 42 s  r + 1 to r + 4      fails at step 13, 53 s
+   104     0                   proved, 6 s   r + 1 to r + 3      fails at step 46, 17 s
+   ======  ==================  ============  ==================  ======================
+
+   The proof runs ABC directly on the model that SBY would write, because
+   SBY's ABC engine accepts no ``dprove`` and reports an unknown result when
+   every output is reduced to a constant.
 
 The engine's own clock gate feeds only the window register, so the proofs
 take one step per edge of the core clock. Scan mode, BIST and the register
@@ -205,21 +220,21 @@ all             27 of 30, 1 proved  29 of 30, 1 proved  26
 control         18 of 20            18 of 20            14
 ==============  ==================  ==================  =====
 
-Of the three survivors left, mutant 9 is proved equivalent and mutants 101
-and 104 are partly proved (section 3.2). The command's own proof, from a
-start of zeros and about a minute on the whole design, decides none of
-them. Line coverage stayed at 99% (1,188 of 1,200) and
+The three survivors left are those proved equivalent above. The command's
+own proof, from a start of zeros and about a minute on the whole design,
+decides none of them. Line coverage stayed at 99% (1,188 of 1,200) and
 branch coverage at 98.7% (457 of 463).
 
 5 Not checked
 =============
 
-Mutants 101 and 104 are not proved equivalent: the last step rests on the
-data-flow argument of section 3.2 for the engine's datapath, so they are
-listed as survivors. A miter of the whole engine against
-each mutant was not tractable: the bounded check reached only step 6 in 20
-minutes, and induction did not finish. The stitched netlist was not
-considered, since a scan capture from a shifted-in state can load any
+The proof of mutants 101 and 104 rests on the plane hold of step 1, proved
+on the window former, both engines and the solver with the solver's
+datapath cut. Its invariants are proved by signal correspondence and
+``dprove``, not shown inductive on their own. A plain miter of the whole
+engine against each mutant was not tractable: the bounded check reached
+only step 6 in 20 minutes, and induction did not finish. The stitched
+netlist was not considered, since a scan capture from a shifted-in state can load any
 register and the mutants are changes of the RTL. With random initial values
 before the first reset, the RTL runs stop at the SRAM wrapper's enable
 assertion in any run, before and after this change.
