@@ -100,3 +100,53 @@ DR-16  serious   ``reg_rst_n`` asserting next to  Both sides are cleared        
                  others.                          request registers stay
                                                   unchanged meanwhile.
 =====  ========  ===============================  ==============================  =========================
+
+4 Review of change 1.1
+======================
+
+The interface change and the change plan of version 1.1 (the decision
+counters, *Chifeng-FPF specification*, section 13) were reviewed before
+their RTL was written, by a reviewer who had not written them. The reviewer
+worked through a clear meeting a count, saturation, each reset in mid-frame,
+scan shift over the new flip-flops, and the wires from the output unit to
+the register file. The findings are listed below.
+
+=====  ========  ===============================  ==============================  =========================
+ID     Severity  Failing case                     Fix                             Covered by
+=====  ========  ===============================  ==============================  =========================
+DR-17  serious   The plan kept the 1.0 clock      The frozen comparison keeps     frozen check of the
+                 tree and placement, yet added    ports, pins, pin order,         change's sign-off run
+                 sinks and buffers to the tree    outline, placement and clock
+                 and removed the old read         tree, and excepts by name only
+                 multiplexer, so a frozen         the new flip-flops, the new
+                 comparison could not pass.       clock buffers and the removed
+                 Taking out all fill could        gates. Fill is put back where
+                 rename fill along whole rows.    no new cell stands, and the
+                                                  comparison does not count it.
+DR-18  serious   65,535 fitted pixels take 1.57   The three counters share one    ``registers`` (NO_FIT_COUNT
+                 million cycles, so no short      saturating incrementer, so the  saturated by overruns);
+                 bench run can saturate           burst of code-3 pixels          mutants on the patched
+                 REPLACED_COUNT or OUTLIER_COUNT  exercises the saturation of     RTL
+                 and a mutant of their            all three.
+                 saturation would survive.
+DR-19  minor     The new buffer was planned on    The new buffer hangs on         clock-tree report and
+                 the net that feeds the leaf      ``clknet_6_6_0__000307_``, so   fast-corner hold of the
+                 buffers, one buffer too low for  the new flip-flops lie as deep  change's layout
+                 the stated depth.                as OVERRUN_COUNT.
+DR-20  minor     The reset and scan-enable nets   Each tree gets a new buffer on  fanout check of the
+                 at the counters carry eight      the nearest net with room and   sign-off run; recovery
+                 pins, so joining them would      six leaf buffers of its own.    and shift timing
+                 break the fanout limit or make
+                 repair split 1.0 nets.
+DR-21  minor     The clear and read windows were  The interface specification     ``registers``, clear and
+                 not given at the ports, so a     gives them by the clk edges     read during the code-3
+                 bench could not predict them     after the reg_clk edge that     burst
+                 with outputs every cycle.        takes the request.
+DR-22  minor     Software cannot tell 1.0 from    The integration notes say so;   not testable at the
+                 1.1: the ID stays, and 0x0D to   the ID is kept because nothing  ports
+                 0x0F read 0 after reset in       else at the ports may change.
+                 both.
+DR-23  minor     Two section references of the    Corrected.                      not applicable
+                 interface specification
+                 pointed to the wrong sections.
+=====  ========  ===============================  ==============================  =========================

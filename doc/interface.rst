@@ -88,7 +88,7 @@ that a reset must clear.
 Reset      Minimum length                What it clears
 =========  ============================  ==========================================
 rst_n      8 reg_clk periods (320 ns)    all core state, the register file (to the
-                                         reset values of section 6), the clk side
+                                         reset values of section 5.2), the clk side
                                          of the register handshake, and, through
                                          a synchronizer, the reg_clk side of it
 reg_rst_n  4 reg_clk periods (160 ns)    the reg_clk side of the handshake and,
@@ -276,6 +276,9 @@ Address  Name             Access  Reset    Contents
 0x0A     OVERRUN_COUNT    RO      0        overrun pixels; clear
 0x0B     MARKER_ERRORS    RO      0        pixels with a marker error; clear
 0x0C     FRAME_COUNT      RO      0        frames ended with an accepted eof; clear; wraps
+0x0D     REPLACED_COUNT   RO      0        output pixels sent with code 1; clear (new in 1.1)
+0x0E     OUTLIER_COUNT    RO      0        output pixels sent with code 2; clear (new in 1.1)
+0x0F     NO_FIT_COUNT     RO      0        output pixels sent with code 3; clear (new in 1.1)
 0x10     BIST_CTRL        RW      0        [0] start (write 1; reads 0), [7:4] slot mask
 0x11     BIST_STATUS      RO      0        [0] busy, [1] done, [2] fail
 0x12     BIST_FAIL        RO      0        bit i set when SRAM i failed
@@ -286,7 +289,50 @@ Address  Name             Access  Reset    Contents
 0x22     SCAN_OUT         RO      0        chain tails of the last shift
 =======  ===============  ======  =======  ==================================================
 
-5.3 Requests that meet
+5.3 Decision counters
+---------------------
+
+REPLACED_COUNT, OUTLIER_COUNT and NO_FIT_COUNT are new in version 1.1. In
+version 1.0 the addresses 0x0D to 0x0F read 0 and ignore writes. Each counter
+adds one for every output pixel sent with its code (section 4.5). An output
+pixel that is on ``pix_out_*`` in the ``clk`` cycle that ends at edge E is
+counted at E. Pixels sent with code 0 are not counted. A counter stops at
+0xFFFF and holds that value until it is cleared or reset.
+
+Any write to a counter's address clears that counter and no other. Where
+the clear and a counted pixel fall on the same edge, the clear wins and
+that pixel is not counted (section 5.4).
+
+The port takes a request at the rising edge of ``reg_clk`` at which it
+first samples ``reg_req`` high while idle. Let e1 be the first rising edge
+of ``clk`` after it, and e2, e3 and so on the edges that follow. The
+request synchronizer takes the request at e1, or at e2 where the two clocks
+are too close for its first stage. The table below gives which counted
+pixels an access includes, by the edge E at which each was counted.
+
+=====================  =================  ============  ==================
+Access                 E up to            E free        E from
+=====================  =================  ============  ==================
+read                   e2: in the value   e3            e4: not in it
+clear                  e4: cleared        e5            e6: counted after
+                                                        the clear
+=====================  =================  ============  ==================
+
+A read samples the counters at e3 (or e4), and a clear takes effect at e4
+(or e5). Pixels counted at the free edge may fall on either side.
+
+The counters are part of the core. ``rst_n`` clears all three to 0, also in
+the middle of a frame, and they count again from the first output pixel
+after the reset. A reset of ``reg_rst_n`` alone leaves them unchanged, and
+they go on counting. A BIST run leaves them unchanged, apart from the
+pixels already in the pipeline, which still leave and are counted. The
+counters are chained flip-flops: in scan mode a shift moves scan data
+through them, and leaving scan mode resets the core, which clears them to 0.
+A read in scan mode returns whatever the chains hold, and a write in scan
+mode has no effect on the counters, because their clock runs only for a
+shift or a capture.
+
+5.4 Requests that meet
 ----------------------
 
 The outcome where two requests meet on one register or resource is given in
@@ -300,10 +346,12 @@ traffic                                 may use the old or the new value (order 
                                         parameters should be written between frames
 LINE_WIDTH write during a frame         takes effect at the next pix_in_sof with no flush
                                         running
-counter clear in the cycle of an        the clear wins and the event is not counted
-increment
+counter clear in the cycle of an        the clear wins and the event is not counted;
+increment                               this holds for the decision counters too
+read of a decision counter in the       returns the count before or after that pixel
+cycle in which a pixel is counted       (order free)
 BIST start while BIST busy              ignored
-BIST start during traffic               the frame is abandoned, as in section 7
+BIST start during traffic               the frame is abandoned, as in section 6
 BIST start in scan mode                 ignored
 capture outside scan mode               ignored; TEST_CTRL bit 0 still takes effect
 SCAN_IN write outside scan mode         stored, no shift
@@ -348,8 +396,9 @@ of the written word. SCAN_OUT then holds the bits that left the chain tails
 in that shift. A write of TEST_CTRL with bits 0 and 1 set gives one capture
 cycle. Writing TEST_CTRL bit 0 with 0 leaves scan mode and resets the core
 for 16 cycles, so the pipeline does not restart from the shifted contents.
-The parameter registers are part of the chains and return to their reset
-values. Pixels are accepted again from the next ``pix_in_sof``, and no
+The parameter registers and the counters of the register file, the
+decision counters of version 1.1 among them, are part of the chains and
+return to their reset values. Pixels are accepted again from the next ``pix_in_sof``, and no
 output pixel leaves before it.
 
 Before the chains are stitched in the layout flow, each chain has length 0,

@@ -566,3 +566,107 @@ given in *Chifeng-FPF integration notes*, section 3, and the sign-off power
 analysis is fed at their centres. A later change of the RTL needs a reason
 from a report, a review or a failing test.
 
+
+13 Change 1.1: decision counters
+================================
+
+13.1 Function
+-------------
+
+Version 1.1 adds three counters of the output decisions, REPLACED_COUNT,
+OUTLIER_COUNT and NO_FIT_COUNT, at addresses 0x0D to 0x0F of the register
+file (*Chifeng-FPF interface specification*, sections 5.2 and 5.3). Nothing
+else at the ports changes: the pixel stream, the latency of 67 cycles and
+the throughput of 24 cycles per pixel stay as in version 1.0.
+
+The counters sit in ``fpf_regs`` beside OVERRUN_COUNT and are built the same
+way: 16 bits each, on the gated core clock, cleared by ``rst_n``
+asynchronously and by a write strobe of their address synchronously, with
+the clear ahead of the increment, and held at 0xFFFF. They count from the
+output registers, ``pix_out_valid`` and ``pix_out_code``, which reach the
+register file as three more inputs of ``fpf_regs``. Only one pixel with one
+code leaves in a cycle, so the counters share one saturating incrementer,
+which takes the count of the pixel's code. A burst of pixels of any one code
+therefore exercises the saturation of all three, which matters because a
+short testbench run can reach 0xFFFF only with code 3 (65,535 fitted pixels
+take 1.57 million cycles). The read multiplexer gets the three addresses.
+The counters are the only new flip-flops (48). The read-data hold register
+keeps its flip-flops, and only its input cone changes.
+
+13.2 Change on the released layout
+----------------------------------
+
+The 1.0 RTL, testbench and flow stay as released, so that the flow rebuilds
+the 1.0 database unchanged. The change to the RTL, the testbench, the
+reference model and the test cases is kept as patches, which the build
+applies to a copy. The patched RTL is synthesized with the same script as
+1.0, and the change is made on the final 1.0 database by four scripted
+stages, each of which saves its database.
+
+==========  ==============================================================
+Stage       Work
+==========  ==============================================================
+patch       registers whose input cone differs between the 1.0 and the
+            patched netlist are found by comparing the two netlists; the
+            cones of those registers are copied from the patched netlist
+            into the database (registers keep their names, new gates and
+            nets get new ones), the new flip-flops are scan flip-flops,
+            and gates of 1.0 that drive nothing any more are removed
+place       each new cell is put at the centre of the cells it connects,
+            the fill cells under and beside the new cells are taken out,
+            and the new cells are legalized with every 1.0 cell locked;
+            the new flip-flops join the clock, reset and scan-enable
+            trees and the scan chains, and placement is checked before
+            routing
+route       repair of slew, capacitance, fanout, setup and hold with every
+            1.0 cell and every net outside the change held, incremental
+            global route, wires removed only on nets whose pins changed,
+            detailed route, antenna repair, and fill of the freed sites
+            under names of its own
+final       database, DEF, netlist, extraction and timing report, with the
+            same names as the 1.0 stage, and the GDS merge
+==========  ==============================================================
+
+13.3 Clock, reset and scan of the new flip-flops
+------------------------------------------------
+
+The leaf nets of the register file's part of the ``clk_core`` tree already
+carry eight sinks each, the fanout limit of the library. The new flip-flops
+therefore get leaf buffers of their own, eight flip-flops to a leaf, below
+one new buffer. That buffer hangs on ``clknet_6_6_0__000307_``, the net
+above the buffer that drives OVERRUN_COUNT's leaves, and is of that
+buffer's kind, so that the new flip-flops lie as many buffers below that
+net as OVERRUN_COUNT does. The nets of the reset and scan-enable trees at
+the neighbouring counters are full too. The new flip-flops therefore get
+reset and scan-enable leaf buffers of their own in the same way, below a
+new buffer on the nearest net of each tree that has room for one more
+pin.
+
+The 48 flip-flops join the 16 chains three to a chain, between each chain's
+last flip-flop and its SCAN_OUT link, so that the chains keep within one
+flip-flop of each other (434 and 435 flip-flops) and end at the same
+links. The chain order is written again for the hand-off.
+
+13.4 Wires and timing
+---------------------
+
+The three new inputs of the register file run from the output registers
+near (1,600, 550) um to the register file near (600, 800) um, about 1,250 um
+in the central band. They are timed at 8.333 ns within the core clock, and
+repair buffers them. The clear strobe, the read multiplexer and the
+counters stay within the register file's area.
+
+13.5 Bounds of the change
+-------------------------
+
+No 1.0 cell moves, and the ports, pins, pin order and outline of 1.0 stay.
+The clock tree of 1.0 stays with its cells and places, and gains only the
+new buffer on ``clknet_6_6_0__000307_``, the new leaf buffers and the 48
+new flip-flops as sinks. The frozen comparison of the change's sign-off
+keeps ports, pins, pin order, outline, placement and the clock tree, and
+excepts by name only the new cells, the new flip-flops, the 1.0 gates that
+the change removes and the fill cells taken out under the new cells. The
+cells added and the nets rerouted are bounded by what the synthesized
+cones need. The bounds, and the counts that the change reached,
+are derived in the change's run record in *Chifeng-FPF run table* and stand
+as goals of the change's sign-off configuration.
