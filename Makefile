@@ -261,3 +261,4 @@ FORCE:
 include flow/grid.mk
 include flow/handoff.mk
 include flow/reports.mk
+include flow/eco.mk
