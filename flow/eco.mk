@@ -22,3 +22,81 @@ $(ECO_DESIGN): $(DESIGN) $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f -not -p
 	python3 flow/eco_design.py $(DESIGN) $(ECO_SRC) > $@.tmp && mv $@.tmp $@
 
 eco-src: $(ECO_DESIGN)
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL is synthesized with the release's script and settings.
+ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_STAMPS  := $(ECO)/stamps
+ECO_ENV     := FPF_BUILD=$(ECO) FPF_RELEASED=$(BUILD) FPF_THREADS=8
+
+$(ECO_STAMPS)/1_synth.sum: $(ECO_DESIGN) FORCE
+	@mkdir -p $(ECO_STAMPS) $(ECO)/logs
+	$(call hash,$@,$(ECO_DESIGN) $(ECO_RTL) $(SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON))
+
+$(ECO)/1_synth.v: $(ECO_STAMPS)/1_synth.sum
+	@mkdir -p $(ECO)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO) constraints/fpf_func.sdc $(ECO_RTL) > $(ECO)/logs/1_synth.log 2>&1
+	@grep -E $(SYNTH_SUMMARY) $(ECO)/logs/1_synth.log
+
+# ---------------------------------------------------------------- edits
+# The registers whose input cones differ, and their cones, as a list of
+# edits for the layout.  New registers follow the clock, reset and scan
+# enable trees of the model register.
+ECO_MODEL   := u_regs.overrun_count_q[0]$$_DFFE_PP0P_
+$(ECO)/eco_edits.tcl: $(BUILD)/1_synth.v $(BUILD)/6_final.v $(ECO)/1_synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(BUILD)/1_synth.v --layout $(BUILD)/6_final.v --new $(ECO)/1_synth.v --lib $(firstword $(SLOW_LIBS)) \
+	    --model '$(ECO_MODEL)' --out $@ \
+	    | tee $(ECO)/logs/eco_edits.log
+
+# ---------------------------------------------------------------- stages
+# eco_stage OUTPUT, SCRIPT, INPUTS
+define eco_stage
+$(ECO_STAMPS)/$(2).sum: $(3) FORCE
+	@mkdir -p $(ECO_STAMPS) $(ECO)/logs
+	$$(call hash,$$@,$(3) flow/$(2).tcl $(FLOW_COMMON))
+
+$(1): $(ECO_STAMPS)/$(2).sum
+	$(ECO_ENV) $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(ECO)/logs/$(2).log 2>&1
+endef
+
+$(eval $(call eco_stage,$(ECO)/eco_1_patch.odb,eco_1_patch,$(BUILD)/6_final.odb $(ECO)/eco_edits.tcl))
+$(eval $(call eco_stage,$(ECO)/eco_2_place.odb,eco_2_place,$(ECO)/eco_1_patch.odb $(BUILD)/3_2_scan_chains.txt flow/supply.tcl))
+$(eval $(call eco_stage,$(ECO)/eco_3_route.odb,eco_3_route,$(ECO)/eco_2_place.odb $(SDC) flow/supply.tcl))
+
+# The release's final stage serves the change unchanged: it reads the routed
+# database under the release's name.
+$(ECO)/5_2_route.odb: $(ECO)/eco_3_route.odb
+	ln -sf eco_3_route.odb $@
+$(eval $(call eco_stage,$(ECO)/6_final.odb,6_final,$(ECO)/5_2_route.odb $(SDC) flow/supply.tcl))
+$(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(ECO)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(ECO)/logs/6_gds.log 2>&1
+	@tail -1 $(ECO)/logs/6_gds.log
+
+$(ECO)/2_5_supply_taps.txt: $(BUILD)/2_5_supply_taps.txt
+	cp $< $@
+
+.PHONY: eco eco-place
+eco-place: $(ECO)/eco_2_place.odb
+	@cat $(ECO)/eco_1_patch.txt $(ECO)/eco_2_place.txt
+eco: $(ECO)/6_final.gds $(ECO)/2_5_supply_taps.txt
+	@cat $(ECO)/6_final.txt
+
+# ---------------------------------------------------------------- frozen table
+# The sign-off configuration's frozen table names what the change adds to
+# the clock tree and what it removes.  It is committed, and the check fails
+# when the committed table no longer follows from the stages.
+ECO_FROZEN := signoff/fpf_eco_frozen.toml
+
+.PHONY: eco-frozen check-eco-frozen
+eco-frozen: $(ECO)/eco_2_place.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start $(BUILD)/6_final.def --swept $(ECO)/eco_1_swept.txt \
+	    --added $(ECO)/eco_2_added.txt > $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO)/eco_2_place.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start $(BUILD)/6_final.def --swept $(ECO)/eco_1_swept.txt \
+	    --added $(ECO)/eco_2_added.txt | diff -q - $(ECO_FROZEN) \
+	    || { echo "FAIL: $(ECO_FROZEN) does not follow from the change's stages; make eco-frozen"; exit 1; }
+	@echo "PASS: $(ECO_FROZEN) follows from the change's stages"
