@@ -78,7 +78,7 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/6_gds.py
 $(ECO)/2_5_supply_taps.txt: $(BUILD)/2_5_supply_taps.txt
 	cp $< $@
 
-.PHONY: eco eco-place
+.PHONY: eco eco-place eco-picture
 eco-place: $(ECO)/eco_2_place.odb
 	@cat $(ECO)/eco_1_patch.txt $(ECO)/eco_2_place.txt
 eco: $(ECO)/6_final.gds $(ECO)/2_5_supply_taps.txt
@@ -100,3 +100,11 @@ check-eco-frozen: $(ECO)/eco_2_place.odb scripts/eco_frozen.py
 	    --added $(ECO)/eco_2_added.txt | diff -q - $(ECO_FROZEN) \
 	    || { echo "FAIL: $(ECO_FROZEN) does not follow from the change's stages; make eco-frozen"; exit 1; }
 	@echo "PASS: $(ECO_FROZEN) follows from the change's stages"
+
+# ---------------------------------------------------------------- picture
+# The register file's area with the cells that the change added.
+eco-picture: doc/fpf_eco_cells.png
+
+doc/fpf_eco_cells.png: $(ECO)/6_final.odb $(ECO)/eco_3_route.odb scripts/eco_map.py
+	python3 scripts/eco_map.py --def $(ECO)/6_final.def --added $(ECO)/eco_3_added.txt \
+	    --box 440,600,780,1000 --title "fpf 1.1, register file" --out $@

@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
         lappend statuses $inst
     }
 }
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
 set changed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -112,6 +116,21 @@ while {[check_antennas -report_file $eco_dir/eco_3_antennas.txt] > 0} {
     incr antenna_rounds
 }
 
+# ---------------------------------------------------------------- added cells
+# The cells that repair and antenna repair added join the list of new cells.
+set listing [open $eco_dir/eco_3_added.txt w]
+foreach name [dict keys $new_cells] {
+    puts $listing $name
+}
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        puts $listing [$inst getName]
+        incr repair_cells
+    }
+}
+close $listing
+
 # ---------------------------------------------------------------- release flags
 foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -128,6 +147,7 @@ filler_placement $fill_cells
 source flow/supply.tcl
 check_placement -verbose
 
+puts $report [format "  %-36s %8d" "cells added by repair" $repair_cells]
 puts $report [format "  %-36s %8d" "antenna rounds" $antenna_rounds]
 close $report
 puts [read [open $eco_dir/eco_3_route.txt]]
