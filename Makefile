@@ -2,11 +2,6 @@
 # Makefile  Chifeng-FPF build, from RTL to GDS
 # ----------------------------------------------------------------------------
 
-include tools/tools.mk
-include tools/xcheck.mk
-include tools/scan.mk
-include tools/srampower.mk
-
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -25,11 +20,60 @@ SRAM        := RM_IHPSG13_1P_512x16_c2_bm_bist
 SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
+# The layout stages read their folder from FPF_BUILD.  It names the release
+# build in every make, whatever the level, so that a stage rule can never
+# write into another level's folder.  Checks of a level set it themselves.
 export FPF_BUILD := $(BUILD)
 
+# ---------------------------------------------------------------- levels
+# Release 1.0 is built in $(BUILD) from the RTL.  Release 1.1 is an ECO on
+# its routed database, built by flow/eco.mk into $(ECO) under the same file
+# names.  The sign-off run and the checks of a final layout read the level
+# that LEVEL names, and write into that level's own folders.
+LEVEL         ?= fpf
+LEVELS        := fpf fpf_eco
+# flow/eco.mk, read last, sets the same folder.
+ECO           := build/fpf_eco
+CHECKS_ROOT   ?= build/checks
+SIGNOFF_ROOT  ?= build/signoff
+
+ifeq ($(LEVEL),fpf)
+LEVEL_BUILD    := $(BUILD)
+LEVEL_DESIGN   := $(DESIGN)
+LEVEL_HANDOFF  := build/handoff-1.0
+else ifeq ($(LEVEL),fpf_eco)
+LEVEL_BUILD    := $(ECO)
+LEVEL_DESIGN   := $(ECO)/src/design.json
+LEVEL_HANDOFF  := build/handoff
+else
+$(error LEVEL is fpf or fpf_eco, not $(LEVEL))
+endif
+
+LEVEL_CONFIG   := signoff/$(LEVEL).toml
+LEVEL_LIMITS   := signoff/$(LEVEL).limits.toml
+LEVEL_CHECKS   := $(CHECKS_ROOT)/$(LEVEL)
+LEVEL_LOGS     := $(LEVEL_CHECKS)/logs
+SIGNOFF_OUT    := $(SIGNOFF_ROOT)/$(LEVEL)
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+# The pictures in doc/ show the release build.  Those of other levels stay
+# in their check folders.
+LEVEL_PICTURES := $(if $(filter fpf,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
+
+# design_list KEYS
+# Files that the level's design file lists under KEYS, such as ["files"].
+# A design file that is not built yet gives an empty list.
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))$(1)))' 2>/dev/null)
+
 .PHONY: mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
-        early picture clean FORCE function model-test ci
+        early picture clean FORCE function function-eco model-test ci signoff signoff-level final-checks \
+        final-floorplan final-chains final-density
 all: gds
+
+include tools/tools.mk
+include tools/xcheck.mk
+include tools/scan.mk
+include tools/srampower.mk
 
 # ---------------------------------------------------------------- stamps
 # A stage is redone when the content of its inputs changes.  Each stage's
@@ -70,7 +114,7 @@ $(eval $(call stage,$(BUILD)/2_floorplan.odb,2_5_pdn,$(BUILD)/2_4_pin_place.odb,
 $(eval $(call stage,$(BUILD)/3_1_place_global.odb,3_1_place_global,$(BUILD)/2_floorplan.odb,$(SDC)))
 $(BUILD)/3_1_place_global.v: $(BUILD)/3_1_place_global.odb
 $(eval $(call stage,$(BUILD)/3_2_scan_stitch.odb,3_2_scan_stitch,$(BUILD)/3_1_place_global.odb,))
-$(BUILD)/3_2_scan_stitch.v: $(BUILD)/3_2_scan_stitch.odb
+$(BUILD)/3_2_scan_stitch.v $(BUILD)/3_2_scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb
 $(eval $(call stage,$(BUILD)/3_3_place_detail.odb,3_3_place_detail,$(BUILD)/3_2_scan_stitch.odb,$(SDC) flow/supply.tcl))
 $(eval $(call stage,$(BUILD)/3_4_place_report.txt,3_4_place_report,$(BUILD)/3_3_place_detail.odb,$(SDC)))
 $(eval $(call stage,$(BUILD)/4_cts.odb,4_cts,$(BUILD)/3_3_place_detail.odb,$(SDC) flow/supply.tcl))
@@ -173,55 +217,110 @@ doc/fpf_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 # ---------------------------------------------------------------- verification
 # The sign-off command judges the RTL and the testbench; each group gets its
 # own output folder, because a run empties its folder first.
-SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/fpf.toml
+SIGNOFF         := signoff
+SIGNOFF_CONFIG  := $(LEVEL_CONFIG)
+SIGNOFF_FLAGS   ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-function
+function: $(LEVEL_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) $(SIGNOFF_FLAGS) --out $(LEVEL_CHECKS)/function
+
+# The same groups on the patched copy of the ECO.
+function-eco: eco-src
+	$(MAKE) --no-print-directory LEVEL=fpf_eco function
 
 model-test:
 	python3 -m pytest -q model/test_fpf_model.py
 	python3 model/fpf_model.py --check tests/cases
 
 # ---------------------------------------------------------------- sign-off
-# Every stage to GDS, the whole sign-off run, then the project's own checks
-# of what the command does not measure. Each step runs even when an earlier
-# one fails, and the target fails unless the verdict is SIGNOFF PASS and
-# every own check passes.
-SIGNOFF_OUT := build/signoff/fpf
-SIGNOFF_FLAGS ?=
-PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+# Both levels are built to GDS, then each gets its whole sign-off run, one
+# after the other, and last the project's own checks of what the command
+# does not measure.  Every step runs even when an earlier one fails.  The
+# target fails unless both verdicts are SIGNOFF PASS and every own check
+# passes on both levels.
+PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+LAYOUT_LEFS   := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
 
-signoff: gds
+signoff:
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(LOGS)/signoff.log; \
-	tail -1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "FAILED: sign-off verdict"; failed=1; }; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --netlist $(BUILD)/1_synth.v \
-	    || { echo "FAILED: floorplan targets"; failed=1; }; \
-	python3 scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(BUILD)/6_final.def \
-	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF) \
-	    || { echo "FAILED: current density"; failed=1; }; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || { echo "FAILED: four-state reset check"; failed=1; }; \
-	$(MAKE) --no-print-directory scan-sim || { echo "FAILED: scan shift simulation"; failed=1; }; \
-	$(MAKE) --no-print-directory grid-stress || { echo "FAILED: grid at the stress run"; failed=1; }; \
-	$(MAKE) --no-print-directory bist-grid || { echo "FAILED: grid with one line slot under BIST"; failed=1; }; \
-	$(MAKE) --no-print-directory clock-tree || { echo "FAILED: SRAM clock lead"; failed=1; }; \
-	$(MAKE) --no-print-directory worst-paths || { echo "FAILED: worst path report"; failed=1; }; \
+	$(MAKE) --no-print-directory gds || { echo "FAILED: fpf: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory eco || { echo "FAILED: fpf_eco: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory check-eco-frozen || { echo "FAILED: fpf_eco: frozen table"; failed=1; }; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
+	done; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level final-checks || failed=1; \
+	done; \
+	echo "==== summary"; \
+	for level in $(LEVELS); do \
+	    cat $(CHECKS_ROOT)/$$level/verdict.txt $(CHECKS_ROOT)/$$level/checks.txt 2>/dev/null \
+	        || echo "FAIL  $$level  no results"; \
+	done; \
 	test $$failed -eq 0
+
+# One level's whole sign-off run.
+signoff-level: $(LEVEL_DESIGN)
+	@mkdir -p $(LEVEL_LOGS)
+	@rm -f $(LEVEL_CHECKS)/verdict.txt
+	@echo "==== $(LEVEL): sign-off, $(SIGNOFF_CONFIG)"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee $(LEVEL_LOGS)/signoff.log; \
+	verdict=$$(tail -1 $(LEVEL_LOGS)/signoff.log); \
+	if [[ $$verdict == "SIGNOFF PASS"* ]]; then \
+	    echo "PASS  $(LEVEL)  sign-off verdict: $$verdict" > $(LEVEL_CHECKS)/verdict.txt; \
+	else \
+	    echo "FAILED: $(LEVEL): sign-off verdict: $$verdict"; \
+	    echo "FAIL  $(LEVEL)  sign-off verdict: $$verdict" > $(LEVEL_CHECKS)/verdict.txt; exit 1; \
+	fi
+
+# own_check TARGET, TITLE
+define own_check
+	@echo "==== $(LEVEL): $(2)"; \
+	if $(MAKE) --no-print-directory $(1); then \
+	    echo "PASS  $(LEVEL)  $(2)" >> $(LEVEL_CHECKS)/checks.txt; \
+	else \
+	    echo "FAILED: $(LEVEL): $(2)"; echo "FAIL  $(LEVEL)  $(2)" >> $(LEVEL_CHECKS)/checks.txt; \
+	fi
+endef
+
+# The own checks of one level's final layout.
+final-checks:
+	@mkdir -p $(LEVEL_CHECKS)
+	@rm -f $(LEVEL_CHECKS)/checks.txt
+	$(call own_check,final-floorplan,floorplan targets)
+	$(call own_check,final-chains,scan chains)
+	$(call own_check,final-density,current density)
+	$(call own_check,xcheck XCHECK_NETLIST=$(LEVEL_BUILD)/6_final.v,four-state reset check)
+	$(call own_check,scan-sim,scan shift simulation)
+	$(call own_check,grid-stress,grid at the stress run)
+	$(call own_check,bist-grid,grid with each line slot under BIST)
+	$(call own_check,clock-tree,clock tree and SRAM clock lead)
+	$(call own_check,worst-paths,worst paths)
+	@! grep '^FAIL' $(LEVEL_CHECKS)/checks.txt
+
+final-floorplan: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/1_synth.v $(LEVEL_BUILD)/2_5_supply_taps.txt
+	python3 scripts/check_floorplan.py --def $(LEVEL_BUILD)/6_final.def --netlist $(LEVEL_BUILD)/1_synth.v \
+	    --taps $(LEVEL_BUILD)/2_5_supply_taps.txt --config $(SIGNOFF_CONFIG)
+
+final-chains: $(LEVEL_BUILD)/6_final.v $(LEVEL_BUILD)/3_2_scan_chains.txt
+	python3 scripts/check_chains.py $(LEVEL_BUILD)/3_2_scan_chains.txt --netlist $(LEVEL_BUILD)/6_final.v
+
+final-density: $(LEVEL_BUILD)/6_final.def
+	python3 scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(LEVEL_BUILD)/6_final.def $(LAYOUT_LEFS)
 
 # ---------------------------------------------------------------- extra DRC rules
 # The kit's extra rules take about an hour on this die, so the regular runs
 # leave them out and this run of its own adds them: a copy of the
 # configuration with extra_rules set, judged on the DRC group alone.
-DRC_EXTRA := build/drc-extra
+DRC_EXTRA := $(LEVEL_CHECKS)/drc-extra
 
-drc-extra: gds
-	@mkdir -p $(DRC_EXTRA)/config
-	sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA)/config/fpf.toml
-	grep -q '^extra_rules = true' $(DRC_EXTRA)/config/fpf.toml
-	$(SIGNOFF) run $(DRC_EXTRA)/config/fpf.toml --only drc --out $(DRC_EXTRA)/run | tee $(LOGS)/drc_extra.log
+drc-extra: $(LEVEL_BUILD)/6_final.gds
+	@mkdir -p $(DRC_EXTRA)/config $(LEVEL_LOGS)
+	sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA)/config/$(LEVEL).toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/config/$(LEVEL).toml
+	$(SIGNOFF) run $(DRC_EXTRA)/config/$(LEVEL).toml --only drc --out $(DRC_EXTRA)/run | tee $(LEVEL_LOGS)/drc_extra.log
 
 # ---------------------------------------------------------------- mutant proofs
 # Proofs that three surviving mutants change nothing that the engine or
@@ -237,8 +336,9 @@ mutant-proofs:
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command: function checks, the reference model, the flow
-# through global placement with its checks, equivalence and early sign-off.
-CI_STEPS := model-test function flow-ci equivalence early
+# through global placement with its checks, equivalence and early sign-off,
+# then the function checks of the ECO on its patched copy.
+CI_STEPS := model-test function flow-ci equivalence early function-eco
 
 ci:
 	@passed=0; failed=0; \

@@ -14,9 +14,8 @@ GRID_LIMIT_PCT   := 2.0
 GRID_THREADS     ?= 2
 GRID_CLOCK_MHZ   := 120
 SRAM_TYP_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-GRID_LEFS        := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
-STRESSGRID       ?= build/stressgrid
-BISTGRID         ?= build/bistgrid
+STRESSGRID       ?= $(LEVEL_CHECKS)/stressgrid
+BISTGRID         ?= $(LEVEL_CHECKS)/bistgrid
 BIST_SLOTS       ?= 0 1 2 3
 
 $(STRESSGRID)/sram_power.txt: $(SRAM_COUNT_OUT)/counts.txt $(SRAM_TYP_LIB) scripts/sram_access_power.py
@@ -33,19 +32,19 @@ $(BISTGRID)/sram_power.txt: $(SRAM_TYP_LIB) scripts/sram_access_power.py
 # solves the grid, as the sign-off command does.
 define grid_run
 	@mkdir -p $(1)
-	FPF_GRID_OUT=$(1) FPF_GRID_SLOT=$(2) FPF_GRID_POWER=$(GRID_POWER) FPF_GRID_SCALE=$(GRID_SCALE) \
+	FPF_BUILD=$(LEVEL_BUILD) FPF_GRID_OUT=$(1) FPF_GRID_SLOT=$(2) FPF_GRID_POWER=$(GRID_POWER) FPF_GRID_SCALE=$(GRID_SCALE) \
 	FPF_GRID_SRAM_POWER=$(STRESSGRID)/sram_power.txt \
 	FPF_GRID_BIST_W=$$(awk '$$1 == "macro_w" {print $$2}' $(BISTGRID)/sram_power.txt) \
 	FPF_IR_LIMIT_PCT=$(GRID_LIMIT_PCT) FPF_THREADS=$(GRID_THREADS) \
 	    openroad -no_splash -threads $(GRID_THREADS) -exit flow/grid_static.tcl > $(1)/grid.log 2>&1; \
 	    status=$$?; test -s $(1)/grid.txt && cat $(1)/grid.txt || tail -3 $(1)/grid.log; exit $$status
-	python3 scripts/check_current_density.py --ir $(1) --def $(BUILD)/6_final.def $(GRID_LEFS) \
+	python3 scripts/check_current_density.py --ir $(1) --def $(LEVEL_BUILD)/6_final.def $(LAYOUT_LEFS) \
 	    > $(1)/density.log 2>&1; status=$$?; \
 	    grep -E '^(Worst|PASS|FAIL)' $(1)/density.log | sed 's/^/  /'; exit $$status
 endef
 
 # ---------------------------------------------------------------- stress run
-$(STRESSGRID)/grid.txt: $(BUILD)/6_final.def $(STRESSGRID)/sram_power.txt $(BISTGRID)/sram_power.txt \
+$(STRESSGRID)/grid.txt: $(LEVEL_BUILD)/6_final.def $(STRESSGRID)/sram_power.txt $(BISTGRID)/sram_power.txt \
                         $(GRID_POWER) flow/grid_static.tcl scripts/check_current_density.py FORCE
 	$(call grid_run,$(STRESSGRID),)
 
@@ -54,7 +53,7 @@ grid-stress: $(STRESSGRID)/grid.txt
 # ---------------------------------------------------------------- one slot under BIST
 # One line slot (four SRAMs) runs March C- at the core clock, an access
 # every cycle, on top of the stress run's power of everything else.
-$(BISTGRID)/slot%/grid.txt: $(BUILD)/6_final.def $(STRESSGRID)/sram_power.txt $(BISTGRID)/sram_power.txt \
+$(BISTGRID)/slot%/grid.txt: $(LEVEL_BUILD)/6_final.def $(STRESSGRID)/sram_power.txt $(BISTGRID)/sram_power.txt \
                             $(GRID_POWER) flow/grid_static.tcl scripts/check_current_density.py FORCE
 	$(call grid_run,$(BISTGRID)/slot$*,$*)
 

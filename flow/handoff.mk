@@ -2,13 +2,22 @@
 # handoff.mk  Hand-off views and their checks
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff ir-map
+.PHONY: handoff handoff-1.0 handoff-views ir-map
+
+# ---------------------------------------------------------------- levels
+# The block keeps its name in both releases.  Release 1.1 is handed off
+# from the ECO's final database, and release 1.0 can be rebuilt beside it.
+handoff:
+	$(MAKE) --no-print-directory LEVEL=fpf_eco handoff-views
+
+handoff-1.0:
+	$(MAKE) --no-print-directory LEVEL=fpf handoff-views
 
 # ---------------------------------------------------------------- hand-off views
 # Every view comes from the final database.  The timing views and the
 # checks take one corner a session, setup at the slow corner and hold at
 # the fast one.
-HANDOFF          := build/handoff
+HANDOFF          ?= $(LEVEL_HANDOFF)
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LOGS     := $(HANDOFF)/logs
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -19,30 +28,29 @@ HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fpf_$(corner)
 HANDOFF_SDCS     := $(foreach mode,$(MODES),$(HANDOFF)/fpf_$(mode).sdc)
 HANDOFF_NETLISTS := $(HANDOFF)/fpf.v $(HANDOFF)/fpf_physical.v
 PIN_ORDERS       := $(foreach edge,west north east,$(HANDOFF)/pins_$(edge).txt)
-HANDOFF_ENV       = FPF_HANDOFF=$(HANDOFF)
+HANDOFF_ENV       = FPF_BUILD=$(LEVEL_BUILD) FPF_HANDOFF=$(HANDOFF)
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),python3)
-SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 
-$(HANDOFF)/fpf.gds: $(BUILD)/6_final.gds
+$(HANDOFF)/fpf.gds: $(LEVEL_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/fpf.lef: $(BUILD)/6_final.odb flow/7_1_abstract.tcl
+$(HANDOFF)/fpf.lef: $(LEVEL_BUILD)/6_final.odb flow/7_1_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_1_abstract.tcl > $(HANDOFF_LOGS)/7_1_abstract.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/7_1_abstract.log
 
-$(HANDOFF)/fpf.v: $(BUILD)/6_final.odb flow/7_4_netlists.tcl
+$(HANDOFF)/fpf.v: $(LEVEL_BUILD)/6_final.odb flow/7_4_netlists.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_4_netlists.tcl > $(HANDOFF_LOGS)/7_4_netlists.log 2>&1
 $(HANDOFF)/fpf_physical.v: $(HANDOFF)/fpf.v
 
 # The chain order, head first, for the chip's pattern generation.
-$(HANDOFF)/fpf_scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb
+$(HANDOFF)/fpf_scan_chains.txt: $(LEVEL_BUILD)/3_2_scan_chains.txt
 	@mkdir -p $(@D)
-	cp $(BUILD)/3_2_scan_chains.txt $@
+	cp $< $@
 
-$(HANDOFF)/pins_west.txt: $(BUILD)/6_final.odb flow/7_5_pin_orders.tcl
+$(HANDOFF)/pins_west.txt: $(LEVEL_BUILD)/6_final.odb flow/7_5_pin_orders.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl > $(HANDOFF_LOGS)/7_5_pin_orders.log 2>&1
 $(HANDOFF)/pins_north.txt $(HANDOFF)/pins_east.txt: $(HANDOFF)/pins_west.txt
@@ -55,12 +63,12 @@ $(HANDOFF_WORK)/fpf_func_views.sdc: constraints/fpf_func.sdc constraints/fpf_clo
 	sed -e '/^source constraints\/fpf_clocks.sdc/{r constraints/fpf_clocks.sdc' -e 'd}' $< \
 	    | grep -v '^set_driving_cell' > $@
 
-$(HANDOFF)/fpf_%.spef: $(BUILD)/6_final.def flow/7_2_parasitics.tcl
+$(HANDOFF)/fpf_%.spef: $(LEVEL_BUILD)/6_final.def flow/7_2_parasitics.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) FPF_CORNER=$* openroad -no_splash -exit flow/7_2_parasitics.tcl > $(HANDOFF_LOGS)/7_2_parasitics_$*.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/7_2_parasitics_$*.log
 
-$(HANDOFF)/fpf_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/fpf_%.spef $(HANDOFF_WORK)/fpf_func_views.sdc flow/7_3_timing_model.tcl
+$(HANDOFF)/fpf_%.lib: $(LEVEL_BUILD)/6_final.odb $(HANDOFF)/fpf_%.spef $(HANDOFF_WORK)/fpf_func_views.sdc flow/7_3_timing_model.tcl
 	$(HANDOFF_ENV) FPF_CORNER=$* FPF_VIEWS_SDC=$(HANDOFF_WORK)/fpf_func_views.sdc \
 	    $(PNR) $(PNR_FLAGS) flow/7_3_timing_model.tcl > $(HANDOFF_LOGS)/7_3_timing_model_$*.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/7_3_timing_model_$*.log
@@ -70,7 +78,7 @@ $(HANDOFF)/fpf_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/fpf_%.spef $(HANDOFF_WORK)
 # routed block at the setup and the hold corner and written in as numbers.
 # arrival_rule MODE, CORNER
 define arrival_rule
-$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(BUILD)/6_final.odb $(HANDOFF)/fpf_$(2).spef $(SDC) flow/7_6_clock_arrival.tcl
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(LEVEL_BUILD)/6_final.odb $(HANDOFF)/fpf_$(2).spef $(SDC) flow/7_6_clock_arrival.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) FPF_MODE=$(1) FPF_CORNER=$(2) FPF_ARRIVALS=$$@ \
 	    $(PNR) $(PNR_FLAGS) flow/7_6_clock_arrival.tcl > $(HANDOFF_LOGS)/7_6_clock_arrival_$(1)_$(2).log 2>&1 \
@@ -90,8 +98,7 @@ $(HANDOFF)/fpf_%.sdc: $(HANDOFF_WORK)/arrival_%_$(SETUP_CORNER).txt $(HANDOFF_WO
 BIST_REPORT_SLOT ?= 0
 STRESS_SCALE     ?=
 GRID_REPORTS     := $(HANDOFF)/grid_stress.txt $(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt
-IR_LIMIT_PCT     := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/fpf.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
-GRID_DENSITY_LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
+IR_LIMIT_PCT     := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(LEVEL_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
 
 # The report judges the tables of the density check, whose own exit status
 # is therefore left aside.
@@ -101,7 +108,7 @@ define grid_report
 	    || { echo "FAIL: $(2)/$$net.$$kind.csv is missing, so there is no grid analysis to report"; exit 1; }; \
 	done; done
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/check_current_density.py --ir $(2) --def $(BUILD)/6_final.def $(GRID_DENSITY_LEFS) \
+	python3 scripts/check_current_density.py --ir $(2) --def $(LEVEL_BUILD)/6_final.def $(LAYOUT_LEFS) \
 	    > $(HANDOFF_WORK)/$(notdir $(basename $(1)))_density.log 2>&1 || true
 	python3 scripts/grid_report.py --run "$(3)" --grid $(2) --density $(HANDOFF_WORK)/$(notdir $(basename $(1)))_density.log \
 	    --netlist $(HANDOFF)/fpf.v --drop-limit $(IR_LIMIT_PCT) $(4) > $(HANDOFF_WORK)/$(notdir $(1)); \
@@ -119,14 +126,17 @@ $(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt: $(wildcard $(BISTGRID)/slot$(B
 	$(call grid_report,$@,$(BISTGRID)/slot$(BIST_REPORT_SLOT),line slot $(BIST_REPORT_SLOT) under memory BIST)
 
 # The picture needs matplotlib, which a new machine lacks.
-doc/fpf_ir_drop.png: $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir_map.py
+IR_MAP := $(LEVEL_PICTURES)/fpf_ir_drop.png
+
+$(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir_map.py
+	@mkdir -p $(@D)
 	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
 	    || { echo "FAIL: no voltage files in $(STRESSGRID)"; exit 1; }
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install -q matplotlib
-	python3 scripts/ir_map.py --grid $(STRESSGRID) --abstract $(HANDOFF)/fpf.lef --def $(BUILD)/6_final.def \
+	python3 scripts/ir_map.py --grid $(STRESSGRID) --abstract $(HANDOFF)/fpf.lef --def $(LEVEL_BUILD)/6_final.def \
 	    --macro-lef $(SRAM_LEF) --title "fpf static IR drop, stress run" --out $@
 
-ir-map: doc/fpf_ir_drop.png
+ir-map: $(IR_MAP)
 
 # ---------------------------------------------------------------- read-back check
 # OpenROAD reads the netlist, SPEF and stand-alone constraints of each mode
@@ -151,15 +161,15 @@ HANDOFF_VIEWS    := $(HANDOFF)/fpf.gds $(HANDOFF)/fpf.lef $(HANDOFF_NETLISTS) $(
                     $(HANDOFF_SDCS) $(PIN_ORDERS) $(HANDOFF)/fpf_scan_chains.txt $(GRID_REPORTS)
 
 # Both checks run, and the target fails if either finds a fault.
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) doc/fpf_ir_drop.png
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP)
 	@failed=0; \
 	$(HANDOFF_ENV) FPF_NETLIST=$(HANDOFF)/fpf.v FPF_LIBS="$(HANDOFF_LIBS)" \
 	    openroad -no_splash -exit flow/7_8_check_views.tcl > $(HANDOFF_LOGS)/7_8_check_views.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|Error|  )' $(HANDOFF_LOGS)/7_8_check_views.log; \
 	$(HANDOFF_PYTHON) scripts/handoff_check.py --lef $(HANDOFF)/fpf.lef --netlist $(HANDOFF)/fpf.v \
 	    --physical-netlist $(HANDOFF)/fpf_physical.v --gds $(HANDOFF)/fpf.gds --layer-map $(PLATFORM)/sg13g2.map \
-	    --pin-orders $(PIN_ORDERS) --layout $(BUILD)/6_final.def \
-	    --signed-gds $(BUILD)/6_final.gds --signoff-report $(SIGNOFF_REPORT) --timing $(HANDOFF_TIMING) \
+	    --pin-orders $(PIN_ORDERS) --layout $(LEVEL_BUILD)/6_final.def \
+	    --signed-gds $(LEVEL_BUILD)/6_final.gds --signoff-report $(SIGNOFF_REPORT) --timing $(HANDOFF_TIMING) \
 	    | tee $(HANDOFF_LOGS)/handoff_check.log || failed=1; \
 	cd $(HANDOFF) && ls -l --block-size=K $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | awk '{printf "  %8s  %s\n", $$5, $$9}'; \
 	test $$failed -eq 0

@@ -4,19 +4,21 @@
 
 .PHONY: congestion clock-tree worst-paths
 
-REPORTS         := build/reports
+REPORTS         := $(LEVEL_CHECKS)/reports
 REPORT_THREADS  := 4
-REPORT_ENV       = FPF_THREADS=$(REPORT_THREADS)
+REPORT_ENV       = FPF_BUILD=$(LEVEL_BUILD) FPF_THREADS=$(REPORT_THREADS)
 
 # ---------------------------------------------------------------- congestion
 # Global routing is taken again on the final database in a session of its
 # own, which writes nothing back.
 CONGESTION      := $(REPORTS)/congestion
 
-congestion: doc/fpf_congestion.png
+CONGESTION_MAP  := $(LEVEL_PICTURES)/fpf_congestion.png
 
-doc/fpf_congestion.png: $(BUILD)/6_final.odb flow/congestion.tcl scripts/congestion_map.py
-	@mkdir -p $(CONGESTION)
+congestion: $(CONGESTION_MAP)
+
+$(CONGESTION_MAP): $(LEVEL_BUILD)/6_final.odb flow/congestion.tcl scripts/congestion_map.py
+	@mkdir -p $(CONGESTION) $(@D)
 	$(REPORT_ENV) FPF_CONGESTION_DIR=$(CONGESTION) $(PNR) $(PNR_FLAGS) flow/congestion.tcl \
 	    > $(CONGESTION)/congestion.log 2>&1 || { tail -3 $(CONGESTION)/congestion.log; exit 1; }
 	python3 scripts/congestion_map.py $(CONGESTION) --png $@ --summary $(REPORTS)/congestion.txt
@@ -27,7 +29,7 @@ doc/fpf_congestion.png: $(BUILD)/6_final.odb flow/congestion.tcl scripts/congest
 CLOCK_TREE      := $(REPORTS)/clock_tree
 CLOCK_CORNERS   := slow fast
 
-clock-tree: $(BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_tree.py
+clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_tree.py
 	@mkdir -p $(CLOCK_TREE)
 	@for corner in $(CLOCK_CORNERS); do \
 	    rm -rf $(CLOCK_TREE)/$$corner; \
@@ -39,11 +41,10 @@ clock-tree: $(BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_tree.py
 
 # ---------------------------------------------------------------- worst paths
 # Setup at the slow corner and hold at the fast one, one session for each
-# mode and corner, compared with the last whole sign-off run.
+# mode and corner, compared with the level's last whole sign-off run.
 WORST_PATHS     := $(REPORTS)/worst_paths
-SIGNOFF_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_OUT)/report.json build/signoff-full/report.json))
 
-worst-paths: $(BUILD)/6_final.odb flow/worst_paths.tcl scripts/worst_paths.py
+worst-paths: $(LEVEL_BUILD)/6_final.odb flow/worst_paths.tcl scripts/worst_paths.py
 	@mkdir -p $(WORST_PATHS)
 	@for corner in slow fast; do \
 	    for mode in $(MODES); do \

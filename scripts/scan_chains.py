@@ -23,6 +23,9 @@ READABLE = {
     "overrun_count_q": (0x0A, 0),
     "marker_errors_q": (0x0B, 0),
     "frame_count_q":   (0x0C, 0),
+    "replaced_count_q": (0x0D, 0),
+    "outlier_count_q": (0x0E, 0),
+    "no_fit_count_q":  (0x0F, 0),
     "bist_mask_q":     (0x10, 4),
 }
 
