@@ -5,9 +5,9 @@
 # ---------------------------------------------------------------- inputs
 SCAN_BENCH     ?= tests/scan/fpf_scan_tb.sv
 SCAN_TOP       ?= fpf_scan_tb
-SCAN_NETLIST   ?= build/fpf/6_final.v
-SCAN_CHAINS    ?= build/fpf/3_2_scan_chains.txt
-SCAN_OUT       ?= build/scan
+SCAN_NETLIST   ?= $(LEVEL_BUILD)/6_final.v
+SCAN_CHAINS    ?= $(LEVEL_BUILD)/3_2_scan_chains.txt
+SCAN_OUT       ?= $(LEVEL_CHECKS)/scan
 SCAN_SEED      ?= 1
 SCAN_SECONDS   ?= 3600
 

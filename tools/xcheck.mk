@@ -5,9 +5,9 @@
 # ---------------------------------------------------------------- inputs
 XCHECK_BENCH    ?= tests/xcheck/fpf_xcheck_tb.sv
 XCHECK_TOP      ?= fpf_xcheck_tb
-XCHECK_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XCHECK_NETLIST  ?= build/fpf/1_synth.v
-XCHECK_OUT      ?= build/xcheck
+XCHECK_RTL      ?= $(call design_list,["files"])
+XCHECK_NETLIST  ?= $(LEVEL_BUILD)/1_synth.v
+XCHECK_OUT      ?= $(LEVEL_CHECKS)/xcheck
 XCHECK_SEEDS    ?= 1 2 3
 XCHECK_SECONDS  ?= 900
 
@@ -47,7 +47,7 @@ endef
 
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
+xcheck-rtl: $(LEVEL_DESIGN)
 	$(call xcheck_run,rtl,$(XCHECK_CELLS) $(XCHECK_SRAM) $(XCHECK_RTL) $(XCHECK_BENCH),)
 
 xcheck-netlist:
