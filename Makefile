@@ -66,7 +66,7 @@ LEVEL_PICTURES := $(if $(filter fpf,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))$(1)))' 2>/dev/null)
 
 .PHONY: mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
-        early picture clean FORCE function function-eco model-test ci signoff signoff-level final-checks \
+        early picture clean FORCE function function-eco model-test model-test-eco ci signoff signoff-level final-checks \
         final-floorplan final-chains final-density
 all: gds
 
@@ -233,6 +233,11 @@ model-test:
 	python3 -m pytest -q model/test_fpf_model.py
 	python3 model/fpf_model.py --check tests/cases
 
+# The patched model against the patched cases of the ECO.
+model-test-eco: eco-src
+	cd $(ECO)/src && python3 -m pytest -q -p no:cacheprovider model/test_fpf_model.py
+	cd $(ECO)/src && python3 model/fpf_model.py --check tests/cases
+
 # ---------------------------------------------------------------- sign-off
 # Both levels are built to GDS, then each gets its whole sign-off run, one
 # after the other, and last the project's own checks of what the command
@@ -338,7 +343,7 @@ mutant-proofs:
 # The README's test command: function checks, the reference model, the flow
 # through global placement with its checks, equivalence and early sign-off,
 # then the function checks of the ECO on its patched copy.
-CI_STEPS := model-test function flow-ci equivalence early function-eco
+CI_STEPS := model-test function flow-ci equivalence early model-test-eco function-eco
 
 ci:
 	@passed=0; failed=0; \
