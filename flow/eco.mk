@@ -60,8 +60,8 @@ $(1): $(ECO_STAMPS)/$(2).sum
 endef
 
 $(eval $(call eco_stage,$(ECO)/eco_1_patch.odb,eco_1_patch,$(BUILD)/6_final.odb $(ECO)/eco_edits.tcl))
-$(eval $(call eco_stage,$(ECO)/eco_2_place.odb,eco_2_place,$(ECO)/eco_1_patch.odb $(BUILD)/3_2_scan_chains.txt flow/supply.tcl))
-$(eval $(call eco_stage,$(ECO)/eco_3_route.odb,eco_3_route,$(ECO)/eco_2_place.odb $(SDC) flow/supply.tcl))
+$(eval $(call eco_stage,$(ECO)/eco_2_place.odb,eco_2_place,$(ECO)/eco_1_patch.odb $(BUILD)/3_2_scan_chains.txt flow/supply.tcl flow/eco_settings.tcl))
+$(eval $(call eco_stage,$(ECO)/eco_3_route.odb,eco_3_route,$(ECO)/eco_2_place.odb $(SDC) flow/supply.tcl flow/eco_settings.tcl))
 
 # The release's final stage serves the change unchanged: it reads the routed
 # database under the release's name.

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/eco_settings.tcl
 source flow/libraries.tcl
 set released_dir $::env(FPF_RELEASED)
 set eco_dir      $build_dir
@@ -52,9 +53,10 @@ remove_fillers
 # ---------------------------------------------------------------- first places
 # Each new cell starts at the centre of the placed cells that it shares a
 # net with.  Nets of more than ten pins (reset, scan enable) would pull every
-# new flop to the same point and are left out, and so are cells more than
-# reach_um from the model register: the far output registers would string
-# the counters' logic out along its wires, which repair buffers instead.
+# new flop to the same point and are left out, and so are cells farther
+# from the model register than eco_reach_um: the far output registers would
+# string the counters' logic out along its wires, which repair buffers
+# instead.
 # Cells whose neighbours are all new follow in later passes.
 set model_names [lsort -unique [lmap line [split [string trim [read [open $eco_dir/eco_1_models.txt]]] \n] { lindex $line 1 }]]
 if {[llength $model_names] != 1} {
@@ -62,7 +64,7 @@ if {[llength $model_names] != 1} {
 }
 set model [$block findInst [lindex $model_names 0]]
 lassign [$model getLocation] anchor_x anchor_y
-set reach [expr {round(400 * $dbu)}]
+set reach [expr {round($eco_reach_um * $dbu)}]
 set placed [dict create]
 foreach inst $new_cells {
     dict set placed [$inst getName] 0
@@ -173,8 +175,8 @@ proc net_with_room {net} {
     return $net
 }
 
-set branch_node_master [$db findMaster sg13g2_buf_4]
-set branch_leaf_master [$db findMaster sg13g2_buf_2]
+set branch_node_master [$db findMaster $eco_branch_node]
+set branch_leaf_master [$db findMaster $eco_branch_leaf]
 foreach {pin label} {RESET_B reset SCE scan_enable} {
     set trunk [net_with_room [[$model findITerm $pin] getNet]]
     touch $trunk

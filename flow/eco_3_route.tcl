@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/eco_settings.tcl
 source flow/libraries.tcl
 set eco_dir $build_dir
 read_db $eco_dir/eco_2_place.odb
@@ -83,7 +84,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 source flow/supply.tcl
