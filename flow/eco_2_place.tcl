@@ -47,7 +47,8 @@ set new_flops [lmap inst $new_cells {expr {[$inst findITerm SCD] ne "NULL" ? $in
 
 # ---------------------------------------------------------------- fill out
 # Fill cells take every free site, so they leave before the new cells are
-# legalized and come back after routing.
+# legalized and come back after routing.  Their names follow the site, so
+# the fill of 1.0 returns unchanged wherever no new cell stands.
 remove_fillers
 
 # ---------------------------------------------------------------- first places

@@ -17,3 +17,21 @@ fpf,setup_slack_ns,0.615658
 fpf,synth_cells,57282
 fpf,timed_endpoints,71498
 fpf,wire_length_um,3.21831e+06
+fpf_eco,bench_cycles_per_pixel,24
+fpf_eco,bench_latency_cycles,67
+fpf_eco,bench_stress_end_ns,1.02543e+06
+fpf_eco,bench_stress_start_ns,509.3
+fpf_eco,cell_area_um2,1.00198e+06
+fpf_eco,core_area_um2,2.97245e+06
+fpf_eco,die_area_um2,3.00265e+06
+fpf_eco,excepted_endpoints,15490
+fpf_eco,exceptions,12
+fpf_eco,hold_slack_ns,0.089181
+fpf_eco,latency_spread_cycles,0
+fpf_eco,max_delays_ns,8.333
+fpf_eco,period_ns,8.333
+fpf_eco,power_mw,38.5035
+fpf_eco,setup_slack_ns,0.615288
+fpf_eco,synth_cells,57877
+fpf_eco,timed_endpoints,71978
+fpf_eco,wire_length_um,3.27149e+06
