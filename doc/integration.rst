@@ -27,9 +27,21 @@ Supply layers  Metal1 rails, Metal5 over the SRAMs, TopMetal1
 Supply         VDD and VSS, 1.20 V nominal
 =============  ==============================================
 
-``make handoff`` builds the views listed below into ``build/handoff`` from
-the final database of the signed-off layout, and checks them as section 9
-describes.
+Version 1.1 changes the register map only: it adds the decision counters
+REPLACED_COUNT, OUTLIER_COUNT and NO_FIT_COUNT at 0x0D to 0x0F
+(*Chifeng-FPF interface specification*, section 5.3). It was made on the
+routed layout of version 1.0, so the pins, supply taps, outline and
+abstract are those of 1.0, and the port budgets and clock insertion delays
+are unchanged within the figures given below. The scan chains grow by
+three flip-flops each. The ID register reads 0x4650 in both versions, and
+0x0D to 0x0F read 0 after reset in both, so software cannot tell the two
+apart at reset. A read of one of the three counters after pixels with
+codes 1 to 3 have left tells them apart.
+
+``make handoff`` builds the views of version 1.1 listed below into
+``build/handoff`` from the final database of the change, and checks them as
+section 9 describes. ``make handoff-1.0`` builds the same views of version
+1.0 into ``build/handoff-1.0``.
 
 =================================  ==========================================================
 View                               Files
@@ -182,7 +194,9 @@ BIST result                 BIST_STATUS: busy, done, fail; BIST_FAIL: failing SR
                             BIST_FAIL_ADDR: first failing address and its SRAM
 ==========================  ===========================================================
 
-The 16 chains hold 431 or 432 flip-flops each. ``fpf_scan_chains.txt``
+The 16 chains hold 434 or 435 flip-flops each in version 1.1 (431 or 432
+in 1.0), and the three new counters' bits stand at the end of each chain,
+next to its SCAN_OUT bit. ``fpf_scan_chains.txt``
 lists each chain's flip-flops by instance name, index 0 next to the chain's
 bit of SCAN_IN. Registers that reset to 1 are built from reset flip-flops
 that hold the complement, so a pattern generator must invert those bits. The

@@ -118,10 +118,13 @@ while {[check_antennas -report_file $eco_dir/eco_3_antennas.txt] > 0} {
 }
 
 # ---------------------------------------------------------------- added cells
-# The cells that repair and antenna repair added join the list of new cells.
+# The cells that repair and antenna repair added join the list of new cells,
+# and new cells that repair took out again leave it.
 set listing [open $eco_dir/eco_3_added.txt w]
 foreach name [dict keys $new_cells] {
-    puts $listing $name
+    if {[$block findInst $name] ne "NULL"} {
+        puts $listing $name
+    }
 }
 set repair_cells 0
 foreach inst [$block getInsts] {
