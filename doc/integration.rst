@@ -103,30 +103,31 @@ Each rail is fed from the chip's core ring by five TopMetal2 taps of 5 x 10
 um on the north and south edges, which are the block's only supply pins. The
 abstract gives them as POWER and GROUND pins. The table below gives the
 lower left corner of each tap, its centre, and its current at 1.25 times the
-stress run's power (run R09 of *Chifeng-FPF run table*).
+stress run's power, for version 1.1 (run R11 of *Chifeng-FPF run table*).
+The currents of version 1.0 (run R09) lie within 0.2 mA of them.
 
 =====  ======  ========  ==================  ====================  ========
 Net    Edge    Fraction  Lower left (um)     Centre (um)           Current
 =====  ======  ========  ==================  ====================  ========
-VDD    north   1/6       399.86, 1218.50     402.36, 1223.50       7.7 mA
-VDD    north   1/2       1214.58, 1218.50    1217.08, 1223.50      6.6 mA
-VDD    north   5/6       2029.30, 1218.50    2031.80, 1223.50      8.3 mA
-VDD    south   1/3       807.22, 0.00        809.72, 5.00          8.5 mA
-VDD    south   2/3       1621.94, 0.00       1624.44, 5.00         9.3 mA
-VSS    north   1/3       817.22, 1218.50     819.72, 1223.50       8.8 mA
-VSS    north   2/3       1631.94, 1218.50    1634.44, 1223.50      9.1 mA
+VDD    north   1/6       399.86, 1218.50     402.36, 1223.50       7.8 mA
+VDD    north   1/2       1214.58, 1218.50    1217.08, 1223.50      6.7 mA
+VDD    north   5/6       2029.30, 1218.50    2031.80, 1223.50      8.4 mA
+VDD    south   1/3       807.22, 0.00        809.72, 5.00          8.6 mA
+VDD    south   2/3       1621.94, 0.00       1624.44, 5.00         9.4 mA
+VSS    north   1/3       817.22, 1218.50     819.72, 1223.50       8.9 mA
+VSS    north   2/3       1631.94, 1218.50    1634.44, 1223.50      9.2 mA
 VSS    south   1/6       409.86, 0.00        412.36, 5.00          7.3 mA
 VSS    south   1/2       1224.58, 0.00       1227.08, 5.00         6.7 mA
 VSS    south   5/6       2039.30, 0.00       2041.80, 5.00         8.7 mA
 =====  ======  ========  ==================  ====================  ========
 
 The core ring must reach every tap on TopMetal2 and overlap the whole tap,
-so that each tap is fed at the die edge. Each rail draws about 32 mA in the
-stress run and 40.5 mA at 1.25 times that power. The block's own static drop
-at 1.25 times the stress power is 0.57% per rail, and 0.70% with one line
-slot under memory BIST. The requirement of 2% per rail covers the block and
+so that each tap is fed at the die edge. Each rail draws about 32.7 mA in
+the stress run and 40.9 mA at 1.25 times that power. The block's own static
+drop at 1.25 times the stress power is 0.58% per rail, and 0.71% with one
+line slot under memory BIST. The requirement of 2% per rail covers the block and
 the chip's grid up to the taps together, so the chip's grid must hold its
-drop to the taps under 1.3% of the supply. The worst tap carries 23% of the
+drop to the taps under 1.29% of the supply. The worst tap carries 24% of the
 technology's DC limit at 125 C.
 
 4 Keep-outs and routing over the block
@@ -147,15 +148,16 @@ where the core ring joins them.
 ``clk`` (120 MHz) and ``reg_clk`` (25 MHz) are asynchronous, and every
 crossing between them inside the block is synchronized. The chip's clock
 tree must balance each clock to the block's insertion delay, given below
-from the final layout (run R08 of *Chifeng-FPF run table*), measured from
-the clock pin to the register clock pins.
+from the final layout of version 1.1 (run R11 of *Chifeng-FPF run table*),
+measured from the clock pin to the register clock pins. The figures of
+version 1.0 (run R08) lie within 0.02 ns of them.
 
 ==========================  ===================  ===================
 Tree                        Slow, mean (range)   Fast, mean (range)
 ==========================  ===================  ===================
-clk, registers              2.065 (1.979-2.136)  0.889 (0.842-0.921)
-clk, SRAM clock pins        1.185 (1.182-1.187)  0.534 (0.532-0.536)
-reg_clk, registers          0.484 (0.484-0.485)  0.214 (0.213-0.214)
+clk, registers              2.067 (1.979-2.150)  0.890 (0.843-0.924)
+clk, SRAM clock pins        1.185 (1.181-1.189)  0.534 (0.531-0.536)
+reg_clk, registers          0.485 (0.484-0.486)  0.214 (0.213-0.215)
 ==========================  ===================  ===================
 
 The SRAM clock pins run ahead of the register tree's mean arrival by 0.88 ns

@@ -6,8 +6,9 @@
 Chifeng-FPF specification
 ===========================
 
-:Version: 1.0
-:Release: commit 891b145, release run R09 of *Chifeng-FPF run table*
+:Version: 1.1
+:Release: commit 96be665, release run R11 of *Chifeng-FPF run table*
+          (version 1.0: commit 891b145, release run R09)
 
 1 Design
 ========

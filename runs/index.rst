@@ -33,6 +33,13 @@ R08   SRAM power,          c72bbbf     -         -         -                 0  
 R09   release run: make    891b145     +0.616    0         +0.089            0           0      995,569
       signoff, handoff,
       --release, PASS
+R10   change 1.1 on the    a3905c4     +0.615    0         +0.089            0           0      1,001,984
+      1.0 layout,
+      sign-off PASS
+R11   release run of 1.1:  96be665     +0.615    0         +0.089            0           0      1,001,984
+      both levels,
+      handoff, --release,
+      PASS
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -40,4 +47,6 @@ First placement of the design*, *R03 First routed layout and whole
 sign-off run*, *R04 Clean rebuild and whole sign-off run*, *R05 Sign-off
 run of the frozen design*, *R06 Surviving mutants of the sign-off mutant
 check*, *R07 DRC with the kit's extra rules*, *R08 SRAM power, congestion
-and clock trees measured*, and *R09 Release run of version 1.0*.
+and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
+1.1 on the released layout* and *R11 Release run of version 1.1*. Runs R10
+and R11 give the slack and area of version 1.1.

@@ -15,40 +15,52 @@ reached through a request and acknowledge port on the north edge.
 The picture shows the routed design: the depth line buffers on the north
 edge, the threshold line buffers on the south edge, and the logic between
 them from the input unit in the west to the output unit in the east, with
-the register port's pins in the gap of the north strip. The congestion
-picture is `doc/fpf_congestion.png` and the static drop map
-`doc/fpf_ir_drop.png`.
+the register port's pins in the gap of the north strip. Version 1.1 differs
+from it only around the register file, which `doc/fpf_eco_cells.png` shows
+with the 681 cells that the change added. The congestion picture is
+`doc/fpf_congestion.png` and the static drop map `doc/fpf_ir_drop.png`, both
+of version 1.0.
 
-**Release 1.0, signed off.** The release run R09 took a fresh checkout of
-commit 891b145 with an empty build folder through `make signoff` (SIGNOFF
-PASS, every own check passing), `make handoff` (every view built and read
-back) and `signoff run signoff/fpf.toml --release` on the same build
-(SIGNOFF PASS). RTL and outline are frozen (specification, section 12). One
-item stays open as a fault of the sign-off command (below).
+**Release 1.1, signed off.** Version 1.1 adds three counters of the filter's
+decisions (REPLACED_COUNT, OUTLIER_COUNT and NO_FIT_COUNT at 0x0D to 0x0F,
+interface specification, section 5.3), made as a functional ECO on the
+routed database of version 1.0 (specification, section 13). The release run
+R11 took a fresh checkout of commit 96be665 with an empty build folder
+through `make signoff`, which rebuilt 1.0 to the same DEF as release run
+R09, made the change, and gave SIGNOFF PASS on both configurations
+(`signoff/fpf.toml` and `signoff/fpf_eco.toml`) with every own check passing
+on both layouts; then `make handoff` and `make handoff-1.0` (every view
+built and read back) and `signoff run ... --release` on both configurations
+(SIGNOFF PASS). The 1.0 RTL, bench and flow stay as released; the change is
+the patches in `eco/` and the stages `flow/eco_*.tcl`. One item stays open as
+a fault of the sign-off command (below).
 
 ## Targets and results
 
-Every figure below comes from run R09 at commit 891b145 unless another run
-is named. The run table and the records are in `runs/`.
+Every figure below comes from run R11 at commit 96be665 for version 1.1,
+with the figure of version 1.0 (runs R09 and R11 alike) in parentheses
+where it differs, unless another run is named. The run table and the
+records are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 24 cycles per pixel | 24.0 cycles per pixel in the stress run | R09 |
-| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R09 |
-| Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.616 ns (func, bist), +0.996 ns (shift) | R09 |
-| Hold, slow and fast corners | slack >= 0 | +0.089 ns (fast) | R09 |
-| Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R09 |
-| Size | about 34,000 cells (estimate) | 57,282 synthesized, 64,605 placed, two engines | R01, R09 |
-| Utilization | 52% at the outline | 52.00% as synthesized, 57.88% routed | R09 |
-| Outline | about 2:1, fixed at RTL freeze | die 2444.16 x 1228.50 um (3,002,651 um²), aspect 1.99 | R09 |
-| Static IR drop | 2% per rail at 1.25 x stress power | 0.571% (SRAMs from access counts); 0.704% with one slot under BIST; sign-off's own analysis 0.451% at 1.0 x | R09 |
-| Electromigration | under 70% of the DC limit at 125 C | worst 32.2% at 1.25 x; 46.1% with one slot under BIST | R09 |
-| DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults; kit's extra rules 0 markers | R09, R07 |
-| Function | bench, coverage, mutants | 12 of 12 runs; 99% of lines; mutants 29 of 30 and 18 of 20, the three left proved equivalent | R09, R06 |
-| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run) | R09 |
-| Scan | full scan through the register port | 16 chains of 431 and 432 flops, shifted and captured on the final netlist | R09 |
-| SRAM clock lead | covers the SRAM input hold (specification, section 5.4) | 0.878 ns against 0.654 ns slow, 0.353 against 0.285 ns fast | R09 |
-| Power, stress run | - | 38.16 mW by sign-off; 38.87 mW with the SRAMs from their access counts | R09 |
+| Throughput | 24 cycles per pixel | 24.0 cycles per pixel in the stress run | R11 |
+| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R11 |
+| Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.615 ns (func, bist), +0.979 ns (shift); 1.0: +0.616, +0.996 | R11 |
+| Hold, slow and fast corners | slack >= 0 | +0.089 ns (fast) | R11 |
+| Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R11 |
+| Size | about 34,000 cells (estimate) | 57,877 synthesized, 65,049 placed (1.0: 57,282, 64,605), two engines | R01, R11 |
+| Utilization | 52% at the outline | 52.22% as synthesized, 58.10% routed (1.0: 52.00%, 57.88%) | R11 |
+| Outline | about 2:1, fixed at RTL freeze | die 2444.16 x 1228.50 um (3,002,651 um²), aspect 1.99, unchanged | R11 |
+| Static IR drop | 2% per rail at 1.25 x stress power | 0.576% (SRAMs from access counts); 0.709% with one slot under BIST; sign-off's own analysis 0.455% at 1.0 x (1.0: 0.571%, 0.704%, 0.451%) | R11 |
+| Electromigration | under 70% of the DC limit at 125 C | worst 32.6% at 1.25 x; 46.5% with one slot under BIST (1.0: 32.2%, 46.1%) | R11 |
+| DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults; kit's extra rules 0 markers on 1.0 | R11, R07 |
+| Function | bench, coverage, mutants | 12 of 12 runs; 99.0% of lines, 98.8% of branches; mutants 29 of 30 and 18 of 20, the three left proved equivalent | R11, R06 |
+| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run) | R11 |
+| Scan | full scan through the register port | 16 chains of 434 and 435 flops (1.0: 431 and 432), shifted, captured and read back on the final netlist | R11 |
+| SRAM clock lead | covers the SRAM input hold (specification, section 5.4) | 0.878 ns against 0.652 ns slow, 0.353 against 0.284 ns fast | R11 |
+| Power, stress run | - | 38.50 mW by sign-off (1.0: 38.16 mW) | R11 |
+| Change 1.1 on the 1.0 layout | no 1.0 cell moved; cells and nets bounded by the cone | 0 moved; 681 added (bound 767), 237 removed (bound 328), 1,517 nets rerouted (bound 2,436); frozen check passes | R10, R11 |
 
 The planned size of about 34,000 cells was an estimate. No value of
 `NUM_ENGINES` comes near it, so two engines were chosen as the nearest and
@@ -64,26 +76,41 @@ the specification's size was corrected (run R01). The solver's multipliers
   counted duties, and the macro's state-dependent clock energy is taken from
   each enable's probability alone (run R08). The own grid analyses
   (`make grid-stress`, `make bist-grid`) stand in with the counted figures.
+- The bench saturates only NO_FIT_COUNT (by overruns). REPLACED_COUNT and
+  OUTLIER_COUNT would need 1.57 million cycles each; the three counters
+  share one saturating incrementer, so the one saturated burst exercises
+  it (review finding DR-18).
+- Mutant draws other than the sign-off's default, tried with seeds 2 and 3
+  on the patched copy, caught every mutant in the new logic but only 21 and
+  22 of 30 overall. Their survivors lie in 1.0 logic (BIST, solver, input
+  unit, line buffer, test controller) that the released bench does not
+  reach; they were not given tests, since the released bench is frozen
+  (run R10).
+- The change's new clock leaves drive eight flip-flops each over the
+  register file's area, and the largest clock-pin slew at the typical
+  corner rose from 61 ps to 88 ps (limit 150 ps).
 - The SRAM clock lead at the fast corner covers the hold need at nominal
   delays with 0.069 ns to spare. With the 5% derates applied to both
-  insertion delays in full it would be 8 ps short; the sign-off hold check,
-  which applies the derates to every SRAM input path with its wires, passes
-  with 0.358 ns at the worst SRAM input (run R08). The lead came out at
-  0.88 ns at the slow corner, against 0.5 ns planned on placement
-  parasitics.
+  insertion delays in full it would be 8 ps short. The sign-off hold check,
+  which applies the derates to every SRAM input path with its wires,
+  passes, and the flow's extraction gives 0.359 ns at the worst SRAM input
+  (runs R08, R11).
 - The kit's density rules were not run, because the block is not filled;
-  the chip's fill covers it (integration notes, section 8).
-- The congestion picture comes from a new global route of the final
-  database, which had no overflow, not from the flow's own route, which
-  left 12 edges over the adjusted capacity for detailed routing (R03, R08).
+  the chip's fill covers it (integration notes, section 8). The kit's extra
+  DRC rules ran on the 1.0 layout only (run R07).
+- The congestion picture comes from a new global route of the 1.0 database,
+  which had no overflow, not from the flow's own route, which left 12 edges
+  over the adjusted capacity for detailed routing (R03, R08).
 - The stand-alone constraints of the hand-off give the output paths no clock
-  reconvergence credit, so their hold slack reads 0.047 ns against the
+  reconvergence credit, so their hold slack reads 0.045 ns against the
   sign-off's 0.089 ns.
 - The grid analysis under BIST takes the stress run's logic power, which
   overstates the logic while the pixel stream is stopped.
 - With random start values before the first reset, RTL runs stop at the
   SRAM wrapper's assertion on a change of the BIST enable; the bench starts
   from reset.
+- Software cannot tell 1.1 from 1.0 at reset: the ID register is the same
+  and 0x0D to 0x0F read 0 in both (review finding DR-22).
 - Windows across a depth step of many thresholds end as "no fit", because
   the reweighted passes start from the plain fit between the surfaces and
   every weight falls to zero. This is how the specified filter behaves, and
@@ -91,30 +118,35 @@ the specification's size was corrected (run R01). The solver's multipliers
 
 ## Hand-off views
 
-`make handoff` builds, from the final database of the signed-off layout,
-into `build/handoff/`: the GDS; the final netlist with and without physical
+`make handoff` builds, from the final database of version 1.1, into
+`build/handoff/`: the GDS; the final netlist with and without physical
 cells; stand-alone constraints for the modes `func`, `shift` and `bist`;
 the LEF abstract with its ten TopMetal2 supply taps; Liberty and SPEF for
 the slow, typical and fast corners; the pin orders of the west, east and
 north edges; the scan chain order; and the IR-drop and electromigration
 reports of the stress run and of one line slot under BIST. It then reads
-the views back and fails on any mismatch. `doc/integration.rst` gives the
-chip team what it needs from them.
+the views back and fails on any mismatch. `make handoff-1.0` builds the
+views of version 1.0 into `build/handoff-1.0/`. The abstracts and pin
+orders of the two versions are the same files. `doc/integration.rst` gives
+the chip team what it needs from them.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, and early sign-off of the placed design |
-| `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
-| `make signoff` | every stage to GDS, the whole sign-off run, then the own checks: floorplan targets, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, SRAM clock lead, worst-path report |
-| `make handoff` | the hand-off views and their read-back check, after `make signoff` |
+| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, and the model tests and the same function groups of change 1.1 on its patched copy |
+| `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
+| `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
+| `make signoff` | both layouts to GDS, the check of the change's frozen table, the whole sign-off run of each, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths |
+| `make handoff`, `make handoff-1.0` | the hand-off views of 1.1 (or 1.0) and their read-back check, after `make signoff` |
+| `make LEVEL=fpf_eco TARGET` | any single check below on the layout of 1.1 (`LEVEL=fpf`, the default, is 1.0); results go to `build/checks/LEVEL/` and `build/signoff/LEVEL/` |
 | `make drc-extra` | DRC with the kit's extra rules, a run of its own (30 minutes) |
 | `make congestion`, `make clock-tree`, `make worst-paths` | congestion picture, clock-tree figures, worst paths of the final layout |
+| `make eco-picture`, `make eco-frozen` | the picture of the change's cells; the change's frozen table written again from its stages |
 | `make mutant-proofs` | the proofs for the surviving mutants (about ten minutes) |
-| `make function` | the sign-off command's function groups |
+| `make function`, `make function-eco` | the sign-off command's function groups, on 1.0 or on the patched copy |
 | `make xcheck`, `make scan-sim` | four-state reset check; scan shift simulation through every chain |
-| `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
+| `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
@@ -127,8 +159,8 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Documents
 
-- `doc/spec.rst`: the specification, version 1.0, with the floorplan and clocking.
-- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access.
+- `doc/spec.rst`: the specification, version 1.1, with the floorplan, clocking and change 1.1.
+- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 1.1.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration.
 - `runs/`: the run table and a record of each run that decided something.
