@@ -65,7 +65,7 @@ LEVEL_PICTURES := $(if $(filter fpf,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
 # A design file that is not built yet gives an empty list.
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))$(1)))' 2>/dev/null)
 
-.PHONY: mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
+.PHONY: draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function function-eco model-test model-test-eco ci signoff signoff-level final-checks \
         final-floorplan final-chains final-density
 all: gds
@@ -224,6 +224,30 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function: $(LEVEL_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) $(SIGNOFF_FLAGS) --out $(LEVEL_CHECKS)/function
+
+# Mutant draws with other seeds, each run in its own folder, then
+# tabulated from the reports.  A draw whose run failed or left no report
+# counts as failed.
+DRAW_SEEDS ?= 2 3 4 5 6 7 8 9
+DRAWS      := $(LEVEL_CHECKS)/draws
+
+draws: $(LEVEL_DESIGN)
+	@mkdir -p $(DRAWS)
+	@for seed in $(DRAW_SEEDS); do \
+	    rm -rf $(DRAWS)/seed-$$seed; \
+	    echo "==== $(LEVEL): draw with seed $$seed"; \
+	    $(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --seed $$seed --out $(DRAWS)/seed-$$seed \
+	        > $(DRAWS)/seed-$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL) +mutants' $(DRAWS)/seed-$$seed.log || echo "no mutants line"; \
+	done
+	$(MAKE) --no-print-directory draws-table
+
+draws-table:
+	python3 scripts/draw_table.py --level $(LEVEL) --runs $(DRAWS) --seeds "$(DRAW_SEEDS)" --survivors \
+	    | tee $(DRAWS)/table.txt
+
+draws-eco: eco-src
+	$(MAKE) --no-print-directory LEVEL=fpf_eco draws
 
 # The same groups on the patched copy of the ECO.
 function-eco: eco-src
