@@ -249,7 +249,10 @@ when the access is done, with ``reg_rdata`` valid for a read (0 for a
 write). The master then lowers ``reg_req``, and the block lowers
 ``reg_ack`` within two ``reg_clk`` edges. The master may raise ``reg_req``
 again once ``reg_ack`` is low. An access takes about five ``reg_clk``
-cycles. Every address can be read or written. Unmapped addresses read 0 and
+cycles. Outside the resets and the core reset after scan mode, ``reg_ack``
+rises at the fourth rising edge of ``reg_clk`` after the edge that takes the
+request, so a master that raises ``reg_req`` at a falling edge sees the
+acknowledge five periods later. Every address can be read or written. Unmapped addresses read 0 and
 ignore writes, and they are acknowledged like any other.
 
 5.2 Registers

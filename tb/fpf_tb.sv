@@ -1324,6 +1324,9 @@ module fpf_tb;
     check_counters(0, 0, 0, "after clearing saturated counters");
 
     support_during_stream();
+    back_to_back_accesses();
+    counter_clears_apart();
+    sof_inside_frame();
   endtask
 
   // One support write, logged as in flight from its planned request on
@@ -2082,6 +2085,167 @@ module fpf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Port timing, counter clears and markers inside a frame
+  // --------------------------------------------------------------------------
+
+  // Requests back to back, each raised at the falling edge where reg_ack is
+  // seen low. Outside resets the acknowledge is seen exactly five reg_clk
+  // periods after the request.
+  task automatic back_to_back_accesses();
+    access_t     result;
+    logic [7:0]  addr;
+    logic [15:0] data;
+    logic [15:0] value;
+    bit          write;
+
+    for (int k = 0; k < 48; k++) begin
+      case ((k / 2) % 4)
+        0:       addr = ADDR_THR_SCALE;
+        1:       addr = ADDR_DET_FLOOR;
+        2:       addr = ADDR_ID;
+        default: addr = 8'h40 + 8'(k);
+      endcase
+      write = k % 2 == 0;
+      if (write)
+        value = 16'($urandom);
+      data = (addr == ADDR_ID) ? ID_VALUE : (is_mapped(addr) ? value : 16'h0000);
+      reg_access(write, addr, value, 0, result);
+      assert (result.acked) else fail($sformatf("back-to-back access %0d was not acknowledged", k));
+      assert (result.ack_ps - result.req_ps == 5 * reg_period_ps)
+        else fail($sformatf("back-to-back access %0d (write %0d) of address %h acknowledged %0d ps after its request, expected %0d ps",
+                            k, write, addr, result.ack_ps - result.req_ps, 5 * reg_period_ps));
+      if (!write)
+        assert (result.rdata == data)
+          else fail($sformatf("back-to-back read of address %h gave %h, expected %h", addr, result.rdata, data));
+    end
+    reg_write_checked(ADDR_THR_SCALE, reset_value(ADDR_THR_SCALE));
+    reg_write_checked(ADDR_DET_FLOOR, reset_value(ADDR_DET_FLOOR));
+  endtask
+
+  // Every counter holds a count of its own while every other address is
+  // written, and each clear leaves the counters that still count.
+  task automatic counter_clears_apart();
+    pixel_t pixel;
+    longint last;
+    longint next;
+    int     first;
+    logic [15:0] data;
+
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+
+    // Two overruns in one frame, then three stray pixels. Pixel (3, 1) comes
+    // late, so the engine whose turn it is is free when the overrun at (3, 2)
+    // completes window (1, 0), which must still leave with code 3.
+    first = pixel_queue.size();
+    push_frame(cycle + 40, 4, SPACING, last);
+    pixel_queue[first + 5].cycle -= 3;
+    for (int i = first + 25; i < pixel_queue.size(); i++)
+      pixel_queue[i].cycle += 30;
+    pixel_queue[first + 26].cycle -= 10;
+    wait_stream_done(3000);
+    next = cycle + 20;
+    for (int k = 0; k < 3; k++) begin
+      pixel = scene_pixel(1, 4, 8, 3, 5000);
+      pixel.cycle = next + k * (SPACING + 2);
+      push_pixel(pixel);
+    end
+    wait_stream_done(400);
+    check_counters(2, 3, 1, "before writes to other addresses");
+
+    for (int addr = 0; addr < 256; addr++) begin
+      if (addr >= ADDR_OVERRUN_COUNT && addr <= ADDR_FRAME_COUNT)
+        continue;
+      if (addr >= ADDR_LINE_WIDTH && addr <= ADDR_DECISION)
+        data = (addr == ADDR_LINE_WIDTH) ? 16'd8 : reset_value(8'(addr));
+      else if (addr == ADDR_TEST_CTRL)
+        data = 16'h0000;
+      else
+        data = 16'hFFF0 ^ 16'(addr << 4);
+      reg_write_checked(8'(addr), data);
+    end
+    check_counters(2, 3, 1, "after writes to every other address");
+
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    check_counters(2, 3, 0, "after clearing FRAME_COUNT alone");
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    check_counters(0, 3, 0, "after clearing OVERRUN_COUNT alone");
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    check_counters(0, 0, 0, "after clearing MARKER_ERRORS alone");
+  endtask
+
+  // MARKER_ERRORS read while stray pixels arrive in every cycle. A read
+  // returns the value after the second clk edge that follows the reg_clk
+  // edge taking the request, which counts the pixels up to the cycle of that
+  // edge. Two cycles are allowed either way for the count's pipeline.
+  task automatic counter_reads_while_counting();
+    access_t result;
+    pixel_t  pixel;
+    longint  first;
+    longint  taken;
+    int      count;
+    int      reads;
+
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    wait_stream_done(400);
+    first = cycle + 60;
+    count = 4000;
+    for (int k = 0; k < count; k++) begin
+      pixel = scene_pixel(1, 5, 8, 3, 7000);
+      pixel.cycle = first + k;
+      push_pixel(pixel);
+    end
+    wait_cycle(first + 100);
+
+    reads = 0;
+    while (cycle < first + count - 300) begin
+      reg_access(1'b0, ADDR_MARKER_ERRORS, 16'h0000, 0, result);
+      assert (result.acked) else fail("MARKER_ERRORS read during stray pixels was not acknowledged");
+      taken = cycle_at(result.req_ps + reg_period_ps / 2);
+      assert (int'(result.rdata) >= int'(taken - first) - 2 && int'(result.rdata) <= int'(taken - first) + 2)
+        else fail($sformatf("MARKER_ERRORS read at cycle %0d during a pixel per cycle gave %0d, expected %0d +- 2",
+                            taken, result.rdata, taken - first));
+      reads++;
+      wait_cycles($urandom_range(0, 30));
+    end
+    wait_stream_done(400);
+    reg_expect(ADDR_MARKER_ERRORS, 16'(count), "MARKER_ERRORS after stray pixels in every cycle");
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    $display("%0d MARKER_ERRORS reads during a pixel per cycle", reads);
+  endtask
+
+  // A pix_in_sof inside a frame is a marker error and must not latch a
+  // LINE_WIDTH written during the frame.
+  task automatic sof_inside_frame();
+    longint start;
+    longint last;
+    int     first;
+
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    wait_stream_done(400);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      first = pixel_queue.size();
+      start = cycle + 40;
+      push_frame(start, 4, SPACING, last);
+      if (trial == 0)
+        pixel_queue[first + 19].sof = 1'b1;
+      else
+        pixel_queue[first + 16].sof = 1'b1;
+      wait_cycle(start + 2 * SPACING);
+      reg_write_checked(ADDR_LINE_WIDTH, 16'd9 + 16'(trial));
+      wait_stream_done(3000);
+      reg_expect(ADDR_MARKER_ERRORS, 16'(trial + 1), "MARKER_ERRORS after a sof inside a frame");
+      reg_expect(ADDR_LINE_WIDTH, 16'd9 + 16'(trial), "LINE_WIDTH written during a frame");
+      reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    end
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2181,6 +2345,7 @@ module fpf_tb;
       "overrun": begin
         run_case_test(test_name);
         run_frame_burst();
+        counter_reads_while_counting();
       end
       "registers":  run_registers();
       "reset_core": run_reset_core();
