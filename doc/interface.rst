@@ -106,6 +106,12 @@ between frames, so pixels up to the first ``pix_in_sof`` are dropped and
 counted as marker errors (section 4.1). ``reg_ack`` is low from two
 ``reg_clk`` edges after either reset is asserted.
 
+The core leaves reset through a two-flop synchronizer on ``clk``. A pixel
+sampled at the first or second rising edge of ``clk`` after ``rst_n`` rises
+is ignored, as during the reset, and pixels are taken from the third edge
+on. An edge that falls within the recovery time of the rise may not count
+as the first.
+
 A register request that the port still holds when a reset of either domain
 ends is served exactly once after both resets have ended, and acknowledged
 once. A write that was served before a reset and whose request is still held

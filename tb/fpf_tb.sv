@@ -1836,6 +1836,7 @@ module fpf_tb;
     pulse_core_reset(RESET_CORE_PS);
     wait_cycles(20);
     play_case(1'b1);
+    pixels_after_reset();
   endtask
 
   // rst_n in each cycle of a SCAN_IN write in scan mode. The reset leaves
@@ -2243,6 +2244,56 @@ module fpf_tb;
       reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
     end
     reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pixels at the end of a core reset
+  // --------------------------------------------------------------------------
+
+  // rst_n rises at a falling clk edge, and a lone pixel is sampled at one of
+  // the rising edges that follow. Pixels at the first two edges are ignored,
+  // and from the third edge on a pixel is taken.
+  task automatic pixels_after_reset();
+    pixel_t      pixel;
+    logic [15:0] data;
+    longint      release_cycle;
+    bit          taken;
+    string       what;
+
+    wait_outputs_drained(400);
+    for (int sample_edge = 1; sample_edge <= 4; sample_edge++) begin
+      for (int with_sof = 0; with_sof < 2; with_sof++) begin
+        @(negedge clk);
+        core_reset_on();
+        release_cycle = cycle + 40;
+        pixel = with_sof ? scene_pixel(0, 0, 640, 4, 5000) : scene_pixel(1, 3, 640, 4, 5000);
+        pixel.depth = 14'd4000;
+        pixel.cycle = release_cycle + sample_edge - 1;
+        push_pixel(pixel);
+        wait_cycle(release_cycle);
+
+        // the model takes pixels again from the third rising edge
+        rst_n = 1'b1;
+        core_release_ps = now_ps();
+        transfers_since_reset = 0;
+        @(posedge clk);
+        @(posedge clk);
+        model.hold = 1'b0;
+        wait_cycles(4);
+
+        taken = sample_edge >= 3;
+        if (with_sof)
+          what = $sformatf("a pixel with sof at rising edge %0d after rst_n rose", sample_edge);
+        else
+          what = $sformatf("a pixel without sof at rising edge %0d after rst_n rose", sample_edge);
+        reg_read_value(ADDR_STATUS, data);
+        assert (data[1:0] == {1'b0, taken && with_sof == 1})
+          else fail($sformatf("STATUS %h after %s", data, what));
+        reg_expect(ADDR_MARKER_ERRORS, 16'(taken && with_sof == 0), {"MARKER_ERRORS after ", what});
+      end
+    end
+    pulse_core_reset(RESET_CORE_PS);
+    wait_cycles(20);
   endtask
 
   // --------------------------------------------------------------------------
