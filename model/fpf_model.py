@@ -1095,7 +1095,124 @@ def case_sparse():
         pixels, config=config, expected={"overruns": 0, "marker_errors": 0})
 
 
-CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse]
+# ----------------------------------------------------------------------------
+# Threshold case: outliers at the pass limit
+# ----------------------------------------------------------------------------
+
+# THR_SCALE, AMP_MIN and the amplitude of each block of columns
+THRESHOLD_FRAMES = [
+    (4096,   16, (16, 17, 21, 26, 31)),
+    (0xFFFF, 16, (600, 1000, 2047, 2048, 4095)),
+    (1,      0,  (0, 1, 2, 3, 5)),
+    (256,    0,  (1, 4, 8, 12, 15)),
+    (0xFFFF, 1,  (1, 2, 8, 30, 100)),
+]
+THRESHOLD_WIDTH   = 17
+THRESHOLD_HEIGHT  = 8
+THRESHOLD_ROWS    = (2, 5)
+THRESHOLD_COLUMNS = (2, 5, 8, 11, 14)
+THRESHOLD_BASE    = 2000
+THRESHOLD_GAP     = 300
+
+
+def threshold_block(column):
+    return min(max((column - 1) // 3, 0), len(THRESHOLD_COLUMNS) - 1)
+
+
+def threshold_surface(row, column):
+    return THRESHOLD_BASE + 2 * column + row
+
+
+def threshold_frame(amplitudes, offsets):
+    frame = []
+    for row in range(THRESHOLD_HEIGHT):
+        line = []
+        for column in range(THRESHOLD_WIDTH):
+            depth = threshold_surface(row, column)
+            if row in THRESHOLD_ROWS and column in THRESHOLD_COLUMNS:
+                depth += offsets[THRESHOLD_ROWS.index(row)][THRESHOLD_COLUMNS.index(column)]
+            line.append((depth, amplitudes[threshold_block(column)]))
+        frame.append(line)
+    return frame
+
+
+def threshold_codes(frame, config):
+    result = run(frame_stream(frame, 0, every(SPACING)), config)
+    codes = {(output.row, output.column): output.code for output in result.outputs}
+    return [codes[(THRESHOLD_ROWS[0], column)] for column in THRESHOLD_COLUMNS]
+
+
+def pass_limit_offsets(amplitudes, config):
+    # largest center offset that still passes, column by column
+    count = len(THRESHOLD_COLUMNS)
+    top = DEPTH_MAX - threshold_surface(THRESHOLD_HEIGHT, THRESHOLD_WIDTH)
+    low = [0] * count
+    high = [top] * count
+    codes = threshold_codes(threshold_frame(amplitudes, [high, high]), config)
+    high = [top + 1 if code == PASS else top for code in codes]
+    while any(h - l > 1 for l, h in zip(low, high)):
+        middle = [(l + h) // 2 for l, h in zip(low, high)]
+        codes = threshold_codes(threshold_frame(amplitudes, [middle, middle]), config)
+        for k, code in enumerate(codes):
+            if high[k] - low[k] <= 1:
+                continue
+            if code == PASS:
+                low[k] = middle[k]
+            else:
+                high[k] = middle[k]
+    return low, [min(h, top) for h in high]
+
+
+def validity_frame(amp_min):
+    frame = threshold_frame([500] * len(THRESHOLD_COLUMNS), [[0] * len(THRESHOLD_COLUMNS)] * 2)
+    # center amplitude, and depth where it is not the plane's
+    centers = [(amp_min - 1, None), (amp_min, None), (amp_min + 1, None), (0, None), (4095, None),
+               (amp_min - 1, None), (amp_min, None), (amp_min + 1, None), (amp_min, 0), (amp_min, 1)]
+    positions = [(row, column) for row in THRESHOLD_ROWS for column in THRESHOLD_COLUMNS]
+    for (row, column), (amplitude, depth) in zip(positions, centers):
+        if depth is None:
+            depth = frame[row][column][0]
+        frame[row][column] = (depth, amplitude)
+    return frame
+
+
+def case_thresholds():
+    config = [(LINE_WIDTH, THRESHOLD_WIDTH), (THR_SCALE, THRESHOLD_FRAMES[0][0]),
+              (AMP_MIN, THRESHOLD_FRAMES[0][1])]
+    frames = []
+    for scale, amp_min, amplitudes in THRESHOLD_FRAMES:
+        settings = [(LINE_WIDTH, THRESHOLD_WIDTH), (THR_SCALE, scale), (AMP_MIN, amp_min)]
+        passing, failing = pass_limit_offsets(amplitudes, settings)
+        frames.append((scale, amp_min, threshold_frame(amplitudes, [passing, failing])))
+    frames.append((2560, 100, validity_frame(100)))
+
+    pixels = []
+    writes = []
+    start = SPACING
+    for index, (scale, amp_min, frame) in enumerate(frames):
+        if index > 0:
+            write_cycle = pixels[-1].cycle + 30
+            writes += [(write_cycle, THR_SCALE, scale), (write_cycle, AMP_MIN, amp_min)]
+            start = pixels[-1].cycle + THRESHOLD_GAP
+        pixels += frame_stream(frame, start, every(SPACING))
+    return Case("thresholds", [
+        "W = 17, six frames of H = 8 on a plane, one pixel every 24 cycles, with THR_SCALE",
+        "and AMP_MIN written %d cycles after each eof and the next sof %d cycles after it."
+        % (30, THRESHOLD_GAP),
+        "Every pixel of a block of three columns has the same amplitude. The centers of",
+        "blocks in rows 2 and 5 are outliers: in row 2 the largest offset that still passes,",
+        "in row 5 one more, found with the model, so their codes follow the exact threshold.",
+        "THR_SCALE, AMP_MIN and block amplitudes of frames 0 to 4:"] + [
+        "  %d, %d, %s" % (s, m, ", ".join(map(str, a))) for s, m, a in THRESHOLD_FRAMES] + [
+        "Frame 5 (THR_SCALE 2560, AMP_MIN 100) has amplitude 500 and no outliers. Its row 2",
+        "centers have amplitudes 99, 100, 101, 0 and 4095. Its row 5 centers have amplitudes",
+        "99, 100 and 101, then depth 0 and depth 1 at amplitude 100.",
+        "Registers: LINE_WIDTH = 17, THR_SCALE = %d, AMP_MIN = %d before the stream."
+        % THRESHOLD_FRAMES[0][:2]],
+        pixels, config=config, stream_writes=writes, expected={"overruns": 0, "marker_errors": 0})
+
+
+CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse, case_thresholds]
 
 # ----------------------------------------------------------------------------
 # Case generation and check

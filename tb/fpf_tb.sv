@@ -2089,6 +2089,24 @@ module fpf_tb;
   // Port timing, counter clears and markers inside a frame
   // --------------------------------------------------------------------------
 
+  // A further case after the run's own, with the counters cleared first
+  task automatic run_second_case(string name);
+    longint checked;
+
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    load_case(name);
+    prepare_case();
+    apply_case_cfg();
+    checked = outputs_checked;
+    play_case(1'b0);
+    check_counters(case_overruns, case_marker_errors, case_frames, name);
+    assert (outputs_checked - checked == case_expect.size())
+      else fail($sformatf("case %s: %0d output pixels checked, %0d expected", name, outputs_checked - checked,
+                          case_expect.size()));
+  endtask
+
   // Requests back to back, each raised at the falling edge where reg_ack is
   // seen low. Outside resets the acknowledge is seen exactly five reg_clk
   // periods after the request.
@@ -2392,7 +2410,11 @@ module fpf_tb;
     wait_cycles(8);
 
     case (test_name)
-      "workload", "wide", "small", "overlap", "sparse": run_case_test(test_name);
+      "workload", "wide", "overlap", "sparse": run_case_test(test_name);
+      "small": begin
+        run_case_test(test_name);
+        run_second_case("thresholds");
+      end
       "overrun": begin
         run_case_test(test_name);
         run_frame_burst();
