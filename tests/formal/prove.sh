@@ -58,6 +58,21 @@ run_equiv short_m101 FAIL -G MUTANT=101 -G HOLD=4 -G OUTPUTS_ONLY=1
 run_equiv equiv_m104 PASS -G MUTANT=104
 run_equiv short_m104 FAIL -G MUTANT=104 -G HOLD=3 -G OUTPUTS_ONLY=1
 
+# Draw of seed 3, mutants 4 and 27: the flush schedule's sequence bit read
+# inverted, and flush_short_q reset to 1. The data inputs are left out of
+# the miter, so their cones are checked first.
+python3 make_input_mutants.py fpf_input.sv || failed=1
+if yosys -q input_cones.ys > log.input_cones 2>&1; then
+    printf "%-16s %-10s expected %-4s got %-4s pass\n" input_cones.ys cones PASS PASS
+else
+    printf "%-16s %-10s expected %-4s got %-4s FAIL\n" input_cones.ys cones PASS FAIL
+    failed=1
+fi
+run input_flush.sby seq         PASS
+run input_flush.sby seq_use     FAIL
+run input_flush.sby short       PASS
+run input_flush.sby short_stuck FAIL
+
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
 exit $failed
