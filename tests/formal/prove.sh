@@ -73,6 +73,12 @@ run input_flush.sby seq_use     FAIL
 run input_flush.sby short       PASS
 run input_flush.sby short_stuck FAIL
 
+# Draw of seed 9, mutant 9: the waiting write's parity loads when the write
+# is not blocked, which takes the same parity one cycle earlier
+python3 make_linebuf_probes.py fpf_linebuf.sv || failed=1
+run linebuf_wait.sby prove      PASS
+run linebuf_wait.sby wrong      FAIL
+
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
 exit $failed
