@@ -251,15 +251,17 @@ specification*, sections 7 and 8.
 An access is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
 holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
-when the access is done, with ``reg_rdata`` valid for a read (0 for a
-write). The master then lowers ``reg_req``, and the block lowers
-``reg_ack`` within two ``reg_clk`` edges. The master may raise ``reg_req``
-again once ``reg_ack`` is low. An access takes about five ``reg_clk``
-cycles. Outside the resets and the core reset after scan mode, ``reg_ack``
-rises at the fourth rising edge of ``reg_clk`` after the edge that takes the
-request, so a master that raises ``reg_req`` at a falling edge sees the
-acknowledge five periods later. Every address can be read or written. Unmapped addresses read 0 and
-ignore writes, and they are acknowledged like any other.
+when the access is done, with ``reg_rdata`` valid for a read (0 for a write).
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and either
+reset clears it to 0. The master then lowers ``reg_req``, and the block
+lowers ``reg_ack`` within two ``reg_clk`` edges. The master may raise
+``reg_req`` again once ``reg_ack`` is low. An access takes about five
+``reg_clk`` cycles. Outside the resets and the core reset after scan mode,
+``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the edge
+that takes the request, so a master that raises ``reg_req`` at a falling edge
+sees the acknowledge five periods later. Every address can be read or
+written. Unmapped addresses read 0 and ignore writes, and they are
+acknowledged like any other.
 
 5.2 Registers
 -------------

@@ -1837,6 +1837,7 @@ module fpf_tb;
     wait_cycles(20);
     play_case(1'b1);
     pixels_after_reset();
+    abandoned_row();
   endtask
 
   // rst_n in each cycle of a SCAN_IN write in scan mode. The reset leaves
@@ -2313,6 +2314,89 @@ module fpf_tb;
     pulse_core_reset(RESET_CORE_PS);
     wait_cycles(20);
   endtask
+
+  // W = 8 frame at full spacing on one plane
+  task automatic push_plane_frame(input longint start, input int height, input int base_depth, output longint last);
+    pixel_t pixel;
+    last = start;
+    for (int row = 0; row < height; row++)
+      for (int column = 0; column < 8; column++) begin
+        pixel = scene_pixel(row, column, 8, height, base_depth);
+        pixel.cycle = last;
+        push_pixel(pixel);
+        last += SPACING;
+      end
+    last -= SPACING;
+  endtask
+
+  // After a core reset, a frame is abandoned in row 2 by a BIST start, with
+  // mask 0 (a hold of one cycle) and then with slot 0 alone (a hold of a
+  // whole run). The next frame has an overrun at (1, 3), a column that the
+  // abandoned row wrote in slot 2. The sequence number that the abandon
+  // skips must keep that stale word out, so the overrun pixel's window sees
+  // an invalid center and leaves with code 3.
+  task automatic abandoned_row();
+    access_t result;
+    pixel_t  kept[$];
+    longint  last;
+    longint  due;
+    int      first;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      pulse_core_reset(RESET_CORE_PS);
+      wait_cycles(20);
+      reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+
+      // rows 0 and 1 and columns 0 to 4 of row 2, on the plane of the next
+      // frame, so that a stale center would be fitted
+      first = pixel_queue.size();
+      push_plane_frame(cycle + 40, 4, 6000, last);
+      kept = pixel_queue[0:first + 20];
+      pixel_queue = kept;
+      pixel_queue[first + 19].depth = 14'(6000 + 3 * 3 - 2 * 2);
+      pixel_queue[first + 19].amp   = 12'd1000;
+      wait_cycle(pixel_queue[$].cycle + 30);
+      reg_access(1'b1, ADDR_BIST_CTRL, (trial == 0) ? 16'h0001 : 16'h0011, 0, result);
+      assert (result.acked) else fail("BIST start after a partial row was not acknowledged");
+      model.hold = 1'b1;
+      model.abandon();
+      if (trial == 1)
+        bist_wait(result.req_cycle, result.ack_cycle, 1, "BIST of slot 0 after a partial row");
+      wait_cycles(20);
+      model.hold = 1'b0;
+
+      first = pixel_queue.size();
+      push_plane_frame(cycle + 40, 5, 6000, last);
+      pixel_queue[first + 11].cycle -= 4;
+      due = pixel_queue[first + 29].cycle + LATENCY;
+      wait_cycle(due);
+      assert (pix_out_valid && pix_out_code == 2'd3 && !pix_out_sol && !pix_out_eol)
+        else fail($sformatf("window of the overrun pixel (1, 3) after a row abandoned by BIST mask %0d: valid %0d code %0d",
+                            trial, pix_out_valid, pix_out_code));
+      wait_stream_done(2000);
+    end
+  endtask
+
+  // reg_rdata changes only at the edge where reg_ack rises, apart from the
+  // clear by a reset
+  logic [15:0] rdata_seen     = '0;
+  logic        ack_seen_rdata = 1'b0;
+  int          quiet_edges    = 0;
+
+  always @(posedge reg_clk) begin
+    if (!rst_n || !reg_rst_n)
+      quiet_edges <= 0;
+    else
+      quiet_edges <= quiet_edges + 1;
+  end
+
+  always @(negedge reg_clk) begin
+    if (judge_port && quiet_edges > 4 && reg_rdata !== rdata_seen)
+      assert (reg_ack && !ack_seen_rdata)
+        else fail($sformatf("reg_rdata changed from %h to %h without a rising reg_ack", rdata_seen, reg_rdata));
+    rdata_seen     = reg_rdata;
+    ack_seen_rdata = reg_ack;
+  end
 
   // --------------------------------------------------------------------------
   // Main
