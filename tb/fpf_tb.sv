@@ -2199,7 +2199,7 @@ module fpf_tb;
   // MARKER_ERRORS read while stray pixels arrive in every cycle. A read
   // returns the value after the second clk edge that follows the reg_clk
   // edge taking the request, which counts the pixels up to the cycle of that
-  // edge. Two cycles are allowed either way for the count's pipeline.
+  // edge. Two counts either way are allowed for edges that meet.
   task automatic counter_reads_while_counting();
     access_t result;
     pixel_t  pixel;
