@@ -259,8 +259,10 @@ lowers ``reg_ack`` within two ``reg_clk`` edges. The master may raise
 ``reg_clk`` cycles. Outside the resets and the core reset after scan mode,
 ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the edge
 that takes the request, so a master that raises ``reg_req`` at a falling edge
-sees the acknowledge five periods later. Every address can be read or
-written. Unmapped addresses read 0 and ignore writes, and they are
+sees the acknowledge five periods later. This count holds at the clock
+periods of section 2.2, where the ``clk`` side answers within one ``reg_clk``
+period. An answer that changes close to a ``reg_clk`` edge may take one edge
+more to pass the synchronizer. Every address can be read or written. Unmapped addresses read 0 and ignore writes, and they are
 acknowledged like any other.
 
 5.2 Registers
