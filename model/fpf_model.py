@@ -1095,7 +1095,228 @@ def case_sparse():
         pixels, config=config, expected={"overruns": 0, "marker_errors": 0})
 
 
+
+# ----------------------------------------------------------------------------
+# Limits case: islands at the edges of the solver
+# ----------------------------------------------------------------------------
+
+LIMITS_WIDTH  = 50
+ISLAND_STEP   = 5
+CLAMP_EDGE    = 32768
+CLAMP_OFFSETS = (-4, -1, 0, 1, 4)
+
+# Two neighbours with a determinant of 1 against the center, so that the lane
+# coefficient is 2 z1 + z2 and the other one z1 + z2 (depth units)
+CLAMP_SHAPES = {
+    "b": ((1, -1), (-1, 2)),
+    "c": ((-1, 1), (2, -1)),
+}
+
+# Three-point shapes of determinant 1 and 2 for the smallest determinants
+SMALL_SHAPES = [
+    ((1, 0), (0, 1)), ((-1, 0), (0, -1)), ((0, 1), (-1, 0)), ((1, 1), (0, 1)),
+    ((2, 0), (0, 1)), ((1, 0), (0, -2)), ((1, -1), (1, 1)), ((-1, 1), (1, 1)),
+]
+
+# Islands for the weight sum and determinant limits of the third frame
+SUPPORT_SHAPES = [
+    ((1, 0), (0, 1), (1, 1)),
+    ((2, 0), (0, 2)),
+    ((-1, 0), (0, -1), (1, 2)),
+    ((1, 0), (0, 1), (-1, 0), (0, -1)),
+    ((1, 0), (0, 2)),
+    ((-1, -1), (-1, 0), (0, -1)),
+    ((-2, 0), (0, -2)),
+    ((1, -1), (1, 0), (0, 1), (-1, 1)),
+]
+
+
+def raw_coefficients(moments):
+    d = determinant(moments)
+    if d <= 0:
+        return None
+    n, normalized = normalize(d)
+    reciprocal = (1 << 31) // normalized
+    return tuple((value * reciprocal + (1 << (n + 11))) >> (n + 12) for value in numerators(moments))
+
+
+def empty_frame(height, width, amplitude):
+    return [[(0, amplitude)] * width for _ in range(height)]
+
+
+def put_island(frame, row, column, center_depth, neighbours, amplitude):
+    frame[row][column] = (center_depth, amplitude)
+    for (x, y), depth in neighbours.items():
+        frame[row + y][column + x] = (depth, amplitude)
+
+
+def depth_range(offsets):
+    low = max(1, 1 - min(offsets))
+    high = min(DEPTH_MAX, DEPTH_MAX - max(offsets))
+    return low, high
+
+
+def clamp_island(random, lane, target):
+    other = (2 * target) // 3 + random.between(-40, 40)
+    offsets = (target - other, 2 * other - target)
+    low, high = depth_range(offsets)
+    center_depth = random.between(low, high)
+    return center_depth, {shape: center_depth + z for shape, z in zip(CLAMP_SHAPES[lane], offsets)}
+
+
+def small_island(random, shape):
+    center_depth = random.between(3000, 13000)
+    neighbours = {}
+    for offset in shape:
+        z = random.between(200, 2900)
+        neighbours[offset] = center_depth + (z if random.chance(1, 2) else -z)
+    return center_depth, neighbours
+
+
+def support_island(random, shape):
+    center_depth = random.between(2000, 14000)
+    slope_x = random.between(-30, 30)
+    slope_y = random.between(-30, 30)
+    neighbours = {(x, y): center_depth + slope_x * x + slope_y * y for x, y in shape}
+    return center_depth, neighbours
+
+
+def island_row_frame(islands, rows, amplitude):
+    frame = empty_frame(5 * rows, LIMITS_WIDTH, amplitude)
+    places = [(2 + 5 * (k // 10), 2 + ISLAND_STEP * (k % 10)) for k in range(len(islands))]
+    for (row, column), (center_depth, neighbours) in zip(places, islands):
+        put_island(frame, row, column, center_depth, neighbours, amplitude)
+    return frame
+
+
+def limits_islands(random):
+    clamp = []
+    for lane in ("b", "c"):
+        for sign in (1, -1):
+            for offset in CLAMP_OFFSETS:
+                clamp.append(clamp_island(random, lane, sign * (CLAMP_EDGE + offset)))
+    small = [small_island(random, shape) for shape in SMALL_SHAPES for _ in range(2)]
+    support = [support_island(random, shape) for shape in SUPPORT_SHAPES]
+    return clamp, small, support
+
+
+# Registers of each frame, written between frames
+LIMITS_SETTINGS = [
+    # clamp edges: weight 15 in interval 0 only, support and floor just met
+    [(THR_SCALE, 512), (WEIGHT_LO, 0x000F), (WEIGHT_HI, 0x0000), (MIN_SUPPORT, 45),
+     (DET_FLOOR, 52), (DECISION, 0x11)],
+    # weight 1 in interval 0 only, so reweighted fits have D of 1 to 4
+    [(WEIGHT_LO, 0x0001), (MIN_SUPPORT, 3), (DET_FLOOR, 0)],
+    # floor 13,504 and support 46, each just above an island
+    [(WEIGHT_LO, 0x000F), (MIN_SUPPORT, 46), (DET_FLOOR, 211)],
+]
+
+
+def case_limits():
+    random = Random(0x4C494D54)
+    clamp, small, support = limits_islands(random)
+    frames = [island_row_frame(clamp, 2, 3000),
+              island_row_frame(small, 2, 3000),
+              island_row_frame(support, 1, 3000)]
+
+    config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
+    stream_writes = []
+    pixels = []
+    start = SPACING
+    for index, frame in enumerate(frames):
+        if index > 0:
+            # after the last flush event's fits, before the next frame's first window
+            last_flush = pixels[-1].cycle + (2 * LIMITS_WIDTH + 2) * SPACING
+            write_cycle = last_flush + 80
+            stream_writes += [(write_cycle, address, data) for address, data in LIMITS_SETTINGS[index]]
+            start = write_cycle + 160 - (2 * LIMITS_WIDTH + 2) * SPACING
+        pixels += frame_stream(frame, start, every(SPACING))
+    return Case("limits", [
+        "W = %d, three frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
+        "two to four points with the rest of its 5 x 5 window invalid (depth 0). Amplitude 3000",
+        "and THR_SCALE = 512 give every point a threshold of 1.",
+        "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
+        "even, plus 1 and plus 4, of each sign, which puts the fitted coefficient at the clamp",
+        "limits of -524288 and 524287. A clamped coefficient leaves a residual of 8 or more at",
+        "a neighbour, which then gets weight 0 and makes the next fit singular.",
+        "Registers: WEIGHT_LO = 0x000F, WEIGHT_HI = 0, MIN_SUPPORT = 45, DET_FLOOR = 52 and",
+        "DECISION = 0x11, so the weight sum of 45 is at the limit and D = 3375 just above 3328.",
+        "Frame 2 (10 x 50): three-point islands of determinant 1 and 2 under WEIGHT_LO = 0x0001,",
+        "MIN_SUPPORT = 3 and DET_FLOOR = 0, so that the reweighted fits have D = 1 or 4 and the",
+        "numerators take the largest shifts.",
+        "Frame 3 (5 x 50): MIN_SUPPORT = 46 and DET_FLOOR = 211 (13,504), which a unit square of",
+        "four points (D = 13,500) and any three-point island (weight sum 45) miss, and larger",
+        "islands meet.",
+        "The registers of frames 2 and 3 are written 80 cycles after the last flush event of the",
+        "frame before, and the next frame's first window completes 160 cycles after the write."],
+        pixels, config=config, stream_writes=stream_writes,
+        expected={"overruns": 0, "marker_errors": 0})
+
+
+
+# ----------------------------------------------------------------------------
+# Extremes case: depths and thresholds at both ends
+# ----------------------------------------------------------------------------
+
+EXTREMES_WIDTH = 40
+
+
+def is_spike(row, column):
+    return (row % 4 == 1 and column % 5 == 2) or (row % 4 == 3 and column % 5 == 4)
+
+
+def extremes_frame(random, height, base, slope, spikes):
+    frame = []
+    for row in range(height):
+        line = []
+        for column in range(EXTREMES_WIDTH):
+            depth = base + slope * (column - EXTREMES_WIDTH // 2) + random.between(-40, 40)
+            if is_spike(row, column):
+                depth = random.between(*spikes)
+            amplitude = random.between(16, 300)
+            if random.chance(1, 8):
+                amplitude = random.between(1500, 4095)
+            line.append((min(max(depth, 1), DEPTH_MAX), amplitude))
+        frame.append(line)
+    return frame
+
+
+def extremes_spacing(row, column):
+    # a long gap, then an overrun that finds the engine of its turn free
+    if (row, column) == (4, 20):
+        return 60
+    if (row, column) == (4, 21):
+        return 10
+    return SPACING
+
+
+def replaced_at_clamp(result):
+    return sum(1 for output in result.outputs if output.code == REPLACED and output.depth in (1, DEPTH_MAX))
+
+
+def case_extremes():
+    random = Random(0x45585452)
+    high = extremes_frame(random, 8, 16250, 12, (1, 600))
+    low = extremes_frame(random, 8, 140, -12, (15800, 16383))
+    pixels = frame_stream(high, SPACING, every(SPACING))
+    pixels += frame_stream(low, pixels[-1].cycle + 300, extremes_spacing)
+    return Case("extremes", [
+        "W = %d, two frames of 8 lines, one pixel every 24 cycles. The first frame is a" % EXTREMES_WIDTH,
+        "plane near depth 16250 rising by 12 per column into the limit of 16383, the second a",
+        "plane near depth 140 falling into the limit of 1, each with noise of 40 and spikes",
+        "to the other end of the range on two pixels in 20. Amplitudes are 16 to 300, and",
+        "1500 to 4095 on one pixel in 8.",
+        "Registers: THR_SCALE = 65535, so that thresholds reach 32255, and DECISION = 0xF0 (no",
+        "pass, replace below 7.5 thresholds), so that every fitted pixel with a small",
+        "threshold is replaced and its depth shows the plane to the last unit.",
+        "In the second frame pixel (4, 20) comes 60 cycles after the one before it and pixel",
+        "(4, 21) 10 cycles after it, an overrun whose window finds the engine of its turn free."],
+        pixels, config=[(LINE_WIDTH, EXTREMES_WIDTH), (THR_SCALE, 65535), (DECISION, 0xF0)],
+        expected={"overruns": 1, "marker_errors": 0})
+
+
 CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse]
+CASES += [case_limits, case_extremes]
 
 # ----------------------------------------------------------------------------
 # Case generation and check

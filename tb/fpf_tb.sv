@@ -1071,6 +1071,34 @@ module fpf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Second case of a run
+  // --------------------------------------------------------------------------
+
+  // The parameters go back to their reset values and the counters are
+  // cleared first, because the case files count from a reset.
+  task automatic run_next_case(string name);
+    longint checked_before;
+
+    load_case(name);
+    prepare_case();
+    for (int addr = ADDR_LINE_WIDTH; addr <= ADDR_DECISION; addr++)
+      reg_write_checked(8'(addr), reset_value(8'(addr)));
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    apply_case_cfg();
+
+    checked_before = outputs_checked;
+    play_case(1'b0);
+    check_counters(case_overruns, case_marker_errors, case_frames, name);
+    reg_expect(ADDR_OVERRUN_COUNT, case_counts[0], {"OVERRUN_COUNT against ", name, ".counts"});
+    reg_expect(ADDR_MARKER_ERRORS, case_counts[1], {"MARKER_ERRORS against ", name, ".counts"});
+    assert (outputs_checked - checked_before == case_expect.size())
+      else fail($sformatf("case %s: %0d output pixels checked, %0d expected", name,
+                          outputs_checked - checked_before, case_expect.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
   // FRAME_COUNT past 4096 with the smallest frames
   // --------------------------------------------------------------------------
 
@@ -2190,6 +2218,10 @@ module fpf_tb;
       "scan":       run_scan();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
+    if (test_name == "sparse")
+      run_next_case("limits");
+    if (test_name == "overlap")
+      run_next_case("extremes");
     finish_run();
   end
 
