@@ -1200,6 +1200,68 @@ def limits_islands(random):
     return clamp, small, support
 
 
+# 2^31 leaves a remainder within this of the mantissa, so the reciprocal
+# lies just below an integer and a last step that decides wrongly rounds it up
+BELOW_REMAINDER = 512
+
+
+def island_reciprocal_below(points, registers):
+    sums = []
+    planes = fit_window(points, registers, sums=sums)
+    if any(plane.singular for plane in planes):
+        return None
+    n, normalized = normalize(determinant(sums[-1]))
+    if (1 << 31) % normalized < normalized - BELOW_REMAINDER:
+        return None
+    return planes[-1], sums[-1], n, (1 << 31) // normalized
+
+
+def exposes_reciprocal_below(points, registers):
+    found = island_reciprocal_below(points, registers)
+    if found is None:
+        return False
+    plane, sums, n, reciprocal = found
+    center = points[CENTER]
+    outcome = decide(True, center, plane.a, registers)
+    higher = quotient(numerators(sums)[0], reciprocal + 1, n)
+    return outcome[0] == REPLACED and decide(True, center, higher, registers) != outcome
+
+
+def place_island_below(random, frame, row, column, registers):
+    height = len(frame)
+    width = len(frame[0])
+    while True:
+        shape = island_shape(random, height, width, row, column)
+        plane = (random.between(1500, 12000), random.between(-40, 40), random.between(-40, 40))
+        amplitudes = {offset: random.between(60, 200) for offset in shape + [(0, 0)]}
+        center_threshold = threshold(amplitudes[(0, 0)], registers.thr_scale)
+        offset = random.between(center_threshold, 6 * center_threshold)
+        if random.chance(1, 2):
+            offset = -offset
+
+        island = island_depths(random, shape, amplitudes, plane, offset)
+        if island_reciprocal_below(island_points(island, registers), registers) is None:
+            continue
+        for _ in range(200):
+            island = island_depths(random, shape, amplitudes, plane, offset)
+            if exposes_reciprocal_below(island_points(island, registers), registers):
+                break
+        else:
+            continue
+
+        for y in range(-2, 3):
+            for x in range(-2, 3):
+                frame[row + y][column + x] = island.get((x, y), (0, frame[row + y][column + x][1]))
+        return
+
+
+def reciprocal_frame(random, registers):
+    frame = empty_frame(5, LIMITS_WIDTH, 100)
+    for column in range(2, LIMITS_WIDTH - 2, ISLAND_STEP):
+        place_island_below(random, frame, 2, column, registers)
+    return frame
+
+
 # Registers of each frame, written between frames
 LIMITS_SETTINGS = [
     # clamp edges: weight 15 in interval 0 only, support and floor just met
@@ -1209,6 +1271,9 @@ LIMITS_SETTINGS = [
     [(WEIGHT_LO, 0x0001), (MIN_SUPPORT, 3), (DET_FLOOR, 0)],
     # floor 13,504 and support 46, each just above an island
     [(WEIGHT_LO, 0x000F), (MIN_SUPPORT, 46), (DET_FLOOR, 211)],
+    # reciprocal islands as in the sparse case
+    [(THR_SCALE, 2560), (WEIGHT_LO, 0x9CEF), (WEIGHT_HI, 0x0136), (MIN_SUPPORT, 15),
+     (DET_FLOOR, 1), (DECISION, 0xF1)],
 ]
 
 
@@ -1218,6 +1283,9 @@ def case_limits():
     frames = [island_row_frame(clamp, 2, 3000),
               island_row_frame(small, 2, 3000),
               island_row_frame(support, 1, 3000)]
+    registers = Registers()
+    apply_writes(registers, [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[3])
+    frames.append(reciprocal_frame(random, registers))
 
     config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
     stream_writes = []
@@ -1229,10 +1297,14 @@ def case_limits():
             last_flush = pixels[-1].cycle + (2 * LIMITS_WIDTH + 2) * SPACING
             write_cycle = last_flush + 80
             stream_writes += [(write_cycle, address, data) for address, data in LIMITS_SETTINGS[index]]
-            start = write_cycle + 160 - (2 * LIMITS_WIDTH + 2) * SPACING
+
+            # THR_SCALE is taken at the input, the rest only from the first window
+            start = write_cycle + 400
+            if THR_SCALE not in dict(LIMITS_SETTINGS[index]):
+                start -= (2 * LIMITS_WIDTH + 2) * SPACING
         pixels += frame_stream(frame, start, every(SPACING))
     return Case("limits", [
-        "W = %d, three frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
+        "W = %d, four frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
         "two to four points with the rest of its 5 x 5 window invalid (depth 0). Amplitude 3000",
         "and THR_SCALE = 512 give every point a threshold of 1.",
         "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
@@ -1247,8 +1319,14 @@ def case_limits():
         "Frame 3 (5 x 50): MIN_SUPPORT = 46 and DET_FLOOR = 211 (13,504), which a unit square of",
         "four points (D = 13,500) and any three-point island (weight sum 45) miss, and larger",
         "islands meet.",
-        "The registers of frames 2 and 3 are written 80 cycles after the last flush event of the",
-        "frame before, and the next frame's first window completes 160 cycles after the write."],
+        "Frame 4 (5 x 50): islands as in the sparse case, each of whose last fit has a",
+        "determinant whose reciprocal lies just below an integer (2^31 mod Dn at least Dn -",
+        "512), and whose replaced depth would change if the reciprocal were one higher.",
+        "Registers as in the sparse case: THR_SCALE, WEIGHT_LO and WEIGHT_HI at reset,",
+        "MIN_SUPPORT = 15, DET_FLOOR = 1 and DECISION = 0xF1.",
+        "The registers of frames 2 to 4 are written 80 cycles after the last flush event of the",
+        "frame before. The first window of frames 2 and 3 completes 400 cycles after the write,",
+        "and frame 4, which changes THR_SCALE, starts 400 cycles after it."],
         pixels, config=config, stream_writes=stream_writes,
         expected={"overruns": 0, "marker_errors": 0})
 
@@ -1281,13 +1359,18 @@ def extremes_frame(random, height, base, slope, spikes):
     return frame
 
 
+# 40 cycles from one window to the next put the plain fit's request in the
+# cycle of the other engine's last request, so that it waits two cycles
+MEETING_SPACING = 40
+
+
 def extremes_spacing(row, column):
     # a long gap, then an overrun that finds the engine of its turn free
     if (row, column) == (4, 20):
         return 60
     if (row, column) == (4, 21):
         return 10
-    return SPACING
+    return MEETING_SPACING
 
 
 def replaced_at_clamp(result):
@@ -1301,7 +1384,7 @@ def case_extremes():
     pixels = frame_stream(high, SPACING, every(SPACING))
     pixels += frame_stream(low, pixels[-1].cycle + 300, extremes_spacing)
     return Case("extremes", [
-        "W = %d, two frames of 8 lines, one pixel every 24 cycles. The first frame is a" % EXTREMES_WIDTH,
+        "W = %d, two frames of 8 lines. The first frame has one pixel every 24 cycles and is a" % EXTREMES_WIDTH,
         "plane near depth 16250 rising by 12 per column into the limit of 16383, the second a",
         "plane near depth 140 falling into the limit of 1, each with noise of 40 and spikes",
         "to the other end of the range on two pixels in 20. Amplitudes are 16 to 300, and",
@@ -1309,7 +1392,9 @@ def case_extremes():
         "Registers: THR_SCALE = 65535, so that thresholds reach 32255, and DECISION = 0xF0 (no",
         "pass, replace below 7.5 thresholds), so that every fitted pixel with a small",
         "threshold is replaced and its depth shows the plane to the last unit.",
-        "In the second frame pixel (4, 20) comes 60 cycles after the one before it and pixel",
+        "The second frame has one pixel every 40 cycles, so that the plain fit of each window",
+        "is requested in the cycle of the previous window's last request and waits two cycles",
+        "for the solver. Its pixel (4, 20) comes 60 cycles after the one before it and pixel",
         "(4, 21) 10 cycles after it, an overrun whose window finds the engine of its turn free."],
         pixels, config=[(LINE_WIDTH, EXTREMES_WIDTH), (THR_SCALE, 65535), (DECISION, 0xF0)],
         expected={"overruns": 1, "marker_errors": 0})

@@ -168,3 +168,107 @@ def test_overlapping_frames_see_their_own_rows():
             assert point == (model.Point(True, expected_depth, 20) if inside else model.EMPTY)
     assert [o.depth for o in result.outputs] == [2000] * 24 + [6000] * 32
     assert result.outputs[-1].port_cycle == second[-1].cycle + (2 * width + 2) * 24 + 67
+
+# ----------------------------------------------------------------------------
+# Limits and extremes cases
+# ----------------------------------------------------------------------------
+
+
+def fitted_windows(case):
+    result = model.run(case.pixels, case.config, case.stream_writes)
+    windows = model.form_windows(result.events, model.line_buffer_reads(result.events))
+    outputs = {(o.frame, o.row, o.column): o for o in result.outputs}
+    records = []
+    for window in windows:
+        if window.event.overrun or not window.points[model.CENTER].valid:
+            continue
+        registers = model.Registers()
+        model.apply_writes(registers, case.config)
+        model.apply_writes(registers, [(address, data) for cycle, address, data in case.stream_writes
+                                       if cycle <= window.event.cycle])
+        sums = []
+        planes = model.fit_window(window.points, registers, sums=sums)
+        output = outputs[(window.frame.index, window.row, window.column)]
+        records.append((window, registers, sums, planes, output))
+    return result, records
+
+
+def test_limits_case_reaches_each_limit():
+    _, records = fitted_windows(model.case_limits())
+    by_frame = {}
+    for record in records:
+        by_frame.setdefault(record[0].frame.index, []).append(record)
+
+    # frame 1: plain fit coefficients just inside and just beyond both clamp limits
+    census = {}
+    for window, registers, sums, planes, output in by_frame[0]:
+        raw = model.raw_coefficients(sums[0])
+        if raw is None:
+            continue
+        for lane in (1, 2):
+            for edge, sign in ((model.PLANE_MAX, 1), (model.PLANE_MIN, -1)):
+                margin = sign * (edge - raw[lane])
+                if -64 <= margin < 128:
+                    key = ("bc"[lane - 1], sign, "inside" if margin >= 0 else "beyond")
+                    census[key] = census.get(key, 0) + 1
+                    assert output.code == (model.NO_FIT if margin < -8 else model.PASS)
+    print("clamp census", sorted(census.items()))
+    for lane in "bc":
+        for sign in (1, -1):
+            assert census.get((lane, sign, "inside"), 0) >= 3
+            assert census.get((lane, sign, "beyond"), 0) >= 2
+
+    # frame 2: reweighted fits with determinants of 1 and 4
+    small = {}
+    for window, registers, sums, planes, output in by_frame[1]:
+        for moments, plane in zip(sums[1:], planes[1:]):
+            d = model.determinant(moments)
+            if not plane.singular and d <= 4:
+                small[d] = small.get(d, 0) + 1
+    print("reweighted fits by determinant", sorted(small.items()))
+    assert small.get(1, 0) >= 16 and small.get(4, 0) >= 16
+
+    # frame 3: singular by one reason alone, at the next step past the limit
+    reasons = {"floor": 0, "support": 0, "fitted": 0}
+    for window, registers, sums, planes, output in by_frame[2]:
+        sw, d = sums[0][0], model.determinant(sums[0])
+        low_support = sw < registers.min_support
+        below_floor = d < 64 * registers.det_floor
+        if below_floor and not low_support and d > 64 * registers.det_floor - 64:
+            reasons["floor"] += 1
+            assert output.code == model.NO_FIT
+        if low_support and not below_floor and sw == registers.min_support - 1:
+            reasons["support"] += 1
+            assert output.code == model.NO_FIT
+        if not planes[0].singular:
+            reasons["fitted"] += 1
+    print("frame 3", reasons)
+    assert min(reasons.values()) >= 2
+
+    # frame 4: replaced depths that a reciprocal one too high would change
+    exposed = sum(1 for window, registers, sums, planes, output in by_frame[3]
+                  if model.exposes_reciprocal_below(window.points, registers))
+    print("reciprocal islands", exposed)
+    assert exposed >= 9
+
+
+def test_extremes_case_reaches_both_ends():
+    case = model.case_extremes()
+    result, records = fitted_windows(case)
+    replaced = [output for *_, output in records if output.code == model.REPLACED]
+    large = [planes[-1].a for _, _, _, planes, output in records
+             if output.code == model.REPLACED and abs(planes[-1].a) >= 1 << 17]
+    at_limit = [output for output in replaced if output.depth in (1, model.DEPTH_MAX)]
+    thresholds = [window.points[model.CENTER].threshold for window, *_ in records]
+    print("replaced %d, with |a| of 2^17 or more %d, at a depth limit %d, largest threshold %d"
+          % (len(replaced), len(large), len(at_limit), max(thresholds)))
+    assert len(replaced) >= 500 and len(large) >= 20 and len(at_limit) >= 10
+    assert max(thresholds) >= 30000
+
+    # the overrun's window has a valid center and still leaves with code 3
+    assert result.overruns == 1
+    overrun = [w for w in model.form_windows(result.events, model.line_buffer_reads(result.events))
+               if w.event.overrun]
+    assert len(overrun) == 1 and overrun[0].points[model.CENTER].valid
+    codes = codes_by_position(result)
+    assert codes[(overrun[0].frame.index, overrun[0].row, overrun[0].column)] == model.NO_FIT

@@ -58,6 +58,11 @@ run_equiv short_m101 FAIL -G MUTANT=101 -G HOLD=4 -G OUTPUTS_ONLY=1
 run_equiv equiv_m104 PASS -G MUTANT=104
 run_equiv short_m104 FAIL -G MUTANT=104 -G HOLD=3 -G OUTPUTS_ONLY=1
 
+# Seed-4 mutant of the rounding clamp: a cleared coefficient bit below the
+# sign bits never moves a value across the lower limit
+run round_clamp.sby prove    PASS
+run round_clamp.sby sign_bit FAIL
+
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
 exit $failed
