@@ -1262,6 +1262,127 @@ def reciprocal_frame(random, registers):
     return frame
 
 
+# Five points whose unweighted determinant is 256, so that one weight w in
+# passes 1 and 2 gives D = 256 w^3, an exact reciprocal, and coefficients
+# that can fall exactly halfway between two 1/16 units
+TIE_SHAPES = [
+    ((-2, -2), (-1, -2), (2, -2), (-2, 0)),
+    ((-2, -2), (1, -2), (0, -1), (1, 2)),
+    ((-2, -2), (-1, 0), (-2, 1), (2, 1)),
+    ((-1, -2), (2, -2), (0, -1), (-1, 2)),
+    ((-1, -2), (0, -1), (2, -1), (-1, 2)),
+    ((-1, -2), (0, 1), (2, 1), (-1, 2)),
+]
+TIE_LANES = ("b", "b", "b", "b", "c", "c", "c", "a", "a", "a")
+TIE_SIGNS = (1, -1, 1, -1, 1, -1, 1, 1, -1, 1)
+LANE_INDEX = {"a": 0, "b": 1, "c": 2}
+TIE_SETTINGS = [(THR_SCALE, 512), (WEIGHT_LO, 0x0088), (WEIGHT_HI, 0x0000), (MIN_SUPPORT, 20),
+                (DET_FLOOR, 1), (DECISION, 0xF0)]
+
+
+def amplitude_for(wanted, scale):
+    for amplitude in range(4095, 15, -1):
+        if threshold(amplitude, scale) == wanted:
+            return amplitude
+    return None
+
+
+def fits_rounded_down(points, registers, fit_index, lane):
+    # the fits with one coefficient of one fit a unit lower
+    center_depth = points[CENTER].depth
+    weights = [PASS0_WEIGHT if point.valid else 0 for point in points]
+    planes = []
+    for fit in range(3):
+        if fit > 0:
+            weights = reweight(points, planes[-1], center_depth, registers.weights)
+        plane = solve(accumulate(points, weights, center_depth), registers.det_floor, registers.min_support)
+        if fit == fit_index and not plane.singular:
+            values = list(plane[:3])
+            values[lane] -= 1
+            plane = Plane(*values, False)
+        planes.append(plane)
+    return planes
+
+
+def outcome(points, planes, registers):
+    fitted = not any(plane.singular for plane in planes)
+    return decide(fitted, points[CENTER], planes[-1].a, registers)
+
+
+def is_tie(moments, lane):
+    d = determinant(moments)
+    return d > 0 and d & (d - 1) == 0 and (16 * numerators(moments)[lane]) % d == d // 2
+
+
+def tie_points(center_depth, depths, amplitudes, scale):
+    island = {(0, 0): (center_depth, amplitudes[(0, 0)])}
+    island.update({offset: (depths[offset], amplitudes[offset]) for offset in depths})
+    points = []
+    for offset in OFFSETS:
+        if offset in island:
+            depth, amplitude = island[offset]
+            points.append(Point(depth_valid(depth, amplitude, 16), depth, threshold(amplitude, scale)))
+        else:
+            points.append(EMPTY)
+    return island, points
+
+
+def tie_island(random, lane_name, sign, registers):
+    lane = LANE_INDEX[lane_name]
+    fit_index = 2 if lane == 0 else 1
+    scale = registers.thr_scale
+    while True:
+        shape = TIE_SHAPES[random.below(len(TIE_SHAPES))]
+        center_depth = random.between(3000, 13000)
+        slopes = (random.between(0, 160) * sign, random.between(-160, 160))
+        if lane == 2:
+            slopes = slopes[::-1]
+        depths = {(x, y): center_depth + slopes[0] * x + slopes[1] * y + random.between(-6, 6)
+                  for x, y in shape}
+        amplitudes = {offset: amplitude_for(40, scale) for offset in list(shape) + [(0, 0)]}
+        island, points = tie_points(center_depth, depths, amplitudes, scale)
+        sums = []
+        planes = fit_window(points, registers, sums=sums)
+        if any(plane.singular for plane in planes) or not is_tie(sums[fit_index], lane):
+            continue
+        if lane == 0:
+            if outcome(points, planes, registers) != outcome(
+                    points, fits_rounded_down(points, registers, fit_index, lane), registers):
+                return island
+            continue
+
+        # one neighbour's threshold between its residual and the residual a
+        # coefficient one lower would leave, in the step from weight 8 to 0
+        plane = planes[fit_index]
+        for (x, y), depth in depths.items():
+            coordinate = x if lane == 1 else y
+            residual = 16 * (depth - center_depth) - (plane.a + plane.b * x + plane.c * y)
+            if coordinate == 0 or residual * coordinate <= 0:
+                continue
+            lowered = abs(residual) + abs(coordinate)
+            if lowered % 16 or amplitude_for(lowered // 16, scale) is None:
+                continue
+            amplitudes[(x, y)] = amplitude_for(lowered // 16, scale)
+            island, points = tie_points(center_depth, depths, amplitudes, scale)
+            sums = []
+            planes = fit_window(points, registers, sums=sums)
+            if any(plane.singular for plane in planes) or not is_tie(sums[fit_index], lane):
+                continue
+            if outcome(points, planes, registers) != outcome(
+                    points, fits_rounded_down(points, registers, fit_index, lane), registers):
+                return island
+
+
+def tie_frame(random, registers):
+    frame = empty_frame(5, LIMITS_WIDTH, 100)
+    for index, (lane, sign) in enumerate(zip(TIE_LANES, TIE_SIGNS)):
+        island = tie_island(random, lane, sign, registers)
+        column = 2 + ISLAND_STEP * index
+        for (x, y), value in island.items():
+            frame[2 + y][column + x] = value
+    return frame
+
+
 # Registers of each frame, written between frames
 LIMITS_SETTINGS = [
     # clamp edges: weight 15 in interval 0 only, support and floor just met
@@ -1274,6 +1395,8 @@ LIMITS_SETTINGS = [
     # reciprocal islands as in the sparse case
     [(THR_SCALE, 2560), (WEIGHT_LO, 0x9CEF), (WEIGHT_HI, 0x0136), (MIN_SUPPORT, 15),
      (DET_FLOOR, 1), (DECISION, 0xF1)],
+    # weight 8 in intervals 0 and 1, for exact halves
+    TIE_SETTINGS,
 ]
 
 
@@ -1286,6 +1409,8 @@ def case_limits():
     registers = Registers()
     apply_writes(registers, [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[3])
     frames.append(reciprocal_frame(random, registers))
+    apply_writes(registers, TIE_SETTINGS)
+    frames.append(tie_frame(random, registers))
 
     config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
     stream_writes = []
@@ -1304,7 +1429,7 @@ def case_limits():
                 start -= (2 * LIMITS_WIDTH + 2) * SPACING
         pixels += frame_stream(frame, start, every(SPACING))
     return Case("limits", [
-        "W = %d, four frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
+        "W = %d, five frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
         "two to four points with the rest of its 5 x 5 window invalid (depth 0). Amplitude 3000",
         "and THR_SCALE = 512 give every point a threshold of 1.",
         "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
@@ -1324,9 +1449,16 @@ def case_limits():
         "512), and whose replaced depth would change if the reciprocal were one higher.",
         "Registers as in the sparse case: THR_SCALE, WEIGHT_LO and WEIGHT_HI at reset,",
         "MIN_SUPPORT = 15, DET_FLOOR = 1 and DECISION = 0xF1.",
-        "The registers of frames 2 to 4 are written 80 cycles after the last flush event of the",
+        "Frame 5 (5 x 50): five-point islands of unweighted determinant 256 under weight 8 in",
+        "intervals 0 and 1 and 0 above (WEIGHT_LO = 0x0088, WEIGHT_HI = 0), so that the",
+        "reweighted fits have D = 2^17. In each island one coefficient of a fit is exactly",
+        "halfway between two 1/16 units: b or c of the second fit, with one neighbour's",
+        "threshold set so that the coefficient rounded down would move that neighbour from",
+        "weight 8 to 0, or a of the last fit, where rounding down would change the replaced",
+        "depth. THR_SCALE = 512, MIN_SUPPORT = 20, DET_FLOOR = 1, DECISION = 0xF0.",
+        "The registers of frames 2 to 5 are written 80 cycles after the last flush event of the",
         "frame before. The first window of frames 2 and 3 completes 400 cycles after the write,",
-        "and frame 4, which changes THR_SCALE, starts 400 cycles after it."],
+        "and frames 4 and 5, which change THR_SCALE, start 400 cycles after it."],
         pixels, config=config, stream_writes=stream_writes,
         expected={"overruns": 0, "marker_errors": 0})
 

@@ -251,6 +251,18 @@ def test_limits_case_reaches_each_limit():
     print("reciprocal islands", exposed)
     assert exposed >= 9
 
+    # frame 5: exact halves whose rounding down would change the output
+    ties = {}
+    for window, registers, sums, planes, output in by_frame[4]:
+        for lane, fit in ((0, 2), (1, 1), (2, 1)):
+            lowered = model.fits_rounded_down(window.points, registers, fit, lane)
+            if model.is_tie(sums[fit], lane) and model.outcome(window.points, lowered, registers) != \
+                    (output.code, output.depth):
+                key = ("abc"[lane], "negative" if model.numerators(sums[fit])[lane] < 0 else "positive")
+                ties[key] = ties.get(key, 0) + 1
+    print("exposed ties", sorted(ties.items()))
+    assert all(ties.get(("abc"[lane], sign), 0) >= 1 for lane in range(3) for sign in ("negative", "positive"))
+
 
 def test_extremes_case_reaches_both_ends():
     case = model.case_extremes()
