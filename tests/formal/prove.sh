@@ -58,10 +58,16 @@ run_equiv short_m101 FAIL -G MUTANT=101 -G HOLD=4 -G OUTPUTS_ONLY=1
 run_equiv equiv_m104 PASS -G MUTANT=104
 run_equiv short_m104 FAIL -G MUTANT=104 -G HOLD=3 -G OUTPUTS_ONLY=1
 
-# Seed-4 mutant of the rounding clamp: a cleared coefficient bit below the
-# sign bits never moves a value across the lower limit
+# Rounding clamp: a coefficient bit below the sign bits, read as 0 in the
+# compare with the lower limit, never moves a value across that limit
 run round_clamp.sby prove    PASS
 run round_clamp.sby sign_bit FAIL
+
+# Window former: win_valid_q without a reset is cleared by the first clock
+# edge of any reset, while turn_q without one is not
+python3 make_window_m9.py || failed=1
+run window_reset.sby prove   PASS
+run window_reset.sby turn    FAIL
 
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
