@@ -69,6 +69,12 @@ python3 make_window_m9.py || failed=1
 run window_reset.sby prove   PASS
 run window_reset.sby turn    FAIL
 
+# Solver order: engine 0's entry pass is never read while it waits, so the
+# core sees the same requests without it, but not without its entry moments
+python3 make_solver_m100.py || failed=1
+run solver_order.sby prove   PASS
+run solver_order.sby moments FAIL
+
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
 exit $failed
