@@ -1112,10 +1112,12 @@ CLAMP_SHAPES = {
     "c": ((-1, 1), (2, -1)),
 }
 
-# Three-point shapes of determinant 1 and 2 for the smallest determinants
+# Three-point shapes of determinant 1 to 8, so that under weight 1 the
+# leading one of D takes each place from bit 0 to bit 6 that a square can
 SMALL_SHAPES = [
-    ((1, 0), (0, 1)), ((-1, 0), (0, -1)), ((0, 1), (-1, 0)), ((1, 1), (0, 1)),
-    ((2, 0), (0, 1)), ((1, 0), (0, -2)), ((1, -1), (1, 1)), ((-1, 1), (1, 1)),
+    ((1, 0), (0, 1)), ((-1, 0), (0, -1)), ((1, 1), (0, 1)),
+    ((2, 0), (0, 1)), ((1, -1), (1, 1)), ((1, -1), (1, 2)),
+    ((2, 0), (0, 2)), ((2, -1), (1, 2)), ((2, -1), (2, 2)), ((2, -2), (2, 2)),
 ]
 
 # Islands for the weight sum and determinant limits of the third frame
@@ -1388,7 +1390,7 @@ LIMITS_SETTINGS = [
     # clamp edges: weight 15 in interval 0 only, support and floor just met
     [(THR_SCALE, 512), (WEIGHT_LO, 0x000F), (WEIGHT_HI, 0x0000), (MIN_SUPPORT, 45),
      (DET_FLOOR, 52), (DECISION, 0x11)],
-    # weight 1 in interval 0 only, so reweighted fits have D of 1 to 4
+    # weight 1 in interval 0 only, so reweighted fits have D of 1 to 64
     [(WEIGHT_LO, 0x0001), (MIN_SUPPORT, 3), (DET_FLOOR, 0)],
     # floor 13,504 and support 46, each just above an island
     [(WEIGHT_LO, 0x000F), (MIN_SUPPORT, 46), (DET_FLOOR, 211)],
@@ -1438,9 +1440,9 @@ def case_limits():
         "a neighbour, which then gets weight 0 and makes the next fit singular.",
         "Registers: WEIGHT_LO = 0x000F, WEIGHT_HI = 0, MIN_SUPPORT = 45, DET_FLOOR = 52 and",
         "DECISION = 0x11, so the weight sum of 45 is at the limit and D = 3375 just above 3328.",
-        "Frame 2 (10 x 50): three-point islands of determinant 1 and 2 under WEIGHT_LO = 0x0001,",
-        "MIN_SUPPORT = 3 and DET_FLOOR = 0, so that the reweighted fits have D = 1 or 4 and the",
-        "numerators take the largest shifts.",
+        "Frame 2 (10 x 50): three-point islands of determinant 1 to 8 under WEIGHT_LO = 0x0001,",
+        "MIN_SUPPORT = 3 and DET_FLOOR = 0, so that the reweighted fits have D = 1 to 64, with",
+        "the leading one of D at bits 0 and 2 to 6, and the numerators take the largest shifts.",
         "Frame 3 (5 x 50): MIN_SUPPORT = 46 and DET_FLOOR = 211 (13,504), which a unit square of",
         "four points (D = 13,500) and any three-point island (weight sum 45) miss, and larger",
         "islands meet.",

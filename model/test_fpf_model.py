@@ -218,15 +218,15 @@ def test_limits_case_reaches_each_limit():
             assert census.get((lane, sign, "inside"), 0) >= 3
             assert census.get((lane, sign, "beyond"), 0) >= 2
 
-    # frame 2: reweighted fits with determinants of 1 and 4
+    # frame 2: reweighted fits with the leading one of D at each of bits 0 and 2 to 6
     small = {}
     for window, registers, sums, planes, output in by_frame[1]:
         for moments, plane in zip(sums[1:], planes[1:]):
             d = model.determinant(moments)
-            if not plane.singular and d <= 4:
-                small[d] = small.get(d, 0) + 1
-    print("reweighted fits by determinant", sorted(small.items()))
-    assert small.get(1, 0) >= 16 and small.get(4, 0) >= 16
+            if not plane.singular and d < 128:
+                small[d.bit_length() - 1] = small.get(d.bit_length() - 1, 0) + 1
+    print("reweighted fits by leading one of D", sorted(small.items()))
+    assert all(small.get(bit, 0) >= 4 for bit in (0, 2, 3, 4, 5, 6))
 
     # frame 3: singular by one reason alone, at the next step past the limit
     reasons = {"floor": 0, "support": 0, "fitted": 0}
