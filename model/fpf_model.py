@@ -1399,6 +1399,9 @@ LIMITS_SETTINGS = [
      (DET_FLOOR, 1), (DECISION, 0xF1)],
     # weight 8 in intervals 0 and 1, for exact halves
     TIE_SETTINGS,
+    # neighbouring intervals with weights of disjoint bits
+    [(THR_SCALE, 2560), (WEIGHT_LO, 0x5A5A), (WEIGHT_HI, 0x5A5A), (MIN_SUPPORT, 15),
+     (DECISION, 0xF1)],
 ]
 
 
@@ -1413,6 +1416,7 @@ def case_limits():
     frames.append(reciprocal_frame(random, registers))
     apply_writes(registers, TIE_SETTINGS)
     frames.append(tie_frame(random, registers))
+    frames.append(scene_frame(random, LIMITS_WIDTH, 5, 2))
 
     config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
     stream_writes = []
@@ -1431,7 +1435,7 @@ def case_limits():
                 start -= (2 * LIMITS_WIDTH + 2) * SPACING
         pixels += frame_stream(frame, start, every(SPACING))
     return Case("limits", [
-        "W = %d, five frames of islands, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
+        "W = %d, five frames of islands and one of a scene, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
         "two to four points with the rest of its 5 x 5 window invalid (depth 0). Amplitude 3000",
         "and THR_SCALE = 512 give every point a threshold of 1.",
         "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
@@ -1458,9 +1462,13 @@ def case_limits():
         "threshold set so that the coefficient rounded down would move that neighbour from",
         "weight 8 to 0, or a of the last fit, where rounding down would change the replaced",
         "depth. THR_SCALE = 512, MIN_SUPPORT = 20, DET_FLOOR = 1, DECISION = 0xF0.",
-        "The registers of frames 2 to 5 are written 80 cycles after the last flush event of the",
+        "Frame 6 (5 x 50): a scene of two tilted planes as in the workload, with weights",
+        "0xA and 0x5 in turn from interval 0 (WEIGHT_LO = WEIGHT_HI = 0x5A5A), so that a point",
+        "taken in two neighbouring intervals would get weight 0xF. THR_SCALE = 2560,",
+        "MIN_SUPPORT = 15, DET_FLOOR = 1, DECISION = 0xF1.",
+        "The registers of frames 2 to 6 are written 80 cycles after the last flush event of the",
         "frame before. The first window of frames 2 and 3 completes 400 cycles after the write,",
-        "and frames 4 and 5, which change THR_SCALE, start 400 cycles after it."],
+        "and frames 4 to 6, which change THR_SCALE, start 400 cycles after it."],
         pixels, config=config, stream_writes=stream_writes,
         expected={"overruns": 0, "marker_errors": 0})
 

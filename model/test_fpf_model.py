@@ -260,6 +260,14 @@ def test_limits_case_reaches_each_limit():
                     (output.code, output.depth):
                 key = ("abc"[lane], "negative" if model.numerators(sums[fit])[lane] < 0 else "positive")
                 ties[key] = ties.get(key, 0) + 1
+    # frame 6: points of reweighted passes in every interval
+    intervals = [0] * 8
+    for window, registers, sums, planes, output in by_frame[5]:
+        for plane in planes[:2]:
+            model.reweight(window.points, plane, window.points[model.CENTER].depth, registers.weights, intervals)
+    print("frame 6 intervals", intervals)
+    assert min(intervals) >= 20
+
     print("exposed ties", sorted(ties.items()))
     assert all(ties.get(("abc"[lane], sign), 0) >= 1 for lane in range(3) for sign in ("negative", "positive"))
 
