@@ -69,11 +69,19 @@ python3 make_window_m9.py || failed=1
 run window_reset.sby prove   PASS
 run window_reset.sby turn    FAIL
 
-# Solver order: engine 0's entry pass is never read while it waits, so the
-# core sees the same requests without it, but not without its entry moments
+# Solver order: a waiting request outranks a new one whatever its pass and
+# two never wait together, so engine 0's entry pass never decides the order,
+# loaded or not, but its entry moments do
 python3 make_solver_m100.py || failed=1
-run solver_order.sby prove   PASS
-run solver_order.sby moments FAIL
+run solver_order.sby prove    PASS
+run solver_order.sby inverted PASS
+run solver_order.sby moments  FAIL
+
+# Solver return: with engine 0's new requests ranked as of an odd pass the
+# order of service changes, but every engine still gets its own request's
+# result by its rsp_valid (k-induction over a core that returns the request)
+run solver_return.sby prove   PASS
+run solver_return.sby moments FAIL
 
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"

@@ -52,10 +52,12 @@ module solver_order (
     .probe_valid(core_valid_o), .probe_engine(core_engine_o), .probe_moments(core_moments_o)
   );
 
-`ifndef MOMENTS
-  fpf_solver_m100_probe #(.NUM_ENGINES(2)) u_mutant (
-`else
+`ifdef MOMENTS
   fpf_solver_m100x_probe #(.NUM_ENGINES(2)) u_mutant (
+`elsif INVERTED
+  fpf_solver_m104_probe #(.NUM_ENGINES(2)) u_mutant (
+`else
+  fpf_solver_m100_probe #(.NUM_ENGINES(2)) u_mutant (
 `endif
     .clk(clk), .rst_n(rst_n), .cfg_min_support('0), .cfg_det_floor('0),
     .req_valid(req_valid), .req_pass(req_pass), .req_moments(req_moments),
