@@ -1112,8 +1112,8 @@ CLAMP_SHAPES = {
     "c": ((-1, 1), (2, -1)),
 }
 
-# Three-point shapes of determinant 1 to 8, so that under weight 1 the
-# leading one of D takes each place from bit 0 to bit 6 that a square can
+# Three-point shapes of determinant 1 to 8. Under weight 1, D is the square
+# of the determinant, with its leading one at bit 0 or at bits 2 to 6.
 SMALL_SHAPES = [
     ((1, 0), (0, 1)), ((-1, 0), (0, -1)), ((1, 1), (0, 1)),
     ((2, 0), (0, 1)), ((1, -1), (1, 1)), ((1, -1), (1, 2)),
@@ -1224,9 +1224,9 @@ def exposes_reciprocal_below(points, registers):
         return False
     plane, sums, n, reciprocal = found
     center = points[CENTER]
-    outcome = decide(True, center, plane.a, registers)
+    decision = decide(True, center, plane.a, registers)
     higher = quotient(numerators(sums)[0], reciprocal + 1, n)
-    return outcome[0] == REPLACED and decide(True, center, higher, registers) != outcome
+    return decision[0] == REPLACED and decide(True, center, higher, registers) != decision
 
 
 def place_island_below(random, frame, row, column, registers):
@@ -1435,11 +1435,11 @@ def case_limits():
                 start -= (2 * LIMITS_WIDTH + 2) * SPACING
         pixels += frame_stream(frame, start, every(SPACING))
     return Case("limits", [
-        "W = %d, five frames of islands and one of a scene, one pixel every 24 cycles, each island a center and" % LIMITS_WIDTH,
-        "two to four points with the rest of its 5 x 5 window invalid (depth 0). Amplitude 3000",
-        "and THR_SCALE = 512 give every point a threshold of 1.",
+        "W = %d, six frames, one pixel every 24 cycles. Frames 1 to 5 hold islands, each a" % LIMITS_WIDTH,
+        "center and two to four points with the rest of its 5 x 5 window invalid (depth 0).",
+        "In frames 1 to 3, amplitude 3000 and THR_SCALE = 512 give every point a threshold of 1.",
         "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
-        "even, plus 1 and plus 4, of each sign, which puts the fitted coefficient at the clamp",
+        "exactly, plus 1 and plus 4, of each sign, which puts the fitted coefficient at the clamp",
         "limits of -524288 and 524287. A clamped coefficient leaves a residual of 8 or more at",
         "a neighbour, which then gets weight 0 and makes the next fit singular.",
         "Registers: WEIGHT_LO = 0x000F, WEIGHT_HI = 0, MIN_SUPPORT = 45, DET_FLOOR = 52 and",
@@ -1471,7 +1471,6 @@ def case_limits():
         "and frames 4 to 6, which change THR_SCALE, start 400 cycles after it."],
         pixels, config=config, stream_writes=stream_writes,
         expected={"overruns": 0, "marker_errors": 0})
-
 
 
 # ----------------------------------------------------------------------------
