@@ -1095,6 +1095,452 @@ def case_sparse():
         pixels, config=config, expected={"overruns": 0, "marker_errors": 0})
 
 
+
+# ----------------------------------------------------------------------------
+# Limits case: islands at the edges of the solver
+# ----------------------------------------------------------------------------
+
+LIMITS_WIDTH  = 50
+ISLAND_STEP   = 5
+CLAMP_EDGE    = 32768
+CLAMP_OFFSETS = (-4, -1, 0, 1, 4)
+
+# Two neighbours with a determinant of 1 against the center, so that the lane
+# coefficient is 2 z1 + z2 and the other one z1 + z2 (depth units)
+CLAMP_SHAPES = {
+    "b": ((1, -1), (-1, 2)),
+    "c": ((-1, 1), (2, -1)),
+}
+
+# Three-point shapes of determinant 1 to 8. Under weight 1, D is the square
+# of the determinant, with its leading one at bit 0 or at bits 2 to 6.
+SMALL_SHAPES = [
+    ((1, 0), (0, 1)), ((-1, 0), (0, -1)), ((1, 1), (0, 1)),
+    ((2, 0), (0, 1)), ((1, -1), (1, 1)), ((1, -1), (1, 2)),
+    ((2, 0), (0, 2)), ((2, -1), (1, 2)), ((2, -1), (2, 2)), ((2, -2), (2, 2)),
+]
+
+# Islands for the weight sum and determinant limits of the third frame
+SUPPORT_SHAPES = [
+    ((1, 0), (0, 1), (1, 1)),
+    ((2, 0), (0, 2)),
+    ((-1, 0), (0, -1), (1, 2)),
+    ((1, 0), (0, 1), (-1, 0), (0, -1)),
+    ((1, 0), (0, 2)),
+    ((-1, -1), (-1, 0), (0, -1)),
+    ((-2, 0), (0, -2)),
+    ((1, -1), (1, 0), (0, 1), (-1, 1)),
+]
+
+
+def raw_coefficients(moments):
+    d = determinant(moments)
+    if d <= 0:
+        return None
+    n, normalized = normalize(d)
+    reciprocal = (1 << 31) // normalized
+    return tuple((value * reciprocal + (1 << (n + 11))) >> (n + 12) for value in numerators(moments))
+
+
+def empty_frame(height, width, amplitude):
+    return [[(0, amplitude)] * width for _ in range(height)]
+
+
+def put_island(frame, row, column, center_depth, neighbours, amplitude):
+    frame[row][column] = (center_depth, amplitude)
+    for (x, y), depth in neighbours.items():
+        frame[row + y][column + x] = (depth, amplitude)
+
+
+def depth_range(offsets):
+    low = max(1, 1 - min(offsets))
+    high = min(DEPTH_MAX, DEPTH_MAX - max(offsets))
+    return low, high
+
+
+def clamp_island(random, lane, target):
+    other = (2 * target) // 3 + random.between(-40, 40)
+    offsets = (target - other, 2 * other - target)
+    low, high = depth_range(offsets)
+    center_depth = random.between(low, high)
+    return center_depth, {shape: center_depth + z for shape, z in zip(CLAMP_SHAPES[lane], offsets)}
+
+
+def small_island(random, shape):
+    center_depth = random.between(3000, 13000)
+    neighbours = {}
+    for offset in shape:
+        z = random.between(200, 2900)
+        neighbours[offset] = center_depth + (z if random.chance(1, 2) else -z)
+    return center_depth, neighbours
+
+
+def support_island(random, shape):
+    center_depth = random.between(2000, 14000)
+    slope_x = random.between(-30, 30)
+    slope_y = random.between(-30, 30)
+    neighbours = {(x, y): center_depth + slope_x * x + slope_y * y for x, y in shape}
+    return center_depth, neighbours
+
+
+def island_row_frame(islands, rows, amplitude):
+    frame = empty_frame(5 * rows, LIMITS_WIDTH, amplitude)
+    places = [(2 + 5 * (k // 10), 2 + ISLAND_STEP * (k % 10)) for k in range(len(islands))]
+    for (row, column), (center_depth, neighbours) in zip(places, islands):
+        put_island(frame, row, column, center_depth, neighbours, amplitude)
+    return frame
+
+
+def limits_islands(random):
+    clamp = []
+    for lane in ("b", "c"):
+        for sign in (1, -1):
+            for offset in CLAMP_OFFSETS:
+                clamp.append(clamp_island(random, lane, sign * (CLAMP_EDGE + offset)))
+    small = [small_island(random, shape) for shape in SMALL_SHAPES for _ in range(2)]
+    support = [support_island(random, shape) for shape in SUPPORT_SHAPES]
+    return clamp, small, support
+
+
+# 2^31 leaves a remainder within this of the mantissa, so the reciprocal
+# lies just below an integer and a last step that decides wrongly rounds it up
+BELOW_REMAINDER = 512
+
+
+def island_reciprocal_below(points, registers):
+    sums = []
+    planes = fit_window(points, registers, sums=sums)
+    if any(plane.singular for plane in planes):
+        return None
+    n, normalized = normalize(determinant(sums[-1]))
+    if (1 << 31) % normalized < normalized - BELOW_REMAINDER:
+        return None
+    return planes[-1], sums[-1], n, (1 << 31) // normalized
+
+
+def exposes_reciprocal_below(points, registers):
+    found = island_reciprocal_below(points, registers)
+    if found is None:
+        return False
+    plane, sums, n, reciprocal = found
+    center = points[CENTER]
+    decision = decide(True, center, plane.a, registers)
+    higher = quotient(numerators(sums)[0], reciprocal + 1, n)
+    return decision[0] == REPLACED and decide(True, center, higher, registers) != decision
+
+
+def place_island_below(random, frame, row, column, registers):
+    height = len(frame)
+    width = len(frame[0])
+    while True:
+        shape = island_shape(random, height, width, row, column)
+        plane = (random.between(1500, 12000), random.between(-40, 40), random.between(-40, 40))
+        amplitudes = {offset: random.between(60, 200) for offset in shape + [(0, 0)]}
+        center_threshold = threshold(amplitudes[(0, 0)], registers.thr_scale)
+        offset = random.between(center_threshold, 6 * center_threshold)
+        if random.chance(1, 2):
+            offset = -offset
+
+        island = island_depths(random, shape, amplitudes, plane, offset)
+        if island_reciprocal_below(island_points(island, registers), registers) is None:
+            continue
+        for _ in range(200):
+            island = island_depths(random, shape, amplitudes, plane, offset)
+            if exposes_reciprocal_below(island_points(island, registers), registers):
+                break
+        else:
+            continue
+
+        for y in range(-2, 3):
+            for x in range(-2, 3):
+                frame[row + y][column + x] = island.get((x, y), (0, frame[row + y][column + x][1]))
+        return
+
+
+def reciprocal_frame(random, registers):
+    frame = empty_frame(5, LIMITS_WIDTH, 100)
+    for column in range(2, LIMITS_WIDTH - 2, ISLAND_STEP):
+        place_island_below(random, frame, 2, column, registers)
+    return frame
+
+
+# Five points whose unweighted determinant is 256, so that one weight w in
+# passes 1 and 2 gives D = 256 w^3, an exact reciprocal, and coefficients
+# that can fall exactly halfway between two 1/16 units
+TIE_SHAPES = [
+    ((-2, -2), (-1, -2), (2, -2), (-2, 0)),
+    ((-2, -2), (1, -2), (0, -1), (1, 2)),
+    ((-2, -2), (-1, 0), (-2, 1), (2, 1)),
+    ((-1, -2), (2, -2), (0, -1), (-1, 2)),
+    ((-1, -2), (0, -1), (2, -1), (-1, 2)),
+    ((-1, -2), (0, 1), (2, 1), (-1, 2)),
+]
+TIE_LANES = ("b", "b", "b", "b", "c", "c", "c", "a", "a", "a")
+TIE_SIGNS = (1, -1, 1, -1, 1, -1, 1, 1, -1, 1)
+LANE_INDEX = {"a": 0, "b": 1, "c": 2}
+TIE_SETTINGS = [(THR_SCALE, 512), (WEIGHT_LO, 0x0088), (WEIGHT_HI, 0x0000), (MIN_SUPPORT, 20),
+                (DET_FLOOR, 1), (DECISION, 0xF0)]
+
+
+def amplitude_for(wanted, scale):
+    for amplitude in range(4095, 15, -1):
+        if threshold(amplitude, scale) == wanted:
+            return amplitude
+    return None
+
+
+def fits_rounded_down(points, registers, fit_index, lane):
+    # the fits with one coefficient of one fit a unit lower
+    center_depth = points[CENTER].depth
+    weights = [PASS0_WEIGHT if point.valid else 0 for point in points]
+    planes = []
+    for fit in range(3):
+        if fit > 0:
+            weights = reweight(points, planes[-1], center_depth, registers.weights)
+        plane = solve(accumulate(points, weights, center_depth), registers.det_floor, registers.min_support)
+        if fit == fit_index and not plane.singular:
+            values = list(plane[:3])
+            values[lane] -= 1
+            plane = Plane(*values, False)
+        planes.append(plane)
+    return planes
+
+
+def outcome(points, planes, registers):
+    fitted = not any(plane.singular for plane in planes)
+    return decide(fitted, points[CENTER], planes[-1].a, registers)
+
+
+def is_tie(moments, lane):
+    d = determinant(moments)
+    return d > 0 and d & (d - 1) == 0 and (16 * numerators(moments)[lane]) % d == d // 2
+
+
+def tie_points(center_depth, depths, amplitudes, scale):
+    island = {(0, 0): (center_depth, amplitudes[(0, 0)])}
+    island.update({offset: (depths[offset], amplitudes[offset]) for offset in depths})
+    points = []
+    for offset in OFFSETS:
+        if offset in island:
+            depth, amplitude = island[offset]
+            points.append(Point(depth_valid(depth, amplitude, 16), depth, threshold(amplitude, scale)))
+        else:
+            points.append(EMPTY)
+    return island, points
+
+
+def tie_island(random, lane_name, sign, registers):
+    lane = LANE_INDEX[lane_name]
+    fit_index = 2 if lane == 0 else 1
+    scale = registers.thr_scale
+    while True:
+        shape = TIE_SHAPES[random.below(len(TIE_SHAPES))]
+        center_depth = random.between(3000, 13000)
+        slopes = (random.between(0, 160) * sign, random.between(-160, 160))
+        if lane == 2:
+            slopes = slopes[::-1]
+        depths = {(x, y): center_depth + slopes[0] * x + slopes[1] * y + random.between(-6, 6)
+                  for x, y in shape}
+        amplitudes = {offset: amplitude_for(40, scale) for offset in list(shape) + [(0, 0)]}
+        island, points = tie_points(center_depth, depths, amplitudes, scale)
+        sums = []
+        planes = fit_window(points, registers, sums=sums)
+        if any(plane.singular for plane in planes) or not is_tie(sums[fit_index], lane):
+            continue
+        if lane == 0:
+            if outcome(points, planes, registers) != outcome(
+                    points, fits_rounded_down(points, registers, fit_index, lane), registers):
+                return island
+            continue
+
+        # one neighbour's threshold between its residual and the residual a
+        # coefficient one lower would leave, in the step from weight 8 to 0
+        plane = planes[fit_index]
+        for (x, y), depth in depths.items():
+            coordinate = x if lane == 1 else y
+            residual = 16 * (depth - center_depth) - (plane.a + plane.b * x + plane.c * y)
+            if coordinate == 0 or residual * coordinate <= 0:
+                continue
+            lowered = abs(residual) + abs(coordinate)
+            if lowered % 16 or amplitude_for(lowered // 16, scale) is None:
+                continue
+            amplitudes[(x, y)] = amplitude_for(lowered // 16, scale)
+            island, points = tie_points(center_depth, depths, amplitudes, scale)
+            sums = []
+            planes = fit_window(points, registers, sums=sums)
+            if any(plane.singular for plane in planes) or not is_tie(sums[fit_index], lane):
+                continue
+            if outcome(points, planes, registers) != outcome(
+                    points, fits_rounded_down(points, registers, fit_index, lane), registers):
+                return island
+
+
+def tie_frame(random, registers):
+    frame = empty_frame(5, LIMITS_WIDTH, 100)
+    for index, (lane, sign) in enumerate(zip(TIE_LANES, TIE_SIGNS)):
+        island = tie_island(random, lane, sign, registers)
+        column = 2 + ISLAND_STEP * index
+        for (x, y), value in island.items():
+            frame[2 + y][column + x] = value
+    return frame
+
+
+# Registers of each frame, written between frames
+LIMITS_SETTINGS = [
+    # clamp edges: weight 15 in interval 0 only, support and floor just met
+    [(THR_SCALE, 512), (WEIGHT_LO, 0x000F), (WEIGHT_HI, 0x0000), (MIN_SUPPORT, 45),
+     (DET_FLOOR, 52), (DECISION, 0x11)],
+    # weight 1 in interval 0 only, so reweighted fits have D of 1 to 64
+    [(WEIGHT_LO, 0x0001), (MIN_SUPPORT, 3), (DET_FLOOR, 0)],
+    # floor 13,504 and support 46, each just above an island
+    [(WEIGHT_LO, 0x000F), (MIN_SUPPORT, 46), (DET_FLOOR, 211)],
+    # reciprocal islands as in the sparse case
+    [(THR_SCALE, 2560), (WEIGHT_LO, 0x9CEF), (WEIGHT_HI, 0x0136), (MIN_SUPPORT, 15),
+     (DET_FLOOR, 1), (DECISION, 0xF1)],
+    # weight 8 in intervals 0 and 1, for exact halves
+    TIE_SETTINGS,
+    # neighbouring intervals with weights of disjoint bits
+    [(THR_SCALE, 2560), (WEIGHT_LO, 0x5A5A), (WEIGHT_HI, 0x5A5A), (MIN_SUPPORT, 15),
+     (DECISION, 0xF1)],
+]
+
+
+def case_limits():
+    random = Random(0x4C494D54)
+    clamp, small, support = limits_islands(random)
+    frames = [island_row_frame(clamp, 2, 3000),
+              island_row_frame(small, 2, 3000),
+              island_row_frame(support, 1, 3000)]
+    registers = Registers()
+    apply_writes(registers, [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[3])
+    frames.append(reciprocal_frame(random, registers))
+    apply_writes(registers, TIE_SETTINGS)
+    frames.append(tie_frame(random, registers))
+    frames.append(scene_frame(random, LIMITS_WIDTH, 5, 2))
+
+    config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
+    stream_writes = []
+    pixels = []
+    start = SPACING
+    for index, frame in enumerate(frames):
+        if index > 0:
+            # after the last flush event's fits, before the next frame's first window
+            last_flush = pixels[-1].cycle + (2 * LIMITS_WIDTH + 2) * SPACING
+            write_cycle = last_flush + 80
+            stream_writes += [(write_cycle, address, data) for address, data in LIMITS_SETTINGS[index]]
+
+            # THR_SCALE is taken at the input, the rest only from the first window
+            start = write_cycle + 400
+            if THR_SCALE not in dict(LIMITS_SETTINGS[index]):
+                start -= (2 * LIMITS_WIDTH + 2) * SPACING
+        pixels += frame_stream(frame, start, every(SPACING))
+    return Case("limits", [
+        "W = %d, six frames, one pixel every 24 cycles. Frames 1 to 5 hold islands, each a" % LIMITS_WIDTH,
+        "center and two to four points with the rest of its 5 x 5 window invalid (depth 0).",
+        "In frames 1 to 3, amplitude 3000 and THR_SCALE = 512 give every point a threshold of 1.",
+        "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
+        "exactly, plus 1 and plus 4, of each sign, which puts the fitted coefficient at the clamp",
+        "limits of -524288 and 524287. A clamped coefficient leaves a residual of 8 or more at",
+        "a neighbour, which then gets weight 0 and makes the next fit singular.",
+        "Registers: WEIGHT_LO = 0x000F, WEIGHT_HI = 0, MIN_SUPPORT = 45, DET_FLOOR = 52 and",
+        "DECISION = 0x11, so the weight sum of 45 is at the limit and D = 3375 just above 3328.",
+        "Frame 2 (10 x 50): three-point islands of determinant 1 to 8 under WEIGHT_LO = 0x0001,",
+        "MIN_SUPPORT = 3 and DET_FLOOR = 0, so that the reweighted fits have D = 1 to 64, with",
+        "the leading one of D at bits 0 and 2 to 6, and the numerators take the largest shifts.",
+        "Frame 3 (5 x 50): MIN_SUPPORT = 46 and DET_FLOOR = 211 (13,504), which a unit square of",
+        "four points (D = 13,500) and any three-point island (weight sum 45) miss, and larger",
+        "islands meet.",
+        "Frame 4 (5 x 50): islands as in the sparse case, each of whose last fit has a",
+        "determinant whose reciprocal lies just below an integer (2^31 mod Dn at least Dn -",
+        "512), and whose replaced depth would change if the reciprocal were one higher.",
+        "Registers as in the sparse case: THR_SCALE, WEIGHT_LO and WEIGHT_HI at reset,",
+        "MIN_SUPPORT = 15, DET_FLOOR = 1 and DECISION = 0xF1.",
+        "Frame 5 (5 x 50): five-point islands of unweighted determinant 256 under weight 8 in",
+        "intervals 0 and 1 and 0 above (WEIGHT_LO = 0x0088, WEIGHT_HI = 0), so that the",
+        "reweighted fits have D = 2^17. In each island one coefficient of a fit is exactly",
+        "halfway between two 1/16 units: b or c of the second fit, with one neighbour's",
+        "threshold set so that the coefficient rounded down would move that neighbour from",
+        "weight 8 to 0, or a of the last fit, where rounding down would change the replaced",
+        "depth. THR_SCALE = 512, MIN_SUPPORT = 20, DET_FLOOR = 1, DECISION = 0xF0.",
+        "Frame 6 (5 x 50): a scene of two tilted planes as in the workload, with weights",
+        "0xA and 0x5 in turn from interval 0 (WEIGHT_LO = WEIGHT_HI = 0x5A5A), so that a point",
+        "taken in two neighbouring intervals would get weight 0xF. THR_SCALE = 2560,",
+        "MIN_SUPPORT = 15, DET_FLOOR = 1, DECISION = 0xF1.",
+        "The registers of frames 2 to 6 are written 80 cycles after the last flush event of the",
+        "frame before. The first window of frames 2 and 3 completes 400 cycles after the write,",
+        "and frames 4 to 6, which change THR_SCALE, start 400 cycles after it."],
+        pixels, config=config, stream_writes=stream_writes,
+        expected={"overruns": 0, "marker_errors": 0})
+
+
+# ----------------------------------------------------------------------------
+# Extremes case: depths and thresholds at both ends
+# ----------------------------------------------------------------------------
+
+EXTREMES_WIDTH = 40
+
+
+def is_spike(row, column):
+    return (row % 4 == 1 and column % 5 == 2) or (row % 4 == 3 and column % 5 == 4)
+
+
+def extremes_frame(random, height, base, slope, spikes):
+    frame = []
+    for row in range(height):
+        line = []
+        for column in range(EXTREMES_WIDTH):
+            depth = base + slope * (column - EXTREMES_WIDTH // 2) + random.between(-40, 40)
+            if is_spike(row, column):
+                depth = random.between(*spikes)
+            amplitude = random.between(16, 300)
+            if random.chance(1, 8):
+                amplitude = random.between(1500, 4095)
+            line.append((min(max(depth, 1), DEPTH_MAX), amplitude))
+        frame.append(line)
+    return frame
+
+
+# 40 cycles from one window to the next put the plain fit's request in the
+# cycle of the other engine's last request, so that it waits two cycles
+MEETING_SPACING = 40
+
+
+def extremes_spacing(row, column):
+    # a long gap, then an overrun that finds the engine of its turn free
+    if (row, column) == (4, 20):
+        return 60
+    if (row, column) == (4, 21):
+        return 10
+    return MEETING_SPACING
+
+
+def replaced_at_clamp(result):
+    return sum(1 for output in result.outputs if output.code == REPLACED and output.depth in (1, DEPTH_MAX))
+
+
+def case_extremes():
+    random = Random(0x45585452)
+    high = extremes_frame(random, 8, 16250, 12, (1, 600))
+    low = extremes_frame(random, 8, 140, -12, (15800, 16383))
+    pixels = frame_stream(high, SPACING, every(SPACING))
+    pixels += frame_stream(low, pixels[-1].cycle + 300, extremes_spacing)
+    return Case("extremes", [
+        "W = %d, two frames of 8 lines. The first frame has one pixel every 24 cycles and is a" % EXTREMES_WIDTH,
+        "plane near depth 16250 rising by 12 per column into the limit of 16383, the second a",
+        "plane near depth 140 falling into the limit of 1, each with noise of 40 and spikes",
+        "to the other end of the range on two pixels in 20. Amplitudes are 16 to 300, and",
+        "1500 to 4095 on one pixel in 8.",
+        "Registers: THR_SCALE = 65535, so that thresholds reach 32255, and DECISION = 0xF0 (no",
+        "pass, replace below 7.5 thresholds), so that every fitted pixel with a small",
+        "threshold is replaced and its depth shows the plane to the last unit.",
+        "The second frame has one pixel every 40 cycles, so that the plain fit of each window",
+        "is requested in the cycle of the previous window's last request and waits two cycles",
+        "for the solver. Its pixel (4, 20) comes 60 cycles after the one before it and pixel",
+        "(4, 21) 10 cycles after it, an overrun whose window finds the engine of its turn free."],
+        pixels, config=[(LINE_WIDTH, EXTREMES_WIDTH), (THR_SCALE, 65535), (DECISION, 0xF0)],
+        expected={"overruns": 1, "marker_errors": 0})
+
+
 # ----------------------------------------------------------------------------
 # Threshold case: outliers at the pass limit
 # ----------------------------------------------------------------------------
@@ -1212,7 +1658,8 @@ def case_thresholds():
         pixels, config=config, stream_writes=writes, expected={"overruns": 0, "marker_errors": 0})
 
 
-CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse, case_thresholds]
+CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse,
+         case_thresholds, case_limits, case_extremes]
 
 # ----------------------------------------------------------------------------
 # Case generation and check
