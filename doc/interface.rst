@@ -361,6 +361,8 @@ capture outside scan mode               ignored; TEST_CTRL bit 0 still takes eff
 SCAN_IN write outside scan mode         stored, no shift
 access during a BIST run or in scan     served normally
 mode
+scan mode entered during a BIST run     the run stops, busy, and each capture steps it by
+                                        one operation with the SRAMs disabled (section 6)
 ======================================  ===================================================
 
 6 BIST
@@ -389,6 +391,29 @@ an access, which the macro forbids. The line buffer's contents are not kept
 across a reset, so this does no harm, but the SRAM wrapper's assertion
 reports it in simulation.
 
+Scan mode entered during a run stops the run with BIST_STATUS busy. No
+operation reaches the SRAMs in scan mode. Each capture cycle advances the
+run by one operation, and a shift loads the run's state with scan data like
+that of any chained flip-flop. A read made in a capture cycle returns the
+word of the last read that the SRAM performed before scan mode, and it is
+compared and recorded as in a normal run. A run stopped in element 1
+(r0, w1) of a slot therefore fails at the first read of element 2, in all
+four SRAMs of the slot at address 0. The results of such a run are given
+below.
+
+================  =====================================================
+Register          Value after the failing read
+================  =====================================================
+BIST_STATUS       0x0005 (busy and fail)
+BIST_FAIL         bits 2 x slot, 2 x slot + 1, 8 + 2 x slot and
+                  9 + 2 x slot
+BIST_FAIL_ADDR    valid, SRAM 2 x slot, address 0
+================  =====================================================
+
+Later failing reads add to BIST_FAIL but never change BIST_FAIL_ADDR. A
+start written in scan mode is ignored, and leaving scan mode resets the
+core, which ends the run and sets the three registers to 0.
+
 7 Scan access
 =============
 
@@ -404,6 +429,12 @@ The parameter registers and the counters of the register file, the
 decision counters of version 1.1 among them, are part of the chains and
 return to their reset values. Pixels are accepted again from the next ``pix_in_sof``, and no
 output pixel leaves before it.
+
+The edges e1, e2 and so on of section 5.3 are counted from the rising edge
+of ``reg_clk`` at which the port takes the write that leaves scan mode. The
+write takes effect at e4 (or e5), and the core reset ends so that the first
+pixel that the input can accept is the one sampled at e23 (or e24). A
+``pix_in_sof`` sampled at e22 or earlier is ignored.
 
 Before the chains are stitched in the layout flow, each chain has length 0,
 so the heads of a shift appear in SCAN_OUT at once. A test that shifts a
