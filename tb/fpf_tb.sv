@@ -1665,11 +1665,113 @@ module fpf_tb;
     wait_stream_done(400);
   endtask
 
+  // --------------------------------------------------------------------------
+  // bist: runs stopped by scan mode
+  // --------------------------------------------------------------------------
+
+  localparam int BIST_CAPTURE_LIMIT = 160;
+
+  function automatic int nth_slot(logic [3:0] mask, int order);
+    for (int slot = 0; slot < 4; slot++)
+      if (mask[slot]) begin
+        if (order == 0)
+          return slot;
+        order--;
+      end
+    return -1;
+  endfunction
+
+  task automatic bist_capture(output logic [15:0] status);
+    reg_write_checked(ADDR_TEST_CTRL, 16'h0003);
+    reg_read_value(ADDR_BIST_STATUS, status);
+  endtask
+
+  // Scan mode is entered late in element 1 of the slot that is tested in the
+  // given order. Every read that the captures then make returns the 0 of the
+  // last real read, so the first read of element 2 fails in all four SRAMs
+  // of the slot.
+  task automatic bist_stopped_by_scan(input logic [3:0] mask, input int order, input int lead);
+    access_t     result;
+    logic [15:0] status;
+    logic [15:0] fail_bits;
+    logic [15:0] fail_address;
+    longint      entry_ps;
+    int          slot;
+    int          captures;
+    string       what;
+
+    slot = nth_slot(mask, order);
+    what = $sformatf("BIST of mask %b stopped in slot %0d", mask, slot);
+    fail_bits = 16'h0303 << (2 * slot);
+    fail_address = 16'h8000 | (16'(2 * slot) << 9);
+
+    model.hold = 1'b1;
+    model.abandon();
+    reg_access(1'b1, ADDR_BIST_CTRL, 16'h0001 | (16'(mask) << 4), 0, result);
+    assert (result.acked) else fail({what, ": start was not acknowledged"});
+    reg_expect(ADDR_BIST_STATUS, 16'h0001, {what, ": BIST_STATUS before scan mode"});
+
+    // element 1 of a slot ends 3 x 512 cycles after its march starts
+    entry_ps = now_ps() + (result.req_cycle + longint'(order) * (BIST_SLOT_CYCLES + 8) + 3 * 512 - lead - cycle)
+                          * clk_period_ps;
+    wait_until_ps(entry_ps);
+    enter_scan_mode();
+    reg_expect(ADDR_BIST_STATUS, 16'h0001, {what, ": BIST_STATUS at scan entry"});
+    reg_expect(ADDR_BIST_FAIL, 16'h0000, {what, ": BIST_FAIL at scan entry"});
+    reg_expect(ADDR_BIST_FAIL_ADDR, 16'h0000, {what, ": BIST_FAIL_ADDR at scan entry"});
+
+    captures = 0;
+    do begin
+      bist_capture(status);
+      captures++;
+    end while (status == 16'h0001 && captures < BIST_CAPTURE_LIMIT);
+    $display("%s: fail after %0d captures", what, captures);
+    assert (status == 16'h0005)
+      else fail($sformatf("%s: BIST_STATUS %h after %0d captures, expected busy with fail", what, status, captures));
+    reg_expect(ADDR_BIST_FAIL, fail_bits, {what, ": BIST_FAIL"});
+    reg_expect(ADDR_BIST_FAIL_ADDR, fail_address, {what, ": BIST_FAIL_ADDR"});
+
+    // the first failure stays, and a start in scan mode is ignored
+    reg_write_checked(ADDR_BIST_CTRL, 16'h00F1);
+    for (int k = 0; k < 3; k++) begin
+      bist_capture(status);
+      assert (status == 16'h0005)
+        else fail($sformatf("%s: BIST_STATUS %h after a later capture", what, status));
+      reg_expect(ADDR_BIST_FAIL_ADDR, fail_address, {what, ": BIST_FAIL_ADDR after a later capture"});
+      reg_expect(ADDR_BIST_FAIL, fail_bits, {what, ": BIST_FAIL after a later capture"});
+    end
+
+    // leaving scan mode resets the run
+    leave_scan_mode();
+    reg_expect(ADDR_BIST_STATUS, 16'h0000, {what, ": BIST_STATUS after scan mode"});
+    reg_expect(ADDR_BIST_FAIL, 16'h0000, {what, ": BIST_FAIL after scan mode"});
+    reg_expect(ADDR_BIST_FAIL_ADDR, 16'h0000, {what, ": BIST_FAIL_ADDR after scan mode"});
+  endtask
+
+  task automatic bist_masks();
+    access_t     result;
+    logic [15:0] status;
+
+    // mask 0 ends at once
+    reg_access(1'b1, ADDR_BIST_CTRL, 16'h0001, 0, result);
+    reg_expect(ADDR_BIST_STATUS, 16'h0002, "BIST_STATUS after a start with mask 0");
+    reg_expect(ADDR_BIST_FAIL, 16'h0000, "BIST_FAIL after a start with mask 0");
+    reg_expect(ADDR_BIST_FAIL_ADDR, 16'h0000, "BIST_FAIL_ADDR after a start with mask 0");
+    reg_expect(ADDR_BIST_CTRL, 16'h0000, "BIST_CTRL after a start with mask 0");
+
+    bist_stopped_by_scan(4'b1011, 0, 20);
+    bist_stopped_by_scan(4'b0110, 0, 20);
+    bist_stopped_by_scan(4'b1100, 0, 20);
+    bist_stopped_by_scan(4'b1000, 0, 20);
+    bist_stopped_by_scan(4'b1010, 1, 20);
+  endtask
+
   task automatic run_bist();
     access_t     result;
     access_t     again;
     logic [15:0] data;
 
+    bist_masks();
     load_case("small");
     prepare_case();
     apply_case_cfg();
