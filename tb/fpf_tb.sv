@@ -1446,6 +1446,52 @@ module fpf_tb;
     return -1;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // scan: core reset after scan mode
+  // --------------------------------------------------------------------------
+
+  // One sof pixel sampled at clk edge e<edge> after the port takes the write
+  // that leaves scan mode, then STATUS tells whether it started a frame.
+  task automatic scan_exit_probe(input int edge_number, output bit started);
+    access_t     result;
+    pixel_t      pixel;
+    logic [15:0] data;
+    longint      start_ps;
+    longint      taken_ps;
+
+    enter_scan_mode();
+    start_ps = next_reg_negedge(now_ps() + 4 * reg_period_ps);
+    taken_ps = start_ps + reg_period_ps / 2;
+    pixel = scene_pixel(0, 0, 8, 3, 3000);
+    pixel.cycle = cycle_at(taken_ps) + edge_number - 1;
+    push_pixel(pixel);
+    reg_access(1'b1, ADDR_TEST_CTRL, 16'h0000, start_ps, result);
+    assert (result.acked) else fail("write of TEST_CTRL leaving scan mode was not acknowledged");
+    scan_mode_on = 1'b0;
+    model.reset_registers();
+    expected.delete();
+    model.windows.delete();
+    reg_read_value(ADDR_STATUS, data);
+    started = data[0];
+    assert (!data[3])
+      else fail($sformatf("STATUS %h after leaving scan mode with a pixel at edge e%0d", data, edge_number));
+  endtask
+
+  task automatic scan_exit_timing();
+    bit started;
+
+    for (int edge_number = 20; edge_number <= 25; edge_number++) begin
+      scan_exit_probe(edge_number, started);
+      $display("scan exit: sof at e%0d %s", edge_number, started ? "starts a frame" : "is ignored");
+      if (edge_number <= 22)
+        assert (!started) else fail($sformatf("sof at e%0d after the write leaving scan mode started a frame", edge_number));
+      if (edge_number >= 24)
+        assert (started) else fail($sformatf("sof at e%0d after the write leaving scan mode was ignored", edge_number));
+    end
+    enter_scan_mode();
+    leave_scan_mode();
+  endtask
+
   task automatic run_scan();
     localparam int PATTERN = 2048;
     localparam int UNLOAD = 32;
@@ -1459,6 +1505,7 @@ module fpf_tb;
     int          shortest;
     bit          all_found;
 
+    scan_exit_timing();
     load_case("small");
     prepare_case();
 
