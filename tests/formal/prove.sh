@@ -43,6 +43,13 @@ run test_reset.sby prove     PASS
 run test_reset.sby two_edges PASS
 run test_reset.sby no_sync   FAIL
 
+# Mutant 94 of the seed 2 draw: a TEST_CTRL write acts on scan mode in
+# every step. The port's handshake keeps writes out of a shift or capture,
+# which a free request toggle or a shift outside scan mode must break.
+run test_step.sby prove         PASS
+run test_step.sby free_port     FAIL
+run test_step.sby shift_outside FAIL
+
 # Mutants 101 and 104: the returned plane is held while it is read, and the
 # mutated registers equal the original ones wherever engine 1 reads them
 run plane_hold.sby prove     PASS
