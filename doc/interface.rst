@@ -262,8 +262,9 @@ that takes the request, so a master that raises ``reg_req`` at a falling edge
 sees the acknowledge five periods later. This count holds at the clock
 periods of section 2.2, where the ``clk`` side answers within one ``reg_clk``
 period. An answer that changes close to a ``reg_clk`` edge may take one edge
-more to pass the synchronizer. Every address can be read or written. Unmapped addresses read 0 and ignore writes, and they are
-acknowledged like any other.
+more to pass the synchronizer. Every address can be read or written.
+Unmapped addresses read 0 and ignore writes, and they are acknowledged like
+any other.
 
 5.2 Registers
 -------------
