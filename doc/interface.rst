@@ -100,7 +100,8 @@ reg_rst_n  4 reg_clk periods (160 ns)    the reg_clk side of the handshake and,
                                          it; the register file keeps its contents
 =========  ============================  ==========================================
 
-While ``rst_n`` is low, pixels are ignored, ``pix_out_valid`` is low, and a
+While ``rst_n`` is low, pixels are ignored, every ``pix_out_*`` output is
+low from the fall of ``rst_n`` on, without waiting for a ``clk`` edge, and a
 held register request is not acknowledged. After it ends, the filter is
 between frames, so pixels up to the first ``pix_in_sof`` are dropped and
 counted as marker errors (section 4.1). ``reg_ack`` is low from two
@@ -225,8 +226,10 @@ were completed before.
 ----------
 
 ``pix_out_valid`` is high for one cycle for each output pixel and low
-otherwise. The output markers are computed from the pixel's position, so
-they are correct even where the input markers were not. The code has the
+otherwise. While it is low, ``pix_out_depth``, ``pix_out_code`` and the
+four output markers are 0, except in scan mode, where the chains may hold
+any value (section 7). The output markers are computed from the pixel's
+position, so they are correct even where the input markers were not. The code has the
 values below.
 
 ====  ===========  =========================================================

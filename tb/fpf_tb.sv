@@ -100,6 +100,7 @@ module fpf_tb;
   bit          judge_outputs   = 1'b0;
   bit          judge_port      = 1'b0;
   bit          scan_mode_on    = 1'b0;
+  longint      scan_left_cycle = -1;
 
   real         clk_period_ns   = 8.333;
   longint      clk_period_ps   = 8333;
@@ -375,11 +376,27 @@ module fpf_tb;
     outputs_checked++;
   endfunction
 
+  function automatic logic [3:0] output_markers();
+    return {pix_out_sof, pix_out_sol, pix_out_eol, pix_out_eof};
+  endfunction
+
+  function automatic logic [19:0] output_word();
+    return {pix_out_depth, pix_out_code, output_markers()};
+  endfunction
+
   function automatic void check_output();
     expect_t item;
 
     if (!judge_outputs)
       return;
+
+    // depth, code and markers are 0 whenever no pixel is sent, except in
+    // scan mode and its exit reset, where the chains may hold any value
+    if ((!rst_n || !pix_out_valid) && !scan_mode_on && (scan_left_cycle < 0 || cycle > scan_left_cycle + 40))
+      assert (output_word() == '0)
+        else fail($sformatf("%s, yet depth %h, code %0d and markers %b",
+                            rst_n ? string'("pix_out_valid low") : string'("rst_n low"), pix_out_depth, pix_out_code,
+                            output_markers()));
 
     if (!rst_n) begin
       assert (!pix_out_valid) else fail("pix_out_valid high while rst_n is low");
@@ -1448,6 +1465,7 @@ module fpf_tb;
   task automatic leave_scan_mode();
     reg_write_checked(ADDR_TEST_CTRL, 16'h0000);
     scan_mode_on = 1'b0;
+    scan_left_cycle = cycle;
     model.reset_registers();
     model.reset_state();
     expected.delete();
@@ -1499,6 +1517,7 @@ module fpf_tb;
     reg_access(1'b1, ADDR_TEST_CTRL, 16'h0000, start_ps, result);
     assert (result.acked) else fail("write of TEST_CTRL leaving scan mode was not acknowledged");
     scan_mode_on = 1'b0;
+    scan_left_cycle = cycle;
     model.reset_registers();
     expected.delete();
     model.windows.delete();
@@ -1941,6 +1960,39 @@ module fpf_tb;
     release_port();
   endtask
 
+  // rst_n falls between clk edges while an output pixel with an eol or a
+  // sol is sent. Every output must be 0 at once, before the next edge.
+  task automatic reset_on_output_markers();
+    int found;
+
+    for (int k = 0; k < 4; k++) begin
+      found = 0;
+      for (int wait_count = 0; wait_count < 20000 && found == 0; wait_count++) begin
+        @(negedge clk);
+        if (pix_out_valid && ((k % 2 == 0) ? pix_out_eol : pix_out_sol))
+          found = 1;
+      end
+      if (found == 0) begin
+        fail($sformatf("no output pixel with %s within 20000 cycles", (k % 2 == 0) ? "eol" : "sol"));
+        return;
+      end
+
+      #(real'(clk_period_ps / 4) / 1000.0);
+      if (expected.size() > 0)
+        resets_in_traffic++;
+      core_reset_on();
+      #0.001;
+      assert (!pix_out_valid && output_word() == '0)
+        else fail($sformatf("outputs 1 ps after rst_n fell during an output pixel: valid %b depth %h code %0d markers %b",
+                            pix_out_valid, pix_out_depth, pix_out_code, output_markers()));
+      #(real'(RESET_CORE_PS) / 1000.0);
+      core_reset_off();
+      wait_cycles(4);
+      reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+      traffic_ready = 1'b1;
+    end
+  endtask
+
   task automatic run_reset_core();
     longint      offsets[$];
     access_t     result;
@@ -2004,6 +2056,7 @@ module fpf_tb;
       end
     end
     sweep_iterations = iteration;
+    reset_on_output_markers();
 
     traffic_on = 1'b0;
     traffic_ready = 1'b0;
@@ -2038,6 +2091,7 @@ module fpf_tb;
       enter_scan_mode();
       transfer_with_reset(1'b1, offsets[i], 1'b1, ADDR_SCAN_IN, value, 1'b0, result, release_ps);
       scan_mode_on = 1'b0;
+      scan_left_cycle = cycle;
       judge_outputs = 1'b1;
       assert (result.acked) else fail("SCAN_IN write held through rst_n in scan mode was not served");
 
