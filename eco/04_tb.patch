@@ -2,10 +2,10 @@ Change 1.1: the testbench reads the case files of the patched copy and checks th
 counters at 0x0D to 0x0F against the model's counts and the output pixels sent, through
 clears, saturation, both resets and scan mode, within the twelve runs of 1.0.
 
-diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
---- a/tb/fpf_tb.sv	2026-12-24 06:42:22.533304180 +0000
-+++ b/tb/fpf_tb.sv	2026-12-24 07:37:55.578444558 +0000
-@@ -454,6 +454,7 @@
+diff -u a/tb/fpf_tb.sv b/tb/fpf_tb.sv
+--- a/tb/fpf_tb.sv
++++ b/tb/fpf_tb.sv
+@@ -471,6 +471,7 @@
    longint transfers_since_reset = 0;
    longint acks_seen             = 0;
    longint core_release_ps       = 0;
@@ -13,7 +13,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    int     reset_epoch           = 0;
  
    function automatic bit at_reg_negedge();
-@@ -625,6 +626,8 @@
+@@ -642,6 +643,8 @@
      if (verbose)
        $display("%0.3f ns cycle %0d: rst_n low", $realtime, cycle);
      rst_n = 1'b0;
@@ -22,7 +22,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      model.reset_registers();
      model.reset_state();
      model.hold = 1'b1;
-@@ -642,6 +645,7 @@
+@@ -659,6 +662,7 @@
        $display("%0.3f ns cycle %0d: rst_n high", $realtime, cycle);
      rst_n = 1'b1;
      core_release_ps = now_ps();
@@ -30,7 +30,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      model.hold = 1'b0;
      transfers_since_reset = 0;
    endfunction
-@@ -652,6 +656,7 @@
+@@ -669,6 +673,7 @@
      if (verbose)
        $display("%0.3f ns cycle %0d: reg_rst_n low%s", $realtime, cycle, abort && master_waiting ? ", request withdrawn" : "");
      reg_rst_n = 1'b0;
@@ -38,7 +38,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      if (abort && master_waiting) begin
        reg_req = 1'b0;
        master_abort = 1'b1;
-@@ -664,6 +669,7 @@
+@@ -681,6 +686,7 @@
      if (verbose)
        $display("%0.3f ns cycle %0d: reg_rst_n high", $realtime, cycle);
      reg_rst_n = 1'b1;
@@ -46,7 +46,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      master_in_reset = 1'b0;
      transfers_since_reset = 0;
    endfunction
-@@ -683,6 +689,168 @@
+@@ -700,6 +706,168 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -215,7 +215,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    // Fixed cases
    // --------------------------------------------------------------------------
  
-@@ -691,10 +859,11 @@
+@@ -708,10 +876,11 @@
    logic [23:0] cfg_mem [0:255];
    logic [47:0] stim_mem [0:CASE_WORDS-1];
    logic [47:0] expect_mem [0:CASE_WORDS-1];
@@ -229,7 +229,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    string       case_name = "";
    logic [23:0] case_cfg[$];
    pixel_t      case_stim[$];
-@@ -710,7 +879,7 @@
+@@ -727,7 +896,7 @@
    int          case_marker_errors = 0;
    int          case_frames        = 0;
    bit          case_has_counts    = 1'b0;
@@ -238,7 +238,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    longint      stream_base        = 0;
  
    function automatic void load_case(string name);
-@@ -726,8 +895,8 @@
+@@ -743,8 +912,8 @@
        stim_mem[i] = '1;
      foreach (expect_mem[i])
        expect_mem[i] = '1;
@@ -249,7 +249,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      foreach (writes_mem[i])
        writes_mem[i] = '1;
  
-@@ -777,15 +946,17 @@
+@@ -794,15 +963,17 @@
        case_expect.push_back(expect_mem[i]);
      end
  
@@ -271,7 +271,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    endfunction
  
    // Runs the stream model over the whole case, checks it against the
-@@ -1035,8 +1206,25 @@
+@@ -1052,8 +1223,25 @@
    // Runs with the fixed cases
    // --------------------------------------------------------------------------
  
@@ -298,7 +298,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      load_case(name);
      prepare_case();
      apply_case_cfg();
-@@ -1049,6 +1237,8 @@
+@@ -1066,6 +1254,8 @@
        // the stress run stays free of register traffic for its power figure
        if (name != "workload")
          probe_status(name == "small" || name == "overrun" ? 150 : 2000, probing);
@@ -307,7 +307,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      join
      if (status_checks > 0)
        $display("%0d STATUS reads checked against the stream", status_checks);
-@@ -1060,6 +1250,18 @@
+@@ -1077,6 +1267,18 @@
      assert (outputs_checked == case_expect.size())
        else fail($sformatf("%0d output pixels checked, %0d expected", outputs_checked, case_expect.size()));
  
@@ -326,7 +326,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      if (name == "workload") begin
        assert (case_overruns == 0) else fail("the workload has overruns");
        if (outputs_checked > 1)
-@@ -1112,11 +1314,91 @@
+@@ -1157,11 +1359,91 @@
      push_frame(cycle + 40, 3, SPACING, last);
      wait_stream_done(3000);
      check_counters(16'hFFFF, 0, BURST_FRAMES + 1, "after a frame at full spacing that follows the burst");
@@ -418,7 +418,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    // registers: reset values, read-back, clamps, unmapped space, counters
    // --------------------------------------------------------------------------
  
-@@ -1158,6 +1440,7 @@
+@@ -1203,6 +1485,7 @@
      longint      last;
      pixel_t      pixel;
      int          count;
@@ -426,7 +426,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      // reset values
      expect_reset_values("reset value");
-@@ -1283,10 +1566,12 @@
+@@ -1328,10 +1611,12 @@
      check_counters(0, 0, 2, "after clearing OVERRUN_COUNT");
      reg_write_checked(ADDR_FRAME_COUNT, 16'hFFFF);
      check_counters(0, 0, 0, "after clearing FRAME_COUNT");
@@ -441,7 +441,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      for (int k = 0; k < count; k++) begin
        pixel = scene_pixel((k / 8) % 8, k % 8, 8, 1000000, 6000);
        pixel.sof = k == 0;
-@@ -1297,7 +1582,7 @@
+@@ -1342,7 +1627,7 @@
        push_pixel(pixel);
      end
      wait_cycle(next + count + 2);
@@ -450,7 +450,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      // end the frame at legal spacing
      last = cycle + 10;
-@@ -1308,6 +1593,9 @@
+@@ -1353,6 +1638,9 @@
        push_pixel(pixel);
      end
      wait_stream_done(1000);
@@ -460,7 +460,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      // MARKER_ERRORS saturation by stray pixels in every cycle
      next = cycle + 40;
-@@ -1317,11 +1605,19 @@
+@@ -1362,11 +1650,19 @@
        push_pixel(pixel);
      end
      wait_cycle(next + count + 2);
@@ -480,8 +480,8 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
 +    clears_meet_counts();
  
      support_during_stream();
-   endtask
-@@ -1408,6 +1704,7 @@
+     back_to_back_accesses();
+@@ -1456,6 +1752,7 @@
      wait_outputs_drained(200);
      judge_outputs = 1'b0;
      scan_mode_on = 1'b1;
@@ -489,17 +489,17 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      model.hold = 1'b1;
      model.abandon();
      reg_write_checked(ADDR_TEST_CTRL, 16'h0001);
-@@ -1417,6 +1714,8 @@
-   task automatic leave_scan_mode();
+@@ -1466,6 +1763,8 @@
      reg_write_checked(ADDR_TEST_CTRL, 16'h0000);
      scan_mode_on = 1'b0;
+     scan_left_cycle = cycle;
 +    reset_event_ps = now_ps();
 +    decisions_reset();
      model.reset_registers();
      model.reset_state();
      expected.delete();
-@@ -1461,6 +1760,8 @@
- 
+@@ -1558,6 +1857,8 @@
+     scan_exit_timing();
      load_case("small");
      prepare_case();
 +    play_case(1'b1);
@@ -507,7 +507,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      // parameters that scan mode must drop
      reg_write_checked(ADDR_LINE_WIDTH, 16'd9);
-@@ -1541,6 +1842,8 @@
+@@ -1638,6 +1939,8 @@
      leave_scan_mode();
      foreach (PARAMETERS[i])
        reg_expect(PARAMETERS[i], reset_value(PARAMETERS[i]), "parameter after scan mode");
@@ -516,7 +516,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      reg_read_value(ADDR_STATUS, data);
      assert (!data[3]) else fail($sformatf("STATUS %h shows scan mode after leaving it", data));
      for (int k = 0; k < 4; k++) begin
-@@ -1551,6 +1854,7 @@
+@@ -1648,6 +1951,7 @@
      end
      wait_cycles(300);
      play_case(1'b1);
@@ -524,7 +524,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1689,6 +1993,7 @@
+@@ -1888,6 +2192,7 @@
        bist_during_stream(offset);
  
      play_case(1'b0);
@@ -532,7 +532,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1769,6 +2074,7 @@
+@@ -2001,6 +2306,7 @@
      logic [15:0] decision_value;
      bit          write;
      int          iteration;
@@ -540,7 +540,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      load_case("small");
      prepare_case();
-@@ -1821,6 +2127,7 @@
+@@ -2053,6 +2359,7 @@
          if (write)
            reg_expect(ADDR_DECISION, (result.ack_ps > release_ps) ? decision_value : 16'h00C4,
                       $sformatf("DECISION after rst_n at %0d ps from the request", offsets[i]));
@@ -548,15 +548,15 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
        end
      end
      sweep_iterations = iteration;
-@@ -1833,6 +2140,7 @@
+@@ -2066,6 +2373,7 @@
      pulse_core_reset(RESET_CORE_PS);
      wait_cycles(20);
      play_case(1'b1);
 +    expect_case_decisions("small case after rst_n");
+     pixels_after_reset();
+     abandoned_row();
    endtask
- 
-   // rst_n in each cycle of a SCAN_IN write in scan mode. The reset leaves
-@@ -1899,6 +2207,7 @@
+@@ -2135,6 +2443,7 @@
      bit          write;
      int          iteration;
      bit          sweeping;
@@ -564,7 +564,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
  
      load_case("small");
      prepare_case();
-@@ -1939,6 +2248,7 @@
+@@ -2175,6 +2484,7 @@
  
              reg_access(1'b0, ADDR_FRAME_COUNT, 16'h0000, 0, read);
              check_frame_count(read.rdata, clear, read);
@@ -572,7 +572,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
              reg_read_value(ADDR_SCAN_IN, data);
              if (write && result.acked) begin
                assert (data == new_value)
-@@ -1961,6 +2271,7 @@
+@@ -2197,6 +2507,7 @@
          sweeping = 1'b0;
        end
      join
@@ -580,7 +580,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1998,18 +2309,24 @@
+@@ -2234,18 +2545,24 @@
  
        choice = $urandom_range(0, 9);
        write = choice < 5;
@@ -607,7 +607,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
          if (write && register_image.exists(addr))
            register_image[addr] = data;
          if (!write) begin
-@@ -2076,9 +2393,11 @@
+@@ -2312,9 +2629,11 @@
      wait (!port_busy);
      wait_cycles(300);
      wait_outputs_drained(400);
@@ -619,7 +619,7 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2094,6 +2413,8 @@
+@@ -2625,6 +2944,8 @@
      if (sweep_iterations > 0)
        $display("%0d reset iterations, %0d core resets with output pixels in flight", sweep_iterations,
                 resets_in_traffic);
@@ -628,9 +628,9 @@ diff -ruN -x __pycache__ a/tb/fpf_tb.sv b/tb/fpf_tb.sv
      if (outputs_checked > 0) begin
        assert (latency_min == latency_max && timing_errors == 0)
          else fail($sformatf("latency from the completing event ranged from %0d to %0d cycles", latency_min, latency_max));
-diff -ruN -x __pycache__ a/tb/fpf_tb_pkg.sv b/tb/fpf_tb_pkg.sv
---- a/tb/fpf_tb_pkg.sv	2026-12-24 06:42:22.533408686 +0000
-+++ b/tb/fpf_tb_pkg.sv	2026-12-24 06:49:13.042520773 +0000
+diff -u a/tb/fpf_tb_pkg.sv b/tb/fpf_tb_pkg.sv
+--- a/tb/fpf_tb_pkg.sv
++++ b/tb/fpf_tb_pkg.sv
 @@ -29,6 +29,9 @@
    localparam logic [7:0] ADDR_OVERRUN_COUNT  = 8'h0A;
    localparam logic [7:0] ADDR_MARKER_ERRORS  = 8'h0B;

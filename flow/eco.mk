@@ -12,7 +12,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := $(ECO_SRC)/design.json
 ECO_COPY    := rtl tb model tests/cases
 
-.PHONY: eco-src
+.PHONY: eco-src eco-cases
 
 $(ECO_DESIGN): $(DESIGN) $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f -not -path '*__pycache__*') flow/eco_design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
@@ -22,6 +22,21 @@ $(ECO_DESIGN): $(DESIGN) $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f -not -p
 	python3 flow/eco_design.py $(DESIGN) $(ECO_SRC) > $@.tmp && mv $@.tmp $@
 
 eco-src: $(ECO_DESIGN)
+
+# eco/03_cases.patch is generated: the patched model writes every case
+# again, and the patch holds what differs from the released cases.  Its
+# first paragraph is kept.
+ECO_CASES := $(ECO)/cases
+
+eco-cases: eco-src
+	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/a/tests $(ECO_CASES)/b/tests
+	cp -r tests/cases $(ECO_CASES)/a/tests/
+	cp -r tests/cases $(ECO_CASES)/b/tests/
+	cd $(ECO_SRC) && python3 model/fpf_model.py --write-cases $(abspath $(ECO_CASES))/b/tests/cases
+	sed -n '1,/^$$/p' eco/03_cases.patch > $(ECO_CASES)/03_cases.patch
+	cd $(ECO_CASES) && { diff -ruN a/tests/cases b/tests/cases || test $$? -eq 1; } \
+	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' >> 03_cases.patch
+	mv $(ECO_CASES)/03_cases.patch eco/03_cases.patch
 
 # ---------------------------------------------------------------- synthesis
 # The patched RTL is synthesized with the release's script and settings.
