@@ -150,3 +150,77 @@ DR-23  minor     Two section references of the    Corrected.                    
                  interface specification
                  pointed to the wrong sections.
 =====  ========  ===============================  ==============================  =========================
+
+5 Bench gaps found by mutant draws
+==================================
+
+The mutant check of the sign-off run draws its sample from a seed. The
+default draw passed its bars, but draws with seeds 2 to 9 on versions 1.0
+and 1.1 left survivors in logic that no run exercised or observed, and four
+of the eight draws of each version missed the bar of 26 of 30 (run R12).
+Each gap was closed by testing the behaviour that the specifications
+state, not the single mutant, and the statements that a test needed were
+added to *Chifeng-FPF interface specification*. The new checks are listed
+below with the run that holds them.
+
+=====  ==================================  ====================================  ==============
+ID     Behaviour that was not tested       Check added                           Run
+=====  ==================================  ====================================  ==============
+TB-1   The acknowledge and read data of    48 back-to-back accesses, each        ``registers``,
+       the register port, cycle by cycle   acknowledged exactly five reg_clk     every run
+                                           periods after its request
+                                           (section 5.1); reg_rdata may change
+                                           only where reg_ack rises
+TB-2   A counter clear decoded from the    every counter made nonzero, every     ``registers``
+       wrong address                       other address written, then each
+                                           counter cleared alone
+TB-3   A counter read while it counts      MARKER_ERRORS read during stray       ``overrun``
+                                           pixels in every cycle, each read
+                                           within two of the count at its
+                                           sampling edge
+TB-4   The first pixel after rst_n         one pixel at edge 1 to 4 after        ``reset_core``
+                                           rst_n rises; taken from edge 3 on
+                                           (section 3)
+TB-5   rst_n during an output pixel, and   rst_n falling between edges while a   ``reset_core``,
+       the outputs while no pixel is sent  pixel with eol or sol is sent; every  every run
+                                           output 0 at once, and depth, code
+                                           and markers 0 whenever
+                                           pix_out_valid is low (sections 3
+                                           and 4.5)
+TB-6   A sof inside a frame after a        LINE_WIDTH written in a frame, then   ``registers``
+       LINE_WIDTH write                    a stray sof in row 2
+TB-7   An overrun whose window finds an    late pixel, so the overrun finds      ``registers``,
+       engine free                         its engine idle and still leaves      ``overlap``
+                                           code 3 (section 4.2)
+TB-8   A row abandoned by BIST             BIST with mask 0, then slot 0 only,   ``reset_core``
+                                           abandons a frame in row 2; an
+                                           overrun in the next frame leaves
+                                           code 3
+TB-9   The threshold over the whole        case ``thresholds``: THR_SCALE 1 to  ``small``
+       amplitude range and every scale     0xFFFF, AMP_MIN 0 to 100, amplitude
+                                           0 to 4095, outliers at the last
+                                           offset that passes and one beyond
+TB-10  The solver at its limits            case ``limits``: clamp edges of the  ``sparse``
+                                           plane, determinants of 1 to 64,
+                                           just under each floor, a reciprocal
+                                           just below an integer, exact halves
+                                           of the rounding, interval weights of
+                                           disjoint bits
+TB-11  Depth and threshold at their ends,  case ``extremes``: depths 0 and       ``overlap``
+       and fits that meet in the solver    16383, THR_SCALE 0xFFFF, output
+                                           clamp, pixels 40 cycles apart
+TB-12  Which SRAMs a BIST run tests, and   scan mode entered late in element 1  ``bist``
+       the fail mask, first failure and    of a slot stops the run, so the
+       status of a failing run             first read of element 2 fails in
+                                           the slot's four SRAMs (section 6);
+                                           masks 1011, 0110, 1100, 1000 and
+                                           1010 stopped in its second slot
+TB-13  A start with mask 0                 done without fail, every result 0    ``bist``
+TB-14  The length of the core reset        a sof at each edge e20 to e25 after  ``scan``
+       after scan mode                     the write leaving scan mode; taken
+                                           from e23 (section 7)
+=====  ==================================  ====================================  ==============
+
+Mutants that change no output under any input were proved in
+``make mutant-proofs``, each beside a check that must fail. The survivors
+left after these checks, and the reason for each, are listed in run R12.

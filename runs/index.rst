@@ -40,6 +40,13 @@ R11   release run of 1.1:  96be665     +0.615    0         +0.089            0  
       both levels,
       handoff, --release,
       PASS
+R12   mutant draws 2 to    a332ca2     -         -         -                 -           -      -
+      11 with the new
+      bench, both levels
+R13   release run of the   a332ca2     +0.615    0         +0.089            0           0      1,001,984
+      new bench: both
+      levels, handoff,
+      --release
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -48,5 +55,7 @@ sign-off run*, *R04 Clean rebuild and whole sign-off run*, *R05 Sign-off
 run of the frozen design*, *R06 Surviving mutants of the sign-off mutant
 check*, *R07 DRC with the kit's extra rules*, *R08 SRAM power, congestion
 and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
-1.1 on the released layout* and *R11 Release run of version 1.1*. Runs R10
-and R11 give the slack and area of version 1.1.
+1.1 on the released layout*, *R11 Release run of version 1.1*, *R12
+Mutant draws of other seeds and the bench* and *R13 Release run of the
+extended bench*. Runs R10,
+R11 and R13 give the slack and area of version 1.1.

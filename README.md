@@ -24,22 +24,27 @@ of version 1.0.
 **Release 1.1, signed off.** Version 1.1 adds three counters of the filter's
 decisions (REPLACED_COUNT, OUTLIER_COUNT and NO_FIT_COUNT at 0x0D to 0x0F,
 interface specification, section 5.3), made as a functional ECO on the
-routed database of version 1.0 (specification, section 13). The release run
-R11 took a fresh checkout of commit 96be665 with an empty build folder
-through `make signoff`, which rebuilt 1.0 to the same DEF as release run
-R09, made the change, and gave SIGNOFF PASS on both configurations
+routed database of version 1.0 (specification, section 13). The bench of
+both versions was then extended so that mutant draws with other seeds are
+caught as well as the default one (run R12): 14 new checks, three new cases
+of the reference model and eight new proofs of equivalent mutants. The
+release run R13 took a fresh checkout of commit a332ca2 with an empty build
+folder through `make signoff`, which rebuilt both layouts to the same final
+DEFs as release run R11 and gave SIGNOFF PASS on both configurations
 (`signoff/fpf.toml` and `signoff/fpf_eco.toml`) with every own check passing
-on both layouts; then `make handoff` and `make handoff-1.0` (every view
-built and read back) and `signoff run ... --release` on both configurations
-(SIGNOFF PASS). The 1.0 RTL, bench and flow stay as released; the change is
-the patches in `eco/` and the stages `flow/eco_*.tcl`. One item stays open as
-a fault of the sign-off command (below).
+on both layouts; then `make handoff`, `make handoff-1.0` and `signoff run
+... --release` on both configurations. The 1.0 RTL and flow stay as
+released; change 1.1 is the patches in `eco/` and the stages
+`flow/eco_*.tcl`. One item stays open as a fault of the sign-off command,
+and one of the draws 2 to 9 still misses its bar (below).
 
 ## Targets and results
 
 Every figure below comes from run R11 at commit 96be665 for version 1.1,
 with the figure of version 1.0 (runs R09 and R11 alike) in parentheses
-where it differs, unless another run is named. The run table and the
+where it differs, unless another run is named. Release run R13 at commit
+a332ca2 rebuilt the same layouts and gave the same sign-off figures; the
+function figures come from runs R12 and R13 at that commit. The run table and the
 records are in `runs/`.
 
 | Target | Specification | Result | Run |
@@ -55,8 +60,8 @@ records are in `runs/`.
 | Static IR drop | 2% per rail at 1.25 x stress power | 0.576% (SRAMs from access counts); 0.709% with one slot under BIST; sign-off's own analysis 0.455% at 1.0 x (1.0: 0.571%, 0.704%, 0.451%) | R11 |
 | Electromigration | under 70% of the DC limit at 125 C | worst 32.6% at 1.25 x; 46.5% with one slot under BIST (1.0: 32.2%, 46.1%) | R11 |
 | DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults; kit's extra rules 0 markers on 1.0 | R11, R07 |
-| Function | bench, coverage, mutants | 12 of 12 runs; 99.0% of lines, 98.8% of branches; mutants 29 of 30 and 18 of 20, the three left proved equivalent | R11, R06 |
-| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run) | R11 |
+| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches (1.0: 1,200 lines, 462 of 463 branches); default draw 29 of 30 and 18 of 20 on both versions; draws with seeds 2 to 9 pass both bars in 7 of 8 on each version (seed 9: 25 of 30); seeds 10 and 11, run once after the bench was final: 10 passes, 11 gives 24 of 30 | R13, R12 |
+| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run, including runs stopped by scan mode that must fail in each slot) | R13 |
 | Scan | full scan through the register port | 16 chains of 434 and 435 flops (1.0: 431 and 432), shifted, captured and read back on the final netlist | R11 |
 | SRAM clock lead | covers the SRAM input hold (specification, section 5.4) | 0.878 ns against 0.652 ns slow, 0.353 against 0.284 ns fast | R11 |
 | Power, stress run | - | 38.50 mW by sign-off (1.0: 38.16 mW) | R11 |
@@ -74,18 +79,26 @@ the specification's size was corrected (run R01). The solver's multipliers
   stress run, where the access counts and the Liberty's energy per access
   give 44.9 to 52.0 uW. The activity reaches the macros' enables with the
   counted duties, and the macro's state-dependent clock energy is taken from
-  each enable's probability alone (run R08). The own grid analyses
+  each enable's probability alone (run R08). Run R13 tried it again with
+  the same command version and got the same figures (4.0 uW for the first
+  depth SRAM). The own grid analyses
   (`make grid-stress`, `make bist-grid`) stand in with the counted figures.
 - The bench saturates only NO_FIT_COUNT (by overruns). REPLACED_COUNT and
   OUTLIER_COUNT would need 1.57 million cycles each; the three counters
   share one saturating incrementer, so the one saturated burst exercises
   it (review finding DR-18).
-- Mutant draws other than the sign-off's default, tried with seeds 2 and 3
-  on the patched copy, caught every mutant in the new logic but only 21 and
-  22 of 30 overall. Their survivors lie in 1.0 logic (BIST, solver, input
-  unit, line buffer, test controller) that the released bench does not
-  reach; they were not given tests, since the released bench is frozen
-  (run R10).
+- Mutant draws (run R12): draw 9 misses the bar of 26 of 30 by one on
+  both versions. Two of its five survivors are proved equivalent in `make
+  mutant-proofs`, two (a capture clock gate's test pin, an inverted SRAM
+  clock) are argued equivalent without a proof, and one (a range check of
+  the solver's scaling) needs a plane slope that no test reaches. Draw 11,
+  run once after the bench was final, gives 24 of 30; among its survivors
+  is `pix_out_eof` without a reset, which the reset check of the outputs
+  misses because no run asserts `rst_n` during the last pixel of a frame.
+  Draw 10 of 1.1 leaves NO_FIT_COUNT decoded without address bit 4, which
+  no run exercises. Seven equivalent survivors are argued only, and four
+  mutants of rare rounding cases, a BIST failure first seen in a threshold
+  SRAM and the BIST end cycle have no test (run R12, section 7).
 - The change's new clock leaves drive eight flip-flops each over the
   register file's area, and the largest clock-pin slew at the typical
   corner rose from 61 ps to 88 ps (limit 150 ps).
@@ -143,7 +156,9 @@ the chip team what it needs from them.
 | `make drc-extra` | DRC with the kit's extra rules, a run of its own (30 minutes) |
 | `make congestion`, `make clock-tree`, `make worst-paths` | congestion picture, clock-tree figures, worst paths of the final layout |
 | `make eco-picture`, `make eco-frozen` | the picture of the change's cells; the change's frozen table written again from its stages |
-| `make mutant-proofs` | the proofs for the surviving mutants (about ten minutes) |
+| `make mutant-proofs` | the proofs for the surviving mutants, each beside a check that must fail (about 30 minutes) |
+| `make draws`, `make draws-eco` | mutant draws with the seeds of `DRAW_SEEDS` (2 to 9) on 1.0 or on the patched copy, tabulated from their reports |
+| `make eco-cases` | `eco/03_cases.patch` written again from the patched reference model |
 | `make function`, `make function-eco` | the sign-off command's function groups, on 1.0 or on the patched copy |
 | `make xcheck`, `make scan-sim` | four-state reset check; scan shift simulation through every chain |
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
