@@ -164,8 +164,10 @@ the chip team what it needs from them.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit 96be665 with an empty build folder and an empty HOME it passed all
-seven steps in 7 minutes 21 seconds. `build/` may be a link to a cache
+commit a332ca2 with an empty build folder and an empty HOME it passed all
+seven steps in 16 minutes 56 seconds on four cores, while the rest of the
+machine ran other jobs (7 minutes 21 seconds for commit 96be665 on an idle
+machine). `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
