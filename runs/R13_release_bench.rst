@@ -20,8 +20,8 @@ Step                                                            Time
 ``make signoff``                                                67 min 40 s
 ``make handoff`` (views of 1.1)                                 10 min 39 s
 ``make handoff-1.0`` (views of 1.0)                             9 min 48 s
-``signoff run signoff/fpf.toml --release``                      RELFPF
-``signoff run signoff/fpf_eco.toml --release``                  RELECO
+``signoff run signoff/fpf.toml --release``                      32 min 3 s
+``signoff run signoff/fpf_eco.toml --release``                  33 min 53 s
 ==============================================================  ==========
 
 The bench, the reference model and its cases, and the patches of 1.1 had
@@ -57,7 +57,18 @@ before, and still about 4 uW for each SRAM, so the row ``sram_power`` of
 3 Release and CI
 ================
 
-RELEASE_TEXT
+``make handoff`` and ``make handoff-1.0`` built every view and passed
+their read-back checks. Both release checks gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fpf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release checks took longer than in run R11 because they shared seven
+cores. ``.ci/run`` in a fresh clone of a332ca2 with an empty build folder
+and an empty HOME passed all seven steps in 16 min 56 s, on four cores of a
+machine that was running these steps and the draws at the same time.
 
 4 Not checked
 =============
