@@ -4,6 +4,11 @@
 
 source flow/settings.tcl
 
+# A speed grade names its own top.
+if {[info exists ::env(FPF_TOP)]} {
+    set design_top $::env(FPF_TOP)
+}
+
 # Arguments: output folder, SDC file, RTL files.
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
