@@ -28,7 +28,8 @@ export FPF_BUILD := $(BUILD)
 # ---------------------------------------------------------------- levels
 # Release 1.0 is built in $(BUILD) from the RTL.  Release 1.1 is an ECO on
 # its routed database, built by flow/eco.mk into $(ECO) under the same file
-# names.  The sign-off run and the checks of a final layout read the level
+# names.  The speed grade fpf16 is a patched copy of the 1.1 sources, built
+# by flow/fpf16.mk into build/fpf16; it has no layout yet.  The sign-off run and the checks of a final layout read the level
 # that LEVEL names, and write into that level's own folders.
 LEVEL         ?= fpf
 LEVELS        := fpf fpf_eco
@@ -45,8 +46,12 @@ else ifeq ($(LEVEL),fpf_eco)
 LEVEL_BUILD    := $(ECO)
 LEVEL_DESIGN   := $(ECO)/src/design.json
 LEVEL_HANDOFF  := build/handoff
+else ifeq ($(LEVEL),fpf16)
+LEVEL_BUILD    := build/fpf16
+LEVEL_DESIGN   := build/fpf16/src/design.json
+LEVEL_HANDOFF  := build/handoff-fpf16
 else
-$(error LEVEL is fpf or fpf_eco, not $(LEVEL))
+$(error LEVEL is fpf, fpf_eco or fpf16, not $(LEVEL))
 endif
 
 LEVEL_CONFIG   := signoff/$(LEVEL).toml
@@ -391,3 +396,4 @@ include flow/grid.mk
 include flow/handoff.mk
 include flow/reports.mk
 include flow/eco.mk
+include flow/fpf16.mk

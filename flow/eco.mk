@@ -14,12 +14,12 @@ ECO_COPY    := rtl tb model tests/cases
 
 .PHONY: eco-src eco-cases
 
-$(ECO_DESIGN): $(DESIGN) $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f -not -path '*__pycache__*') flow/eco_design.py
+$(ECO_DESIGN): $(DESIGN) $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f -not -path '*__pycache__*') flow/copy_design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 flow/eco_design.py $(DESIGN) $(ECO_SRC) > $@.tmp && mv $@.tmp $@
+	python3 flow/copy_design.py $(DESIGN) $(ECO_SRC) --define FPF_COUNTERS=1 > $@.tmp && mv $@.tmp $@
 
 eco-src: $(ECO_DESIGN)
 
