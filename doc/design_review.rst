@@ -196,11 +196,11 @@ TB-8   A row abandoned by BIST             BIST with mask 0, then slot 0 only,  
                                            abandons a frame in row 2; an
                                            overrun in the next frame leaves
                                            code 3
-TB-9   The threshold over the whole        case ``thresholds``: THR_SCALE 1 to  ``small``
+TB-9   The threshold over the whole        case ``thresholds``: THR_SCALE 1 to   ``small``
        amplitude range and every scale     0xFFFF, AMP_MIN 0 to 100, amplitude
                                            0 to 4095, outliers at the last
                                            offset that passes and one beyond
-TB-10  The solver at its limits            case ``limits``: clamp edges of the  ``sparse``
+TB-10  The solver at its limits            case ``limits``: clamp edges of the   ``sparse``
                                            plane, determinants of 1 to 64,
                                            just under each floor, a reciprocal
                                            just below an integer, exact halves
@@ -209,14 +209,14 @@ TB-10  The solver at its limits            case ``limits``: clamp edges of the  
 TB-11  Depth and threshold at their ends,  case ``extremes``: depths 0 and       ``overlap``
        and fits that meet in the solver    16383, THR_SCALE 0xFFFF, output
                                            clamp, pixels 40 cycles apart
-TB-12  Which SRAMs a BIST run tests, and   scan mode entered late in element 1  ``bist``
+TB-12  Which SRAMs a BIST run tests, and   scan mode entered late in element 1   ``bist``
        the fail mask, first failure and    of a slot stops the run, so the
        status of a failing run             first read of element 2 fails in
                                            the slot's four SRAMs (section 6);
                                            masks 1011, 0110, 1100, 1000 and
                                            1010 stopped in its second slot
-TB-13  A start with mask 0                 done without fail, every result 0    ``bist``
-TB-14  The length of the core reset        a sof at each edge e20 to e25 after  ``scan``
+TB-13  A start with mask 0                 done without fail, every result 0     ``bist``
+TB-14  The length of the core reset        a sof at each edge e20 to e25 after   ``scan``
        after scan mode                     the write leaving scan mode; taken
                                            from e23 (section 7)
 =====  ==================================  ====================================  ==============
@@ -224,3 +224,51 @@ TB-14  The length of the core reset        a sof at each edge e20 to e25 after  
 Mutants that change no output under any input were proved in
 ``make mutant-proofs``, each beside a check that must fail. The survivors
 left after these checks, and the reason for each, are listed in run R12.
+
+6 Review of the speed grade fpf16
+=================================
+
+The plan of the speed grade ``fpf16`` (*Chifeng-FPF specification*,
+section 14) was reviewed before its source was built, by a reviewer who
+read the requirements, the plan, the released specification and the RTL
+and worked the three-engine cases by hand, without simulation. The
+dispatch, the flush at 16 cycles and the solver's order of service held
+when read cycle by cycle. The findings are listed below.
+
+=====  ========  ===============================  ==============================  =========================
+ID     Severity  Failing case                     Fix                             Covered by
+=====  ========  ===============================  ==============================  =========================
+DR-F1  serious   The limits of ``fpf`` reject     ``fpf16`` has limits of its     function sign-off of
+                 three engines: a ceiling of      own: 155,200 cells, at most     ``signoff/fpf16.toml``,
+                 68,000 cells against 77,600,     16 cycles per pixel, and no     ``workload`` prints
+                 24 cycles per pixel, which a     outline until its RTL freeze.   16.0 cycles per pixel
+                 part that never ran faster                                       (run R14)
+                 would pass, and the 1.0
+                 outline.
+DR-F2  serious   The released RTL with three      The source is the released RTL  ``registers`` reads the
+                 engines is neither 1.1 nor a     with the 1.1 patch and a patch  ID and the counters
+                 new part: it reads 0 at 0x0D     of its own (engines, ID 0x4616  after reset on RTL and
+                 to 0x0F and the ID of 1.0, and   and top ``fpf16``); trial       netlist; trial
+                 the size rests on an older       synthesis repeated on it.       synthesis in run R14;
+                 netlist.                                                         the 1.0 and 1.1 DEFs
+                                                                                  rebuilt unchanged in
+                                                                                  run R15
+DR-F3  serious   The bench and every case were    The bench takes spacing and     every run of the bench
+                 timed for 24 cycles: the first   engine count from the           on ``fpf16``, cases
+                 flush output leaves at eof + 83  configuration, and the model    written at S = 16 with
+                 at S = 16, not eof + 91, and a   writes the cases at S = 16,     the meeting cases
+                 23-cycle pixel is legal; no      with meetings of three          (run R14)
+                 case met three solver            requests.
+                 requests.
+DR-F4  minor     Spare cells against the fixed    Spares are physical cells of    the layout of ``fpf16``
+                 utilization and the chains.      the layout, inside the 52%      (not built yet);
+                                                  outline, outside the chains,    outline derivation in
+                                                  never in the RTL.               the specification,
+                                                                                  section 14.5
+DR-F5  minor     Two parts under one macro name,  The top and every view of the   top ``fpf16`` in the
+                 and CI grown by a 77,600-cell    derivative are named            function sign-off; CI
+                 flow.                            ``fpf16``; CI runs only its     runs its design and
+                                                  function groups.                bench groups; the
+                                                                                  hand-off check of names
+                                                                                  comes with its layout
+=====  ========  ===============================  ==============================  =========================

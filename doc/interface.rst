@@ -281,7 +281,7 @@ saturate at 0xFFFF. In scan mode, writes to the RW parameter registers
 =======  ===============  ======  =======  ==================================================
 Address  Name             Access  Reset    Contents
 =======  ===============  ======  =======  ==================================================
-0x00     ID               RO      0x4650   block identifier
+0x00     ID               RO      0x4650   block identifier (0x4616 in fpf16, section 8)
 0x01     LINE_WIDTH       RW      640      [10:0] W, clamped to 8..1024 on write
 0x02     THR_SCALE        RW      2560     [15:0] threshold scale
 0x03     AMP_MIN          RW      16       [11:0] least amplitude of a valid depth
@@ -458,3 +458,29 @@ so the heads of a shift appear in SCAN_OUT at once. A test that shifts a
 marker pattern longer than the longest chain and checks that it returns
 intact after at most that many shifts therefore holds for the RTL and for
 the stitched netlist.
+
+8 Speed grade fpf16
+===================
+
+The speed grade ``fpf16`` has the ports, the register map and the behaviour
+of version 1.1 with three engines, so every figure of this document given in
+parentheses for three engines holds for it. Its top module is ``fpf16``. The
+items that a user sees differ as listed below.
+
+==============================  ================================================
+Item                            fpf16
+==============================  ================================================
+ID (0x00)                       0x4616 from reset
+Pixel spacing S                 16 cycles; a pixel fewer than 16 cycles after the
+                                previous input pixel is an overrun (section 4.2)
+Flush                           events at E + 16k for k = 1 to 2W + 2 after an
+                                accepted pix_in_eof at E; first flush output in
+                                cycle E + 83 (sections 4.3 and 4.4)
+Next frame                      pix_in_sof may follow pix_in_eof after 16 cycles
+Throughput                      one pixel every 16 cycles, 7.5 Mpixel/s
+Latency                         67 cycles from the completing event, as before
+==============================  ================================================
+
+Everything else, the resets and their lengths, the handshake, the counters,
+the requests that meet on one register, the BIST and the scan access, is as
+in sections 3 to 7.

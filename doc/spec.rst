@@ -671,3 +671,135 @@ cells added and the nets rerouted are bounded by what the synthesized
 cones need. The bounds, and the counts that the change reached,
 are derived in the change's run record in *Chifeng-FPF run table* and stand
 as goals of the change's sign-off configuration.
+
+
+14 Speed grade fpf16
+====================
+
+14.1 Function
+-------------
+
+The speed grade ``fpf16`` is the filter of version 1.1, decision counters
+included, built with ``NUM_ENGINES`` = 3 for cameras that need
+7.5 Mpixel/s. Its top module and level are named ``fpf16``, so that none of
+its views shares a name with one of ``fpf``. Its source is the released RTL
+with the patch of change 1.1 and a patch of its own, applied to a copy, so
+the released source and layouts of 1.0 and 1.1 do not change. The patch of
+``fpf16`` sets the engine count, the identifier and the top's name, and
+carries the fixes that the three-engine runs needed (section 14.6). No spare
+logic is in the RTL. Spare cells for metal-only changes are physical cells
+of the layout, like taps and decaps.
+
+The ports, the registers, the decision rule, the line buffers, the BIST and
+the scan access are those of version 1.1. What differs is listed below.
+
+==========================  ==================  ==================
+Item                        fpf 1.1             fpf16
+==========================  ==================  ==================
+Fit engines                 2                   3
+Pixel spacing S             24 cycles           16 cycles
+Overrun                     under 24 cycles     under 16 cycles
+Flush event spacing         24 cycles           16 cycles
+Solver requests taken       every second cycle  every cycle
+Solver multipliers          shared by 2 cycles  one per product
+ID register                 0x4650              0x4616
+Stress run                  24.0 cycles/pixel   16.0 cycles/pixel
+==========================  ==================  ==================
+
+The slot of section 7.1, the solver round trip of 10 cycles and the latency
+L = 67 are unchanged.
+
+14.2 Stream timing
+------------------
+
+A pixel that arrives fewer than 16 cycles after the previous input pixel is
+an overrun, so a pixel 15 cycles after its neighbour is counted and leaves
+with code 3, and one 16 cycles after it is filtered normally. The 23-cycle
+pixel that is an overrun at two engines is legal here. An accepted
+``pix_in_eof`` at cycle E starts 2W + 2 flush events at E + 16k for k = 1 to
+2W + 2, and the output of flush event k is on ``pix_out_*`` in cycle
+E + 16k + 67. The first flush output therefore leaves at E + 83, and with
+W = 640 the last at E + 20,579. The next frame may start 16 cycles after
+``pix_in_eof``.
+
+The stress run is six 640-pixel lines at one pixel every 16 cycles, with
+depth noise that keeps every weight changing. It must give 16.0 cycles per
+output pixel, and every pixel's latency must be 67 cycles.
+
+14.3 Engines and solver
+-----------------------
+
+Windows go to the three engines in turn (section 3.2). Windows that
+complete at least 16 cycles apart find the engine of their turn free,
+because its last slot began at least 48 cycles before.
+
+The solver core takes one request every cycle. Each of its products has a
+multiplier of its own, so the core has no multiplier shared between cycles.
+An engine requests at slot cycles 7, 27 and 47, and slots start at least 16
+cycles apart, so requests of different engines meet only when their slots
+started 20 or 40 cycles apart. The cases are given below, for slots that
+started at cycles t, t + 20 and t + 40.
+
+=========================  =================  ==========================  =========
+Slots                      Cycle of meeting   Requests, in order served   Waits
+=========================  =================  ==========================  =========
+t and t + 20               t + 27             pass 1 of t, pass 0 of      0, 1
+                                              t + 20
+t and t + 20               t + 47             pass 2 of t, pass 1 of      0, 1
+                                              t + 20
+t and t + 40               t + 47             pass 2 of t, pass 0 of      0, 1
+                                              t + 40
+t, t + 20 and t + 40       t + 47             pass 2 of t, pass 1 of      0, 1, 2
+                                              t + 20, pass 0 of t + 40
+=========================  =================  ==========================  =========
+
+Requests are served in order of age, as in section 7.4: a request that
+already waited goes first, then the later pass, then the lower engine. The
+older slot always brings the later pass, so the order of age does not
+depend on which engine holds which slot. An engine requests at most once in
+20 cycles, and its next slot's first request comes at least 8 cycles after
+its last, so no new request can join while two are waiting, and no request
+waits more than two cycles. The return delay absorbs the wait, so every
+result arrives exactly 10 cycles after its request. The third request of a
+meeting of three leaves the core in the cycle before its engine takes the
+plane, so that case has no cycle to spare.
+
+14.4 Test access
+----------------
+
+BIST, scan access and the register file are those of version 1.1. Pixel
+acceptance after a BIST run or after scan mode starts at the next
+``pix_in_sof``, as before. The scan chains are stitched by the layout flow,
+16 chains balanced within one flip-flop. The trial synthesis has 8,765
+flip-flops, of which 121 belong to the unchained access path, so the chains
+will hold about 8,644 flip-flops, 540 or 541 each. The layout's stitch fixes
+the final lengths, and the hand-off lists them.
+
+14.5 Size and outline
+---------------------
+
+The trial synthesis of the derivative's own source with the release's
+synthesis script gives the figures below (run R14 of *Chifeng-FPF run
+table*). The earlier three-engine source of run R01, without the decision
+counters, gave 77,600 cells.
+
+=============================  ================
+Figure                         fpf16
+=============================  ================
+Cells, SRAMs included          80,033
+Flip-flops                     8,765
+Area with the 16 SRAMs         1,832,658 um²
+Standard-cell area             1,107,709 um²
+Worst slack, synthesis         +0.22 ns
+estimate
+=============================  ================
+
+The outline is fixed at the derivative's RTL freeze, in its layout, from
+the netlist of that freeze. With the figures above and spare cells of 2% of
+the standard-cell area (22,154 um²), 52% utilization needs a core of
+(1,107,709 + 22,154 + 724,949) um² / 0.52 = 3,566,946 um². At an aspect of
+about 2:1 that is 353 rows of 3.78 um (1334.34 um) by 5,569 sites of
+0.48 um (2673.12 um), an aspect of 2.003. The strips, the data flow and the
+tap fractions of section 11 carry over. The three engines are stacked north
+to south in the band between the window former and the solver, so that the
+window and moment buses run east to west in the band.
