@@ -70,7 +70,7 @@ LEVEL_PICTURES := $(if $(filter fpf,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
 # A design file that is not built yet gives an empty list.
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))$(1)))' 2>/dev/null)
 
-.PHONY: draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
+.PHONY: early-eco draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function function-eco model-test model-test-eco ci signoff signoff-level final-checks \
         final-floorplan final-chains final-density
 all: gds
@@ -202,8 +202,20 @@ equivalence-scan: $(EQ_SCAN_DB)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/scan_held.v
 
 # ---------------------------------------------------------------- early sign-off
-early: $(BUILD)/3_place.def
-	signoff run signoff/fpf.toml --early $(BUILD)/3_place.def --out build/signoff-early
+# The release is judged on its placed design.  The change and the speed
+# grade are not placed by this flow, so they are judged on their
+# synthesized netlists, which leaves the taps out.
+ifeq ($(LEVEL),fpf)
+EARLY_INPUT := $(BUILD)/3_place.def
+else
+EARLY_INPUT := $(LEVEL_BUILD)/1_synth.v
+endif
+
+early: $(EARLY_INPUT)
+	signoff run $(LEVEL_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early/$(LEVEL)
+
+early-eco: eco-src
+	$(MAKE) --no-print-directory LEVEL=fpf_eco early
 
 $(BUILD)/3_place.def: $(BUILD)/3_3_place_detail.odb
 	cp $(BUILD)/3_3_place_detail.def $@
@@ -371,8 +383,10 @@ mutant-proofs:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command: function checks, the reference model, the flow
 # through global placement with its checks, equivalence and early sign-off,
-# then the function checks of the ECO on its patched copy.
-CI_STEPS := model-test function flow-ci equivalence early model-test-eco function-eco
+# then the model, function checks and early sign-off of the ECO and of the
+# speed grade on their patched copies.
+CI_STEPS := model-test function flow-ci equivalence early model-test-eco function-eco early-eco \
+            model-test-fpf16 function-fpf16 early-fpf16
 
 ci:
 	@passed=0; failed=0; \

@@ -13,7 +13,7 @@ F16_CASES    := tests/cases/fpf16
 F16_ID       := 16'h4616
 F16_DEFINES  := --define FPF_TOP=fpf16 --define FPF_ENGINES=3 --define FPF_COUNTERS=1 --define "FPF_ID=$(F16_ID)"
 
-.PHONY: fpf16-src fpf16-cases fpf16-synth model-test-fpf16 function-fpf16 draws-fpf16
+.PHONY: fpf16-src fpf16-cases fpf16-synth model-test-fpf16 function-fpf16 draws-fpf16 early-fpf16
 
 $(F16_DESIGN): $(DESIGN) $(ECO_PATCHES) $(F16_PATCHES) $(shell find $(ECO_COPY) -type f -not -path '*__pycache__*') flow/copy_design.py
 	rm -rf $(F16_SRC) && mkdir -p $(F16_SRC)/tests
@@ -41,6 +41,9 @@ function-fpf16: fpf16-src
 
 draws-fpf16: fpf16-src
 	$(MAKE) --no-print-directory LEVEL=fpf16 draws
+
+early-fpf16: fpf16-src
+	$(MAKE) --no-print-directory LEVEL=fpf16 early
 
 # ---------------------------------------------------------------- trial synthesis
 # The release's synthesis script and settings, with the top of the speed grade.
