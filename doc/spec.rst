@@ -385,8 +385,9 @@ A request in slot cycle t returns in cycle t + 10. The round trip is one
 transport register each way, up to two cycles of waiting and a solver core of
 six cycles. With two engines the core takes one request every two cycles and
 shares each multiplier between the two cycles. With three engines it takes
-one every cycle. Requests that meet wait in order of age (the later pass
-first, then the lower engine), and a return delay absorbs the wait, so every
+one every cycle. Requests that meet wait in order of age (a request that
+already waited first, then the later pass, then the lower engine), and a
+return delay absorbs the wait, so every
 result arrives exactly 10 cycles after its request. Two engines' requests
 are at least one cycle apart or in the same cycle, and each engine requests
 every 10 cycles at most, so no request waits more than two cycles.
@@ -759,7 +760,10 @@ older slot always brings the later pass, so the order of age does not
 depend on which engine holds which slot. An engine requests at most once in
 20 cycles, and its next slot's first request comes at least 8 cycles after
 its last, so no new request can join while two are waiting, and no request
-waits more than two cycles. The return delay absorbs the wait, so every
+waits more than two cycles. A request can join while one waits, as with
+slots started at t - 19, t and t + 20, whose requests arrive two at t + 27
+and one at t + 28. The one that waited then goes ahead of the later pass,
+and each waits one cycle. The return delay absorbs the wait, so every
 result arrives exactly 10 cycles after its request. The third request of a
 meeting of three leaves the core in the cycle before its engine takes the
 plane, so that case has no cycle to spare.

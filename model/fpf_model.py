@@ -5,8 +5,10 @@
 
 import argparse
 import bisect
+import functools
 import os
 import sys
+import textwrap
 from collections import namedtuple
 from dataclasses import dataclass, field
 
@@ -238,7 +240,8 @@ def reweight(points, plane, center_depth, weight_table, intervals=None):
     return weights
 
 
-def fit_window(points, registers, intervals=None, sums=None):
+# substitute maps a fit to the plane used in its place
+def fit_window(points, registers, intervals=None, sums=None, substitute=None):
     center_depth = points[CENTER].depth
     weight_table = registers.weights
 
@@ -250,7 +253,10 @@ def fit_window(points, registers, intervals=None, sums=None):
         moments = accumulate(points, weights, center_depth)
         if sums is not None:
             sums.append(moments)
-        planes.append(solve(moments, registers.det_floor, registers.min_support))
+        if substitute and fit in substitute:
+            planes.append(substitute[fit])
+        else:
+            planes.append(solve(moments, registers.det_floor, registers.min_support))
     return planes
 
 # ----------------------------------------------------------------------------
@@ -327,6 +333,8 @@ class Output:
     sol:         bool
     eol:         bool
     eof:         bool
+    flush:       bool = False
+    engine:      int = None
 
     @property
     def port_cycle(self):
@@ -343,6 +351,7 @@ class Result:
     intervals:      list = field(default_factory=lambda: [0] * 8)
     codes:          list = field(default_factory=lambda: [0] * 4)
     no_engine:      int = 0
+    solver:         "SolverFigures" = None
 
 # ----------------------------------------------------------------------------
 # Input unit: position, markers, overrun and flush schedule
@@ -558,6 +567,105 @@ def form_windows(events, read_words):
     return windows
 
 # ----------------------------------------------------------------------------
+# Solver request schedule
+# ----------------------------------------------------------------------------
+
+SLOT_START     = 7
+REQUEST_CYCLES = (7, 27, 47)
+TRANSPORT      = 1
+CORE_CYCLES    = 6
+ROUND_TRIP     = 10
+WAIT_LIMIT     = 2
+
+# fit is the pass that the request follows, 0 to 2
+Request = namedtuple("Request", "cycle engine fit")
+
+
+@dataclass
+class SolverFigures:
+    requests:   int = 0
+    meetings:   dict = field(default_factory=lambda: {2: 0, 3: 0})
+    pairs:      dict = field(default_factory=dict)
+    triples:    dict = field(default_factory=dict)
+    waits:      list = field(default_factory=lambda: [0] * (WAIT_LIMIT + 1))
+    overtakes:  int = 0
+
+    @property
+    def largest_wait(self):
+        return max((wait for wait, count in enumerate(self.waits) if count), default=0)
+
+
+def slot_requests(start, engine):
+    return [Request(start + offset, engine, fit) for fit, offset in enumerate(REQUEST_CYCLES)]
+
+
+def core_interval(num_engines):
+    return 2 if num_engines == 2 else 1
+
+
+def record_meetings(requests, figures):
+    by_cycle = {}
+    for request in requests:
+        by_cycle.setdefault(request.cycle, []).append(request)
+    for group in by_cycle.values():
+        if len(group) < 2:
+            continue
+        figures.meetings[len(group)] = figures.meetings.get(len(group), 0) + 1
+
+        # the older slot brings the later pass
+        group = sorted(group, key=lambda request: -request.fit)
+        if len(group) == 2:
+            older, younger = group
+            side = "lower" if older.engine < younger.engine else "higher"
+            key = (older.fit, younger.fit, side)
+            figures.pairs[key] = figures.pairs.get(key, 0) + 1
+        else:
+            key = tuple(request.engine for request in group)
+            figures.triples[key] = figures.triples.get(key, 0) + 1
+
+
+def serve_requests(requests, num_engines):
+    figures = SolverFigures(requests=len(requests))
+    record_meetings(requests, figures)
+
+    interval = core_interval(num_engines)
+    arriving = sorted(requests)
+    queue = []
+    taken = []
+    index = 0
+    last_take = None
+    cycle = arriving[0].cycle + TRANSPORT if arriving else 0
+    while index < len(arriving) or queue:
+        while index < len(arriving) and arriving[index].cycle + TRANSPORT <= cycle:
+            queue.append(arriving[index])
+            index += 1
+
+        if queue and (last_take is None or cycle - last_take >= interval):
+            # a request that already waited, then the later pass, then the lower engine
+            chosen = max(queue, key=lambda r: (r.cycle + TRANSPORT < cycle, r.fit, -r.engine))
+            queue.remove(chosen)
+            if any(request.fit > chosen.fit for request in queue):
+                figures.overtakes += 1
+            last_take = cycle
+            wait = cycle - chosen.cycle - TRANSPORT
+            if wait > WAIT_LIMIT:
+                raise ModelError("solver request of engine %d after pass %d at cycle %d waits %d cycles"
+                                 % (chosen.engine, chosen.fit, chosen.cycle, wait))
+            returned = cycle + CORE_CYCLES + TRANSPORT
+            if returned > chosen.cycle + ROUND_TRIP:
+                raise ModelError("solver result of engine %d after pass %d at cycle %d is back at cycle %d, "
+                                 "after the round trip of %d cycles"
+                                 % (chosen.engine, chosen.fit, chosen.cycle, returned, ROUND_TRIP))
+            figures.waits[wait] += 1
+            taken.append((cycle, chosen))
+
+        if queue:
+            cycle += 1
+        elif index < len(arriving):
+            cycle = max(cycle + 1, arriving[index].cycle + TRANSPORT)
+    return figures, taken
+
+# ----------------------------------------------------------------------------
 # Complete model
 # ----------------------------------------------------------------------------
 
@@ -593,6 +701,7 @@ def run(pixels, config=(), stream_writes=(), num_engines=2):
     windows = form_windows(events, line_buffer_reads(events))
 
     result = Result([], events, front.frames, front.overruns, front.marker_errors)
+    requests = []
     turn = 0
     last_start = [None] * num_engines
     previous_cycle = None
@@ -604,11 +713,14 @@ def run(pixels, config=(), stream_writes=(), num_engines=2):
 
         # engine dispatch in turn
         engine_free = last_start[turn] is None or event_cycle - last_start[turn] >= SLOT_CYCLES
+        engine = None
         if window.event.overrun or not engine_free:
             code, depth = NO_FIT, 0
             result.no_engine += 1
         else:
+            engine = turn
             last_start[turn] = event_cycle
+            requests += slot_requests(event_cycle + SLOT_START, turn)
             turn = (turn + 1) % num_engines
             in_force = history[bisect.bisect_right(history_cycles, event_cycle) - 1][1]
             center = window.points[CENTER]
@@ -624,7 +736,9 @@ def run(pixels, config=(), stream_writes=(), num_engines=2):
             window.row == 0 and window.column == 0,
             window.column == 0,
             window.column == frame.width - 1,
-            window.row == frame.height - 1 and window.column == frame.width - 1))
+            window.row == frame.height - 1 and window.column == frame.width - 1,
+            window.event.flush, engine))
+    result.solver = serve_requests(requests, num_engines)[0]
     return result
 
 # ----------------------------------------------------------------------------
@@ -841,7 +955,11 @@ def every(cycles):
 # Fixed cases
 # ----------------------------------------------------------------------------
 
-SPACING = 24
+ENGINE_COUNTS = (2, 3)
+
+
+def pixel_spacing(engines):
+    return SLOT_CYCLES // engines
 
 
 @dataclass
@@ -853,75 +971,93 @@ class Case:
     stream_writes:  list = field(default_factory=list)
     expected:       dict = field(default_factory=dict)
     write_deadline: int = None
+    engines:        int = 2
 
 
-def case_workload():
+def case_workload(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x574F524B)
     frame = scene_frame(random, 640, 6, 8)
-    pixels = frame_stream(frame, SPACING, every(SPACING))
+    pixels = frame_stream(frame, spacing, every(spacing))
     return Case("workload", [
-        "Stress run of one frame, W = 640 and H = 6, one pixel every 24 cycles exactly.",
+        "Stress run of one frame, W = 640 and H = 6, one pixel every %d cycles exactly." % spacing,
         "Registers keep their reset values.",
         "The scene holds eight tilted planes with step edges and flying pixels between them,",
         "amplitude 200 to 3000, depth noise of 1.25 thresholds (standard deviation) with a",
         "tail of 3 to 8 thresholds on one pixel in 16, and about one pixel in 128 invalid."],
-        pixels, expected={"overruns": 0, "marker_errors": 0})
+        pixels, expected={"overruns": 0, "marker_errors": 0}, engines=engines)
 
 
-def case_wide():
+def case_wide(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x57494445)
     pixels = []
-    start = SPACING
+    start = spacing
     for _ in range(2):
         frame = scene_frame(random, 1024, 4, 10)
-        pixels += frame_stream(frame, start, every(SPACING))
-        start = pixels[-1].cycle + SPACING
+        pixels += frame_stream(frame, start, every(spacing))
+        start = pixels[-1].cycle + spacing
     return Case("wide", [
-        "W = 1024, two frames of 4 lines, one pixel every 24 cycles.",
-        "The second frame's sof comes 24 cycles after the first frame's eof, so its first",
+        "W = 1024, two frames of 4 lines, one pixel every %d cycles." % spacing,
+        "The second frame's sof comes %d cycles after the first frame's eof, so its first" % spacing,
         "two rows and pixels (2, 0) and (2, 1) fall in the cycles of the flush events.",
         "Registers: LINE_WIDTH = 1024."],
-        pixels, config=[(LINE_WIDTH, 1024)], expected={"overruns": 0, "marker_errors": 0})
+        pixels, config=[(LINE_WIDTH, 1024)], expected={"overruns": 0, "marker_errors": 0},
+        engines=engines)
 
 
-def small_spacing(random):
-    def spacing(row, column):
+def small_spacing(random, spacing):
+    def gap(row, column):
         if row >= 2 and random.chance(1, 4):
-            return random.between(25, 40)
-        return SPACING
-    return spacing
+            return random.between(spacing + 1, spacing + 16)
+        return spacing
+    return gap
 
 
-def case_small():
+def case_small(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x534D414C)
-    plan = [(9, 6, 34), (9, 3, 24), (9, 5, 25), (9, 4, 600), (8, 3, None)]
+    plan = [(9, 6, spacing + 10), (9, 3, spacing), (9, 5, spacing + 1), (9, 4, 600), (8, 3, None)]
     pixels = []
-    start = SPACING
+    start = spacing
     for width, height, gap in plan:
         frame = scene_frame(random, width, height, 1, tail=(1, 12))
-        pixels += frame_stream(frame, start, small_spacing(random))
+        pixels += frame_stream(frame, start, small_spacing(random, spacing))
         if gap is not None:
             start = pixels[-1].cycle + gap
-    write_cycle = 10 * SPACING
+    write_cycle = 10 * spacing
     last_sof = [p.cycle for p in pixels if p.sof][-1]
     return Case("small", [
-        "Odd line width W = 9, frames of H = 6, 3, 5 and 4 lines with gaps of 34, 24 and 25",
+        "Odd line width W = 9, frames of H = 6, 3, 5 and 4 lines with gaps of %d, %d and %d"
+        % tuple(gap for _, _, gap in plan[:3]),
         "cycles after each eof, then a gap of 600 cycles and a last frame of 3 lines at W = 8.",
-        "Pixel spacing is 24 cycles, and 25 to 40 cycles on about one pixel in four from row 2.",
+        "Pixel spacing is %d cycles, and %d to %d cycles on about one pixel in four from row 2."
+        % (spacing, spacing + 1, spacing + 16),
         "Registers: LINE_WIDTH = 9 before the stream. LINE_WIDTH = 8 is written during the",
         "stream, started at stream cycle %d and done before stream cycle %d (the last" % (write_cycle, last_sof),
         "frame's sof). small.writes holds it as {cycle[23:0], addr[7:0], data[15:0]}.",
         "Every sof after the write but the last falls while a flush is running, so W = 8",
         "applies only from the last frame."],
         pixels, config=[(LINE_WIDTH, 9)], stream_writes=[(write_cycle, LINE_WIDTH, 8)],
-        expected={"overruns": 0, "marker_errors": 0}, write_deadline=last_sof)
+        expected={"overruns": 0, "marker_errors": 0}, write_deadline=last_sof, engines=engines)
 
 
-def case_overrun():
+def set_gap(pixels, index, gap):
+    # the pixels after it keep their spacing from it
+    shift = pixels[index - 1].cycle + gap - pixels[index].cycle
+    pixels[index:] = [p._replace(cycle=p.cycle + shift) for p in pixels[index:]]
+
+
+# pixels 15 cycles and 1 cycle after the one before, by (row, column)
+OVERRUN_GAPS = {(2, 7): 15, (3, 24): 1, (5, 0): 1}
+
+
+def case_overrun(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x4F56454E)
     width = 32
     frame = scene_frame(random, width, 6, 1, tail=(1, 12), invalid=(0, 1))
-    pixels = frame_stream(frame, 4 * SPACING, every(SPACING))
+    pixels = frame_stream(frame, 4 * spacing, every(spacing))
 
     # markers in error
     def position(row, column):
@@ -937,39 +1073,55 @@ def case_overrun():
     change(2, 20, eol=1)
     change(3, 15, eof=1)
 
-    # one pixel 23 cycles after the previous one, the rest of the stream one cycle earlier
-    early = position(4, 13)
-    pixels[early:] = [p._replace(cycle=p.cycle - 1) for p in pixels[early:]]
+    # one pixel 23 cycles after the previous one, an overrun only at two engines
+    set_gap(pixels, position(4, 13), 23)
+    if engines == 3:
+        for (row, column), gap in OVERRUN_GAPS.items():
+            set_gap(pixels, position(row, column), gap)
 
     # pixels before the first sof
-    dropped = [InputPixel(k * SPACING, 1000 + k, 500, 0, int(k == 1), 0, 0) for k in range(1, 4)]
+    dropped = [InputPixel(k * spacing, 1000 + k, 500, 0, int(k == 1), 0, 0) for k in range(1, 4)]
     pixels = dropped + pixels
-    return Case("overrun", [
-        "W = 32, H = 6. Three pixels come before the first sof and are dropped. Pixel (4, 13)",
-        "comes 23 cycles after the previous pixel (an overrun), and the pixels after it keep",
-        "24-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at",
+    if engines == 2:
+        timing = [
+            "W = 32, H = 6. Three pixels come before the first sof and are dropped. Pixel (4, 13)",
+            "comes 23 cycles after the previous pixel (an overrun), and the pixels after it keep",
+            "24-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at"]
+        overruns = 1
+    else:
+        timing = [
+            "W = 32, H = 6, one pixel every 16 cycles. Three pixels come before the first sof and",
+            "are dropped. Pixel (4, 13) comes 23 cycles after the previous pixel, which is legal at",
+            "three engines (the overrun of this case at two). Three overruns: pixel (2, 7) comes",
+            "15 cycles after (2, 6), pixel (3, 24) 1 cycle after (3, 23), and pixel (5, 0) 1 cycle",
+            "after (4, 31), so that its window is that of the line end (2, 30). The pixels after",
+            "each keep 16-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at"]
+        overruns = len(OVERRUN_GAPS)
+    return Case("overrun", timing + [
         "(1, 31) in row 1, eol at (2, 20), eof at (3, 15) in a wrong column.",
         "Registers: LINE_WIDTH = 32."],
-        pixels, config=[(LINE_WIDTH, width)], expected={"overruns": 1, "marker_errors": 8})
+        pixels, config=[(LINE_WIDTH, width)], expected={"overruns": overruns, "marker_errors": 8},
+        engines=engines)
 
 
-def case_overlap():
+def case_overlap(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x4F564C50)
     pixels = []
-    start = SPACING
-    for gap in (30, 24, None):
+    start = spacing
+    for gap in (spacing + 6, spacing, None):
         frame = scene_frame(random, 640, 6, 6)
-        pixels += frame_stream(frame, start, every(SPACING))
+        pixels += frame_stream(frame, start, every(spacing))
         if gap is not None:
             start = pixels[-1].cycle + gap
     return Case("overlap", [
-        "W = 640, H = 6, three frames, one pixel every 24 cycles.",
-        "The second frame starts 30 cycles after the first frame's eof, so its pixels fall 6",
+        "W = 640, H = 6, three frames, one pixel every %d cycles." % spacing,
+        "The second frame starts %d cycles after the first frame's eof, so its pixels fall 6" % (spacing + 6),
         "cycles after flush events and pixel (2, 0) falls between the last two flush events.",
-        "The third frame starts 24 cycles after the second frame's eof, so its first pixels",
+        "The third frame starts %d cycles after the second frame's eof, so its first pixels" % spacing,
         "fall in the cycles of flush events.",
         "Registers keep their reset values."],
-        pixels, expected={"overruns": 0, "marker_errors": 0})
+        pixels, expected={"overruns": 0, "marker_errors": 0}, engines=engines)
 
 
 # ----------------------------------------------------------------------------
@@ -1063,7 +1215,8 @@ def place_island(random, frame, row, column, registers):
         return
 
 
-def case_sparse():
+def case_sparse(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x53504152)
     width = 64
     config = [(LINE_WIDTH, width), (MIN_SUPPORT, 15), (DET_FLOOR, 1), (DECISION, 0xF1)]
@@ -1071,17 +1224,17 @@ def case_sparse():
     apply_writes(registers, config)
 
     pixels = []
-    start = SPACING
+    start = spacing
     for height in (9, 10, 6):
         frame = scene_frame(random, width, height, 2, invalid=(1, 4))
         for index, row in enumerate(range(2, height - 2, 4)):
             for column in range(3 + 6 * (index % 2), width - 2, 12):
                 place_island(random, frame, row, column, registers)
-        pixels += frame_stream(frame, start, every(SPACING))
-        start = pixels[-1].cycle + 71
+        pixels += frame_stream(frame, start, every(spacing))
+        start = pixels[-1].cycle + 3 * spacing - 1
     return Case("sparse", [
-        "W = 64, three frames of H = 9, 10 and 6, one pixel every 24 cycles. The next frame's",
-        "sof comes 71 cycles after each eof, so its pixels arrive one cycle before a flush",
+        "W = 64, three frames of H = 9, 10 and 6, one pixel every %d cycles. The next frame's" % spacing,
+        "sof comes %d cycles after each eof, so its pixels arrive one cycle before a flush" % (3 * spacing - 1),
         "event, and a pixel's write waits for that event's read when both use the same bank.",
         "The waiting rows use line slots 1 and 2 in the second frame, 3 and 0 in the third.",
         "More than half of the pixels are invalid, so many windows hold few points and some",
@@ -1092,7 +1245,7 @@ def case_sparse():
         "512), and its replaced depth would change if the reciprocal were one lower.",
         "Registers: LINE_WIDTH = 64, MIN_SUPPORT = 15, DET_FLOOR = 1 (determinants from 64),",
         "DECISION = 0xF1 (pass below half a threshold, replace below 7.5 thresholds)."],
-        pixels, config=config, expected={"overruns": 0, "marker_errors": 0})
+        pixels, config=config, expected={"overruns": 0, "marker_errors": 0}, engines=engines)
 
 
 
@@ -1405,7 +1558,10 @@ LIMITS_SETTINGS = [
 ]
 
 
-def case_limits():
+# The island search takes most of the time of the cases, and its frames do
+# not depend on the engine count, so they are made once.
+@functools.lru_cache(maxsize=None)
+def limits_frames():
     random = Random(0x4C494D54)
     clamp, small, support = limits_islands(random)
     frames = [island_row_frame(clamp, 2, 3000),
@@ -1417,25 +1573,32 @@ def case_limits():
     apply_writes(registers, TIE_SETTINGS)
     frames.append(tie_frame(random, registers))
     frames.append(scene_frame(random, LIMITS_WIDTH, 5, 2))
+    return tuple(tuple(tuple(row) for row in frame) for frame in frames)
+
+
+def case_limits(engines=2):
+    spacing = pixel_spacing(engines)
+    frames = limits_frames()
 
     config = [(LINE_WIDTH, LIMITS_WIDTH)] + LIMITS_SETTINGS[0]
     stream_writes = []
     pixels = []
-    start = SPACING
+    start = spacing
     for index, frame in enumerate(frames):
         if index > 0:
             # after the last flush event's fits, before the next frame's first window
-            last_flush = pixels[-1].cycle + (2 * LIMITS_WIDTH + 2) * SPACING
+            last_flush = pixels[-1].cycle + (2 * LIMITS_WIDTH + 2) * spacing
             write_cycle = last_flush + 80
             stream_writes += [(write_cycle, address, data) for address, data in LIMITS_SETTINGS[index]]
 
             # THR_SCALE is taken at the input, the rest only from the first window
             start = write_cycle + 400
             if THR_SCALE not in dict(LIMITS_SETTINGS[index]):
-                start -= (2 * LIMITS_WIDTH + 2) * SPACING
-        pixels += frame_stream(frame, start, every(SPACING))
+                start -= (2 * LIMITS_WIDTH + 2) * spacing
+        pixels += frame_stream(frame, start, every(spacing))
     return Case("limits", [
-        "W = %d, six frames, one pixel every 24 cycles. Frames 1 to 5 hold islands, each a" % LIMITS_WIDTH,
+        "W = %d, six frames, one pixel every %d cycles. Frames 1 to 5 hold islands, each a"
+        % (LIMITS_WIDTH, spacing),
         "center and two to four points with the rest of its 5 x 5 window invalid (depth 0).",
         "In frames 1 to 3, amplitude 3000 and THR_SCALE = 512 give every point a threshold of 1.",
         "Frame 1 (10 x 50): plane slope b or c of 32768 depth units per pixel, less 4, less 1,",
@@ -1470,7 +1633,7 @@ def case_limits():
         "frame before. The first window of frames 2 and 3 completes 400 cycles after the write,",
         "and frames 4 to 6, which change THR_SCALE, start 400 cycles after it."],
         pixels, config=config, stream_writes=stream_writes,
-        expected={"overruns": 0, "marker_errors": 0})
+        expected={"overruns": 0, "marker_errors": 0}, engines=engines)
 
 
 # ----------------------------------------------------------------------------
@@ -1501,8 +1664,9 @@ def extremes_frame(random, height, base, slope, spikes):
 
 
 # 40 cycles from one window to the next put the plain fit's request in the
-# cycle of the other engine's last request, so that it waits two cycles
+# cycle of the previous window's last request, so that it waits for the solver
 MEETING_SPACING = 40
+WAIT_WORDS      = {1: "one cycle", 2: "two cycles"}
 
 
 def extremes_spacing(row, column):
@@ -1518,14 +1682,16 @@ def replaced_at_clamp(result):
     return sum(1 for output in result.outputs if output.code == REPLACED and output.depth in (1, DEPTH_MAX))
 
 
-def case_extremes():
+def case_extremes(engines=2):
+    spacing = pixel_spacing(engines)
     random = Random(0x45585452)
     high = extremes_frame(random, 8, 16250, 12, (1, 600))
     low = extremes_frame(random, 8, 140, -12, (15800, 16383))
-    pixels = frame_stream(high, SPACING, every(SPACING))
+    pixels = frame_stream(high, spacing, every(spacing))
     pixels += frame_stream(low, pixels[-1].cycle + 300, extremes_spacing)
     return Case("extremes", [
-        "W = %d, two frames of 8 lines. The first frame has one pixel every 24 cycles and is a" % EXTREMES_WIDTH,
+        "W = %d, two frames of 8 lines. The first frame has one pixel every %d cycles and is a"
+        % (EXTREMES_WIDTH, spacing),
         "plane near depth 16250 rising by 12 per column into the limit of 16383, the second a",
         "plane near depth 140 falling into the limit of 1, each with noise of 40 and spikes",
         "to the other end of the range on two pixels in 20. Amplitudes are 16 to 300, and",
@@ -1534,11 +1700,12 @@ def case_extremes():
         "pass, replace below 7.5 thresholds), so that every fitted pixel with a small",
         "threshold is replaced and its depth shows the plane to the last unit.",
         "The second frame has one pixel every 40 cycles, so that the plain fit of each window",
-        "is requested in the cycle of the previous window's last request and waits two cycles",
+        "is requested in the cycle of the previous window's last request and waits %s"
+        % WAIT_WORDS[core_interval(engines)],
         "for the solver. Its pixel (4, 20) comes 60 cycles after the one before it and pixel",
         "(4, 21) 10 cycles after it, an overrun whose window finds the engine of its turn free."],
         pixels, config=[(LINE_WIDTH, EXTREMES_WIDTH), (THR_SCALE, 65535), (DECISION, 0xF0)],
-        expected={"overruns": 1, "marker_errors": 0})
+        expected={"overruns": 1, "marker_errors": 0}, engines=engines)
 
 
 # ----------------------------------------------------------------------------
@@ -1582,23 +1749,24 @@ def threshold_frame(amplitudes, offsets):
     return frame
 
 
-def threshold_codes(frame, config):
-    result = run(frame_stream(frame, 0, every(SPACING)), config)
+def threshold_codes(frame, config, engines):
+    spacing = pixel_spacing(engines)
+    result = run(frame_stream(frame, 0, every(spacing)), config, num_engines=engines)
     codes = {(output.row, output.column): output.code for output in result.outputs}
     return [codes[(THRESHOLD_ROWS[0], column)] for column in THRESHOLD_COLUMNS]
 
 
-def pass_limit_offsets(amplitudes, config):
+def pass_limit_offsets(amplitudes, config, engines):
     # largest center offset that still passes, column by column
     count = len(THRESHOLD_COLUMNS)
     top = DEPTH_MAX - threshold_surface(THRESHOLD_HEIGHT, THRESHOLD_WIDTH)
     low = [0] * count
     high = [top] * count
-    codes = threshold_codes(threshold_frame(amplitudes, [high, high]), config)
+    codes = threshold_codes(threshold_frame(amplitudes, [high, high]), config, engines)
     high = [top + 1 if code == PASS else top for code in codes]
     while any(h - l > 1 for l, h in zip(low, high)):
         middle = [(l + h) // 2 for l, h in zip(low, high)]
-        codes = threshold_codes(threshold_frame(amplitudes, [middle, middle]), config)
+        codes = threshold_codes(threshold_frame(amplitudes, [middle, middle]), config, engines)
         for k, code in enumerate(codes):
             if high[k] - low[k] <= 1:
                 continue
@@ -1622,27 +1790,28 @@ def validity_frame(amp_min):
     return frame
 
 
-def case_thresholds():
+def case_thresholds(engines=2):
+    spacing = pixel_spacing(engines)
     config = [(LINE_WIDTH, THRESHOLD_WIDTH), (THR_SCALE, THRESHOLD_FRAMES[0][0]),
               (AMP_MIN, THRESHOLD_FRAMES[0][1])]
     frames = []
     for scale, amp_min, amplitudes in THRESHOLD_FRAMES:
         settings = [(LINE_WIDTH, THRESHOLD_WIDTH), (THR_SCALE, scale), (AMP_MIN, amp_min)]
-        passing, failing = pass_limit_offsets(amplitudes, settings)
+        passing, failing = pass_limit_offsets(amplitudes, settings, engines)
         frames.append((scale, amp_min, threshold_frame(amplitudes, [passing, failing])))
     frames.append((2560, 100, validity_frame(100)))
 
     pixels = []
     writes = []
-    start = SPACING
+    start = spacing
     for index, (scale, amp_min, frame) in enumerate(frames):
         if index > 0:
             write_cycle = pixels[-1].cycle + 30
             writes += [(write_cycle, THR_SCALE, scale), (write_cycle, AMP_MIN, amp_min)]
             start = pixels[-1].cycle + THRESHOLD_GAP
-        pixels += frame_stream(frame, start, every(SPACING))
+        pixels += frame_stream(frame, start, every(spacing))
     return Case("thresholds", [
-        "W = 17, six frames of H = 8 on a plane, one pixel every 24 cycles, with THR_SCALE",
+        "W = 17, six frames of H = 8 on a plane, one pixel every %d cycles, with THR_SCALE" % spacing,
         "and AMP_MIN written %d cycles after each eof and the next sof %d cycles after it."
         % (30, THRESHOLD_GAP),
         "Every pixel of a block of three columns has the same amplitude. The centers of",
@@ -1655,11 +1824,122 @@ def case_thresholds():
         "99, 100 and 101, then depth 0 and depth 1 at amplitude 100.",
         "Registers: LINE_WIDTH = 17, THR_SCALE = %d, AMP_MIN = %d before the stream."
         % THRESHOLD_FRAMES[0][:2]],
-        pixels, config=config, stream_writes=writes, expected={"overruns": 0, "marker_errors": 0})
+        pixels, config=config, stream_writes=writes, expected={"overruns": 0, "marker_errors": 0},
+        engines=engines)
 
 
 CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse,
          case_thresholds, case_limits, case_extremes]
+
+# ----------------------------------------------------------------------------
+# Cases of three engines: solver meetings and the full rate
+# ----------------------------------------------------------------------------
+
+# Slots started 20 cycles apart request at slot cycles 47, 27 and 7 in one cycle
+TRIPLE_GAP = 20
+
+
+# depth noise of two thresholds and a tail on one pixel in 6, so that a
+# stale plane or another window's plane changes many outputs
+MEETING_NOISE = dict(noise=(8, 4), tail=(1, 6))
+
+
+def case_three_requests(engines=3):
+    random = Random(0x54524950)
+    pixels = []
+    start = pixel_spacing(engines)
+    for height in (10, 8):
+        frame = scene_frame(random, 48, height, 2, **MEETING_NOISE)
+        pixels += frame_stream(frame, start, every(TRIPLE_GAP))
+        start = pixels[-1].cycle + TRIPLE_GAP
+    return Case("three_requests", [
+        "W = 48, two frames of H = 10 and 8, one pixel every %d cycles, the next frame's sof" % TRIPLE_GAP,
+        "%d cycles after the first frame's eof. Every window that a pixel completes starts its" % TRIPLE_GAP,
+        "slot 20 cycles after the one before, so the requests after pass 2, pass 1 and pass 0",
+        "of three slots fall in one cycle, and the third request waits two cycles. The engines",
+        "take the windows in turn, so the three engine orders of a meeting occur about equally",
+        "often. The first and the last slot of each frame meet one other slot, and the flush",
+        "events, 16 cycles apart, start slots that meet none.",
+        "Each scene holds two tilted planes with a step edge and flying pixels, depth noise of",
+        "2 thresholds (standard deviation) and a tail of 3 to 8 thresholds on one pixel in 6,",
+        "so that many outputs change when a plane of their window is stale or another's.",
+        "Registers: LINE_WIDTH = 48."],
+        pixels, config=[(LINE_WIDTH, 48)], expected={"overruns": 0, "marker_errors": 0}, engines=engines)
+
+
+# Gaps between windows: 20 and 16 in turn meet passes 1/0 and 2/1 of
+# neighbouring slots, 40 meets passes 2/0 of neighbours, 16 and 24 in turn
+# meet passes 2/0 of slots two apart, and 19, 20, 17 and 16 in turn bring
+# the request after pass 2 of a third slot one cycle after a meeting of two
+PAIR_PATTERNS = ((20, 16), (40,), (16, 24), (19, 20, 17, 16))
+PAIR_WIDTH    = 32
+PAIR_BAND     = 4
+PAIR_HEIGHT   = 32
+
+
+def pair_gaps(row, column):
+    pattern = PAIR_PATTERNS[(row // PAIR_BAND) % len(PAIR_PATTERNS)]
+    return pattern[(row * PAIR_WIDTH + column) % len(pattern)]
+
+
+def case_two_requests(engines=3):
+    random = Random(0x50414952)
+    frame = scene_frame(random, PAIR_WIDTH, PAIR_HEIGHT, 2, **MEETING_NOISE)
+    pixels = frame_stream(frame, pixel_spacing(engines), pair_gaps)
+    return Case("two_requests", [
+        "W = %d, one frame of H = %d, in bands of %d rows whose pixel gaps repeat 20 and 16"
+        % (PAIR_WIDTH, PAIR_HEIGHT, PAIR_BAND),
+        "cycles, 40 cycles, 16 and 24 cycles, and 19, 20, 17 and 16 cycles, twice over.",
+        "Slots 20 cycles apart meet with the requests after passes 1 and 0 and again after",
+        "passes 2 and 1, slots 40 cycles apart with those after passes 2 and 0, and no three",
+        "slots meet. In the first, second and fourth band the meeting slots are neighbours, on",
+        "engines k and k + 1, and in the third they have a slot between them, on engines k and",
+        "k + 2. Every k occurs, so each pair of passes meets with the older slot on the lower",
+        "and on the higher engine index, whichever engine takes the first window. In the",
+        "fourth band a slot 19 cycles before a pair 20 cycles apart requests after pass 2 one",
+        "cycle after their meeting after passes 1 and 0, so the request after pass 0, which",
+        "has waited, is taken ahead of it.",
+        "The scene holds two tilted planes, with noise and a tail as in the three_requests case.",
+        "Registers: LINE_WIDTH = %d." % PAIR_WIDTH],
+        pixels, config=[(LINE_WIDTH, PAIR_WIDTH)], expected={"overruns": 0, "marker_errors": 0},
+        engines=engines)
+
+
+# Line widths and frame heights, two frames of each width back to back
+FULL_RATE_FRAMES = ((8, (3, 4)), (9, (5, 3)), (1024, (3, 3)))
+
+
+def case_full_rate(engines=3):
+    spacing = pixel_spacing(engines)
+    random = Random(0x46554C4C)
+    pixels = []
+    writes = []
+    start = spacing
+    for index, (width, heights) in enumerate(FULL_RATE_FRAMES):
+        if index > 0:
+            # after the flush, before the next sof
+            flush_end = pixels[-1].cycle + (2 * FULL_RATE_FRAMES[index - 1][0] + 2) * spacing
+            writes.append((flush_end + 80, LINE_WIDTH, width))
+            start = flush_end + 480
+        for height in heights:
+            frame = scene_frame(random, width, height, 1 if width < 16 else 10, tail=(1, 12))
+            pixels += frame_stream(frame, start, every(spacing))
+            start = pixels[-1].cycle + spacing
+    return Case("full_rate", [
+        "Two frames of each line width W = 8 (H = 3 and 4), 9 (H = 5 and 3) and 1024 (H = 3",
+        "and 3), one pixel every %d cycles exactly through every line end and frame end. The" % spacing,
+        "second frame of each width starts %d cycles after the first frame's eof, so its rows" % spacing,
+        "0 and 1 and pixels (2, 0) and (2, 1) fall in the cycles of the flush events, and its",
+        "pixel (2, 2) comes %d cycles after the last of them. After the second frame's flush," % spacing,
+        "LINE_WIDTH is written 80 cycles after the last flush event and the next width's first",
+        "sof comes 400 cycles after the write.",
+        "Registers: LINE_WIDTH = 8 before the stream, and 9 and 1024 written during it, as in",
+        "full_rate.writes."],
+        pixels, config=[(LINE_WIDTH, 8)], stream_writes=writes,
+        expected={"overruns": 0, "marker_errors": 0}, engines=engines)
+
+
+THREE_ENGINE_CASES = [case_three_requests, case_two_requests, case_full_rate]
 
 # ----------------------------------------------------------------------------
 # Case generation and check
@@ -1671,13 +1951,60 @@ def frames_summary(result):
     return "Frames (W x H): %s." % sizes
 
 
+PASS_PAIRS = ((2, 1), (2, 0), (1, 0))
+ROTATIONS  = ((0, 1, 2), (1, 2, 0), (2, 0, 1))
+
+
+def solver_lines(figures):
+    def pair_counts(side):
+        return ", ".join(str(figures.pairs.get((older, younger, side), 0)) for older, younger in PASS_PAIRS)
+
+    orders = sorted(set(ROTATIONS) | set(figures.triples))
+    triples = ", ".join("%s %d" % ("-".join(map(str, order)), figures.triples.get(order, 0)) for order in orders)
+    wait = figures.largest_wait
+    return [
+        "Solver requests %d, cycles with two requests %d and with three %d, largest wait %d cycle%s."
+        % (figures.requests, figures.meetings.get(2, 0), figures.meetings.get(3, 0), wait,
+           "" if wait == 1 else "s"),
+        "Requests that had waited and were taken ahead of a later pass: %d." % figures.overtakes,
+        "Two requests as passes 2/1, 2/0 and 1/0, older slot on the lower engine: %s, on the higher: %s."
+        % (pair_counts("lower"), pair_counts("higher")),
+        "Three requests, by engine of passes 2, 1 and 0: %s." % triples]
+
+
+def flush_offsets(result):
+    # first and last flush output of each frame, in cycles after its eof
+    offsets = {}
+    for output in result.outputs:
+        if output.flush:
+            eof = result.frames[output.frame].eof_cycle
+            offsets.setdefault(output.frame, []).append(output.port_cycle - eof)
+    return {frame: (min(values), max(values)) for frame, values in offsets.items()}
+
+
+def flush_lines(result):
+    offsets = flush_offsets(result)
+    firsts = sorted({first for first, _ in offsets.values()})
+    lasts = {}
+    for frame, (_, last) in offsets.items():
+        lasts.setdefault(last, set()).add(result.frames[frame].width)
+    # no line break inside one figure
+    ends = [("eof + %d (W = %s)" % (last, ",".join(map(str, sorted(widths))))).replace(" ", "\xa0")
+            for last, widths in sorted(lasts.items())]
+    if len(ends) > 1:
+        ends = [", ".join(ends[:-1]) + " and " + ends[-1]]
+    firsts = " or ".join("eof\xa0+\xa0%d" % first for first in firsts)
+    text = "Flush outputs after each eof: first at %s, last at %s." % (firsts, ends[0])
+    return [line.replace("\xa0", " ") for line in textwrap.wrap(text, 88)]
+
+
 def case_files(case):
-    result = run(case.pixels, case.config, case.stream_writes)
+    result = run(case.pixels, case.config, case.stream_writes, case.engines)
 
     # the outcome must not depend on when the bench's write lands
     if case.write_deadline is not None:
         late = [(case.write_deadline - 1, address, data) for _, address, data in case.stream_writes]
-        if run(case.pixels, case.config, late).outputs != result.outputs:
+        if run(case.pixels, case.config, late, case.engines).outputs != result.outputs:
             raise ModelError("case %s depends on the time of its register write" % case.name)
 
     pixel_count = sum(frame.width * frame.height for frame in result.frames)
@@ -1703,6 +2030,10 @@ def case_files(case):
         "Expected counters: OVERRUN_COUNT %d, MARKER_ERRORS %d, as in %s.counts."
         % (result.overruns, result.marker_errors, case.name)]
 
+    # the cases of two engines keep the text that they were released with
+    if case.engines != 2:
+        text += solver_lines(result.solver) + flush_lines(result)
+
     return {
         case.name + ".txt":    text,
         case.name + ".cfg":    config_lines(case.config),
@@ -1713,10 +2044,14 @@ def case_files(case):
     }
 
 
-def write_cases(directory):
+def cases_for(engines):
+    return CASES + (THREE_ENGINE_CASES if engines == 3 else [])
+
+
+def write_cases(directory, engines=2):
     os.makedirs(directory, exist_ok=True)
-    for make_case in CASES:
-        files = case_files(make_case())
+    for make_case in cases_for(engines):
+        files = case_files(make_case(engines))
         for name, lines in files.items():
             with open(os.path.join(directory, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
@@ -1724,10 +2059,10 @@ def write_cases(directory):
     return 0
 
 
-def check_cases(directory):
+def check_cases(directory, engines=2):
     failures = 0
-    for make_case in CASES:
-        case = make_case()
+    for make_case in cases_for(engines):
+        case = make_case(engines)
         files = case_files(case)
         problems = []
 
@@ -1745,7 +2080,7 @@ def check_cases(directory):
         base = os.path.join(directory, case.name)
         try:
             result = run(parse_stim(base + ".stim"), parse_config(base + ".cfg"),
-                         parse_writes(base + ".writes"))
+                         parse_writes(base + ".writes"), engines)
             with open(base + ".expect") as handle:
                 if expect_lines(result.outputs) != handle.read().split():
                     problems.append("expect does not follow from stim " + base)
@@ -1773,10 +2108,12 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--write-cases", metavar="DIR", help="write the fixed cases")
     group.add_argument("--check", metavar="DIR", help="recompute the fixed cases and compare")
+    parser.add_argument("--engines", type=int, choices=ENGINE_COUNTS, default=2,
+                        help="fit engines, which set the pixel spacing 48 / N")
     arguments = parser.parse_args()
     if arguments.write_cases:
-        return write_cases(arguments.write_cases)
-    return check_cases(arguments.check)
+        return write_cases(arguments.write_cases, arguments.engines)
+    return check_cases(arguments.check, arguments.engines)
 
 
 if __name__ == "__main__":

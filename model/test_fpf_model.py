@@ -2,8 +2,11 @@
 # test_fpf_model.py  Hand-computed checks of the reference model
 # ----------------------------------------------------------------------------
 
+import functools
 import os
 import sys
+
+import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -36,6 +39,12 @@ def stream(frame, start=0):
 
 def codes_by_position(result):
     return {(output.frame, output.row, output.column): output.code for output in result.outputs}
+
+
+# each case is made once for all tests
+@functools.lru_cache(maxsize=None)
+def made(make, engines):
+    return make(engines)
 
 # ----------------------------------------------------------------------------
 # Threshold
@@ -170,12 +179,103 @@ def test_overlapping_frames_see_their_own_rows():
     assert result.outputs[-1].port_cycle == second[-1].cycle + (2 * width + 2) * 24 + 67
 
 # ----------------------------------------------------------------------------
+# Solver schedule
+# ----------------------------------------------------------------------------
+
+
+def served(requests, engines):
+    figures, taken = model.serve_requests(requests, engines)
+    order = [(cycle - request.cycle - model.TRANSPORT, request.engine, request.fit) for cycle, request in taken]
+    return figures, order
+
+
+def test_three_requests_served_by_pass():
+    meeting = [model.Request(100, 2, 0), model.Request(100, 0, 1), model.Request(100, 1, 2)]
+    figures, order = served(meeting, 3)
+
+    # (wait, engine, pass), in the order the core takes them
+    assert order == [(0, 1, 2), (1, 0, 1), (2, 2, 0)]
+    assert figures.meetings == {2: 0, 3: 1}
+    assert figures.triples == {(1, 0, 2): 1}
+    assert figures.waits == [1, 1, 1]
+
+
+def test_two_requests_wait_for_the_shared_core():
+    pair = [model.Request(50, 0, 0), model.Request(50, 1, 2)]
+    figures, order = served(pair, 2)
+    assert order == [(0, 1, 2), (2, 0, 0)]
+    assert figures.pairs == {(2, 0, "higher"): 1}
+    assert served(pair, 3)[1] == [(0, 1, 2), (1, 0, 0)]
+
+    # one cycle apart, the shared core still makes the second wait
+    assert served([model.Request(50, 0, 2), model.Request(51, 1, 0)], 2)[1] == [(0, 0, 2), (1, 1, 0)]
+
+
+def test_request_that_waited_goes_first():
+    requests = [model.Request(10, 0, 0), model.Request(10, 1, 1), model.Request(11, 2, 2)]
+    figures, order = served(requests, 3)
+    assert order == [(0, 1, 1), (1, 0, 0), (1, 2, 2)]
+    assert figures.overtakes == 1
+
+    # equal rank goes to the lower engine
+    assert served([model.Request(10, 2, 1), model.Request(10, 0, 1)], 3)[1] == [(0, 0, 1), (1, 2, 1)]
+
+
+def test_wait_over_two_cycles_is_an_error():
+    meeting = [model.Request(100, engine, engine) for engine in range(3)]
+    with pytest.raises(model.ModelError, match="waits 4 cycles"):
+        model.serve_requests(meeting, 2)
+
+
+def test_late_result_is_an_error(monkeypatch):
+    meeting = [model.Request(100, engine, engine) for engine in range(3)]
+    model.serve_requests(meeting, 3)
+    monkeypatch.setattr(model, "CORE_CYCLES", model.CORE_CYCLES + 1)
+    with pytest.raises(model.ModelError, match="after the round trip of 10 cycles"):
+        model.serve_requests(meeting, 3)
+
+
+def test_windows_twenty_cycles_apart_meet_in_threes():
+    width, height = 8, 5
+    pixels = model.frame_stream(flat_frame(width, height), 0, model.every(20))
+    result = model.run(pixels, [(model.LINE_WIDTH, width)], num_engines=3)
+    engines = [output.engine for output in result.outputs]
+    assert engines == [k % 3 for k in range(width * height)]
+
+    # 22 windows of pixels, then 18 of flush events 16 cycles apart
+    solver = result.solver
+    assert solver.requests == 3 * width * height
+    assert solver.meetings == {2: 2, 3: 20}
+    assert solver.pairs == {(1, 0, "lower"): 1, (2, 1, "higher"): 1}
+    assert sorted(solver.triples.values()) == [6, 7, 7]
+    assert solver.waits == [3 * width * height - 42, 22, 20]
+
+
+def test_pixels_at_the_spacing_never_meet():
+    for engines in (2, 3):
+        pixels = model.frame_stream(flat_frame(8, 6), 0, model.every(model.pixel_spacing(engines)))
+        solver = model.run(pixels, [(model.LINE_WIDTH, 8)], num_engines=engines).solver
+        assert solver.meetings == {2: 0, 3: 0} and solver.largest_wait == 0
+
+
+def test_flush_outputs_follow_the_spacing():
+    width = 8
+    for engines, first in ((2, 91), (3, 83)):
+        spacing = model.pixel_spacing(engines)
+        pixels = model.frame_stream(flat_frame(width, 3), 0, model.every(spacing))
+        result = model.run(pixels, [(model.LINE_WIDTH, width)], num_engines=engines)
+        flush = [output.port_cycle - pixels[-1].cycle for output in result.outputs if output.flush]
+        assert flush == [67 + spacing * k for k in range(1, 2 * width + 3)]
+        assert flush[0] == first
+        assert model.flush_offsets(result) == {0: (first, 67 + spacing * (2 * width + 2))}
+
+# ----------------------------------------------------------------------------
 # Limits and extremes cases
 # ----------------------------------------------------------------------------
 
 
 def fitted_windows(case):
-    result = model.run(case.pixels, case.config, case.stream_writes)
+    result = model.run(case.pixels, case.config, case.stream_writes, case.engines)
     windows = model.form_windows(result.events, model.line_buffer_reads(result.events))
     outputs = {(o.frame, o.row, o.column): o for o in result.outputs}
     records = []
@@ -292,3 +392,176 @@ def test_extremes_case_reaches_both_ends():
     assert len(overrun) == 1 and overrun[0].points[model.CENTER].valid
     codes = codes_by_position(result)
     assert codes[(overrun[0].frame.index, overrun[0].row, overrun[0].column)] == model.NO_FIT
+
+
+def test_extremes_case_meets_after_passes_2_and_0():
+    for engines, wait in ((2, 2), (3, 1)):
+        case = made(model.case_extremes, engines)
+        solver = model.run(case.pixels, case.config, case.stream_writes, engines).solver
+        pairs = solver.meetings[2]
+        assert pairs >= 200 and solver.meetings[3] == 0
+        assert set(solver.pairs) == {(2, 0, "lower"), (2, 0, "higher")}
+        assert solver.largest_wait == wait and solver.waits[wait] == pairs
+
+# ----------------------------------------------------------------------------
+# Cases of three engines
+# ----------------------------------------------------------------------------
+
+
+def completed_center(row, column, width):
+    return (row - 2, column - 2) if column >= 2 else (row - 3, width - 2 + column)
+
+
+# For each pass, the requests that met another, and how many of their windows
+# change output with the plane of another request of the meeting, or with the
+# plane that the engine held before, as for a result that came late
+def meeting_effects(case):
+    result, records = fitted_windows(case)
+    slots = {}
+    for window, registers, sums, planes, output in records:
+        slots[(output.engine, window.event.cycle + model.SLOT_START)] = (window, registers, planes)
+    previous = {}
+    last_on_engine = {}
+    for engine, start in sorted(slots, key=lambda key: key[1]):
+        previous[(engine, start)] = last_on_engine.get(engine)
+        last_on_engine[engine] = (engine, start)
+
+    meetings = {}
+    for engine, start in slots:
+        for request in model.slot_requests(start, engine):
+            meetings.setdefault(request.cycle, []).append(request)
+
+    def slot_of(request):
+        return request.engine, request.cycle - model.REQUEST_CYCLES[request.fit]
+
+    def outcome(window, registers, substitute=None):
+        planes = model.fit_window(window.points, registers, substitute=substitute)
+        return model.outcome(window.points, planes, registers)
+
+    effects = {fit: [0, 0, 0] for fit in range(3)}
+    for group in meetings.values():
+        if len(group) < 2 or any(slot_of(request) not in slots for request in group):
+            continue
+        for index, request in enumerate(group):
+            window, registers, planes = slots[slot_of(request)]
+            other = group[(index + 1) % len(group)]
+            other_plane = slots[slot_of(other)][2][other.fit]
+            if request.fit > 0:
+                held = planes[request.fit - 1]
+            elif previous[slot_of(request)] is not None:
+                held = slots[previous[slot_of(request)]][2][2]
+            else:
+                held = model.Plane(0, 0, 0, False)
+            own = outcome(window, registers)
+            counts = effects[request.fit]
+            counts[0] += 1
+            counts[1] += outcome(window, registers, {request.fit: other_plane}) != own
+            counts[2] += outcome(window, registers, {request.fit: held}) != own
+    return effects
+
+
+def assert_planes_matter(case):
+    effects = meeting_effects(case)
+    print("requests met, changed by another plane, changed by a held plane, by pass:", effects)
+    for met, wrong, late in effects.values():
+        assert met >= 150 and 5 * wrong >= met and 5 * late >= met
+
+
+def test_three_requests_case_meets_in_threes():
+    case = made(model.case_three_requests, 3)
+    solver = model.run(case.pixels, case.config, case.stream_writes, 3).solver
+    print("meetings", solver.meetings, "triples", solver.triples, "waits", solver.waits)
+    assert solver.meetings[3] >= 600
+    assert all(solver.triples.get(order, 0) >= 200 for order in model.ROTATIONS)
+    assert solver.largest_wait == 2 and solver.waits[2] == solver.meetings[3]
+    assert solver.overtakes == 0
+    assert_planes_matter(case)
+
+
+def test_two_requests_case_meets_in_every_order():
+    case = made(model.case_two_requests, 3)
+    result = model.run(case.pixels, case.config, case.stream_writes, 3)
+    print("pairs", result.solver.pairs)
+    assert result.solver.meetings[3] == 0 and result.solver.largest_wait == 1
+    assert result.solver.overtakes >= 50 and result.no_engine == 0
+
+    # whichever engine takes the first window, as for a second case of a run
+    for rotation in range(3):
+        requests = []
+        for output in result.outputs:
+            if output.engine is not None:
+                engine = (output.engine + rotation) % 3
+                requests += model.slot_requests(output.event_cycle + model.SLOT_START, engine)
+        pairs = model.serve_requests(requests, 3)[0].pairs
+        for older, younger in model.PASS_PAIRS:
+            for side in ("lower", "higher"):
+                assert pairs.get((older, younger, side), 0) >= 30
+    assert_planes_matter(case)
+
+
+def test_full_rate_case_keeps_the_spacing():
+    case = made(model.case_full_rate, 3)
+    result = model.run(case.pixels, case.config, case.stream_writes, 3)
+    frames = result.frames
+    assert [(frame.width, frame.height) for frame in frames] == [
+        (width, height) for width, heights in model.FULL_RATE_FRAMES for height in heights]
+    assert result.overruns == 0 and result.solver.meetings == {2: 0, 3: 0}
+
+    # 16 cycles between all pixels of the two frames of one width
+    starts = [index for index, pixel in enumerate(case.pixels) if pixel.sof] + [len(case.pixels)]
+    for first, end in zip(starts[0::2], starts[2::2]):
+        cycles = [pixel.cycle for pixel in case.pixels[first:end]]
+        assert all(b - a == 16 for a, b in zip(cycles, cycles[1:]))
+
+    # the second frame's first rows share their cycles with the first frame's flush
+    flush_cycles = {event.cycle for event in result.events if event.flush}
+    shared = [event for event in result.events if not event.flush and event.cycle in flush_cycles]
+    assert len(shared) == sum(2 * width + 2 for width, _ in model.FULL_RATE_FRAMES)
+    assert all(event.row < 2 or event.column < 2 for event in shared)
+
+    for index, (first, last) in model.flush_offsets(result).items():
+        assert (first, last) == (83, 67 + 16 * (2 * frames[index].width + 2))
+
+
+def test_overrun_case_at_three_engines():
+    width = 32
+    for engines, overruns in ((2, {(4, 13)}), (3, set(model.OVERRUN_GAPS))):
+        case = made(model.case_overrun, engines)
+        result = model.run(case.pixels, case.config, case.stream_writes, engines)
+        assert result.overruns == len(overruns)
+        outputs = {(o.row, o.column): o for o in result.outputs}
+        events = {(e.row, e.column): e for e in result.events if not e.flush}
+        gaps = {(4, 13): 23}
+        if engines == 3:
+            gaps.update(model.OVERRUN_GAPS)
+        cycles = [pixel.cycle for pixel in case.pixels]
+        for (row, column), gap in gaps.items():
+            index = cycles.index(events[(row, column)].cycle)
+            assert case.pixels[index].cycle - case.pixels[index - 1].cycle == gap
+            output = outputs[completed_center(row, column, width)]
+            overrun = (row, column) in overruns
+            assert events[(row, column)].overrun == overrun
+            assert (output.engine is None) == overrun
+            if overrun:
+                assert output.code == model.NO_FIT
+
+
+def test_cases_keep_their_function_at_three_engines():
+    def function(case):
+        result = model.run(case.pixels, case.config, case.stream_writes, case.engines)
+        return [(o.frame, o.row, o.column, o.code, o.depth, o.sof, o.sol, o.eol, o.eof) for o in result.outputs]
+
+    for make in model.CASES:
+        if make is model.case_overrun:
+            continue
+        assert function(made(make, 2)) == function(made(make, 3)), make.__name__
+
+
+def test_case_text_gives_the_figures_at_three_engines():
+    two = model.case_files(made(model.case_extremes, 2))["extremes.txt"]
+    three = model.case_files(made(model.case_extremes, 3))["extremes.txt"]
+    assert not any(line.startswith(("Solver", "Flush")) for line in two)
+    assert "Solver requests 1917, cycles with two requests 234 and with three 0, largest wait 1 cycle." in three
+    assert "Flush outputs after each eof: first at eof + 83, last at eof + 1379 (W = 40)." in three
+    assert model.cases_for(2) == model.CASES
+    assert [make(3).engines for make in model.THREE_ENGINE_CASES] == [3, 3, 3]
