@@ -7,6 +7,8 @@ SYNTH          := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 SYNTH_SUMMARY  := '^Note: \[FLOW-040\]'
+# A read that can pass the end of an array, whose value the netlist leaves free.
+SYNTH_RANGE    := '\[SV-276\]'
 
 # Reference netlist of the RTL for the equivalence check: output, then sources.
 SYNTH_REF       = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads 4 -o
