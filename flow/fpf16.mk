@@ -47,6 +47,8 @@ early-fpf16: fpf16-src
 
 # ---------------------------------------------------------------- trial synthesis
 # The release's synthesis script and settings, with the top of the speed grade.
+# The three-engine turn can hold a value that names no engine, which no port
+# can reach, so synthesis fails on any read that can pass an array's end.
 F16_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F16_DESIGN)"))["files"]))' 2>/dev/null)
 
 $(F16)/stamps/1_synth.sum: $(F16_DESIGN) FORCE
@@ -57,5 +59,6 @@ $(F16)/1_synth.v: $(F16)/stamps/1_synth.sum
 	@mkdir -p $(F16)/logs
 	FPF_TOP=fpf16 FPF_THREADS=8 $(SYNTH) $(SYNTH_SCRIPT) $(F16) constraints/fpf_func.sdc $(F16_RTL) > $(F16)/logs/1_synth.log 2>&1
 	@grep -E $(SYNTH_SUMMARY) $(F16)/logs/1_synth.log
+	@! grep -E $(SYNTH_RANGE) $(F16)/logs/1_synth.log || { echo "FAIL: a read can pass the end of an array"; rm -f $@; exit 1; }
 
 fpf16-synth: $(F16)/1_synth.v
