@@ -387,10 +387,11 @@ six cycles. With two engines the core takes one request every two cycles and
 shares each multiplier between the two cycles. With three engines it takes
 one every cycle. Requests that meet wait in order of age (a request that
 already waited first, then the later pass, then the lower engine), and a
-return delay absorbs the wait, so every
-result arrives exactly 10 cycles after its request. Two engines' requests
-are at least one cycle apart or in the same cycle, and each engine requests
-every 10 cycles at most, so no request waits more than two cycles.
+return delay absorbs the wait, so every result arrives exactly 10 cycles
+after its request. Two engines' requests
+are at least one cycle apart or in the same cycle, and an engine's requests
+are at least 8 cycles apart (slot cycle 47, then cycle 7 of its next slot),
+so no request waits more than two cycles.
 
 8 Output unit
 =============
@@ -785,25 +786,70 @@ the final lengths, and the hand-off lists them.
 The trial synthesis of the derivative's own source with the release's
 synthesis script gives the figures below (run R14 of *Chifeng-FPF run
 table*). The earlier three-engine source of run R01, without the decision
-counters, gave 77,600 cells.
+counters, gave 77,600 cells. Synthesized alone with the same library and
+clock, the units take the cell counts below, which add up to 74,867 because
+the whole block is synthesized flat and repaired as one.
 
 =============================  ================
 Figure                         fpf16
 =============================  ================
-Cells, SRAMs included          80,033
+Cells, SRAMs included          79,661
 Flip-flops                     8,765
-Area with the 16 SRAMs         1,832,658 um²
-Standard-cell area             1,107,709 um²
-Worst slack, synthesis         +0.22 ns
+Area with the 16 SRAMs         1,826,778 um²
+Standard-cell area             1,101,829 um²
+Worst slack, synthesis         +0.15 ns
 estimate
 =============================  ================
 
+======================  ======  ==========
+Unit                    Cells   Flip-flops
+======================  ======  ==========
+Solver                  38,192  2,133
+Fit engine, each        8,988   1,330
+Window former           3,564   1,213
+Input unit              1,822   267
+Output unit             1,238   337
+Line buffer (no SRAM)   784     377
+Register file           1,257   227
+BIST                    698     123
+Test controller         187     43
+Register port           161     51
+======================  ======  ==========
+
 The outline is fixed at the derivative's RTL freeze, in its layout, from
 the netlist of that freeze. With the figures above and spare cells of 2% of
-the standard-cell area (22,154 um²), 52% utilization needs a core of
-(1,107,709 + 22,154 + 724,949) um² / 0.52 = 3,566,946 um². At an aspect of
-about 2:1 that is 353 rows of 3.78 um (1334.34 um) by 5,569 sites of
-0.48 um (2673.12 um), an aspect of 2.003. The strips, the data flow and the
+the standard-cell area (22,037 um²), 52% utilization needs a core of
+(1,101,829 + 22,037 + 724,949) um² / 0.52 = 3,555,413 um². At an aspect of
+about 2:1 that is 353 rows of 3.78 um (1334.34 um) by 5,551 sites of
+0.48 um (2664.48 um), an aspect of 1.997. Version 1.0 grew 2.8% in cell
+area between its trial synthesis and its freeze, so the freeze will move
+these sizes. The strips, the data flow and the
 tap fractions of section 11 carry over. The three engines are stacked north
 to south in the band between the window former and the solver, so that the
 window and moment buses run east to west in the band.
+
+14.6 Three-engine faults
+------------------------
+
+The three-engine source was run against the reference model at 16, 20 and
+40 cycles per pixel, with three requests meeting, overruns, overlapping
+frames and widths 8, 9 and 1,024 (run R14). One fault was found and fixed
+in the patch of ``fpf16``. It is listed below with what covers it.
+
+=====  ==========================  ============================  ============================
+No.    Fault                       Fix                           Covered by
+=====  ==========================  ============================  ============================
+F16-1  The engine turn has two     The window former reads only  synthesis of ``fpf16`` fails
+       bits with three engines,    the slot counters that        on any read that can pass an
+       and its fourth value read   exist, so a turn of 3 frees   array's end; it failed on
+       past the three slot         no engine. Only a scan shift  the unfixed source
+       counters, leaving the       can load 3, and leaving scan
+       dispatch undefined in the   mode resets the core, so no
+       netlist.                    port can show the fault.
+=====  ==========================  ============================  ============================
+
+The fault cannot arise with two engines, whose one-bit turn names an engine
+in both values, so the sources of 1.0 and 1.1 keep their form. The solver
+of ``fpf16`` also asserts that the core takes every request within two
+cycles and that each plane is in its return register when ``rsp_valid`` is
+high, so that a wait that the ports cannot show fails the bench's runs.
