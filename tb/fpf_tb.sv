@@ -40,7 +40,7 @@ module fpf_tb;
   logic        reg_ack;
   logic [15:0] reg_rdata;
 
-  fpf dut (
+  `FPF_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
@@ -124,6 +124,11 @@ module fpf_tb;
   longint      latency_min        = 0;
   longint      latency_max        = 0;
   longint      pixels_driven      = 0;
+  longint      flush_outputs      = 0;
+  longint      first_flush_min    = -1;
+  longint      first_flush_max    = -1;
+  longint      case_flush_min     = -1;
+  longint      case_flush_max     = -1;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -270,6 +275,10 @@ module fpf_tb;
   endfunction
 
   function automatic string describe(expect_t item);
+    if (item.window.flush_event > 0)
+      return $sformatf("pixel (%0d, %0d) of frame %0d completed by flush event %0d at cycle %0d (eof + %0d)",
+                       item.window.row, item.window.column, item.window.frame, item.window.flush_event,
+                       item.window.cycle, item.window.cycle - item.window.frame_end);
     return $sformatf("pixel (%0d, %0d) of frame %0d completed at cycle %0d", item.window.row,
                      item.window.column, item.window.frame, item.window.cycle);
   endfunction
@@ -359,6 +368,20 @@ module fpf_tb;
       if (pix_out_code >= 2'd2)
         assert (pix_out_depth == 14'd0)
           else fail($sformatf("%s: code %0d with depth %0d", describe(item), pix_out_code, pix_out_depth));
+    end
+
+    // flush event k of a frame ended at eof completes its window at eof + k S
+    if (item.window.flush_event > 0)
+      flush_outputs++;
+    if (item.window.flush_event == 1) begin
+      if (first_flush_min < 0 || cycle - item.window.frame_end < first_flush_min)
+        first_flush_min = cycle - item.window.frame_end;
+      if (cycle - item.window.frame_end > first_flush_max)
+        first_flush_max = cycle - item.window.frame_end;
+      if (case_flush_min < 0 || cycle - item.window.frame_end < case_flush_min)
+        case_flush_min = cycle - item.window.frame_end;
+      if (cycle - item.window.frame_end > case_flush_max)
+        case_flush_max = cycle - item.window.frame_end;
     end
 
     latency = cycle - item.window.cycle;
@@ -471,6 +494,7 @@ module fpf_tb;
   longint transfers_since_reset = 0;
   longint acks_seen             = 0;
   longint core_release_ps       = 0;
+  longint reset_event_ps        = 0;
   int     reset_epoch           = 0;
 
   function automatic bit at_reg_negedge();
@@ -642,6 +666,8 @@ module fpf_tb;
     if (verbose)
       $display("%0.3f ns cycle %0d: rst_n low", $realtime, cycle);
     rst_n = 1'b0;
+    reset_event_ps = now_ps();
+    decisions_reset();
     model.reset_registers();
     model.reset_state();
     model.hold = 1'b1;
@@ -659,6 +685,7 @@ module fpf_tb;
       $display("%0.3f ns cycle %0d: rst_n high", $realtime, cycle);
     rst_n = 1'b1;
     core_release_ps = now_ps();
+    reset_event_ps = now_ps();
     model.hold = 1'b0;
     transfers_since_reset = 0;
   endfunction
@@ -669,6 +696,7 @@ module fpf_tb;
     if (verbose)
       $display("%0.3f ns cycle %0d: reg_rst_n low%s", $realtime, cycle, abort && master_waiting ? ", request withdrawn" : "");
     reg_rst_n = 1'b0;
+    reset_event_ps = now_ps();
     if (abort && master_waiting) begin
       reg_req = 1'b0;
       master_abort = 1'b1;
@@ -681,6 +709,7 @@ module fpf_tb;
     if (verbose)
       $display("%0.3f ns cycle %0d: reg_rst_n high", $realtime, cycle);
     reg_rst_n = 1'b1;
+    reset_event_ps = now_ps();
     master_in_reset = 1'b0;
     transfers_since_reset = 0;
   endfunction
@@ -700,6 +729,176 @@ module fpf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Decision counters
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0] DECISION_ADDRS [3] = '{ADDR_REPLACED_COUNT, ADDR_OUTLIER_COUNT, ADDR_NO_FIT_COUNT};
+  localparam string      DECISION_NAMES [3] = '{"REPLACED_COUNT", "OUTLIER_COUNT", "NO_FIT_COUNT"};
+
+  // cycles of the output pixels sent with codes 1 to 3
+  longint sent_cycles [3][$];
+
+  // Each counter holds the pixels sent after its last clear or core reset,
+  // which lies somewhere in cycles origin_first to origin_last.
+  bit     origin_known [3]  = '{1'b1, 1'b1, 1'b1};
+  longint origin_first [3]  = '{0, 0, 0};
+  longint origin_last  [3]  = '{0, 0, 0};
+  longint core_reset_cycle  = 0;
+  int     decision_reads    = 0;
+
+  // Constant indexes only, because the simulator pushes to the wrong queue
+  // when the index is a variable.
+  always @(negedge clk) begin
+    if (rst_n && !scan_mode_on && pix_out_valid) begin
+      case (pix_out_code)
+        2'd1:    sent_cycles[0].push_back(cycle);
+        2'd2:    sent_cycles[1].push_back(cycle);
+        2'd3:    sent_cycles[2].push_back(cycle);
+        default: ;
+      endcase
+    end
+  end
+
+  function automatic int sent_before(int index, longint limit);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = sent_cycles[index].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (sent_cycles[index][middle] < limit)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // Pixels of one code sent in cycles first to last, as the counter holds them
+  function automatic int sent_between(int index, longint first, longint last);
+    int count;
+    count = sent_before(index, last + 1) - sent_before(index, first);
+    return count > 16'hFFFF ? 16'hFFFF : count;
+  endfunction
+
+  function automatic void decisions_reset();
+    core_reset_cycle = cycle;
+    foreach (origin_known[i]) begin
+      origin_known[i] = 1'b1;
+      origin_first[i] = cycle;
+      origin_last[i]  = cycle;
+    end
+  endfunction
+
+  function automatic void decisions_unknown();
+    foreach (origin_known[i])
+      origin_known[i] = 1'b0;
+  endfunction
+
+  function automatic longint next_reg_posedge(longint time_ps);
+    if (time_ps <= reg_first_ps)
+      return reg_first_ps;
+    return reg_first_ps + ((time_ps - reg_first_ps + reg_period_ps - 1) / reg_period_ps) * reg_period_ps;
+  endfunction
+
+  // The port takes the request at the first reg_clk rising edge after it
+  // rises, and e1 is the next clk edge, which ends the cycle returned. Edge
+  // e1 may be one earlier where the two edges fall together. Only an access
+  // well clear of every reset is timed this way, because a port that is
+  // still in reset or busy takes the request later.
+  function automatic longint first_clk_edge(access_t result, output bit early);
+    longint edge_ps;
+    longint phase_ps;
+    early = 1'b0;
+    if (!result.acked || result.req_ps < reset_event_ps + 8 * reg_period_ps)
+      return -1;
+    edge_ps = next_reg_posedge(result.req_ps + 1);
+    phase_ps = (edge_ps - clk_first_ps) % clk_period_ps;
+    early = phase_ps < 100;
+    return (edge_ps - clk_first_ps) / clk_period_ps + 1;
+  endfunction
+
+  // A clear acts at e4, so pixels counted up to e4 are cleared, the one at
+  // e5 may fall either side, and those from e6 on are counted after it.
+  // Without that timing the clear lies between request and acknowledge. It
+  // never lies before the last core reset, and a write that was not
+  // acknowledged may still land later.
+  function automatic void decision_written(int index, access_t result);
+    longint first;
+    longint last;
+    longint e1;
+    bit     early;
+    e1 = first_clk_edge(result, early);
+    first = e1 < 0 ? result.req_cycle : e1 + (early ? 2 : 3);
+    last  = e1 < 0 ? result.ack_cycle : e1 + 4;
+    origin_known[index] = result.acked;
+    origin_first[index] = first > core_reset_cycle ? first : core_reset_cycle;
+    origin_last[index]  = last > core_reset_cycle ? last : core_reset_cycle;
+  endfunction
+
+  // A read includes the pixels counted up to e2 and none from e4 on, or
+  // every pixel sent before its request and none after its acknowledge.
+  function automatic void judge_decision(int index, access_t result, string what);
+    int     least;
+    int     most;
+    longint e1;
+    bit     early;
+    if (!COUNTERS || !result.acked || !rst_n || result.ack_ps <= core_release_ps || scan_mode_on || !origin_known[index])
+      return;
+    e1 = first_clk_edge(result, early);
+    least = sent_between(index, origin_last[index] + 1, e1 < 0 ? result.req_cycle - 1 : e1 + (early ? 0 : 1));
+    most  = sent_between(index, origin_first[index] + 1, e1 < 0 ? result.ack_cycle - 1 : e1 + 2);
+    decision_reads++;
+    if (least == most)
+      assert (int'(result.rdata) == least)
+        else fail($sformatf("%s: %s reads %0d, expected %0d", what, DECISION_NAMES[index], result.rdata, least));
+    else
+      assert (int'(result.rdata) >= least && int'(result.rdata) <= most)
+        else fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, DECISION_NAMES[index], result.rdata,
+                            least, most));
+  endfunction
+
+  task automatic check_decision(input int index, input string what, output logic [15:0] value);
+    access_t result;
+    value = '0;
+    if (!COUNTERS)
+      return;
+    reg_access(1'b0, DECISION_ADDRS[index], 16'h0000, 0, result);
+    assert (result.acked) else fail($sformatf("read of %s was not acknowledged", DECISION_NAMES[index]));
+    judge_decision(index, result, what);
+    value = result.rdata;
+  endtask
+
+  task automatic check_decisions(string what);
+    logic [15:0] value;
+    foreach (DECISION_ADDRS[i])
+      check_decision(i, what, value);
+  endtask
+
+  // After a stream that started from cleared counters
+  task automatic expect_case_decisions(string what);
+    logic [15:0] value;
+    if (!COUNTERS)
+      return;
+    foreach (DECISION_ADDRS[i]) begin
+      check_decision(i, what, value);
+      assert (value == case_counts[2 + i])
+        else fail($sformatf("%s: %s reads %0d, %s.counts gives %0d", what, DECISION_NAMES[i], value, case_name,
+                            case_counts[2 + i]));
+    end
+  endtask
+
+  task automatic clear_decision(input int index, input longint start_ps, output access_t result);
+    result.acked = 1'b0;
+    if (!COUNTERS)
+      return;
+    reg_access(1'b1, DECISION_ADDRS[index], 16'($urandom), start_ps, result);
+    assert (result.acked) else fail($sformatf("clear of %s was not acknowledged", DECISION_NAMES[index]));
+    decision_written(index, result);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Fixed cases
   // --------------------------------------------------------------------------
 
@@ -708,10 +907,14 @@ module fpf_tb;
   logic [23:0] cfg_mem [0:255];
   logic [47:0] stim_mem [0:CASE_WORDS-1];
   logic [47:0] expect_mem [0:CASE_WORDS-1];
-  logic [15:0] counts_mem [0:1];
+  // Bit 16 marks an entry that the counts file did not give.  The decision
+  // counters follow the two event counts where the block has them.
+  localparam int COUNT_ENTRIES = COUNTERS ? 5 : 2;
+
+  logic [16:0] counts_mem [0:4];
   logic [47:0] writes_mem [0:63];
 
-  string       case_dir = "tests/cases";
+  string       case_dir = CASE_DIR;
   string       case_name = "";
   logic [23:0] case_cfg[$];
   pixel_t      case_stim[$];
@@ -727,8 +930,62 @@ module fpf_tb;
   int          case_marker_errors = 0;
   int          case_frames        = 0;
   bit          case_has_counts    = 1'b0;
-  logic [15:0] case_counts[2];
+  logic [15:0] case_counts[5];
   longint      stream_base        = 0;
+  int          case_flush_firsts[$];
+  string       case_solver_text[$];
+
+  function automatic int find_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // The description of a three-engine case ends with the model's solver
+  // figures and the offsets of the first flush output after each eof.
+  function automatic void read_case_text(string path);
+    int    file;
+    int    at;
+    int    value;
+    string line;
+    string text;
+    bit    solver;
+
+    case_flush_firsts.delete();
+    case_solver_text.delete();
+    file = $fopen(path, "r");
+    if (file == 0)
+      return;
+    solver = 1'b0;
+    text = "";
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      if (find_text(line, "Solver requests") == 0)
+        solver = 1'b1;
+      if (solver)
+        case_solver_text.push_back(line);
+      text = {text, " ", line};
+    end
+    $fclose(file);
+
+    at = find_text(text, "Flush outputs after each eof: first at ");
+    if (at < 0)
+      return;
+    text = text.substr(at + 39, text.len() - 1);
+    while (find_text(text, "eof + ") == 0) begin
+      void'($sscanf(text.substr(6, text.len() - 1), "%d", value));
+      case_flush_firsts.push_back(value);
+      at = find_text(text, " or ");
+      if (at < 0 || at > find_text(text, ","))
+        break;
+      text = text.substr(at + 4, text.len() - 1);
+    end
+  endfunction
 
   function automatic void load_case(string name);
     string prefix;
@@ -743,8 +1000,8 @@ module fpf_tb;
       stim_mem[i] = '1;
     foreach (expect_mem[i])
       expect_mem[i] = '1;
-    counts_mem[0] = '1;
-    counts_mem[1] = '1;
+    foreach (counts_mem[i])
+      counts_mem[i] = 17'h10000;
     foreach (writes_mem[i])
       writes_mem[i] = '1;
 
@@ -753,6 +1010,7 @@ module fpf_tb;
     $readmemh({prefix, ".expect"}, expect_mem);
     $readmemh({prefix, ".counts"}, counts_mem);
     $readmemh({prefix, ".writes"}, writes_mem);
+    read_case_text({prefix, ".txt"});
 
     case_cfg.delete();
     foreach (cfg_mem[i]) begin
@@ -794,15 +1052,18 @@ module fpf_tb;
       case_expect.push_back(expect_mem[i]);
     end
 
-    case_has_counts = counts_mem[0] != 16'hFFFF || counts_mem[1] != 16'hFFFF;
-    case_counts[0] = counts_mem[0];
-    case_counts[1] = counts_mem[1];
+    case_has_counts = 1'b1;
+    foreach (counts_mem[i]) begin
+      if (i < COUNT_ENTRIES)
+        case_has_counts &= !counts_mem[i][16];
+      case_counts[i] = counts_mem[i][15:0];
+    end
 
     assert (case_stim.size() > 0 && case_stim.size() < CASE_WORDS - 1)
       else fail($sformatf("case %s has %0d input pixels", name, case_stim.size()));
     assert (case_expect.size() > 0 && case_expect.size() < CASE_WORDS - 1)
       else fail($sformatf("case %s has %0d output pixels", name, case_expect.size()));
-    assert (case_has_counts) else fail($sformatf("%s.counts is missing", name));
+    assert (case_has_counts) else fail($sformatf("%s.counts is missing or has fewer than %0d counters", name, COUNT_ENTRIES));
   endfunction
 
   // Runs the stream model over the whole case, checks it against the
@@ -922,12 +1183,16 @@ module fpf_tb;
 
   // Plays the case from the next cycle on, with its register writes first.
   task automatic play_case(bit with_cfg);
+    int listed;
+
     if (with_cfg)
       apply_case_cfg();
     wait_cycles(1);
     stream_base = cycle + 1;
     replay_first_frame = model.frame + 1;
     replay_active = 1'b1;
+    case_flush_min = -1;
+    case_flush_max = -1;
     foreach (case_stim[i]) begin
       pixel_t pixel;
       pixel = case_stim[i];
@@ -939,7 +1204,24 @@ module fpf_tb;
       wait_stream_done(case_stim[$].cycle + 4 * 1026 * SPACING + 200);
     join
     replay_active = 1'b0;
+
+    // first flush output of every frame, as the case's description gives it
+    if (case_flush_firsts.size() > 0) begin
+      listed = 0;
+      foreach (case_flush_firsts[i])
+        listed += int'(case_flush_firsts[i] == case_flush_min) + int'(case_flush_firsts[i] == case_flush_max);
+      assert (case_flush_min >= 0 && listed == 2)
+        else fail($sformatf("case %s: first flush outputs at eof + %0d to %0d, its description gives eof + %0d",
+                            case_name, case_flush_min, case_flush_max, case_flush_firsts[0]));
+    end
   endtask
+
+  function automatic void show_solver_text();
+    foreach (case_solver_text[i])
+      $display("%s (model): %s", case_name, case_solver_text[i]);
+    if (case_flush_firsts.size() > 0)
+      $display("%s: first flush output of every frame at eof + %0d to %0d", case_name, case_flush_min, case_flush_max);
+  endfunction
 
   // STATUS [1:0] against the stream, read where neither bit is about to change
   int status_checks = 0;
@@ -1052,8 +1334,28 @@ module fpf_tb;
   // Runs with the fixed cases
   // --------------------------------------------------------------------------
 
+  // Clears one decision counter once half of the case's outputs have left.
+  task automatic clear_in_stream(input int index, output access_t result);
+    wait (outputs_checked >= case_expect.size() / 2);
+    clear_decision(index, 0, result);
+  endtask
+
   task automatic run_case_test(string name);
-    bit probing;
+    bit          probing;
+    int          irregular;
+    int          cleared;
+    access_t     clear;
+    logic [15:0] value;
+
+    case (name)
+      "wide":    cleared = 0;
+      "overlap": cleared = 1;
+      "sparse":  cleared = 2;
+      default:   cleared = -1;
+    endcase
+    if (!COUNTERS)
+      cleared = -1;
+
     load_case(name);
     prepare_case();
     apply_case_cfg();
@@ -1066,9 +1368,12 @@ module fpf_tb;
       // the stress run stays free of register traffic for its power figure
       if (name != "workload")
         probe_status(name == "small" || name == "overrun" ? 150 : 2000, probing);
+      if (cleared >= 0)
+        clear_in_stream(cleared, clear);
     join
     if (status_checks > 0)
       $display("%0d STATUS reads checked against the stream", status_checks);
+    show_solver_text();
     check_counters(case_overruns, case_marker_errors, case_frames, name);
     if (case_has_counts) begin
       reg_expect(ADDR_OVERRUN_COUNT, case_counts[0], {"OVERRUN_COUNT against ", name, ".counts"});
@@ -1077,8 +1382,33 @@ module fpf_tb;
     assert (outputs_checked == case_expect.size())
       else fail($sformatf("%0d output pixels checked, %0d expected", outputs_checked, case_expect.size()));
 
+    // decision counters against the model, but for the one cleared in the stream
+    foreach (DECISION_ADDRS[i]) begin
+      if (!COUNTERS)
+        break;
+      check_decision(i, {name, " after the stream"}, value);
+      if (i != cleared)
+        assert (value == case_counts[2 + i])
+          else fail($sformatf("%s reads %0d, %s.counts gives %0d", DECISION_NAMES[i], value, name, case_counts[2 + i]));
+      else
+        assert (value < case_counts[2 + i] && sent_before(i, clear.req_cycle) > 0)
+          else fail($sformatf("%s cleared in the stream reads %0d of the %0d pixels of %s.counts", DECISION_NAMES[i],
+                              value, case_counts[2 + i], name));
+    end
+
+    // the stress run sends one pixel every S cycles and its outputs, flush
+    // included, leave at the same rate
     if (name == "workload") begin
       assert (case_overruns == 0) else fail("the workload has overruns");
+      irregular = 0;
+      foreach (case_stim[i])
+        if (i > 0 && case_stim[i].cycle - case_stim[i - 1].cycle != SPACING)
+          irregular++;
+      assert (irregular == 0)
+        else fail($sformatf("%0d input pixels of the stress run are not %0d cycles after the previous", irregular, SPACING));
+      assert (outputs_checked > 1 && last_output_cycle - first_output_cycle == longint'(outputs_checked - 1) * SPACING)
+        else fail($sformatf("%0d output pixels of the stress run span %0d cycles, not one every %0d", outputs_checked,
+                            last_output_cycle - first_output_cycle, SPACING));
       if (outputs_checked > 1)
         $display("FIGURE cycles_per_pixel %0.3f",
                  real'(last_output_cycle - first_output_cycle) / real'(outputs_checked - 1));
@@ -1094,7 +1424,8 @@ module fpf_tb;
   // The parameters go back to their reset values and the counters are
   // cleared first, because the case files count from a reset.
   task automatic run_next_case(string name);
-    longint checked_before;
+    longint  checked_before;
+    access_t clear;
 
     load_case(name);
     prepare_case();
@@ -1103,13 +1434,17 @@ module fpf_tb;
     reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
     reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
     reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    foreach (DECISION_ADDRS[i])
+      clear_decision(i, 0, clear);
     apply_case_cfg();
 
     checked_before = outputs_checked;
     play_case(1'b0);
+    show_solver_text();
     check_counters(case_overruns, case_marker_errors, case_frames, name);
     reg_expect(ADDR_OVERRUN_COUNT, case_counts[0], {"OVERRUN_COUNT against ", name, ".counts"});
     reg_expect(ADDR_MARKER_ERRORS, case_counts[1], {"MARKER_ERRORS against ", name, ".counts"});
+    expect_case_decisions({name, " played after the run's first case"});
     assert (outputs_checked - checked_before == case_expect.size())
       else fail($sformatf("case %s: %0d output pixels checked, %0d expected", name,
                           outputs_checked - checked_before, case_expect.size()));
@@ -1157,8 +1492,103 @@ module fpf_tb;
     push_frame(cycle + 40, 3, SPACING, last);
     wait_stream_done(3000);
     check_counters(16'hFFFF, 0, BURST_FRAMES + 1, "after a frame at full spacing that follows the burst");
+    check_decisions("after the frame burst");
     reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
     reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decision counter cleared in the cycle of a count
+  // --------------------------------------------------------------------------
+
+  // A flat W = 8, H = 3 frame whose pixel (0, 4) leaves in cycle sent_cycle.
+  // Pixel 22 completes its window.
+  task automatic push_flat_frame(longint sent_cycle);
+    pixel_t pixel;
+    longint first;
+    first = sent_cycle - LATENCY - 22 * SPACING;
+    for (int k = 0; k < 24; k++) begin
+      pixel = scene_pixel(k / 8, k % 8, 8, 3, 0);
+      pixel.depth = 14'd5000;
+      pixel.amp   = 12'd1000;
+      pixel.cycle = first + k * SPACING;
+      push_pixel(pixel);
+    end
+  endtask
+
+  // A flat W = 8 frame at full spacing from cycle start
+  task automatic push_flat_rows(input longint start, input int height, output longint last);
+    pixel_t pixel;
+    last = start;
+    for (int k = 0; k < 8 * height; k++) begin
+      pixel = scene_pixel(k / 8, k % 8, 8, height, 0);
+      pixel.depth = 14'd5000;
+      pixel.amp   = 12'd1000;
+      pixel.cycle = last;
+      push_pixel(pixel);
+      last += SPACING;
+    end
+    last -= SPACING;
+  endtask
+
+  // A pixel counted at edge e4 + offset of a clear, with e4 the edge at
+  // which the clear acts. The reg_clk edge that takes the request is kept
+  // 500 ps or more from every clk edge, so that e1 is certain.
+  task automatic clear_meets_count(int index, int offset);
+    access_t     result;
+    longint      edge_ps;
+    longint      phase_ps;
+    longint      e1;
+    longint      sent_cycle;
+    longint      taken;
+    logic [15:0] value;
+    string       what;
+    bit          early;
+
+    acquire_port();
+    edge_ps = next_reg_posedge(now_ps() + 700 * clk_period_ps);
+    phase_ps = (edge_ps - clk_first_ps) % clk_period_ps;
+    while (phase_ps < 500 || phase_ps > clk_period_ps - 500) begin
+      edge_ps += reg_period_ps;
+      phase_ps = (edge_ps - clk_first_ps) % clk_period_ps;
+    end
+    e1 = (edge_ps - clk_first_ps) / clk_period_ps + 1;
+    sent_cycle = e1 + 3 + offset;
+
+    push_flat_frame(sent_cycle);
+    owned_access(1'b1, DECISION_ADDRS[index], 16'($urandom), edge_ps - reg_period_ps / 4, result);
+    release_port();
+    taken = first_clk_edge(result, early);
+    assert (result.acked && taken == e1 && !early)
+      else fail($sformatf("clear of %s was not taken at the reg_clk edge at %0d ps", DECISION_NAMES[index], edge_ps));
+    decision_written(index, result);
+    wait_stream_done(2000);
+
+    what = $sformatf("clear of %s with e4 in cycle %0d, pixel of code %0d sent in cycle %0d", DECISION_NAMES[index],
+                     e1 + 3, index + 1, sent_cycle);
+    assert (sent_between(index, sent_cycle, sent_cycle) == 1)
+      else fail({what, ": no such pixel left"});
+    foreach (DECISION_ADDRS[i])
+      check_decision(i, what, value);
+  endtask
+
+  // Every output pixel of a flat frame leaves with one code: 1 with the pass
+  // limit at 0, 2 with both limits at 0, and 3 with MIN_SUPPORT above every
+  // weight sum.
+  task automatic clears_meet_counts();
+    for (int index = 0; index < 3; index++) begin
+      case (index)
+        0:       reg_write_checked(ADDR_DECISION, 16'h00F0);
+        1:       reg_write_checked(ADDR_DECISION, 16'h0000);
+        default: begin
+          reg_write_checked(ADDR_DECISION, 16'h00C4);
+          reg_write_checked(ADDR_MIN_SUPPORT, 16'd511);
+        end
+      endcase
+      for (int offset = 0; offset <= 2; offset++)
+        clear_meets_count(index, offset);
+    end
+    reg_write_checked(ADDR_MIN_SUPPORT, 16'd90);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1203,6 +1633,7 @@ module fpf_tb;
     longint      last;
     pixel_t      pixel;
     int          count;
+    access_t     clear;
 
     // reset values
     expect_reset_values("reset value");
@@ -1328,10 +1759,12 @@ module fpf_tb;
     check_counters(0, 0, 2, "after clearing OVERRUN_COUNT");
     reg_write_checked(ADDR_FRAME_COUNT, 16'hFFFF);
     check_counters(0, 0, 0, "after clearing FRAME_COUNT");
+    check_decisions("after clearing the other counters");
 
-    // OVERRUN_COUNT saturation by a pixel in every cycle of a frame
+    // OVERRUN_COUNT saturation by a pixel in every cycle of a frame, and
+    // NO_FIT_COUNT by the windows that those pixels complete
     next = cycle + 60;
-    count = 65540;
+    count = 65560;
     for (int k = 0; k < count; k++) begin
       pixel = scene_pixel((k / 8) % 8, k % 8, 8, 1000000, 6000);
       pixel.sof = k == 0;
@@ -1342,7 +1775,7 @@ module fpf_tb;
       push_pixel(pixel);
     end
     wait_cycle(next + count + 2);
-    check_counters(16'hFFFF, 0, 0, "after 65,539 overruns");
+    check_counters(16'hFFFF, 0, 0, "after 65,559 overruns");
 
     // end the frame at legal spacing
     last = cycle + 10;
@@ -1353,6 +1786,10 @@ module fpf_tb;
       push_pixel(pixel);
     end
     wait_stream_done(1000);
+    if (COUNTERS)
+      assert (sent_before(2, cycle) - sent_before(2, origin_last[2] + 1) > 16'hFFFF)
+        else fail("the overrun burst sent too few pixels with code 3 to saturate NO_FIT_COUNT");
+    check_decisions("after the overrun burst");
 
     // MARKER_ERRORS saturation by stray pixels in every cycle
     next = cycle + 40;
@@ -1362,16 +1799,28 @@ module fpf_tb;
       push_pixel(pixel);
     end
     wait_cycle(next + count + 2);
-    check_counters(16'hFFFF, 16'hFFFF, 1, "after 65,540 stray pixels");
+    check_counters(16'hFFFF, 16'hFFFF, 1, "after 65,560 stray pixels");
+
+    // clears of saturated counters, each leaving the others
+    if (COUNTERS) begin
+      clear_decision(2, 0, clear);
+      check_decisions("after clearing a saturated NO_FIT_COUNT");
+      check_counters(16'hFFFF, 16'hFFFF, 1, "after clearing NO_FIT_COUNT");
+    end
     reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0001);
     reg_write_checked(ADDR_MARKER_ERRORS, 16'h0001);
     reg_write_checked(ADDR_FRAME_COUNT, 16'h0001);
     check_counters(0, 0, 0, "after clearing saturated counters");
+    check_decisions("after clearing the saturated event counters");
+
+    if (COUNTERS)
+      clears_meet_counts();
 
     support_during_stream();
     back_to_back_accesses();
     counter_clears_apart();
     sof_inside_frame();
+    unmapped_while_counting();
   endtask
 
   // One support write, logged as in flight from its planned request on
@@ -1391,7 +1840,8 @@ module fpf_tb;
   endtask
 
   // Support lowered a few cycles after a window's plain fit returned, at
-  // offsets that step through the slot, and raised again after 0 to 3 pixels
+  // offsets that step through the slot, and raised again after 0 to 72
+  // cycles, so that some windows see the low support through all three fits
   task automatic support_trials(output int exposed);
     access_t result;
     longint  ready;
@@ -1415,7 +1865,7 @@ module fpf_tb;
       if (cycle_at(start_ps) <= event_cycle + 28 && case_expect[k][21:20] != 2'd3)
         exposed++;
       support_write(1'b0, start_ps, result);
-      wait_cycles((trial % 4) * SPACING);
+      wait_cycles((trial % 4) * 24);
       support_write(1'b1, next_reg_negedge(now_ps() + 1), result);
       ready = result.ack_cycle + 4;
       trial++;
@@ -1456,6 +1906,7 @@ module fpf_tb;
     wait_outputs_drained(200);
     judge_outputs = 1'b0;
     scan_mode_on = 1'b1;
+    decisions_unknown();
     model.hold = 1'b1;
     model.abandon();
     reg_write_checked(ADDR_TEST_CTRL, 16'h0001);
@@ -1466,6 +1917,8 @@ module fpf_tb;
     reg_write_checked(ADDR_TEST_CTRL, 16'h0000);
     scan_mode_on = 1'b0;
     scan_left_cycle = cycle;
+    reset_event_ps = now_ps();
+    decisions_reset();
     model.reset_registers();
     model.reset_state();
     expected.delete();
@@ -1558,6 +2011,8 @@ module fpf_tb;
     scan_exit_timing();
     load_case("small");
     prepare_case();
+    play_case(1'b1);
+    expect_case_decisions("small case before scan mode");
 
     // parameters that scan mode must drop
     reg_write_checked(ADDR_LINE_WIDTH, 16'd9);
@@ -1638,6 +2093,8 @@ module fpf_tb;
     leave_scan_mode();
     foreach (PARAMETERS[i])
       reg_expect(PARAMETERS[i], reset_value(PARAMETERS[i]), "parameter after scan mode");
+    foreach (DECISION_ADDRS[i])
+      reg_expect(DECISION_ADDRS[i], 16'h0000, "decision counter after scan mode");
     reg_read_value(ADDR_STATUS, data);
     assert (!data[3]) else fail($sformatf("STATUS %h shows scan mode after leaving it", data));
     for (int k = 0; k < 4; k++) begin
@@ -1648,6 +2105,7 @@ module fpf_tb;
     end
     wait_cycles(300);
     play_case(1'b1);
+    expect_case_decisions("small case after scan mode");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1888,6 +2346,7 @@ module fpf_tb;
       bist_during_stream(offset);
 
     play_case(1'b0);
+    check_decisions("after the BIST runs");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1960,20 +2419,27 @@ module fpf_tb;
     release_port();
   endtask
 
-  // rst_n falls between clk edges while an output pixel with an eol or a
-  // sol is sent. Every output must be 0 at once, before the next edge.
+  // rst_n falls between clk edges while an output pixel with an eol, a sol,
+  // the eof of a frame or its sof is sent. Every output must be 0 at once,
+  // before the next edge.
+  localparam string RESET_MARKERS [6] = '{"eol", "sol", "eol", "sol", "eof", "sof"};
+
   task automatic reset_on_output_markers();
     int found;
 
-    for (int k = 0; k < 4; k++) begin
+    foreach (RESET_MARKERS[k]) begin
       found = 0;
       for (int wait_count = 0; wait_count < 20000 && found == 0; wait_count++) begin
         @(negedge clk);
-        if (pix_out_valid && ((k % 2 == 0) ? pix_out_eol : pix_out_sol))
-          found = 1;
+        case (RESET_MARKERS[k])
+          "eol":   found = int'(pix_out_valid && pix_out_eol);
+          "sol":   found = int'(pix_out_valid && pix_out_sol);
+          "eof":   found = int'(pix_out_valid && pix_out_eof);
+          default: found = int'(pix_out_valid && pix_out_sof);
+        endcase
       end
       if (found == 0) begin
-        fail($sformatf("no output pixel with %s within 20000 cycles", (k % 2 == 0) ? "eol" : "sol"));
+        fail($sformatf("no output pixel with %s within 20000 cycles", RESET_MARKERS[k]));
         return;
       end
 
@@ -1983,8 +2449,8 @@ module fpf_tb;
       core_reset_on();
       #0.001;
       assert (!pix_out_valid && output_word() == '0)
-        else fail($sformatf("outputs 1 ps after rst_n fell during an output pixel: valid %b depth %h code %0d markers %b",
-                            pix_out_valid, pix_out_depth, pix_out_code, output_markers()));
+        else fail($sformatf("outputs 1 ps after rst_n fell during an output pixel with %s: valid %b depth %h code %0d markers %b",
+                            RESET_MARKERS[k], pix_out_valid, pix_out_depth, pix_out_code, output_markers()));
       #(real'(RESET_CORE_PS) / 1000.0);
       core_reset_off();
       wait_cycles(4);
@@ -2001,6 +2467,7 @@ module fpf_tb;
     logic [15:0] decision_value;
     bit          write;
     int          iteration;
+    logic [15:0] counter_value;
 
     load_case("small");
     prepare_case();
@@ -2053,6 +2520,7 @@ module fpf_tb;
         if (write)
           reg_expect(ADDR_DECISION, (result.ack_ps > release_ps) ? decision_value : 16'h00C4,
                      $sformatf("DECISION after rst_n at %0d ps from the request", offsets[i]));
+        check_decision(iteration % 3, $sformatf("after rst_n at %0d ps from a request", offsets[i]), counter_value);
       end
     end
     sweep_iterations = iteration;
@@ -2066,6 +2534,7 @@ module fpf_tb;
     pulse_core_reset(RESET_CORE_PS);
     wait_cycles(20);
     play_case(1'b1);
+    expect_case_decisions("small case after rst_n");
     pixels_after_reset();
     abandoned_row();
   endtask
@@ -2135,6 +2604,7 @@ module fpf_tb;
     bit          write;
     int          iteration;
     bit          sweeping;
+    logic [15:0] counter_value;
 
     load_case("small");
     prepare_case();
@@ -2175,6 +2645,7 @@ module fpf_tb;
 
             reg_access(1'b0, ADDR_FRAME_COUNT, 16'h0000, 0, read);
             check_frame_count(read.rdata, clear, read);
+            check_decision(iteration % 3, $sformatf("after reg_rst_n at %0d ps from a request", offsets[i]), counter_value);
             reg_read_value(ADDR_SCAN_IN, data);
             if (write && result.acked) begin
               assert (data == new_value)
@@ -2197,6 +2668,7 @@ module fpf_tb;
         sweeping = 1'b0;
       end
     join
+    check_decisions("after the reg_rst_n sweep");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2234,18 +2706,24 @@ module fpf_tb;
 
       choice = $urandom_range(0, 9);
       write = choice < 5;
-      case ($urandom_range(0, 4))
+      case ($urandom_range(0, 5))
         0:       addr = ADDR_SCAN_IN;
         1:       addr = ADDR_THR_SCALE;
         2:       addr = ADDR_DECISION;
         3:       addr = ADDR_ID;
+        4:       addr = DECISION_ADDRS[$urandom_range(0, 2)];
         default: addr = 8'h40 + 8'($urandom_range(0, 63));
       endcase
       data = 16'($urandom);
       if (addr == ADDR_DECISION)
         data &= 16'h00FF;
       reg_access(write, addr, data, 0, result);
-      if (result.acked && rst_n && result.ack_ps > core_release_ps) begin
+      if (is_decision(addr)) begin
+        if (write)
+          decision_written(int'(addr - ADDR_REPLACED_COUNT), result);
+        else
+          judge_decision(int'(addr - ADDR_REPLACED_COUNT), result, "between resets");
+      end else if (result.acked && rst_n && result.ack_ps > core_release_ps) begin
         if (write && register_image.exists(addr))
           register_image[addr] = data;
         if (!write) begin
@@ -2312,9 +2790,11 @@ module fpf_tb;
     wait (!port_busy);
     wait_cycles(300);
     wait_outputs_drained(400);
+    check_decisions("after the last of both resets");
     pulse_core_reset(RESET_CORE_PS);
     wait_cycles(20);
     play_case(1'b1);
+    expect_case_decisions("small case after both resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2479,6 +2959,72 @@ module fpf_tb;
     reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
   endtask
 
+  // Every counter holds a count of its own while each unmapped address is
+  // written and read.  Flat frames of 3, 4 and 5 rows leave all their pixels
+  // with code 1, 2 and 3 (see clears_meet_counts).
+  task automatic unmapped_while_counting();
+    localparam int HEIGHTS [3] = '{3, 4, 5};
+    access_t     clear;
+    pixel_t      pixel;
+    longint      last;
+    logic [15:0] data;
+    int          accesses;
+
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    reg_write_checked(ADDR_OVERRUN_COUNT, 16'h0000);
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+    wait_stream_done(400);
+    foreach (DECISION_ADDRS[i])
+      clear_decision(i, 0, clear);
+
+    foreach (HEIGHTS[i]) begin
+      case (i)
+        0:       reg_write_checked(ADDR_DECISION, 16'h00F0);
+        1:       reg_write_checked(ADDR_DECISION, 16'h0000);
+        default: begin
+          reg_write_checked(ADDR_DECISION, 16'h00C4);
+          reg_write_checked(ADDR_MIN_SUPPORT, 16'd511);
+        end
+      endcase
+      push_flat_rows(cycle + 40, HEIGHTS[i], last);
+      wait_stream_done(3000);
+    end
+    reg_write_checked(ADDR_MIN_SUPPORT, 16'd90);
+
+    // one stray pixel for MARKER_ERRORS
+    pixel = scene_pixel(1, 3, 8, 3, 5000);
+    pixel.cycle = cycle + 40;
+    push_pixel(pixel);
+    wait_stream_done(400);
+
+    check_counters(0, 1, 3, "after three flat frames and a stray pixel");
+    if (COUNTERS)
+      foreach (DECISION_ADDRS[i])
+        reg_expect(DECISION_ADDRS[i], 16'(8 * HEIGHTS[i]), "decision counter after three flat frames");
+    check_decisions("after three flat frames");
+
+    accesses = 0;
+    for (int addr = 0; addr < 256; addr++) begin
+      if (is_mapped(8'(addr)))
+        continue;
+      reg_write_checked(8'(addr), 16'hFFFF ^ 16'(addr));
+      reg_read_value(8'(addr), data);
+      assert (data == 16'h0000)
+        else fail($sformatf("unmapped address %h reads %h while the counters hold counts", 8'(addr), data));
+      accesses++;
+    end
+    $display("%0d unmapped addresses written and read while the counters hold counts", accesses);
+
+    check_counters(0, 1, 3, "after writes and reads of every unmapped address");
+    if (COUNTERS)
+      foreach (DECISION_ADDRS[i])
+        reg_expect(DECISION_ADDRS[i], 16'(8 * HEIGHTS[i]), "decision counter after every unmapped address");
+    check_decisions("after writes and reads of every unmapped address");
+    reg_write_checked(ADDR_MARKER_ERRORS, 16'h0000);
+    reg_write_checked(ADDR_FRAME_COUNT, 16'h0000);
+  endtask
+
   // --------------------------------------------------------------------------
   // Pixels at the end of a core reset
   // --------------------------------------------------------------------------
@@ -2625,6 +3171,12 @@ module fpf_tb;
     if (sweep_iterations > 0)
       $display("%0d reset iterations, %0d core resets with output pixels in flight", sweep_iterations,
                resets_in_traffic);
+    if (flush_outputs > 0)
+      $display("%0d flush outputs checked at eof + %0d k + %0d, the first of a frame at eof + %0d to %0d",
+               flush_outputs, SPACING, LATENCY, first_flush_min, first_flush_max);
+    if (COUNTERS)
+      $display("%0d decision counter reads checked against the pixels sent", decision_reads);
+    $display("run %s ends at %0.1f us", test_name, $realtime / 1000.0);
     if (outputs_checked > 0) begin
       assert (latency_min == latency_max && timing_errors == 0)
         else fail($sformatf("latency from the completing event ranged from %0d to %0d cycles", latency_min, latency_max));
@@ -2708,10 +3260,17 @@ module fpf_tb;
     wait_cycles(8);
 
     case (test_name)
-      "workload", "wide": run_case_test(test_name);
+      "workload": run_case_test(test_name);
+      "wide": begin
+        run_case_test(test_name);
+        if (ENGINES == 3)
+          run_next_case("full_rate");
+      end
       "small": begin
         run_case_test(test_name);
         run_next_case("thresholds");
+        if (ENGINES == 3)
+          run_next_case("three_requests");
       end
       "overlap": begin
         run_case_test(test_name);
@@ -2720,6 +3279,8 @@ module fpf_tb;
       "sparse": begin
         run_case_test(test_name);
         run_next_case("limits");
+        if (ENGINES == 3)
+          run_next_case("two_requests");
       end
       "overrun": begin
         run_case_test(test_name);

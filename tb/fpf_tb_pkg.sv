@@ -2,14 +2,39 @@
 // fpf_tb_pkg.sv  Testbench constants and pixel stream model
 // ----------------------------------------------------------------------------
 
+// The design file sets these for fpf_eco and fpf16.  Release 1.0 sets none.
+`ifndef FPF_TOP
+`define FPF_TOP fpf
+`endif
+`ifndef FPF_ENGINES
+`define FPF_ENGINES 2
+`endif
+`ifndef FPF_COUNTERS
+`define FPF_COUNTERS 0
+`endif
+`ifndef FPF_ID
+`define FPF_ID 16'h4650
+`endif
+`ifndef FPF_CASES
+`define FPF_CASES "tests/cases"
+`endif
+
 package fpf_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  localparam int    ENGINES   = `FPF_ENGINES;
+  localparam bit    COUNTERS  = `FPF_COUNTERS;
+  localparam int    ID_VALUE  = `FPF_ID;
+  localparam string CASE_DIR  = `FPF_CASES;
 
   // --------------------------------------------------------------------------
   // Stream timing
   // --------------------------------------------------------------------------
 
-  // The fixed cases are written for two engines.
-  localparam int SPACING = 24;
+  localparam int SPACING = 48 / ENGINES;
   localparam int LATENCY = 67;
 
   // --------------------------------------------------------------------------
@@ -29,6 +54,9 @@ package fpf_tb_pkg;
   localparam logic [7:0] ADDR_OVERRUN_COUNT  = 8'h0A;
   localparam logic [7:0] ADDR_MARKER_ERRORS  = 8'h0B;
   localparam logic [7:0] ADDR_FRAME_COUNT    = 8'h0C;
+  localparam logic [7:0] ADDR_REPLACED_COUNT = 8'h0D;
+  localparam logic [7:0] ADDR_OUTLIER_COUNT  = 8'h0E;
+  localparam logic [7:0] ADDR_NO_FIT_COUNT   = 8'h0F;
   localparam logic [7:0] ADDR_BIST_CTRL      = 8'h10;
   localparam logic [7:0] ADDR_BIST_STATUS    = 8'h11;
   localparam logic [7:0] ADDR_BIST_FAIL      = 8'h12;
@@ -37,10 +65,14 @@ package fpf_tb_pkg;
   localparam logic [7:0] ADDR_SCAN_IN        = 8'h21;
   localparam logic [7:0] ADDR_SCAN_OUT       = 8'h22;
 
-  localparam int ID_VALUE = 16'h4650;
-
+  // The decision counters at 0x0D to 0x0F are unmapped in release 1.0.
   function automatic bit is_mapped(logic [7:0] addr);
-    return addr <= 8'h0C || (addr >= 8'h10 && addr <= 8'h13) || (addr >= 8'h20 && addr <= 8'h22);
+    return addr <= (COUNTERS ? ADDR_NO_FIT_COUNT : ADDR_FRAME_COUNT) || (addr >= 8'h10 && addr <= 8'h13)
+           || (addr >= 8'h20 && addr <= 8'h22);
+  endfunction
+
+  function automatic bit is_decision(logic [7:0] addr);
+    return COUNTERS && addr >= ADDR_REPLACED_COUNT && addr <= ADDR_NO_FIT_COUNT;
   endfunction
 
   function automatic logic [15:0] reset_value(logic [7:0] addr);
@@ -106,6 +138,8 @@ package fpf_tb_pkg;
     bit          center_unsure;
     logic [13:0] center_depth;
     bit          optional;
+    int          flush_event;
+    longint      frame_end;
   } window_t;
 
   typedef struct {
@@ -115,6 +149,8 @@ package fpf_tb_pkg;
     int     column;
     int     width;
     int     height;
+    int     index;
+    longint frame_end;
   } flush_t;
 
   function automatic longint position_key(int frame, int row, int column);
@@ -215,9 +251,15 @@ package fpf_tb_pkg;
 
     function void advance(longint now);
       flush_t flush;
+      int     count;
       while (flushes.size() > 0 && flushes[0].cycle <= now) begin
         flush = flushes.pop_front();
+        count = windows.size();
         complete(flush.cycle, flush.frame, flush.row, flush.column, flush.width, flush.height, 1'b0);
+        if (windows.size() > count) begin
+          windows[$].flush_event = flush.index;
+          windows[$].frame_end   = flush.frame_end;
+        end
       end
     endfunction
 
@@ -237,14 +279,16 @@ package fpf_tb_pkg;
         return;
       end
 
-      window.cycle      = now;
-      window.frame      = event_frame;
-      window.by_overrun = by_overrun;
-      window.optional   = uncertain;
-      window.markers    = {window.row == 0 && window.column == 0,
-                           window.column == 0,
-                           window.column == event_width - 1,
-                           window.row == event_height - 1 && window.column == event_width - 1};
+      window.cycle       = now;
+      window.frame       = event_frame;
+      window.by_overrun  = by_overrun;
+      window.optional    = uncertain;
+      window.flush_event = 0;
+      window.frame_end   = -1;
+      window.markers     = {window.row == 0 && window.column == 0,
+                            window.column == 0,
+                            window.column == event_width - 1,
+                            window.row == event_height - 1 && window.column == event_width - 1};
 
       key = position_key(event_frame, window.row, window.column);
       center = centers.exists(key) ? centers[key] : 16'h0000;
@@ -328,12 +372,14 @@ package fpf_tb_pkg;
         frames_ended++;
         frame_end_cycles.push_back(now);
         for (int k = 1; k <= 2 * width + 2; k++) begin
-          flush.cycle  = now + longint'(k) * SPACING;
-          flush.frame  = frame;
-          flush.row    = row + 1 + (k - 1) / width;
-          flush.column = (k - 1) % width;
-          flush.width  = width;
-          flush.height = row + 1;
+          flush.cycle     = now + longint'(k) * SPACING;
+          flush.frame     = frame;
+          flush.row       = row + 1 + (k - 1) / width;
+          flush.column    = (k - 1) % width;
+          flush.width     = width;
+          flush.height    = row + 1;
+          flush.index     = k;
+          flush.frame_end = now;
           flushes.push_back(flush);
         end
         flush_end = now + longint'(2 * width + 2) * SPACING;
