@@ -253,7 +253,7 @@ draws: $(LEVEL_DESIGN)
 	@for seed in $(DRAW_SEEDS); do \
 	    rm -rf $(DRAWS)/seed-$$seed; \
 	    echo "==== $(LEVEL): draw with seed $$seed"; \
-	    $(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --seed $$seed --out $(DRAWS)/seed-$$seed \
+	    $(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) $(SIGNOFF_FLAGS) --seed $$seed --out $(DRAWS)/seed-$$seed \
 	        > $(DRAWS)/seed-$$seed.log 2>&1; \
 	    grep -E '^(PASS|FAIL) +mutants' $(DRAWS)/seed-$$seed.log || echo "no mutants line"; \
 	done
