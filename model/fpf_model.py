@@ -583,12 +583,13 @@ Request = namedtuple("Request", "cycle engine fit")
 
 @dataclass
 class SolverFigures:
-    requests:   int = 0
-    meetings:   dict = field(default_factory=lambda: {2: 0, 3: 0})
-    pairs:      dict = field(default_factory=dict)
-    triples:    dict = field(default_factory=dict)
-    waits:      list = field(default_factory=lambda: [0] * (WAIT_LIMIT + 1))
-    overtakes:  int = 0
+    requests:    int = 0
+    meetings:    dict = field(default_factory=lambda: {2: 0, 3: 0})
+    pairs:       dict = field(default_factory=dict)
+    pair_orders: dict = field(default_factory=dict)
+    triples:     dict = field(default_factory=dict)
+    waits:       list = field(default_factory=lambda: [0] * (WAIT_LIMIT + 1))
+    overtakes:   int = 0
 
     @property
     def largest_wait(self):
@@ -619,6 +620,8 @@ def record_meetings(requests, figures):
             side = "lower" if older.engine < younger.engine else "higher"
             key = (older.fit, younger.fit, side)
             figures.pairs[key] = figures.pairs.get(key, 0) + 1
+            key = (older.fit, younger.fit, older.engine, younger.engine)
+            figures.pair_orders[key] = figures.pair_orders.get(key, 0) + 1
         else:
             key = tuple(request.engine for request in group)
             figures.triples[key] = figures.triples.get(key, 0) + 1
@@ -1051,6 +1054,64 @@ def set_gap(pixels, index, gap):
 # pixels 15 cycles and 1 cycle after the one before, by (row, column)
 OVERRUN_GAPS = {(2, 7): 15, (3, 24): 1, (5, 0): 1}
 
+# Two frames of W = 8 that follow at three engines, the second started in
+# the first one's flush
+MEETING_WIDTH    = 8
+MEETING_HEIGHTS  = (6, 6)
+MEETING_EOF_GAP  = 15
+MEETING_CATCH_UP = 18
+
+
+def held_plane_offset(points, registers):
+    # smallest change of the center depth at which the final plane and the
+    # plane before it give different outputs
+    center = points[CENTER]
+    for offset in sorted(range(-center.depth + 1, DEPTH_MAX - center.depth + 1), key=lambda k: (abs(k), k)):
+        moved = list(points)
+        moved[CENTER] = center._replace(depth=center.depth + offset)
+        planes = fit_window(moved, registers)
+        if outcome(moved, planes, registers) != outcome(moved, planes[:2], registers):
+            return offset
+    raise ModelError("no center depth tells the final plane from the one before")
+
+
+def meeting_frames(random, start, spacing):
+    first = scene_frame(random, MEETING_WIDTH, MEETING_HEIGHTS[0], 1, tail=(1, 12), invalid=(0, 1))
+    second = scene_frame(random, MEETING_WIDTH, MEETING_HEIGHTS[1], 1, tail=(1, 12), invalid=(0, 1))
+    catch_up = 2 * MEETING_WIDTH + 2
+
+    # The first frame's eof is an overrun, so that it holds no engine and
+    # the engine after the first two flush events is free for pixel (2, 2)
+    # of the second frame. Rows 0 and 1 of that frame overrun to reach row
+    # 2 while the flush runs.
+    def first_gap(row, column):
+        if (row, column) == (MEETING_HEIGHTS[0] - 1, MEETING_WIDTH - 1):
+            return MEETING_EOF_GAP
+        return spacing
+
+    def second_gap(row, column):
+        position = row * MEETING_WIDTH + column
+        if position < catch_up:
+            return 1
+        if position == catch_up:
+            return MEETING_CATCH_UP
+        return spacing
+
+    # The window of flush event 1 is the only one of the meetings that the
+    # second frame leaves intact. Its center is moved so that a fit that
+    # ends with the plane before the final one changes its output.
+    config = [(LINE_WIDTH, MEETING_WIDTH)]
+    alone = run(frame_stream(first, start, first_gap), config, num_engines=3)
+    window = next(window for window in form_windows(alone.events, line_buffer_reads(alone.events))
+                  if window.event.flush)
+    registers = Registers()
+    apply_writes(registers, config)
+    depth, amplitude = first[window.row][window.column]
+    first[window.row][window.column] = (depth + held_plane_offset(window.points, registers), amplitude)
+
+    pixels = frame_stream(first, start, first_gap)
+    return pixels + frame_stream(second, pixels[-1].cycle + 1, second_gap)
+
 
 def case_overrun(engines=2):
     spacing = pixel_spacing(engines)
@@ -1082,6 +1143,16 @@ def case_overrun(engines=2):
     # pixels before the first sof
     dropped = [InputPixel(k * spacing, 1000 + k, 500, 0, int(k == 1), 0, 0) for k in range(1, 4)]
     pixels = dropped + pixels
+
+    # LINE_WIDTH written after the flush, as in the full_rate case
+    writes = []
+    deadline = None
+    if engines == 3:
+        flush_end = pixels[-1].cycle + (2 * width + 2) * spacing
+        writes = [(flush_end + 80, LINE_WIDTH, MEETING_WIDTH)]
+        deadline = flush_end + 480
+        pixels += meeting_frames(random, deadline, spacing)
+
     if engines == 2:
         timing = [
             "W = 32, H = 6. Three pixels come before the first sof and are dropped. Pixel (4, 13)",
@@ -1096,12 +1167,28 @@ def case_overrun(engines=2):
             "15 cycles after (2, 6), pixel (3, 24) 1 cycle after (3, 23), and pixel (5, 0) 1 cycle",
             "after (4, 31), so that its window is that of the line end (2, 30). The pixels after",
             "each keep 16-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at"]
-        overruns = len(OVERRUN_GAPS)
+        overruns = len(OVERRUN_GAPS) + 1 + 2 * MEETING_WIDTH + 2
+    timing += ["(1, 31) in row 1, eol at (2, 20), eof at (3, 15) in a wrong column."]
+    if engines == 3:
+        timing += [
+            "LINE_WIDTH = 8 is written 80 cycles after the flush, and two frames of W = 8 and H = 6",
+            "follow 400 cycles later. The first has one pixel every 16 cycles, but its eof comes 15",
+            "cycles after (5, 6) and overruns, so that no engine holds its window. The second",
+            "starts 1 cycle after that eof and overruns with one pixel every cycle up to (2, 1).",
+            "Its pixel (2, 2) comes 18 cycles after (2, 1), and 16-cycle spacing follows, so that",
+            "its pixels complete windows 4 cycles after the first frame's flush events. Flush",
+            "events 1 and 2 start slots on engines 2 and 0, and pixel (2, 2) starts one on engine 1",
+            "20 cycles after flush event 1, so that engine 2's request after pass 1 and engine 1's",
+            "after pass 0 fall in one cycle. This repeats every 48 cycles while the flush runs, and",
+            "a window whose engine is busy leaves with code 3. Engines are numbered as taken in",
+            "turn from a reset. The window of flush event 1, centered at (3, 6), is the only one of",
+            "these meetings that the second frame's columns and writes leave intact. Its center",
+            "depth is moved by the smallest offset, found with the model, at which a fit that ends",
+            "with the plane before the final one gives another output."]
     return Case("overrun", timing + [
-        "(1, 31) in row 1, eol at (2, 20), eof at (3, 15) in a wrong column.",
-        "Registers: LINE_WIDTH = 32."],
-        pixels, config=[(LINE_WIDTH, width)], expected={"overruns": overruns, "marker_errors": 8},
-        engines=engines)
+        "Registers: LINE_WIDTH = 32." + (" LINE_WIDTH = 8 is in overrun.writes." if engines == 3 else "")],
+        pixels, config=[(LINE_WIDTH, width)], stream_writes=writes,
+        expected={"overruns": overruns, "marker_errors": 8}, write_deadline=deadline, engines=engines)
 
 
 def case_overlap(engines=2):
@@ -1951,13 +2038,19 @@ def frames_summary(result):
     return "Frames (W x H): %s." % sizes
 
 
-PASS_PAIRS = ((2, 1), (2, 0), (1, 0))
-ROTATIONS  = ((0, 1, 2), (1, 2, 0), (2, 0, 1))
+PASS_PAIRS   = ((2, 1), (2, 0), (1, 0))
+ROTATIONS    = ((0, 1, 2), (1, 2, 0), (2, 0, 1))
+ENGINE_PAIRS = ((0, 1), (0, 2), (1, 0), (1, 2), (2, 0), (2, 1))
 
 
 def solver_lines(figures):
     def pair_counts(side):
         return ", ".join(str(figures.pairs.get((older, younger, side), 0)) for older, younger in PASS_PAIRS)
+
+    # the arbiter compares every pair of engines on its own, so passes 1/0
+    # are counted by engine order
+    first_passes = ", ".join("%d-%d %d" % (older, younger, figures.pair_orders.get((1, 0, older, younger), 0))
+                             for older, younger in ENGINE_PAIRS)
 
     orders = sorted(set(ROTATIONS) | set(figures.triples))
     triples = ", ".join("%s %d" % ("-".join(map(str, order)), figures.triples.get(order, 0)) for order in orders)
@@ -1969,6 +2062,7 @@ def solver_lines(figures):
         "Requests that had waited and were taken ahead of a later pass: %d." % figures.overtakes,
         "Two requests as passes 2/1, 2/0 and 1/0, older slot on the lower engine: %s, on the higher: %s."
         % (pair_counts("lower"), pair_counts("higher")),
+        "Two requests as passes 1/0, by engine of pass 1 and of pass 0: %s." % first_passes,
         "Three requests, by engine of passes 2, 1 and 0: %s." % triples]
 
 

@@ -528,9 +528,10 @@ def test_overrun_case_at_three_engines():
     for engines, overruns in ((2, {(4, 13)}), (3, set(model.OVERRUN_GAPS))):
         case = made(model.case_overrun, engines)
         result = model.run(case.pixels, case.config, case.stream_writes, engines)
-        assert result.overruns == len(overruns)
-        outputs = {(o.row, o.column): o for o in result.outputs}
-        events = {(e.row, e.column): e for e in result.events if not e.flush}
+        extra = 1 + 2 * model.MEETING_WIDTH + 2 if engines == 3 else 0
+        assert result.overruns == len(overruns) + extra
+        outputs = {(o.row, o.column): o for o in result.outputs if o.frame == 0}
+        events = {(e.row, e.column): e for e in result.events if not e.flush and e.frame.index == 0}
         gaps = {(4, 13): 23}
         if engines == 3:
             gaps.update(model.OVERRUN_GAPS)
@@ -544,6 +545,43 @@ def test_overrun_case_at_three_engines():
             assert (output.engine is None) == overrun
             if overrun:
                 assert output.code == model.NO_FIT
+
+
+def test_overrun_case_meets_pass_1_of_engine_2_with_pass_0_of_engine_1():
+    case = made(model.case_overrun, 3)
+    result = model.run(case.pixels, case.config, case.stream_writes, 3)
+    assert [(frame.width, frame.height) for frame in result.frames] == [(32, 6), (8, 6), (8, 6)]
+    eof = result.frames[1].eof_cycle
+
+    # slots of flush events 1 and 2 and of the next frame's pixel (2, 2)
+    slots = [(o.event_cycle - eof, o.engine, o.flush) for o in result.outputs
+             if o.engine is not None and eof < o.event_cycle <= eof + 36]
+    assert slots == [(16, 2, True), (32, 0, True), (36, 1, False)]
+
+    # engine 2's request after pass 1 goes first and engine 1's waits a cycle
+    solver = result.solver
+    assert solver.pair_orders == {(1, 0, 2, 1): 6, (2, 1, 2, 1): 6}
+    assert solver.largest_wait == 1 and solver.meetings == {2: 12, 3: 0}
+    requests = []
+    for output in result.outputs:
+        if output.engine is not None:
+            requests += model.slot_requests(output.event_cycle + model.SLOT_START, output.engine)
+    taken = model.serve_requests(requests, 3)[1]
+    meeting = eof + 16 + model.SLOT_START + model.REQUEST_CYCLES[1]
+    waits = {(request.engine, request.fit): cycle - request.cycle - model.TRANSPORT
+             for cycle, request in taken if request.cycle == meeting}
+    assert waits == {(2, 1): 0, (1, 0): 1}
+
+    # A fit of engine 2 that ends with the plane before its final one, as
+    # when its request after pass 1 is lost, changes the first window's output
+    windows = model.form_windows(result.events, model.line_buffer_reads(result.events))
+    window = next(w for w in windows if w.event.flush and w.event.cycle == eof + 16)
+    registers = model.Registers()
+    model.apply_writes(registers, [(model.LINE_WIDTH, model.MEETING_WIDTH)])
+    planes = model.fit_window(window.points, registers)
+    output = next(o for o in result.outputs if o.event_cycle == eof + 16)
+    assert (output.code, output.depth) == model.outcome(window.points, planes, registers)
+    assert model.outcome(window.points, planes[:2], registers) != (output.code, output.depth)
 
 
 def test_cases_keep_their_function_at_three_engines():

@@ -1071,7 +1071,11 @@ module fpf_tb;
   function automatic void prepare_case();
     stream_model offline;
     int          widths[$];
-    int          start;
+    int          own;
+    bit          ended;
+    bit          flushing;
+    longint      last_event;
+    longint      flush_next;
     int          frame_before;
     int          ended_before;
     window_t     window;
@@ -1083,16 +1087,34 @@ module fpf_tb;
     foreach (case_cfg[i])
       offline.write_register(case_cfg[i][23:16], case_cfg[i][15:0]);
 
-    // width of each expected frame, from its first eol
-    start = -1;
+    // Width of each expected frame, from its first eol. After overruns a
+    // frame can start while the one before still flushes, and then the
+    // older frame's flush outputs, one every SPACING cycles after its last,
+    // fall between the new frame's own.
+    own = 0;
+    ended = 1'b1;
+    flushing = 1'b0;
+    last_event = 0;
+    flush_next = 0;
     foreach (case_expect[i]) begin
       word = case_expect[i];
+      if (flushing && longint'(word[47:24]) == flush_next) begin
+        flush_next += SPACING;
+        flushing = !word[16];
+        continue;
+      end
       if (word[19]) begin
-        start = i;
+        flushing = !ended;
+        flush_next = last_event + SPACING;
+        ended = 1'b0;
+        own = 0;
         widths.push_back(0);
       end
-      if (word[17] && start >= 0 && widths[$] == 0)
-        widths[$] = i - start + 1;
+      own++;
+      if (word[17] && widths.size() > 0 && widths[$] == 0)
+        widths[$] = own;
+      ended |= word[16];
+      last_event = longint'(word[47:24]);
     end
 
     case_widths = widths;
@@ -1448,6 +1470,27 @@ module fpf_tb;
     assert (outputs_checked - checked_before == case_expect.size())
       else fail($sformatf("case %s: %0d output pixels checked, %0d expected", name,
                           outputs_checked - checked_before, case_expect.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Final fit singular on every engine
+  // --------------------------------------------------------------------------
+
+  // Pixel (0, 39) of case extremes is the one window with a valid center
+  // whose final fit alone is singular, and it must leave with code 3. Its
+  // engine depends on the turn at the case's start. The case fits 639
+  // windows and a flat W = 8, H = 5 frame 40, so each frame and replay moves
+  // the turn by one engine with two or three engines, and the window meets
+  // every engine.
+  task automatic extremes_on_every_engine();
+    longint last;
+
+    for (int shift = 1; shift < ENGINES; shift++) begin
+      reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+      push_frame(cycle + 40, 5, SPACING, last);
+      wait_stream_done(3000);
+      run_next_case("extremes");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3275,6 +3318,7 @@ module fpf_tb;
       "overlap": begin
         run_case_test(test_name);
         run_next_case("extremes");
+        extremes_on_every_engine();
       end
       "sparse": begin
         run_case_test(test_name);
