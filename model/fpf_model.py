@@ -508,7 +508,7 @@ def line_buffer_reads(events):
     return read_words
 
 
-def assemble_column(event, words):
+def assemble_column(event, words, strict=False):
     if event.overrun:
         return [EMPTY] * 5
     column = []
@@ -517,6 +517,11 @@ def assemble_column(event, words):
         seq = (event.line_seq - age) & 7
         word = words[seq & 3] if words is not None else None
         inside = row >= 0 and (not event.flush or row < event.frame.height)
+        # An overrun pixel skips its write.  Where no write came before since
+        # reset the word's content is unknown, so a case must not read it.
+        if strict and inside and words is not None and word is None:
+            raise ModelError("event at cycle %d reads row %d, column %d, a word never written since reset"
+                             % (event.cycle, row, event.column))
         if inside and word is not None and word.valid and word.tag == (seq >> 2) & 1:
             column.append(Point(True, word.depth, word.threshold))
         else:
@@ -531,7 +536,7 @@ def assemble_column(event, words):
 Window = namedtuple("Window", "event frame row column points")
 
 
-def form_windows(events, read_words):
+def form_windows(events, read_words, strict=False):
     main = [[EMPTY] * 5 for _ in range(5)]
     head = [[EMPTY] * 5, [EMPTY] * 5]
     windows = []
@@ -540,7 +545,7 @@ def form_windows(events, read_words):
         c = event.column
         changes = r >= 2 and not (event.flush and r == event.frame.height + 2)
         if changes:
-            column = assemble_column(event, read_words[index])
+            column = assemble_column(event, read_words[index], strict)
             if c >= 3:
                 main = main[1:] + [column]
             elif c == 2:
@@ -678,7 +683,7 @@ def apply_writes(registers, writes):
         registers.write(address, data)
 
 
-def run(pixels, config=(), stream_writes=(), num_engines=2):
+def run(pixels, config=(), stream_writes=(), num_engines=2, strict=False):
     spacing = SLOT_CYCLES // num_engines
     registers = Registers()
     apply_writes(registers, config)
@@ -701,7 +706,7 @@ def run(pixels, config=(), stream_writes=(), num_engines=2):
 
     # flush events come ahead of a pixel of the same cycle
     events = sorted(front.events, key=lambda e: (e.cycle, not e.flush))
-    windows = form_windows(events, line_buffer_reads(events))
+    windows = form_windows(events, line_buffer_reads(events), strict)
 
     result = Result([], events, front.frames, front.overruns, front.marker_errors)
     requests = []
@@ -1052,7 +1057,7 @@ def set_gap(pixels, index, gap):
 
 
 # pixels 15 cycles and 1 cycle after the one before, by (row, column)
-OVERRUN_GAPS = {(2, 7): 15, (3, 24): 1, (5, 0): 1}
+OVERRUN_GAPS = {(4, 7): 15, (4, 24): 1, (5, 0): 1}
 
 # Two frames of W = 8 that follow at three engines, the second started in
 # the first one's flush
@@ -1163,8 +1168,8 @@ def case_overrun(engines=2):
         timing = [
             "W = 32, H = 6, one pixel every 16 cycles. Three pixels come before the first sof and",
             "are dropped. Pixel (4, 13) comes 23 cycles after the previous pixel, which is legal at",
-            "three engines (the overrun of this case at two). Three overruns: pixel (2, 7) comes",
-            "15 cycles after (2, 6), pixel (3, 24) 1 cycle after (3, 23), and pixel (5, 0) 1 cycle",
+            "three engines (the overrun of this case at two). Three overruns: pixel (4, 7) comes",
+            "15 cycles after (4, 6), pixel (4, 24) 1 cycle after (4, 23), and pixel (5, 0) 1 cycle",
             "after (4, 31), so that its window is that of the line end (2, 30). The pixels after",
             "each keep 16-cycle spacing from it. Marker errors: sol at (1, 10), sof at (1, 25), eof at"]
         overruns = len(OVERRUN_GAPS) + 1 + 2 * MEETING_WIDTH + 2
@@ -2093,7 +2098,7 @@ def flush_lines(result):
 
 
 def case_files(case):
-    result = run(case.pixels, case.config, case.stream_writes, case.engines)
+    result = run(case.pixels, case.config, case.stream_writes, case.engines, strict=True)
 
     # the outcome must not depend on when the bench's write lands
     if case.write_deadline is not None:

@@ -154,6 +154,13 @@ def test_overrun_gives_no_fit():
     assert all(code == model.PASS for position, code in codes.items() if position not in lost)
 
 
+def test_case_never_reads_a_word_left_unwritten_by_an_overrun(monkeypatch):
+    # an overrun in row 2 of the first frame leaves its word unwritten
+    monkeypatch.setattr(model, "OVERRUN_GAPS", {(2, 7): 15, (3, 24): 1, (5, 0): 1})
+    with pytest.raises(model.ModelError, match="never written since reset"):
+        model.case_files(model.case_overrun(3))
+
+
 def test_line_width_kept_while_flush_runs():
     first = stream(flat_frame(8, 3))
     second = stream(flat_frame(8, 3), first[-1].cycle + 24)
