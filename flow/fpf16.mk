@@ -62,3 +62,14 @@ $(F16)/1_synth.v: $(F16)/stamps/1_synth.sum
 	@! grep -E $(SYNTH_RANGE) $(F16)/logs/1_synth.log || { echo "FAIL: a read can pass the end of an array"; rm -f $@; exit 1; }
 
 fpf16-synth: $(F16)/1_synth.v
+
+# ---------------------------------------------------------------- mutant proofs
+# Proofs on the three-engine source for the survivors of its draws, each
+# beside a check that must fail.  About half an hour, outside CI.
+FORMAL16 := $(F16)/formal
+
+.PHONY: mutant-proofs-fpf16
+mutant-proofs-fpf16: fpf16-src
+	rm -rf $(FORMAL16) && mkdir -p $(FORMAL16)
+	cp tests/formal/* $(F16_SRC)/rtl/*.sv $(FORMAL16)/
+	$(FORMAL16)/prove16.sh

@@ -1,0 +1,56 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# prove16.sh  Three-engine mutant proofs with the checks that must fail
+# ----------------------------------------------------------------------------
+
+# Runs in a folder that holds these files and the fpf16 RTL. A task passes
+# only when it ends as expected; an error, a time-out or no answer fails
+# the whole run.
+cd "$(dirname "$0")"
+failed=0
+
+run() {
+    local file=$1 task=$2 expected=$3 result
+    timeout 2400 sby -f "$file" "$task" > "log.$file.$task" 2>&1
+    result=$(grep -o 'DONE ([A-Z]*' "log.$file.$task" | tail -1 | cut -c7-)
+    if [ "$result" = "$expected" ]; then
+        printf "%-20s %-12s expected %-4s got %-4s pass\n" "$file" "$task" "$expected" "$result"
+    else
+        printf "%-20s %-12s expected %-4s got %-4s FAIL\n" "$file" "$task" "$expected" "${result:-none}"
+        failed=1
+    fi
+}
+
+python3 make_window_m9.py || failed=1
+python3 make_solver16.py || failed=1
+python3 make_input_mutants.py fpf_input.sv || failed=1
+
+# Draw of seed 7, mutant 10: win_valid_q without a reset, with three engines
+run window_reset16.sby prove PASS
+run window_reset16.sby turn  FAIL
+
+# Draw of seed 6, mutant 101, and seed 7, mutant 13: the order of service
+# changes, but every engine still gets its own result by its rsp_valid
+run solver_return16.sby pass    PASS
+run solver_return16.sby rank    PASS
+run solver_return16.sby moments FAIL
+
+# Draw of seed 3, mutants 4 and 27, at a spacing of 16 cycles. The data
+# inputs are left out of the miter, so their cones are checked first.
+if yosys -q input_cones16.ys > log.input_cones16 2>&1; then
+    printf "%-20s %-12s expected %-4s got %-4s pass\n" input_cones16.ys cones PASS PASS
+else
+    printf "%-20s %-12s expected %-4s got %-4s FAIL\n" input_cones16.ys cones PASS FAIL
+    failed=1
+fi
+run input_flush16.sby seq         PASS
+run input_flush16.sby seq_use     FAIL
+run input_flush16.sby short       PASS
+run input_flush16.sby short_stuck FAIL
+
+# Default draw, mutants 101 and 104, and seed 5, mutant 100: the returned
+# plane is held while an engine reads it, with three engines
+run plane_hold16.sby prove PASS
+run plane_hold16.sby wider FAIL
+
+exit $failed
