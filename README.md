@@ -147,7 +147,7 @@ the chip team what it needs from them.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, and the model tests and the same function groups of change 1.1 on its patched copy |
+| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
 | `make signoff` | both layouts to GDS, the check of the change's frozen table, the whole sign-off run of each, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths |
@@ -159,6 +159,9 @@ the chip team what it needs from them.
 | `make mutant-proofs` | the proofs for the surviving mutants, each beside a check that must fail (about 30 minutes) |
 | `make draws`, `make draws-eco` | mutant draws with the seeds of `DRAW_SEEDS` (2 to 9) on 1.0 or on the patched copy, tabulated from their reports |
 | `make eco-cases` | `eco/03_cases.patch` written again from the patched reference model |
+| `make fpf16-src`, `make fpf16-synth` | the patched copy of the speed grade in `build/fpf16/src/` (1.0 sources, then `eco/*.patch`, then `fpf16/*.patch`); its trial synthesis with the release's script, which fails on a read past an array's end |
+| `make fpf16-cases`, `make model-test-fpf16` | the cases of `fpf16` in `tests/cases/fpf16/` written again by the model of 1.1 with three engines; the model tests and the check of those cases |
+| `make function-fpf16`, `make draws-fpf16`, `make early-fpf16` | the function groups, the mutant draws and early sign-off of `fpf16` (`make LEVEL=fpf16 TARGET` likewise) |
 | `make function`, `make function-eco` | the sign-off command's function groups, on 1.0 or on the patched copy |
 | `make xcheck`, `make scan-sim` | four-state reset check; scan shift simulation through every chain |
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
@@ -178,8 +181,8 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Documents
 
-- `doc/spec.rst`: the specification, version 1.1, with the floorplan, clocking and change 1.1.
-- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 1.1.
+- `doc/spec.rst`: the specification, version 1.1, with the floorplan, clocking, change 1.1 and the speed grade `fpf16` (section 14).
+- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 1.1, and what `fpf16` changes at the ports (section 8).
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration.
 - `runs/`: the run table and a record of each run that decided something.
