@@ -221,6 +221,42 @@ TB-14  The length of the core reset        a sof at each edge e20 to e25 after  
                                            from e23 (section 7)
 =====  ==================================  ====================================  ==============
 
+The bench became one bench for ``fpf``, ``fpf_eco`` and ``fpf16``, and
+the draws with seeds 10 and 11 and the three-engine runs (run R14) added
+the checks below.
+
+=====  ==================================  ====================================  ==============
+ID     Behaviour that was not tested       Check added                           Run
+=====  ==================================  ====================================  ==============
+TB-15  rst_n during the output pixel of    rst_n falling while a pixel with eof  ``reset_core``
+       eof and of sof                      is sent, then one with sof; every
+                                           output 0 at once (section 3)
+TB-16  Unmapped addresses while the        frames give known counts of every     ``registers``
+       counters hold counts                code, then every unmapped address is
+                                           written and read: it reads 0 and
+                                           every counter keeps its count
+TB-17  The decision counters after a       counters cleared before each further  every run that
+       run's further cases                 case and checked against its counts   plays two
+                                           file and the pixels sent              cases
+TB-18  The stress run's rate               every input exactly S after the       ``workload``
+                                           previous, the outputs spanning
+                                           exactly (n - 1) S cycles
+TB-19  The first flush output of a frame   observed first flush output against   every run
+                                           eof + S + 67, as the case states
+TB-20  Solver requests that meet, three    cases ``three_requests`` and          ``small``,
+       engines                             ``two_requests``, every output        ``sparse``
+                                           judged at its cycle; the waits are
+                                           checked by the solver's assertions
+TB-21  Engine 1's pass-0 request meeting   ``fpf16`` case ``overrun``: a next    ``overrun``
+       engine 2's pass-1 request           frame whose overruns bring it into
+                                           the running flush (interface
+                                           specification, section 4.2)
+TB-22  A final fit singular on every       ``extremes`` played again after       ``overlap``
+       engine                              frames that move the engine turn, so
+                                           that window (0, 39) meets each
+                                           engine
+=====  ==================================  ====================================  ==============
+
 Mutants that change no output under any input were proved in
 ``make mutant-proofs``, each beside a check that must fail. The survivors
 left after these checks, and the reason for each, are listed in run R12.

@@ -9,6 +9,8 @@ Chifeng-FPF interface specification
 :Version: 1.1
 :Release: commit 96be665, release run R11 of *Chifeng-FPF run table*
           (version 1.0: commit 891b145, release run R09)
+:fpf16:   function only, no layout; commit 2526f21, run R14 of
+          *Chifeng-FPF run table*
 
 1 Overview
 ==========

@@ -47,6 +47,12 @@ R13   release run of the   a332ca2     +0.615    0         +0.089            0  
       new bench: both
       levels, handoff,
       --release
+R14   fpf16: trial         2526f21     +0.15     -         -                 -           -      1,101,829
+      synthesis, function              (est.)                                                   (fpf16)
+      sign-off, draws
+R15   release run of 1.0   2526f21     +0.615    0         +0.089            0           0      1,001,984
+      and 1.1 on the one
+      bench: make signoff
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -56,6 +62,7 @@ run of the frozen design*, *R06 Surviving mutants of the sign-off mutant
 check*, *R07 DRC with the kit's extra rules*, *R08 SRAM power, congestion
 and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
 1.1 on the released layout*, *R11 Release run of version 1.1*, *R12
-Mutant draws of other seeds and the bench* and *R13 Release run of the
-extended bench*. Runs R10,
+Mutant draws of other seeds and the bench*, *R13 Release run of the
+extended bench*, *R14 Function of the speed grade fpf16* and *R15 Release
+run on the one bench*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

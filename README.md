@@ -8,7 +8,10 @@ reweighted) to each pixel's 5x5 neighborhood, and passes, replaces or
 invalidates the pixel towards the point-cloud unit on its east edge, a fixed
 67 cycles after the event that completes its window. Four lines of depth and
 threshold sit in 16 SRAMs of 512x16. Registers, memory BIST and scan are
-reached through a request and acknowledge port on the north edge.
+reached through a request and acknowledge port on the north edge. The
+speed grade `fpf16` is the same filter with three fit engines, taking one
+pixel every 16 cycles; its function is complete and its layout is not built
+yet.
 
 ![Routed layout](doc/fpf_routed.png)
 
@@ -35,17 +38,34 @@ DEFs as release run R11 and gave SIGNOFF PASS on both configurations
 on both layouts; then `make handoff`, `make handoff-1.0` and `signoff run
 ... --release` on both configurations. The 1.0 RTL and flow stay as
 released; change 1.1 is the patches in `eco/` and the stages
-`flow/eco_*.tcl`. One item stays open as a fault of the sign-off command,
-and one of the draws 2 to 9 still misses its bar (below).
+`flow/eco_*.tcl`. Release run R15 repeated `make signoff` from a fresh
+checkout of commit 2526f21 on the one bench of the three configurations,
+with the same final DEFs, SIGNOFF PASS on both configurations and every
+own check passing; commits after 2526f21 change only documents and run
+records. One item stays open as a fault of the sign-off command, and two
+of the draws 2 to 11 still miss a bar (below).
+
+**Speed grade fpf16, function only, no layout.** `fpf16` is the function of
+1.1 with `NUM_ENGINES` = 3 (specification, section 14; interface
+specification, section 8), built by `make fpf16-src` from the released
+sources, the patches of 1.1 and its own patch in `fpf16/` (engine count, ID
+0x4616, top module `fpf16`, and the fix of the one fault that three engines
+showed). Its function sign-off (`signoff/fpf16.toml`, groups `lock`,
+`design`, `bench`, `coverage`, `mutants`) passes on the bench that `fpf` and
+`fpf_eco` share, its runs pass on its synthesized netlist, and its trial
+synthesis gives 79,661 cells (run R14, commit 2526f21). Its outline,
+floorplan, spare cells, grid and layout are the next stage, so it is not
+signed off.
 
 ## Targets and results
 
 Every figure below comes from run R11 at commit 96be665 for version 1.1,
 with the figure of version 1.0 (runs R09 and R11 alike) in parentheses
-where it differs, unless another run is named. Release run R13 at commit
-a332ca2 rebuilt the same layouts and gave the same sign-off figures; the
-function figures come from runs R12 and R13 at that commit. The run table and the
-records are in `runs/`.
+where it differs, unless another run is named. Release runs R13 at commit
+a332ca2 and R15 at commit 2526f21 rebuilt the same layouts and gave the
+same sign-off figures; the function figures come from run R15 on the one
+bench of the three configurations, and the draws from runs R12 and R14.
+The run table and the records are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -60,12 +80,25 @@ records are in `runs/`.
 | Static IR drop | 2% per rail at 1.25 x stress power | 0.576% (SRAMs from access counts); 0.709% with one slot under BIST; sign-off's own analysis 0.455% at 1.0 x (1.0: 0.571%, 0.704%, 0.451%) | R11 |
 | Electromigration | under 70% of the DC limit at 125 C | worst 32.6% at 1.25 x; 46.5% with one slot under BIST (1.0: 32.2%, 46.1%) | R11 |
 | DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults; kit's extra rules 0 markers on 1.0 | R11, R07 |
-| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches (1.0: 1,200 lines, 462 of 463 branches); default draw 29 of 30 and 18 of 20 on both versions; draws with seeds 2 to 9 pass both bars in 7 of 8 on each version (seed 9: 25 of 30); seeds 10 and 11, run once after the bench was final: 10 passes, 11 gives 24 of 30 | R13, R12 |
+| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches (1.0: 1,200 lines, 462 of 463 branches); default draw 29 of 30 and 18 of 20 on both versions; draws with seeds 2 to 11 pass both bars in 8 of 10 on each version (seeds 9 and 11: 25 of 30) | R15, R14 |
 | Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run, including runs stopped by scan mode that must fail in each slot) | R13 |
 | Scan | full scan through the register port | 16 chains of 434 and 435 flops (1.0: 431 and 432), shifted, captured and read back on the final netlist | R11 |
 | SRAM clock lead | covers the SRAM input hold (specification, section 5.4) | 0.878 ns against 0.652 ns slow, 0.353 against 0.284 ns fast | R11 |
 | Power, stress run | - | 38.50 mW by sign-off (1.0: 38.16 mW) | R11 |
 | Change 1.1 on the 1.0 layout | no 1.0 cell moved; cells and nets bounded by the cone | 0 moved; 681 added (bound 767), 237 removed (bound 328), 1,517 nets rerouted (bound 2,436); frozen check passes | R10, R11 |
+
+The speed grade `fpf16` has reached its function sign-off only. Its
+figures come from run R14 at commit 2526f21, in a fresh clone with an
+empty build folder.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R14 |
+| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R14 |
+| Size | ceiling 155,200 cells (twice the estimate of 77,600) | 79,661 cells, 8,765 flip-flops, 1,826,778 um² with the SRAMs, at trial synthesis | R14 |
+| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized netlist (three random starts and all ones); no final netlist yet; 100% of lines (1,226), 477 of 478 branches; default draw 29 of 30 and 18 of 20 | R14 |
+| Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 24 of 30 (survivors listed below and in R14) | R14 |
+| Outline, grid, timing, layout | fixed at its RTL freeze | not built; outline derived for 52% with 2% spares: 2664.48 x 1334.34 um core (specification, section 14.5) | - |
 
 The planned size of about 34,000 cells was an estimate. No value of
 `NUM_ENGINES` comes near it, so two engines were chosen as the nearest and
@@ -83,22 +116,43 @@ the specification's size was corrected (run R01). The solver's multipliers
   the same command version and got the same figures (4.0 uW for the first
   depth SRAM). The own grid analyses
   (`make grid-stress`, `make bist-grid`) stand in with the counted figures.
+- **Speed grade `fpf16` has no layout.** Its outline, floorplan, spare
+  cells, grid, timing, real chain lengths and the hand-off check of its
+  names are the next stage. The gate simulation of its final netlist
+  therefore cannot run and stands open in `signoff/pending`
+  (`fpf16:gatesim:final/build`); its runs pass on the synthesized netlist
+  (run R14).
+- `fpf16` draws (run R14): draw 9 gives 24 of 30, two under the bar. Of
+  its six survivors, engine 2's `singular_q` inverted after
+  `final_pending_q` (9 a 29) was not analysed, and the others are argued
+  or proved equivalent or not reached as in run R12. Two rounding cases
+  of the three-engine quotient (4 a 13, 6 a 6) have no test, and six
+  equivalent survivors are argued without a proof of their own.
+- Draw 8 of 1.1 catches 17 of 20 control mutants against 18 in run R12:
+  `pixel_seq_q` bit 1 held at 0 during an input hold at a row start
+  (8 c 105), which the 1.1 bench of run R12 caught in `reset_core`, is not
+  caught by the one bench on any configuration, and the cause was not
+  found. The draws of 1.0 and 1.1 ran on the one bench before its last
+  changes (a second play of `extremes` in `overlap`, and the `fpf16`
+  cases) and were not repeated.
+- The reference model refuses two inputs that the interface specification
+  defines (section 4.2): a next-frame pixel completing a window in the
+  cycle of a flush event, and an eof accepted while a flush runs. No case
+  covers those rules.
 - The bench saturates only NO_FIT_COUNT (by overruns). REPLACED_COUNT and
   OUTLIER_COUNT would need 1.57 million cycles each; the three counters
   share one saturating incrementer, so the one saturated burst exercises
   it (review finding DR-18).
-- Mutant draws (run R12): draw 9 misses the bar of 26 of 30 by one on
-  both versions. Two of its five survivors are proved equivalent in `make
-  mutant-proofs`, two (a capture clock gate's test pin, an inverted SRAM
-  clock) are argued equivalent without a proof, and one (a range check of
-  the solver's scaling) needs a plane slope that no test reaches. Draw 11,
-  run once after the bench was final, gives 24 of 30; among its survivors
-  is `pix_out_eof` without a reset, which the reset check of the outputs
-  misses because no run asserts `rst_n` during the last pixel of a frame.
-  Draw 10 of 1.1 leaves NO_FIT_COUNT decoded without address bit 4, which
-  no run exercises. Seven equivalent survivors are argued only, and four
-  mutants of rare rounding cases, a BIST failure first seen in a threshold
-  SRAM and the BIST end cycle have no test (run R12, section 7).
+- Mutant draws (runs R12 and R14): draws 9 and 11 miss the bar of 26 of
+  30 by one on both versions. Two of draw 9's five survivors are proved
+  equivalent in `make mutant-proofs`, two (a capture clock gate's test pin,
+  an inverted SRAM clock) are argued equivalent without a proof, and one
+  (a range check of the solver's scaling) needs a plane slope that no test
+  reaches. The gaps that draws 10 and 11 showed in run R12 (`pix_out_eof`
+  without a reset, NO_FIT_COUNT decoded without address bit 4) are now
+  caught. Seven equivalent survivors are argued only, and four mutants of
+  rare rounding cases, a BIST failure first seen in a threshold SRAM and
+  the BIST end cycle have no test (run R12, section 7).
 - The change's new clock leaves drive eight flip-flops each over the
   register file's area, and the largest clock-pin slew at the typical
   corner rose from 61 ps to 88 ps (limit 150 ps).
@@ -123,7 +177,8 @@ the specification's size was corrected (run R01). The solver's multipliers
   SRAM wrapper's assertion on a change of the BIST enable; the bench starts
   from reset.
 - Software cannot tell 1.1 from 1.0 at reset: the ID register is the same
-  and 0x0D to 0x0F read 0 in both (review finding DR-22).
+  and 0x0D to 0x0F read 0 in both (review finding DR-22). `fpf16` reads
+  0x4616.
 - Windows across a depth step of many thresholds end as "no fit", because
   the reweighted passes start from the plain fit between the surfaces and
   every weight falls to zero. This is how the specified filter behaves, and
@@ -167,10 +222,9 @@ the chip team what it needs from them.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit a332ca2 with an empty build folder and an empty HOME it passed all
-seven steps in 16 minutes 56 seconds on four cores, while the rest of the
-machine ran other jobs (7 minutes 21 seconds for commit 96be665 on an idle
-machine). `build/` may be a link to a cache
+commit 2526f21 with an empty build folder and an empty HOME it passed all
+eleven steps in 17 minutes 6 seconds, while mutant draws and a release run
+used most of the machine (run R15). `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
