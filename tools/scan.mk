@@ -18,7 +18,7 @@ SCAN_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13
 SCAN_FILES      = $(SCAN_CELLS) $(SCAN_SRAM) $(SCAN_NETLIST) $(SCAN_BENCH)
 
 # ---------------------------------------------------------------- simulator
-SCAN_SIM       := poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 4
+SCAN_SIM        = poppy sim --timescale 1ns/1ps -DFUNCTIONAL $(addprefix -D,$(bench_defines)) -nospecify --threads 4
 
 # ---------------------------------------------------------------- target
 # Only a run that prints SCAN PASS and exits 0 passes.  A missing file, a

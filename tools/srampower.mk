@@ -17,7 +17,7 @@ SRAM_COUNT_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg1
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 
 # ---------------------------------------------------------------- simulator
-SRAM_COUNT_SIM     := poppy sim --timescale 1ns/1ps -DFUNCTIONAL --threads 4
+SRAM_COUNT_SIM      = poppy sim --timescale 1ns/1ps -DFUNCTIONAL $(addprefix -D,$(bench_defines)) --threads 4
 
 # ---------------------------------------------------------------- target
 # The counts exist only when the bench passed and printed every macro.

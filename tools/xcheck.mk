@@ -17,7 +17,7 @@ XCHECK_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG1
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 
 # ---------------------------------------------------------------- simulator
-XCHECK_SIM      := poppy sim --timescale 1ns/1ps -DFUNCTIONAL --threads 4
+XCHECK_SIM       = poppy sim --timescale 1ns/1ps -DFUNCTIONAL $(addprefix -D,$(bench_defines)) --threads 4
 XCHECK_GATES    := -nospecify
 
 # xcheck_run KIND, FILES, OPTIONS
