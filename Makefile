@@ -61,18 +61,26 @@ LEVEL_LOGS     := $(LEVEL_CHECKS)/logs
 SIGNOFF_OUT    := $(SIGNOFF_ROOT)/$(LEVEL)
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-# The pictures in doc/ show the release build.  Those of other levels stay
-# in their check folders.
-LEVEL_PICTURES := $(if $(filter fpf,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
+# The pictures in doc/ show the release build and the speed grade.  Those
+# of the change stay in its check folder.
+LEVEL_PICTURES := $(if $(filter fpf fpf16,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
+
+# The change is made with the release's layout settings.
+FLOW_LEVEL     := $(if $(filter fpf16,$(LEVEL)),fpf16,fpf)
 
 # design_list KEYS
 # Files that the level's design file lists under KEYS, such as ["files"].
 # A design file that is not built yet gives an empty list.
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))$(1)))' 2>/dev/null)
 
+# The level's bench defines (top, engine count, identifier, cases), as
+# macros for the project's own benches.
+bench_defines = $(shell python3 -c 'import json, shlex; defines = json.load(open("$(LEVEL_DESIGN)"))["bench"].get("defines") or {}; \
+                    print(" ".join(shlex.quote("%s=%s" % item) for item in defines.items()))' 2>/dev/null)
+
 .PHONY: early-eco draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function function-eco model-test model-test-eco ci signoff signoff-level final-checks \
-        final-floorplan final-chains final-density
+        final-floorplan final-chains final-density final-spares final-names
 all: gds
 
 include tools/tools.mk
@@ -344,14 +352,28 @@ final-checks:
 	$(call own_check,bist-grid,grid with each line slot under BIST)
 	$(call own_check,clock-tree,clock tree and SRAM clock lead)
 	$(call own_check,worst-paths,worst paths)
+ifeq ($(LEVEL),fpf16)
+	$(call own_check,final-spares,spare cells)
+	$(call own_check,final-names,top names)
+endif
 	@! grep '^FAIL' $(LEVEL_CHECKS)/checks.txt
 
 final-floorplan: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/1_synth.v $(LEVEL_BUILD)/2_5_supply_taps.txt
 	python3 scripts/check_floorplan.py --def $(LEVEL_BUILD)/6_final.def --netlist $(LEVEL_BUILD)/1_synth.v \
-	    --taps $(LEVEL_BUILD)/2_5_supply_taps.txt --config $(SIGNOFF_CONFIG)
+	    --taps $(LEVEL_BUILD)/2_5_supply_taps.txt --config $(SIGNOFF_CONFIG) --level $(FLOW_LEVEL)
 
 final-chains: $(LEVEL_BUILD)/6_final.v $(LEVEL_BUILD)/3_2_scan_chains.txt
 	python3 scripts/check_chains.py $(LEVEL_BUILD)/3_2_scan_chains.txt --netlist $(LEVEL_BUILD)/6_final.v
+
+# The spare cells of the final layout, and their list for the hand-off.
+final-spares: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/3_2_scan_chains.txt
+	python3 scripts/check_spares.py $(LEVEL_BUILD)/6_final.def --chains $(LEVEL_BUILD)/3_2_scan_chains.txt \
+	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --list $(LEVEL_BUILD)/spare_cells.txt
+
+# Every layout file of the level names the level's own top.
+final-names: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/6_final.gds
+	python3 scripts/check_top_names.py --top $(LEVEL) --def $(LEVEL_BUILD)/6_final.def --gds $(LEVEL_BUILD)/6_final.gds \
+	    --netlist $(LEVEL_BUILD)/1_synth.v --netlist $(LEVEL_BUILD)/6_final.v --spef $(LEVEL_BUILD)/6_final.spef
 
 final-density: $(LEVEL_BUILD)/6_final.def
 	python3 scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(LEVEL_BUILD)/6_final.def $(LAYOUT_LEFS)

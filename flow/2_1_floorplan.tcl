@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- outline
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+# Spare cells, placed after global placement, count in the utilization.
+set spare_area  [expr {$spare_share * $cell_area}]
+set utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 lassign $utilization_bounds utilization_min utilization_max
 if {$utilization < $utilization_min || $utilization > $utilization_max} {
     error [format "floorplan: utilization %.2f%% of the frozen core lies outside %.0f%% to %.0f%%" \
@@ -64,8 +66,11 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 # ---------------------------------------------------------------- record
 set outline [open $build_dir/2_1_floorplan.txt w]
 puts $outline [format "cell_area_um2    %.1f" $cell_area]
+puts $outline [format "spare_area_um2   %.1f" $spare_area]
 puts $outline [format "macro_area_um2   %.1f" $macro_area]
 puts $outline [format "macro_count      %d" [llength $macros]]
+puts $outline [format "core_needed_um2  %.1f" [expr {($cell_area + $spare_area + $macro_area) / $utilization_target}]]
+puts $outline [format "core_rows_sites  %d %d" [expr {round($core_height / $row_height)}] [expr {round($core_width / $site_width)}]]
 puts $outline [format "core_um          %.2f %.2f" $core_width $core_height]
 puts $outline [format "die_um           %.2f %.2f" $die_width $die_height]
 puts $outline [format "utilization      %.4f" $utilization]

@@ -4,8 +4,16 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/3_2_scan_stitch.odb
-read_sdc $mode_sdc(func)
+# A level with spare cells places them after the stitch.
+if {$spare_share > 0} {
+    read_db $build_dir/3_2_spare_cells.odb
+} else {
+    read_db $build_dir/3_2_scan_stitch.odb
+}
+read_sdc $mode_sdc($place_repair_mode)
+if {$place_repair_mode eq $repair_mode} {
+    unset_case_analysis [get_pins $repair_free_pins]
+}
 source $layer_rc_script
 set_thread_count $thread_count
 set_dont_use $dont_use_cells

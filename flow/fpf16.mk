@@ -73,3 +73,83 @@ mutant-proofs-fpf16: fpf16-src
 	rm -rf $(FORMAL16) && mkdir -p $(FORMAL16)
 	cp tests/formal/* $(F16_SRC)/rtl/*.sv $(FORMAL16)/
 	$(FORMAL16)/prove16.sh
+
+# ---------------------------------------------------------------- layout
+# The release's stages, with the speed grade's settings on top of the
+# release's, and one stage more that places the spare cells.  Each stage's
+# database lands in build/fpf16.
+F16_STAMPS  := $(F16)/stamps
+F16_ENV     := FPF_LEVEL=fpf16 FPF_BUILD=$(F16) FPF_THREADS=8
+F16_COMMON  := $(FLOW_COMMON) flow/settings_fpf16.tcl
+
+# f16_stage OUTPUT, SCRIPT, INPUT, MORE_INPUTS
+define f16_stage
+$(F16_STAMPS)/$(2).sum: $(3) FORCE
+	@mkdir -p $(F16_STAMPS) $(F16)/logs
+	$$(call hash,$$@,$(3) flow/$(2).tcl $(4) $(F16_COMMON))
+
+$(1): $(F16_STAMPS)/$(2).sum
+	$(F16_ENV) $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(F16)/logs/$(2).log 2>&1
+endef
+
+$(eval $(call f16_stage,$(F16)/2_1_floorplan.odb,2_1_floorplan,$(F16)/1_synth.v,))
+$(eval $(call f16_stage,$(F16)/2_2_macro_place.odb,2_2_macro_place,$(F16)/2_1_floorplan.odb,))
+$(eval $(call f16_stage,$(F16)/2_3_scan_swap.odb,2_3_scan_swap,$(F16)/2_2_macro_place.odb,flow/scan_rules.tcl))
+$(eval $(call f16_stage,$(F16)/2_4_pin_place.odb,2_4_pin_place,$(F16)/2_3_scan_swap.odb,))
+$(eval $(call f16_stage,$(F16)/2_floorplan.odb,2_5_pdn,$(F16)/2_4_pin_place.odb,flow/supply.tcl))
+$(F16)/2_5_supply_taps.txt: $(F16)/2_floorplan.odb
+$(eval $(call f16_stage,$(F16)/3_1_place_global.odb,3_1_place_global,$(F16)/2_floorplan.odb,$(SDC)))
+$(eval $(call f16_stage,$(F16)/3_2_scan_stitch.odb,3_2_scan_stitch,$(F16)/3_1_place_global.odb,))
+$(F16)/3_2_scan_chains.txt: $(F16)/3_2_scan_stitch.odb
+$(eval $(call f16_stage,$(F16)/3_2_spare_cells.odb,3_2_spare_cells,$(F16)/3_2_scan_stitch.odb,flow/supply.tcl))
+$(eval $(call f16_stage,$(F16)/3_3_place_detail.odb,3_3_place_detail,$(F16)/3_2_spare_cells.odb,$(SDC) flow/supply.tcl))
+$(eval $(call f16_stage,$(F16)/3_4_place_report.txt,3_4_place_report,$(F16)/3_3_place_detail.odb,$(SDC)))
+$(eval $(call f16_stage,$(F16)/4_cts.odb,4_cts,$(F16)/3_3_place_detail.odb,$(SDC) flow/supply.tcl))
+$(eval $(call f16_stage,$(F16)/5_1_grt.odb,5_1_grt,$(F16)/4_cts.odb,$(SDC) flow/supply.tcl))
+$(eval $(call f16_stage,$(F16)/5_2_route.odb,5_2_route,$(F16)/5_1_grt.odb,$(SDC) flow/supply.tcl))
+$(eval $(call f16_stage,$(F16)/6_final.odb,6_final,$(F16)/5_2_route.odb,$(SDC) flow/supply.tcl))
+$(F16)/6_final.def $(F16)/6_final.v: $(F16)/6_final.odb
+
+$(F16)/6_final.gds: $(F16)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(F16)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(F16)/logs/6_gds.log 2>&1
+	@tail -1 $(F16)/logs/6_gds.log
+
+.PHONY: fpf16-floorplan fpf16-place fpf16-cts fpf16-route fpf16-gds
+fpf16-floorplan: $(F16)/2_floorplan.odb
+	@cat $(F16)/2_1_floorplan.txt
+fpf16-place: $(F16)/3_3_place_detail.odb $(F16)/3_4_place_report.txt
+	@cat $(F16)/3_4_place_report.txt
+fpf16-cts: $(F16)/4_cts.odb
+	@cat $(F16)/4_cts.txt
+fpf16-route: $(F16)/5_2_route.odb
+fpf16-gds: $(F16)/6_final.gds
+	@cat $(F16)/6_final.txt
+
+# ---------------------------------------------------------------- sign-off
+# The speed grade is judged apart from the release, since its layout is not
+# signed off yet: its GDS, its whole sign-off run and the own checks of its
+# final layout.  Every step runs even when an earlier one fails.
+.PHONY: signoff-fpf16 fpf16-pictures
+signoff-fpf16:
+	@failed=0; \
+	$(MAKE) --no-print-directory fpf16-gds || { echo "FAILED: fpf16: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory LEVEL=fpf16 signoff-level || failed=1; \
+	$(MAKE) --no-print-directory LEVEL=fpf16 final-checks || failed=1; \
+	echo "==== summary"; \
+	cat $(CHECKS_ROOT)/fpf16/verdict.txt $(CHECKS_ROOT)/fpf16/checks.txt 2>/dev/null || echo "FAIL  fpf16  no results"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------- pictures
+fpf16-pictures: doc/fpf16_placed.png doc/fpf16_routed.png doc/fpf16_units.png
+
+doc/fpf16_placed.png: $(F16)/3_3_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(F16)/3_3_place_detail.def FPF_PNG=$@ \
+	    openroad -exit flow/picture.tcl > $(F16)/logs/picture.log 2>&1
+
+doc/fpf16_routed.png: $(F16)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(F16)/6_final.def FPF_PNG=$@ \
+	    openroad -exit flow/picture.tcl > $(F16)/logs/picture_routed.log 2>&1
+
+doc/fpf16_units.png: $(F16)/3_3_place_detail.odb scripts/unit_map.py
+	python3 scripts/unit_map.py --def $(F16)/3_3_place_detail.def --title "fpf16 placed registers and spare cells by unit" --out $@

@@ -32,7 +32,7 @@ $(BISTGRID)/sram_power.txt: $(SRAM_TYP_LIB) scripts/sram_access_power.py
 # solves the grid, as the sign-off command does.
 define grid_run
 	@mkdir -p $(1)
-	FPF_BUILD=$(LEVEL_BUILD) FPF_GRID_OUT=$(1) FPF_GRID_SLOT=$(2) FPF_GRID_POWER=$(GRID_POWER) FPF_GRID_SCALE=$(GRID_SCALE) \
+	FPF_LEVEL=$(FLOW_LEVEL) FPF_BUILD=$(LEVEL_BUILD) FPF_GRID_OUT=$(1) FPF_GRID_SLOT=$(2) FPF_GRID_POWER=$(GRID_POWER) FPF_GRID_SCALE=$(GRID_SCALE) \
 	FPF_GRID_SRAM_POWER=$(STRESSGRID)/sram_power.txt \
 	FPF_GRID_BIST_W=$$(awk '$$1 == "macro_w" {print $$2}' $(BISTGRID)/sram_power.txt) \
 	FPF_IR_LIMIT_PCT=$(GRID_LIMIT_PCT) FPF_THREADS=$(GRID_THREADS) \

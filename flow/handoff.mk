@@ -126,7 +126,7 @@ $(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt: $(wildcard $(BISTGRID)/slot$(B
 	$(call grid_report,$@,$(BISTGRID)/slot$(BIST_REPORT_SLOT),line slot $(BIST_REPORT_SLOT) under memory BIST)
 
 # The picture needs matplotlib, which a new machine lacks.
-IR_MAP := $(LEVEL_PICTURES)/fpf_ir_drop.png
+IR_MAP := $(LEVEL_PICTURES)/$(LEVEL)_ir_drop.png
 
 $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir_map.py
 	@mkdir -p $(@D)

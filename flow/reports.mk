@@ -2,18 +2,18 @@
 # reports.mk  Congestion, clock tree and worst path reports
 # ----------------------------------------------------------------------------
 
-.PHONY: congestion clock-tree worst-paths
+.PHONY: congestion clock-tree worst-paths place-modes
 
 REPORTS         := $(LEVEL_CHECKS)/reports
 REPORT_THREADS  := 4
-REPORT_ENV       = FPF_BUILD=$(LEVEL_BUILD) FPF_THREADS=$(REPORT_THREADS)
+REPORT_ENV       = FPF_LEVEL=$(FLOW_LEVEL) FPF_BUILD=$(LEVEL_BUILD) FPF_THREADS=$(REPORT_THREADS)
 
 # ---------------------------------------------------------------- congestion
 # Global routing is taken again on the final database in a session of its
 # own, which writes nothing back.
 CONGESTION      := $(REPORTS)/congestion
 
-CONGESTION_MAP  := $(LEVEL_PICTURES)/fpf_congestion.png
+CONGESTION_MAP  := $(LEVEL_PICTURES)/$(LEVEL)_congestion.png
 
 congestion: $(CONGESTION_MAP)
 
@@ -56,3 +56,17 @@ worst-paths: $(LEVEL_BUILD)/6_final.odb flow/worst_paths.tcl scripts/worst_paths
 	done
 	python3 scripts/worst_paths.py $(WORST_PATHS) $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT)) \
 	    --report $(REPORTS)/worst_paths.txt
+
+# ---------------------------------------------------------------- placed timing
+# Setup of every mode at the slow corner on the legalized placement, one
+# session a mode.  A mode whose session fails leaves no summary.
+PLACE_MODES     := $(REPORTS)/place_modes
+
+place-modes: $(LEVEL_BUILD)/3_3_place_detail.odb flow/place_modes.tcl
+	@mkdir -p $(PLACE_MODES)
+	@for mode in $(MODES); do \
+	    rm -f $(PLACE_MODES)/place_$$mode.txt; \
+	    $(REPORT_ENV) FPF_MODE=$$mode FPF_PATHS_DIR=$(PLACE_MODES) $(PNR) $(PNR_FLAGS) flow/place_modes.tcl \
+	        > $(PLACE_MODES)/place_$$mode.log 2>&1 || { tail -2 $(PLACE_MODES)/place_$$mode.log; exit 1; }; \
+	    cat $(PLACE_MODES)/place_$$mode.txt; \
+	done

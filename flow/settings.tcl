@@ -46,6 +46,7 @@ set core_width          2434.56
 set core_height         1220.94
 set core_margin_x       4.80
 set core_margin_y       3.78
+set utilization_target  0.52
 set utilization_bounds  {0.50 0.54}
 
 # ---------------------------------------------------------------- macros
@@ -105,8 +106,14 @@ set scan_band_rows      2
 # ---------------------------------------------------------------- placement
 set signal_layers       Metal1-Metal5
 set place_density       0.62
+# Constraints of the repair before legalization: the release's functional
+# mode, or the repair mode of the later stages.
+set place_repair_mode   func
 set timing_driven       1
 set routability_driven  1
+# Regions that hold a unit's registers: name, pattern and box in um from
+# the core's lower left corner.  The release needs none.
+set unit_regions        {}
 
 # ---------------------------------------------------------------- clock tree
 # The IHP cells allow a fanout of 8, on clock nets too.
@@ -140,6 +147,19 @@ set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell        sg13g2_antennanp
 set antenna_round_limit 3
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------- spare cells
+# The release has none.  A level with spares places clusters of them after
+# global placement, in a stage of its own, and counts their area in the
+# utilization of the outline.
+set spare_share         0.0
+
+# ---------------------------------------------------------------- level
+# A speed grade sets what differs from the release in a file of its own.
+set level               [expr {[info exists ::env(FPF_LEVEL)] ? $::env(FPF_LEVEL) : "fpf"}]
+if {$level ne "fpf"} {
+    source flow/settings_$level.tcl
+}
 
 # ---------------------------------------------------------------- tool hooks
 # Options that only the installed layout tool takes come from a hook file

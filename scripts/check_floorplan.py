@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 import tkinter
@@ -11,7 +12,8 @@ import tomllib
 from fractions import Fraction
 
 # ---------------------------------------------------------------- targets
-FROZEN_CORE_UM = (2434.56, 1220.94)
+# Core of each level's layout settings, fixed at its RTL freeze.
+FROZEN_CORE_UM = {"fpf": (2434.56, 1220.94), "fpf16": (2664.48, 1334.34)}
 UTILIZATION_BOUNDS = (0.50, 0.54)
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
@@ -24,7 +26,8 @@ PIN_EDGES = [("pix_in_", "west"), ("pix_out_", "east"), ("reg_", "north"),
 ORIENTATION = {"depth": ("north", "N"), "threshold": ("south", "FS")}
 
 
-def settings(path):
+def settings(path, level):
+    os.environ["FPF_LEVEL"] = level
     tcl = tkinter.Tcl()
     tcl.eval("source {%s}" % path)
     return tcl
@@ -112,11 +115,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the cell area")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level", default="fpf", choices=sorted(FROZEN_CORE_UM),
+                        help="level of the layout settings")
     parser.add_argument("--taps", default="build/fpf/2_5_supply_taps.txt", help="the flow's tap table")
     parser.add_argument("--config", default="signoff/fpf.toml", help="sign-off configuration with the power sources")
     args = parser.parse_args()
 
-    tcl = settings(args.settings)
+    tcl = settings(args.settings, args.level)
+    frozen_core = FROZEN_CORE_UM[args.level]
     value = lambda name: tcl.getvar(name)
     number = lambda name: float(value(name))
     sram = value("sram_master")
@@ -136,10 +142,10 @@ def main():
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         failures.append("core is %.1f x %.1f um, aspect %.3f, not %.1f:1" % (core_width, core_height, aspect, ASPECT))
     frozen = (number("core_width"), number("core_height"))
-    if frozen != FROZEN_CORE_UM:
-        failures.append("settings give a core of %.2f x %.2f um, frozen at %.2f x %.2f um" % (frozen + FROZEN_CORE_UM))
-    if abs(core_width - FROZEN_CORE_UM[0]) > 1e-3 or abs(core_height - FROZEN_CORE_UM[1]) > 1e-3:
-        failures.append("core is %.2f x %.2f um, frozen at %.2f x %.2f um" % ((core_width, core_height) + FROZEN_CORE_UM))
+    if frozen != frozen_core:
+        failures.append("settings give a core of %.2f x %.2f um, frozen at %.2f x %.2f um" % (frozen + frozen_core))
+    if abs(core_width - frozen_core[0]) > 1e-3 or abs(core_height - frozen_core[1]) > 1e-3:
+        failures.append("core is %.2f x %.2f um, frozen at %.2f x %.2f um" % ((core_width, core_height) + frozen_core))
 
     # ------------------------------------------------------------ utilization
     # Cells as synthesized plus macros over the core, as the plan defines it.
@@ -151,7 +157,15 @@ def main():
             macro_area += width * height
         else:
             synthesized += width * height
-    utilization = (synthesized + macro_area) / (core_width * core_height)
+    # Spare cells of the layout count with the synthesized cells, and their
+    # area must be the settings' share of them within a tenth.
+    spare_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for name, entry in design["components"].items()
+                     if name.startswith("spare_"))
+    spare_share = number("spare_share")
+    if abs(spare_area - spare_share * synthesized) > 0.1 * spare_share * synthesized + 1e-6:
+        failures.append("spare cells take %.0f um2, %.2f%% of the synthesized cells, where the settings ask %.2f%%" %
+                        (spare_area, 100 * spare_area / synthesized, 100 * spare_share))
+    utilization = (synthesized + spare_area + macro_area) / (core_width * core_height)
     placed = sum(sizes[master][0] * sizes[master][1] for master, *rest in design["components"].values()
                  if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     placed_utilization = placed / (core_width * core_height)
@@ -321,7 +335,8 @@ def main():
 
     # ------------------------------------------------------------ verdict
     print("core %.2f x %.2f um, aspect %.3f" % (core_width, core_height, aspect))
-    print("utilization %.2f%% as synthesized, %.2f%% as placed" % (100 * utilization, 100 * placed_utilization))
+    print("utilization %.2f%% as synthesized with %.0f um2 of spare cells, %.2f%% as placed" %
+          (100 * utilization, spare_area, 100 * placed_utilization))
     print("%d power analysis sources against %d tap table rows and %d drawn taps" % (len(analysed), len(table), len(drawn)))
     print("%d SRAMs, %d signal pins, %d rows and %s cells checked against the keep-outs" %
           (len(macros), len(signal_pins), len(design["rows"]), len(cells) if legal else "no unlegalized"))

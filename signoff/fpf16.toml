@@ -76,8 +76,24 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in scan mode the core reset synchronizer is bypassed, so rst_n reaches the chained flip-flops directly, as the test controller needs"
 
+# ---------------------------------------------------------------- power
+# The stress run gives the activity, and the ten TopMetal2 taps of the
+# floorplan feed the grid.  Tap centres from build/fpf16/2_5_supply_taps.txt.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2",  440.68, 1336.90], ["TopMetal2", 1332.04, 1336.90], ["TopMetal2", 2223.40, 1336.90],
+               ["TopMetal2",  886.36,    5.00], ["TopMetal2", 1777.72,    5.00]]
+sources.VSS = [["TopMetal2",  896.36, 1336.90], ["TopMetal2", 1787.72, 1336.90],
+               ["TopMetal2",  450.68,    5.00], ["TopMetal2", 1342.04,    5.00], ["TopMetal2", 2233.40,    5.00]]
+
+# ---------------------------------------------------------------- decks
+# The kit's extra rules run in a run of their own (make drc-extra), as for
+# the release.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- files
-# Trial synthesis only: the layout, its grid taps and its outline come with
-# the speed grade's own floorplan.
 [files]
 synth = "build/fpf16/1_synth.v"
+def   = "build/fpf16/6_final.def"
+gds   = "build/fpf16/6_final.gds"

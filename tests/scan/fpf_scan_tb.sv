@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+// A speed grade names its own top and identifier.
+`ifndef FPF_TOP
+`define FPF_TOP fpf
+`endif
+`ifndef FPF_ID
+`define FPF_ID 16'h4650
+`endif
+
 module fpf_scan_tb;
 
   // --------------------------------------------------------------------------
@@ -42,7 +50,7 @@ module fpf_scan_tb;
   localparam logic [7:0]  ADDR_TEST_CTRL   = 8'h20;
   localparam logic [7:0]  ADDR_SCAN_IN     = 8'h21;
   localparam logic [7:0]  ADDR_SCAN_OUT    = 8'h22;
-  localparam logic [15:0] ID_VALUE         = 16'h4650;
+  localparam logic [15:0] ID_VALUE         = `FPF_ID;
   localparam logic [15:0] LINE_WIDTH_RESET = 16'd640;
   localparam int          STATUS_SCAN_BIT  = 3;
   localparam logic [15:0] BIST_ALL_SLOTS   = 16'h00F1;
@@ -80,7 +88,7 @@ module fpf_scan_tb;
   logic        reg_ack;
   logic [15:0] reg_rdata;
 
-  fpf dut (
+  `FPF_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),

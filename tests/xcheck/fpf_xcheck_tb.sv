@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+// A speed grade names its own top and identifier.
+`ifndef FPF_TOP
+`define FPF_TOP fpf
+`endif
+`ifndef FPF_ID
+`define FPF_ID 16'h4650
+`endif
+
 module fpf_xcheck_tb;
 
   // --------------------------------------------------------------------------
@@ -25,7 +33,7 @@ module fpf_xcheck_tb;
   localparam logic [7:0]  ADDR_LINE_WIDTH = 8'h01;
   localparam logic [7:0]  ADDR_STATUS     = 8'h09;
   localparam logic [7:0]  ADDR_FRAMES     = 8'h0C;
-  localparam logic [15:0] ID_VALUE        = 16'h4650;
+  localparam logic [15:0] ID_VALUE        = `FPF_ID;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -59,7 +67,7 @@ module fpf_xcheck_tb;
   logic        reg_ack;
   logic [15:0] reg_rdata;
 
-  fpf dut (
+  `FPF_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
