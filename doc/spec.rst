@@ -818,17 +818,25 @@ Test controller         187     43
 Register port           161     51
 ======================  ======  ==========
 
-The outline is fixed at the derivative's RTL freeze, in its layout, from
-the netlist of that freeze. With the figures above and spare cells of 2% of
-the standard-cell area (22,037 um²), 52% utilization needs a core of
-(1,101,829 + 22,037 + 724,949) um² / 0.52 = 3,555,413 um². At an aspect of
-about 2:1 that is 353 rows of 3.78 um (1334.34 um) by 5,551 sites of
-0.48 um (2664.48 um), an aspect of 1.997. Version 1.0 grew 2.8% in cell
-area between its trial synthesis and its freeze, so the freeze will move
-these sizes. The strips, the data flow and the
-tap fractions of section 11 carry over. The three engines are stacked north
-to south in the band between the window former and the solver, so that the
-window and moment buses run east to west in the band.
+The outline is fixed at the derivative's RTL freeze, from the netlist of
+that freeze, which is the netlist of run R14. The floorplan stage reads
+1,102,154 um² of standard cells (the library's cell sizes, a little more
+than the synthesis report's figure above), 22,043 um² of spare cells (2% of
+it) and 724,949 um² of SRAM. At 52% these need a core of
+1,849,146 um² / 0.52 = 3,556,050 um². At an aspect of about 2:1 that is 353
+rows of 3.78 um by 5,551 sites of 0.48 um, and the die adds the margins of
+section 12. The outline below is frozen from the derivative's RTL freeze on,
+set in the flow's settings of ``fpf16``, and the floorplan stage stops when
+the utilization leaves 50% to 54%.
+
+======  ==========================  ===============  ===========
+Item    Size                        Area             Aspect
+======  ==========================  ===============  ===========
+Die     2674.08 x 1341.90 um        3,588,348 um²    1.993
+Core    2664.48 x 1334.34 um        3,555,322 um²    1.997
+======  ==========================  ===============  ===========
+
+The utilization as synthesized, spares included, is 52.01%.
 
 14.6 Three-engine faults
 ------------------------
@@ -855,3 +863,106 @@ in both values, so the sources of 1.0 and 1.1 keep their form. The solver
 of ``fpf16`` also asserts that the core takes every request within two
 cycles and that each plane is in its return register when ``rsp_valid`` is
 high, so that a wait that the ports cannot show fails the bench's runs.
+
+14.7 Floorplan and placement
+----------------------------
+
+The floorplan of section 11 carries over to the wider outline. The strips
+keep their macro spacing of 4.80 um and their gap of 163.20 um, so each
+strip is 2,086.40 um wide and centred, with its first macro 293.76 um from
+the die's west edge. The band between the strips' capture rows runs from
+214.02 to 1120.32 um above the core's south edge, 906.30 um in all. The pins
+keep the release's order on each edge, at the same pitch, centred on the
+band (west and east) and on the north strip's gap. The supply taps stand at
+the fractions of section 11 of the new width, at the coordinates of the
+floorplan stage's tap table, which the sign-off power analysis reads as its
+sources.
+
+The placer left to itself put the output unit on the west edge, beside the
+input unit whose delayed centre pixels it reads, and mixed the engines'
+registers with the window former's. Regions therefore hold the units below
+during global placement. A region holds its unit's registers, whose names
+survive the flat synthesis, and every gate whose outputs reach only those
+registers. The placer closes a region to every other cell, so the regions
+are taken off once global placement ends, which leaves room inside them for
+the repair buffers, the hold cells and the clock tree. The window former,
+the input unit, the line buffer control and the register file need no
+region: with the engines and the solver held, they settle west of the
+engines and beside the strips by their wires alone.
+
+The table below gives the regions, in um from the core's lower left corner.
+
+==========  ===================  ======================  ======  =======
+Region      Registers            Box (x0, y0, x1, y1)    Cells   Filled
+==========  ===================  ======================  ======  =======
+Engine 0    ``gen_engine[0].*``  700, 818, 1500, 1120    9,260   0.67
+Engine 1    ``gen_engine[1].*``  700, 516, 1500, 818     9,253   0.67
+Engine 2    ``gen_engine[2].*``  700, 214, 1500, 516     9,235   0.66
+Solver      ``u_solver.*``       1520, 214, 2400, 1120   41,896  0.64
+Output      ``u_output.*``       2420, 450, 2664, 880    1,339   0.29
+==========  ===================  ======================  ======  =======
+
+The engines are stacked north to south, so that each window bus and each
+moment bus runs east to west in its engine's third of the band. The supply
+and demand of routing tracks in the band were estimated as follows. Metal3
+and Metal5 run east to west at a pitch of 0.42 um, and Metal2 and Metal4
+north to south at 0.48 um. Global routing holds back 0.65, 0.50, 0.15 and
+0.15 of the tracks of Metal2 to Metal5, as for the release, which leaves
+3.21 tracks per um of height east to west and 2.50 per um of width north to
+south. The straps over the macros lie on Metal5
+over the strips only, so the band loses only the stacked vias from
+TopMetal1 to the Metal1 rails, about 9% of its north-south tracks.
+
+==========================  ============  ==================  =========
+Crossing                    Wires         Tracks              Share
+==========================  ============  ==================  =========
+Window bus into one         775           970 (302 um of      80%
+engine's row                              height)
+Window bus north-south,     775           875 (350 um of      89%
+between two engine rows                   width)
+Moment bus out of one       132           970                 14%
+engine's row
+==========================  ============  ==================  =========
+
+The window former drives each of its 775 window bits (25 points of 31 bits)
+to all three engines, so the bits must also spread north to south over the
+window former's width, and that crossing is the tightest. The global route
+agrees: its edges over the adjusted capacity lie north to south around the
+window former's boundary with the engines (run R16), none of them is over
+the real capacity, and detailed routing ends without a violation.
+
+The placement repair of ``fpf16`` uses the constraints of the later repairs
+(mode ``bist`` with scan mode left free), because in scan mode ``rst_n``
+reaches every chained flip-flop over the synchronizers' bypass, and across
+this width the functional repair left that fan-out 1.4 ns short of recovery
+in mode ``shift`` at placement (run R16).
+
+14.8 Spare cells
+----------------
+
+Spare cells for metal-only changes are placed by a stage of the layout
+flow after the scan chains are stitched, as physical cells. A cluster holds
+two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a MUX2, a strong
+buffer (``sg13g2_buf_8``) and two flip-flops (``sg13g2_dfrbpq_1``), with
+three tie-low cells and one tie-high cell, 245 um² in all. Every input is
+tied low, but the flip-flops' ``RESET_B``, which is tied high, and no tie
+cell drives more than eight inputs. No output is connected. The flip-flops
+are plain flip-flops outside the 16 scan chains, and their clock pin is
+tied low.
+
+The number of clusters makes their area 2% of the synthesized cell area,
+90 clusters and 22,045 um² in ``fpf16``. Every unit with registers gets one
+cluster, and the rest are shared out by register count. Each cluster is
+placed at the register nearest the middle of its share of the unit's
+registers, so the clusters spread over each unit. The flow writes the list
+of spare cells (name, cell and place) from the final layout, and an own
+check fails on a spare cell with an input that no tie cell drives, an
+output on a net, or a place in a chain.
+
+A spare flip-flop gets its clock in a metal-only change from the clock
+tree's branch nearest to it. The leaves of the tree already drive the
+library's limit of eight clock pins each, so the change cuts the flip-flop's
+clock pin from its tie and joins it to the output of its cluster's spare
+buffer, whose input joins the net above the nearest leaf buffer (a median
+34 um away in run R16). Hold and skew at the new flip-flop are then timed
+again.
