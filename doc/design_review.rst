@@ -296,15 +296,20 @@ DR-F3  serious   The bench and every case were    The bench takes spacing and   
                  23-cycle pixel is legal; no      with meetings of three          (run R14)
                  case met three solver            requests.
                  requests.
-DR-F4  minor     Spare cells against the fixed    Spares are physical cells of    the layout of ``fpf16``
-                 utilization and the chains.      the layout, inside the 52%      (not built yet);
-                                                  outline, outside the chains,    outline derivation in
-                                                  never in the RTL.               the specification,
-                                                                                  section 14.5
+DR-F4  minor     Spare cells against the fixed    Spares are physical cells of    floorplan stage and own
+                 utilization and the chains.      the layout, inside the 52%      floorplan check count
+                                                  outline, outside the chains,    the spares in the 52%;
+                                                  never in the RTL.               own spare cell check
+                                                                                  (inputs tied, outputs
+                                                                                  free, none chained) and
+                                                                                  chain check on the
+                                                                                  layout of run R17
 DR-F5  minor     Two parts under one macro name,  The top and every view of the   top ``fpf16`` in the
                  and CI grown by a 77,600-cell    derivative are named            function sign-off; CI
                  flow.                            ``fpf16``; CI runs only its     runs its design and
-                                                  function groups.                bench groups; the
-                                                                                  hand-off check of names
-                                                                                  comes with its layout
+                                                  function groups.                bench groups; own check
+                                                                                  of top names on the
+                                                                                  DEF, netlists, SPEF and
+                                                                                  GDS of run R17; the
+                                                                                  hand-off views follow
 =====  ========  ===============================  ==============================  =========================

@@ -481,6 +481,8 @@ Flush                           events at E + 16k for k = 1 to 2W + 2 after an
 Next frame                      pix_in_sof may follow pix_in_eof after 16 cycles
 Throughput                      one pixel every 16 cycles, 7.5 Mpixel/s
 Latency                         67 cycles from the completing event, as before
+Scan chains                     16, four of 541 flip-flops and twelve of 540
+                                (section 7)
 ==============================  ================================================
 
 Everything else, the resets and their lengths, the handshake, the counters,

@@ -777,10 +777,11 @@ plane, so that case has no cycle to spare.
 BIST, scan access and the register file are those of version 1.1. Pixel
 acceptance after a BIST run or after scan mode starts at the next
 ``pix_in_sof``, as before. The scan chains are stitched by the layout flow,
-16 chains balanced within one flip-flop. The trial synthesis has 8,765
-flip-flops, of which 121 belong to the unchained access path, so the chains
-will hold about 8,644 flip-flops, 540 or 541 each. The layout's stitch fixes
-the final lengths, and the hand-off lists them.
+16 chains balanced within one flip-flop. The netlist has 8,765
+flip-flops, of which 121 belong to the unchained access path, so the
+layout's stitch gives four chains of 541 flip-flops and twelve of 540,
+8,644 in all (run R17). The spare flip-flops of section 14.8 are plain
+flip-flops outside the chains. The hand-off lists the chain order.
 
 14.5 Size and outline
 ---------------------

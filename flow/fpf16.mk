@@ -141,7 +141,7 @@ signoff-fpf16:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- pictures
-fpf16-pictures: doc/fpf16_placed.png doc/fpf16_routed.png doc/fpf16_units.png
+fpf16-pictures: doc/fpf16_placed.png doc/fpf16_routed.png doc/fpf16_units.png doc/fpf16_ir_drop.png
 
 doc/fpf16_placed.png: $(F16)/3_3_place_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(F16)/3_3_place_detail.def FPF_PNG=$@ \
@@ -153,3 +153,13 @@ doc/fpf16_routed.png: $(F16)/6_final.odb flow/picture.tcl
 
 doc/fpf16_units.png: $(F16)/3_3_place_detail.odb scripts/unit_map.py
 	python3 scripts/unit_map.py --def $(F16)/3_3_place_detail.def --title "fpf16 placed registers and spare cells by unit" --out $@
+
+# The stress run's drop map, with the taps of the floorplan stage, since the
+# speed grade has no abstract yet.
+F16_GRID := $(CHECKS_ROOT)/fpf16/stressgrid
+
+doc/fpf16_ir_drop.png: $(wildcard $(F16_GRID)/*.voltage.csv) $(F16)/2_5_supply_taps.txt scripts/ir_map.py
+	@test -s $(F16_GRID)/VDD.voltage.csv -a -s $(F16_GRID)/VSS.voltage.csv \
+	    || { echo "FAIL: no voltage files in $(F16_GRID); make LEVEL=fpf16 grid-stress"; exit 1; }
+	python3 scripts/ir_map.py --grid $(F16_GRID) --taps $(F16)/2_5_supply_taps.txt --def $(F16)/6_final.def \
+	    --macro-lef $(SRAM_LEF) --title "fpf16 static IR drop, stress run" --out $@

@@ -21,7 +21,7 @@ $(CONGESTION_MAP): $(LEVEL_BUILD)/6_final.odb flow/congestion.tcl scripts/conges
 	@mkdir -p $(CONGESTION) $(@D)
 	$(REPORT_ENV) FPF_CONGESTION_DIR=$(CONGESTION) $(PNR) $(PNR_FLAGS) flow/congestion.tcl \
 	    > $(CONGESTION)/congestion.log 2>&1 || { tail -3 $(CONGESTION)/congestion.log; exit 1; }
-	python3 scripts/congestion_map.py $(CONGESTION) --png $@ --summary $(REPORTS)/congestion.txt
+	python3 scripts/congestion_map.py $(CONGESTION) --png $@ --summary $(REPORTS)/congestion.txt --top $(LEVEL)
 
 # ---------------------------------------------------------------- clock tree
 # Each corner is read in a session of its own.  A corner whose session

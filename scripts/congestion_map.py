@@ -393,6 +393,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--top", default="fpf", help="name of the block in the title")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
 
@@ -424,7 +425,7 @@ def main():
               + 2 * caption + 70 + margin)
     canvas = Canvas(arguments.width, height)
     top = margin
-    canvas.text(margin, top, "FPF GLOBAL ROUTE OF THE FINAL LAYOUT, PER GCELL")
+    canvas.text(margin, top, f"{arguments.top.upper()} GLOBAL ROUTE OF THE FINAL LAYOUT, PER GCELL")
     top += caption + 8
     top = panel(canvas, margin, top, inner, worst, edges_x, edges_y, die, macros,
                 "WORST OF METAL2 TO METAL5", hot_box) + gap

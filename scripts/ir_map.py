@@ -48,6 +48,25 @@ def read_abstract(path, top):
     return size, taps
 
 
+def read_tap_table(table_path, def_path):
+    """Block size from the layout and the supply taps from the flow's tap table."""
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    taps = {}
+    for line in Path(table_path).read_text().splitlines()[1:]:
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 7 or words[0] not in ("VDD", "VSS"):
+            sys.exit(f"ir_map: {table_path}: unreadable line {line!r}")
+        taps.setdefault(words[0], []).append(tuple(float(value) for value in words[3:7]))
+    if not taps:
+        sys.exit(f"ir_map: {table_path} gives no supply taps")
+    return (die[2] - die[0], die[3] - die[1]), taps
+
+
 def read_macros(def_path, lef_path):
     """Outline of every placed instance of the macros that the LEF defines."""
     sizes, macro = {}, None
@@ -89,7 +108,9 @@ def read_drops(path, reference):
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop map of the VDD and VSS rails")
     parser.add_argument("--grid", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
-    parser.add_argument("--abstract", required=True, help="LEF abstract, for the outline and the taps")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--abstract", help="LEF abstract, for the outline and the taps")
+    source.add_argument("--taps", help="the flow's tap table, with the layout's outline")
     parser.add_argument("--def", dest="layout", required=True, help="the analysed layout, for the SRAMs")
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM")
     parser.add_argument("--title", required=True)
@@ -98,7 +119,10 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    (width, height), taps = read_abstract(arguments.abstract, arguments.top)
+    if arguments.abstract:
+        (width, height), taps = read_abstract(arguments.abstract, arguments.top)
+    else:
+        (width, height), taps = read_tap_table(arguments.taps, arguments.layout)
     macros = read_macros(arguments.layout, arguments.macro_lef)
     columns, rows = int(np.ceil(width / BIN_UM)), int(np.ceil(height / BIN_UM))
 
