@@ -125,9 +125,11 @@ $(HANDOFF)/grid_bist_slot$(BIST_REPORT_SLOT).txt: $(wildcard $(BISTGRID)/slot$(B
         scripts/grid_report.py scripts/check_current_density.py
 	$(call grid_report,$@,$(BISTGRID)/slot$(BIST_REPORT_SLOT),line slot $(BIST_REPORT_SLOT) under memory BIST)
 
-# The picture needs matplotlib, which a new machine lacks.
+# The picture needs matplotlib, which a new machine lacks.  The speed grade
+# has no abstract yet, and flow/fpf16.mk draws its map.
 IR_MAP := $(LEVEL_PICTURES)/$(LEVEL)_ir_drop.png
 
+ifneq ($(LEVEL),fpf16)
 $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir_map.py
 	@mkdir -p $(@D)
 	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
@@ -135,6 +137,7 @@ $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF)/fpf.lef scripts/ir
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install -q matplotlib
 	python3 scripts/ir_map.py --grid $(STRESSGRID) --abstract $(HANDOFF)/fpf.lef --def $(LEVEL_BUILD)/6_final.def \
 	    --macro-lef $(SRAM_LEF) --title "fpf static IR drop, stress run" --out $@
+endif
 
 ir-map: $(IR_MAP)
 

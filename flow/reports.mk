@@ -29,7 +29,7 @@ $(CONGESTION_MAP): $(LEVEL_BUILD)/6_final.odb flow/congestion.tcl scripts/conges
 CLOCK_TREE      := $(REPORTS)/clock_tree
 CLOCK_CORNERS   := slow fast
 
-clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_tree.py
+clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl flow/annotation.tcl scripts/check_clock_tree.py
 	@mkdir -p $(CLOCK_TREE)
 	@for corner in $(CLOCK_CORNERS); do \
 	    rm -rf $(CLOCK_TREE)/$$corner; \
@@ -44,7 +44,7 @@ clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl scripts/check_clock_t
 # mode and corner, compared with the level's last whole sign-off run.
 WORST_PATHS     := $(REPORTS)/worst_paths
 
-worst-paths: $(LEVEL_BUILD)/6_final.odb flow/worst_paths.tcl scripts/worst_paths.py
+worst-paths: $(LEVEL_BUILD)/6_final.odb flow/worst_paths.tcl flow/annotation.tcl scripts/worst_paths.py
 	@mkdir -p $(WORST_PATHS)
 	@for corner in slow fast; do \
 	    for mode in $(MODES); do \

@@ -26,9 +26,10 @@ set_propagated_clock [all_clocks]
 source $layer_rc_script
 set_thread_count $thread_count
 read_spef $build_dir/6_final.spef
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-    error "worst paths: nets without parasitics in $mode at the $corner corner: $annotation"
+source flow/annotation.tcl
+set unannotated [unannotated_drivers]
+if {[llength $unannotated]} {
+    error "worst paths: nets without parasitics in $mode at the $corner corner: [llength $unannotated] drivers, [lrange $unannotated 0 9]"
 }
 
 # ---------------------------------------------------------------- paths
