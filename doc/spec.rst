@@ -9,8 +9,8 @@ Chifeng-FPF specification
 :Version: 1.1
 :Release: commit 96be665, release run R11 of *Chifeng-FPF run table*
           (version 1.0: commit 891b145, release run R09)
-:fpf16:   function only, no layout; commit 2526f21, run R14 of
-          *Chifeng-FPF run table*
+:fpf16:   RTL and outline frozen, first full pass; run R17 of
+          *Chifeng-FPF run table*, no hand-off views yet
 
 1 Design
 ========
@@ -819,11 +819,14 @@ Test controller         187     43
 Register port           161     51
 ======================  ======  ==========
 
-The outline is fixed at the derivative's RTL freeze, from the netlist of
-that freeze, which is the netlist of run R14. The floorplan stage reads
-1,102,154 um² of standard cells (the library's cell sizes, a little more
-than the synthesis report's figure above), 22,043 um² of spare cells (2% of
-it) and 724,949 um² of SRAM. At 52% these need a core of
+The RTL of the derivative is frozen from its first full pass on (run R17),
+which called for no RTL change, and the outline with it. Its netlist is
+that of run R14. A later change of its RTL needs a reason from a report, a
+review or a failing test.
+
+The floorplan stage reads 1,102,154 um² of standard cells (the library's
+cell sizes, a little more than the synthesis report's figure above),
+22,043 um² of spare cells (2% of it) and 724,949 um² of SRAM. At 52% these need a core of
 1,849,146 um² / 0.52 = 3,556,050 um². At an aspect of about 2:1 that is 353
 rows of 3.78 um by 5,551 sites of 0.48 um, and the die adds the margins of
 section 12. The outline below is frozen from the derivative's RTL freeze on,

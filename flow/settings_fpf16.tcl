@@ -9,8 +9,9 @@ set design_top          fpf16
 set build_dir           [expr {[info exists ::env(FPF_BUILD)] ? $::env(FPF_BUILD) : "build/fpf16"}]
 
 # ---------------------------------------------------------------- floorplan
-# 52% of the core holds the cells as synthesized, the spare cells and the
-# SRAMs: 353 rows by 5,551 sites (specification, section 14.5).
+# The core is frozen from the speed grade's RTL freeze on.  52% of it holds
+# the cells as synthesized, the spare cells and the SRAMs: 353 rows by 5,551
+# sites (specification, section 14.5).
 set core_width          2664.48
 set core_height         1334.34
 

@@ -53,6 +53,13 @@ R14   fpf16: trial         2526f21     +0.15     -         -                 -  
 R15   release run of 1.0   2526f21     +0.615    0         +0.089            0           0      1,001,984
       and 1.1 on the one
       bench: make signoff
+R16   fpf16: floorplan,    eb18ebb     +0.262    0         -0.273 (ideal)    295 / 381   -      1,307,732
+      regions, spares,                                                       (adjusted)         (fpf16)
+      detailed placement
+R17   fpf16: first full    eb18ebb     +0.177    0         +0.067            0           0      1,332,916
+      pass, whole                                                                               (fpf16)
+      sign-off PASS, own
+      checks
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -63,6 +70,7 @@ check*, *R07 DRC with the kit's extra rules*, *R08 SRAM power, congestion
 and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
 1.1 on the released layout*, *R11 Release run of version 1.1*, *R12
 Mutant draws of other seeds and the bench*, *R13 Release run of the
-extended bench*, *R14 Function of the speed grade fpf16* and *R15 Release
-run on the one bench*. Runs R10,
+extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
+run on the one bench*, *R16 Floorplan and placement of fpf16* and *R17
+First full pass of fpf16*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

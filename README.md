@@ -10,8 +10,8 @@ invalidates the pixel towards the point-cloud unit on its east edge, a fixed
 threshold sit in 16 SRAMs of 512x16. Registers, memory BIST and scan are
 reached through a request and acknowledge port on the north edge. The
 speed grade `fpf16` is the same filter with three fit engines, taking one
-pixel every 16 cycles; its function is complete and its layout is not built
-yet.
+pixel every 16 cycles; its layout has had its first full pass, with its RTL
+and outline frozen, and its hand-off views are the next stage.
 
 ![Routed layout](doc/fpf_routed.png)
 
@@ -45,17 +45,22 @@ own check passing; commits after 2526f21 change only documents and run
 records. One item stays open as a fault of the sign-off command, and two
 of the draws 2 to 11 still miss a bar (below).
 
-**Speed grade fpf16, function only, no layout.** `fpf16` is the function of
-1.1 with `NUM_ENGINES` = 3 (specification, section 14; interface
-specification, section 8), built by `make fpf16-src` from the released
-sources, the patches of 1.1 and its own patch in `fpf16/` (engine count, ID
-0x4616, top module `fpf16`, and the fix of the one fault that three engines
-showed). Its function sign-off (`signoff/fpf16.toml`, groups `lock`,
-`design`, `bench`, `coverage`, `mutants`) passes on the bench that `fpf` and
-`fpf_eco` share, its runs pass on its synthesized netlist, and its trial
-synthesis gives 79,661 cells (run R14, commit 2526f21). Its outline,
-floorplan, spare cells, grid and layout are the next stage, so it is not
-signed off.
+**Speed grade fpf16, first full pass, RTL frozen, not released.** `fpf16`
+is the function of 1.1 with `NUM_ENGINES` = 3 (specification, section 14;
+interface specification, section 8), built by `make fpf16-src` from the
+released sources, the patches of 1.1 and its own patch in `fpf16/`. Its
+layout is made by the release's stages with its own settings
+(`flow/settings_fpf16.tcl`): a frozen core of 2664.48 x 1334.34 um at
+52.01% with 2% of spare cells, the three engines stacked north to south
+between the window former and the solver, spare cell clusters placed by a
+stage of their own, and the release's grid, which holds the new power
+(`doc/fpf16_routed.png`, `doc/fpf16_units.png`, `doc/fpf16_congestion.png`,
+`doc/fpf16_ir_drop.png`). `make signoff-fpf16` builds it to GDS and gave
+SIGNOFF PASS in every mode (run R17, commit eb18ebb), and every own check
+of its final layout passes (run R17, commit c3f87f5). The first full pass
+called for no RTL change, so the RTL and the outline of `fpf16` are frozen
+(specification, section 14.5). Its hand-off views, closure with margin and
+release 2.0 are the next stage.
 
 ## Targets and results
 
@@ -87,18 +92,29 @@ The run table and the records are in `runs/`.
 | Power, stress run | - | 38.50 mW by sign-off (1.0: 38.16 mW) | R11 |
 | Change 1.1 on the 1.0 layout | no 1.0 cell moved; cells and nets bounded by the cone | 0 moved; 681 added (bound 767), 237 removed (bound 328), 1,517 nets rerouted (bound 2,436); frozen check passes | R10, R11 |
 
-The speed grade `fpf16` has reached its function sign-off only. Its
-figures come from run R14 at commit 2526f21, in a fresh clone with an
-empty build folder.
+The speed grade `fpf16` has had its first full pass. Its figures come
+from run R17 at commit eb18ebb (sign-off) and c3f87f5 (own checks), the
+function's draws from run R14.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R14 |
-| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R14 |
-| Size | ceiling 155,200 cells (twice the estimate of 77,600) | 79,661 cells, 8,765 flip-flops, 1,826,778 um² with the SRAMs, at trial synthesis | R14 |
-| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized netlist (three random starts and all ones); no final netlist yet; 100% of lines (1,226), 477 of 478 branches; default draw 29 of 30 and 18 of 20 | R14 |
-| Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 24 of 30 (survivors listed below and in R14) | R14 |
-| Outline, grid, timing, layout | fixed at its RTL freeze | not built; outline derived for 52% with 2% spares: 2664.48 x 1334.34 um core (specification, section 14.5) | - |
+| Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R17 |
+| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R17 |
+| Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.177 ns (func, bist), +0.865 ns (shift) | R17 |
+| Hold, slow and fast corners | slack >= 0 | +0.067 ns (fast) | R17 |
+| Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R17 |
+| Size | ceiling 155,200 cells (twice the estimate of 77,600) | 79,661 synthesized, 90,327 placed with 1,440 spare cells | R14, R17 |
+| Utilization | 52% at the outline | 52.01% as synthesized with 2% of spares, 57.88% routed | R17 |
+| Outline | about 2:1, fixed at RTL freeze | die 2674.08 x 1341.90 um (3,588,348 um²), core 2664.48 x 1334.34 um, aspect 1.997, frozen | R17 |
+| Spare cells | about 2% of the cell area, outside the chains | 90 clusters, 22,045 um² (2.00%), every input tied, no output connected, none chained | R17 |
+| Static IR drop | 2% per rail at 1.25 x stress power | 0.696% (SRAMs from access counts); 0.820% with one slot under BIST; sign-off's own analysis 0.548% at 1.0 x | R17 |
+| Electromigration | under 70% of the DC limit at 125 C | worst 41.9% at 1.25 x; 51.3% with one slot under BIST | R17 |
+| DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults | R17 |
+| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches; default draw 29 of 30 and 18 of 20 | R17 |
+| Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 24 of 30 | R14 |
+| Scan | full scan through the register port | 16 chains, four of 541 and twelve of 540 flops, spare flops outside, shifted, captured and read back on the final netlist | R17 |
+| SRAM clock lead | covers the SRAM input hold | 0.907 ns against 0.723 ns slow, 0.370 against 0.319 ns fast | R17 |
+| Power, stress run | - | 46.83 mW by sign-off | R17 |
 
 The planned size of about 34,000 cells was an estimate. No value of
 `NUM_ENGINES` comes near it, so two engines were chosen as the nearest and
@@ -114,14 +130,21 @@ the specification's size was corrected (run R01). The solver's multipliers
   counted duties, and the macro's state-dependent clock energy is taken from
   each enable's probability alone (run R08). Run R13 tried it again with
   the same command version and got the same figures (4.0 uW for the first
-  depth SRAM). The own grid analyses
+  depth SRAM). Run R17 tried it again on `fpf16` and got 7.4 uW for the
+  first depth SRAM against 77.8 uW from its counts. The own grid analyses
   (`make grid-stress`, `make bist-grid`) stand in with the counted figures.
-- **Speed grade `fpf16` has no layout.** Its outline, floorplan, spare
-  cells, grid, timing, real chain lengths and the hand-off check of its
-  names are the next stage. The gate simulation of its final netlist
-  therefore cannot run and stands open in `signoff/pending`
-  (`fpf16:gatesim:final/build`); its runs pass on the synthesized netlist
-  (run R14).
+- **Speed grade `fpf16` has no hand-off views yet.** Its LEF abstract,
+  Liberty, SPEF, stand-alone constraints and the read-back check of
+  `make handoff` are the next stage, so it is not released. No item of its
+  sign-off run or its own checks fails (run R17).
+- `fpf16`: its setup slack of +0.177 ns is below the release's +0.615 ns,
+  and the flow's own extraction reads +0.313 ns, since the sign-off takes
+  the slow corner's capacitance 1.12 times higher. The SRAM clock lead at
+  the fast corner covers the hold need with 0.050 ns to spare, and with
+  the 5% derates applied in full to both insertion delays it would be
+  27 ps short (not judged; the sign-off hold check passes). The window bus
+  fills up to 0.97 of the allowed Metal2 and Metal4 tracks beside the
+  window former, with no overflow (run R16).
 - `fpf16` draws (run R14): draw 9 gives 24 of 30, two under the bar. Of
   its six survivors, engine 2's `singular_q` inverted after
   `final_pending_q` (9 a 29) was not analysed, and the others are argued
@@ -216,6 +239,9 @@ the chip team what it needs from them.
 | `make eco-cases` | `eco/03_cases.patch` written again from the patched reference model |
 | `make fpf16-src`, `make fpf16-synth` | the patched copy of the speed grade in `build/fpf16/src/` (1.0 sources, then `eco/*.patch`, then `fpf16/*.patch`); its trial synthesis with the release's script, which fails on a read past an array's end |
 | `make fpf16-cases`, `make model-test-fpf16` | the cases of `fpf16` in `tests/cases/fpf16/` written again by the model of 1.1 with three engines; the model tests and the check of those cases |
+| `make fpf16-floorplan`, `make fpf16-place`, `make fpf16-cts`, `make fpf16-route`, `make fpf16-gds` | the layout stages of `fpf16` in `build/fpf16/`, with its own settings and the spare cell stage; each is redone only when the content of its inputs changes |
+| `make signoff-fpf16` | `fpf16` to GDS, its whole sign-off run and the own checks of its final layout, those of the release with the spare cell and top name checks; it stands apart from `make signoff` until `fpf16` is released |
+| `make fpf16-pictures`, `make LEVEL=fpf16 congestion`, `make LEVEL=fpf16 place-modes` | the placed, routed, unit and drop pictures of `fpf16` in `doc/`; its congestion picture; placed setup of every mode |
 | `make function-fpf16`, `make draws-fpf16`, `make early-fpf16` | the function groups, the mutant draws and early sign-off of `fpf16` (`make LEVEL=fpf16 TARGET` likewise) |
 | `make function`, `make function-eco` | the sign-off command's function groups, on 1.0 or on the patched copy |
 | `make xcheck`, `make scan-sim` | four-state reset check; scan shift simulation through every chain |
