@@ -74,7 +74,19 @@ bist, scan mode free     +0.262     +1.106     +0.262     295 / 381
 =======================  =========  =========  =========  ==============
 
 Congestion is the global router's estimate as places and tracks over the
-adjusted capacity. The worst functional paths of the kept placement, each
+adjusted capacity. The worst path of each mode in the kept placement is
+given below.
+
+======  ========  =================================================================
+Mode    Slack ns  Path
+======  ========  =================================================================
+func    +0.262    ``u_solver.u_core.stage1[129]`` to ``u_solver.u_core.stage2[96]``
+shift   +1.106    ``u_regport.req_addr_q[5]`` to ``u_regs.rdata_hold_q[0]``, the
+                  register request's crossing bound of 8.333 ns
+bist    +0.262    as in ``func``
+======  ========  =================================================================
+
+The worst functional paths of the kept placement, each
 unit's worst, are the solver's first stage into its second (+0.262 ns), the
 engines' weights into their row sums (+0.344 to +0.422 ns) and the SRAM read
 into the capture registers (+0.431 ns).
