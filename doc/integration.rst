@@ -38,6 +38,12 @@ three flip-flops each. The ID register reads 0x4650 in both versions, and
 apart at reset. A read of one of the three counters after pixels with
 codes 1 to 3 have left tells them apart.
 
+The speed grade ``fpf16`` is a block of its own, with top module and macro
+name ``fpf16``, a die of 2674.08 x 1341.90 um (*Chifeng-FPF specification*,
+section 14.5), the same pin order on each edge and supply taps at the same
+fractions of its width. Its layout is built, but its hand-off views are
+not, so the views and figures below are those of ``fpf``.
+
 ``make handoff`` builds the views of version 1.1 listed below into
 ``build/handoff`` from the final database of the change, and checks them as
 section 9 describes. ``make handoff-1.0`` builds the same views of version
