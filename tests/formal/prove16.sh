@@ -53,4 +53,20 @@ run input_flush16.sby short_stuck FAIL
 run plane_hold16.sby prove PASS
 run plane_hold16.sby wider FAIL
 
+# Draw of seed 9, mutant 29: engine 2's singular flag inverted in every
+# cycle. The planes of one window return 20 cycles apart, and the flag is
+# right again at each return. A flag inverted only at returns, or an odd
+# round trip, must break that. The cone check shows that the flag reaches
+# no other output.
+python3 make_engine_singular.py || failed=1
+if yosys -q singular_cone16.ys > log.singular_cone16 2>&1; then
+    printf "%-20s %-12s expected %-4s got %-4s pass\n" singular_cone16.ys cones PASS PASS
+else
+    printf "%-20s %-12s expected %-4s got %-4s FAIL\n" singular_cone16.ys cones PASS FAIL
+    failed=1
+fi
+run singular16.sby prove    PASS
+run singular16.sby response FAIL
+run singular16.sby odd      FAIL
+
 exit $failed
