@@ -147,15 +147,20 @@ the specification's size was corrected (run R01). The solver's multipliers
   window former, with no overflow (run R16).
 - `fpf16` draws (run R14): draw 9 gives 24 of 30, two under the bar. Of
   its six survivors, engine 2's `singular_q` inverted after
-  `final_pending_q` (9 a 29) was not analysed, and the others are argued
-  or proved equivalent or not reached as in run R12. Two rounding cases
-  of the three-engine quotient (4 a 13, 6 a 6) have no test, and six
+  `final_pending_q` (9 a 29) is now proved equivalent in
+  `make mutant-proofs-fpf16` (run R19), and the others are argued or
+  proved equivalent or not reached as in run R12. Two rounding cases of
+  the three-engine quotient (4 a 13, 6 a 6) have no test, and six
   equivalent survivors are argued without a proof of their own.
 - Draw 8 of 1.1 catches 17 of 20 control mutants against 18 in run R12:
   `pixel_seq_q` bit 1 held at 0 during an input hold at a row start
-  (8 c 105), which the 1.1 bench of run R12 caught in `reset_core`, is not
-  caught by the one bench on any configuration, and the cause was not
-  found. The draws of 1.0 and 1.1 ran on the one bench before its last
+  (8 c 105) is not caught by the one bench on any configuration. The 1.1
+  bench of run R12 caught it by chance: the window that shows it is
+  fitted only with some random pixel data, and the one bench draws other
+  random values before that case, so the window ends as "no fit" whether
+  or not the mutant acts (run R19). A bench change that draws that case's
+  pixels without noise or outliers would catch it; the bench is locked
+  for now. The draws of 1.0 and 1.1 ran on the one bench before its last
   changes (a second play of `extremes` in `overlap`, and the `fpf16`
   cases) and were not repeated.
 - The reference model refuses two inputs that the interface specification
