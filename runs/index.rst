@@ -60,6 +60,12 @@ R17   fpf16: first full    eb18ebb     +0.177    0         +0.067            0  
       pass, whole                                                                               (fpf16)
       sign-off PASS, own
       checks
+R18   release run of 1.0   2042705     +0.615    0         +0.089            0           0      1,001,984
+      and 1.1; clean run   6b7d713     +0.177    0         +0.067            0           0      1,332,916
+      of fpf16, its extra                                                                       (fpf16)
+      DRC rules, CI
+R19   survivors 9 a 29     04027bd     -         -         -                 -           -      -
+      and 8 c 105
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -71,6 +77,7 @@ and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
 1.1 on the released layout*, *R11 Release run of version 1.1*, *R12
 Mutant draws of other seeds and the bench*, *R13 Release run of the
 extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
-run on the one bench*, *R16 Floorplan and placement of fpf16* and *R17
-First full pass of fpf16*. Runs R10,
+run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
+First full pass of fpf16*, *R18 Release run and clean run of fpf16* and
+*R19 Survivors 9 a 29 and 8 c 105*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

@@ -38,14 +38,15 @@ DEFs as release run R11 and gave SIGNOFF PASS on both configurations
 on both layouts; then `make handoff`, `make handoff-1.0` and `signoff run
 ... --release` on both configurations. The 1.0 RTL and flow stay as
 released; change 1.1 is the patches in `eco/` and the stages
-`flow/eco_*.tcl`. Release run R15 repeated `make signoff` from a fresh
-checkout of commit 2526f21 on the one bench of the three configurations,
-with the same final DEFs, SIGNOFF PASS on both configurations and every
-own check passing; commits after 2526f21 change only documents and run
-records. One item stays open as a fault of the sign-off command, and two
+`flow/eco_*.tcl`. Release run R18 repeated `make signoff` from a fresh
+checkout of commit 2042705, after the layout of `fpf16` had changed shared
+flow files, with the same final DEFs, SIGNOFF PASS on both configurations
+and every own check passing; of the commits after 2042705, those that touch
+the flow change only checks that were run again on both final layouts and
+passed (run R18). One item stays open as a fault of the sign-off command, and two
 of the draws 2 to 11 still miss a bar (below).
 
-**Speed grade fpf16, first full pass, RTL frozen, not released.** `fpf16`
+**Speed grade fpf16, first full pass, RTL frozen, no hand-off views.** `fpf16`
 is the function of 1.1 with `NUM_ENGINES` = 3 (specification, section 14;
 interface specification, section 8), built by `make fpf16-src` from the
 released sources, the patches of 1.1 and its own patch in `fpf16/`. Its
@@ -55,20 +56,25 @@ layout is made by the release's stages with its own settings
 between the window former and the solver, spare cell clusters placed by a
 stage of their own, and the release's grid, which holds the new power
 (`doc/fpf16_routed.png`, `doc/fpf16_units.png`, `doc/fpf16_congestion.png`,
-`doc/fpf16_ir_drop.png`). `make signoff-fpf16` builds it to GDS and gave
-SIGNOFF PASS in every mode (run R17, commit eb18ebb), and every own check
-of its final layout passes (run R17, commit c3f87f5). The first full pass
+`doc/fpf16_ir_drop.png`). `make signoff-fpf16` builds it to GDS, runs
+its whole sign-off and the own checks of its final layout. Its first full
+pass gave SIGNOFF PASS in every mode (run R17, commit eb18ebb), and the
+first run of the own checks failed only where two of them could not read
+the spare cells' unconnected outputs, which was fixed. The first full pass
 called for no RTL change, so the RTL and the outline of `fpf16` are frozen
-(specification, section 14.5). Its hand-off views, closure with margin and
-release 2.0 are the next stage.
+(specification, section 14.5). A fresh checkout of commit 6b7d713 with an
+empty build folder then rebuilt the same final DEF through `make
+signoff-fpf16`, with SIGNOFF PASS and all eleven own checks passing (run
+R18). Its hand-off views and release 2.0 are the next stage, so it is not
+released.
 
 ## Targets and results
 
 Every figure below comes from run R11 at commit 96be665 for version 1.1,
 with the figure of version 1.0 (runs R09 and R11 alike) in parentheses
 where it differs, unless another run is named. Release runs R13 at commit
-a332ca2 and R15 at commit 2526f21 rebuilt the same layouts and gave the
-same sign-off figures; the function figures come from run R15 on the one
+a332ca2, R15 at commit 2526f21 and R18 at commit 2042705 rebuilt the same
+layouts and gave the same sign-off figures; the function figures come from run R15 on the one
 bench of the three configurations, and the draws from runs R12 and R14.
 The run table and the records are in `runs/`.
 
@@ -93,8 +99,9 @@ The run table and the records are in `runs/`.
 | Change 1.1 on the 1.0 layout | no 1.0 cell moved; cells and nets bounded by the cone | 0 moved; 681 added (bound 767), 237 removed (bound 328), 1,517 nets rerouted (bound 2,436); frozen check passes | R10, R11 |
 
 The speed grade `fpf16` has had its first full pass. Its figures come
-from run R17 at commit eb18ebb (sign-off) and c3f87f5 (own checks), the
-function's draws from run R14.
+from run R17 at commit eb18ebb (sign-off) and c3f87f5 (own checks), and
+the clean run R18 at commit 6b7d713 repeated them on the same final DEF;
+the draws come from run R14.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -109,7 +116,7 @@ function's draws from run R14.
 | Spare cells | about 2% of the cell area, outside the chains | 90 clusters, 22,045 um² (2.00%), every input tied, no output connected, none chained | R17 |
 | Static IR drop | 2% per rail at 1.25 x stress power | 0.696% (SRAMs from access counts); 0.820% with one slot under BIST; sign-off's own analysis 0.548% at 1.0 x | R17 |
 | Electromigration | under 70% of the DC limit at 125 C | worst 41.9% at 1.25 x; 51.3% with one slot under BIST | R17 |
-| DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults | R17 |
+| DRC, LVS, antennas | clean | 0 violations (main rules, and the kit's extra rules in a run of their own), LVS clean, 0 antenna faults | R17, R18 |
 | Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches; default draw 29 of 30 and 18 of 20 | R17 |
 | Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 24 of 30 | R14 |
 | Scan | full scan through the register port | 16 chains, four of 541 and twelve of 540 flops, spare flops outside, shifted, captured and read back on the final netlist | R17 |
@@ -136,7 +143,7 @@ the specification's size was corrected (run R01). The solver's multipliers
 - **Speed grade `fpf16` has no hand-off views yet.** Its LEF abstract,
   Liberty, SPEF, stand-alone constraints and the read-back check of
   `make handoff` are the next stage, so it is not released. No item of its
-  sign-off run or its own checks fails (run R17).
+  sign-off run or its own checks fails (runs R17 and R18).
 - `fpf16`: its setup slack of +0.177 ns is below the release's +0.615 ns,
   and the flow's own extraction reads +0.313 ns, since the sign-off takes
   the slow corner's capacitance 1.12 times higher. The SRAM clock lead at
@@ -253,9 +260,9 @@ the chip team what it needs from them.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit 2526f21 with an empty build folder and an empty HOME it passed all
-eleven steps in 17 minutes 6 seconds, while mutant draws and a release run
-used most of the machine (run R15). `build/` may be a link to a cache
+commit ac891da with an empty build folder and an empty HOME it passed all
+eleven steps in 19 minutes 27 seconds, while a sign-off run of `fpf16` used
+eight cores (run R18). `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
