@@ -76,3 +76,9 @@ max    = 68.0
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0.0
+
+# outline fixed at RTL freeze: 2674.08 x 1341.90 um die, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3586000.0
+max    = 3591000.0
