@@ -5,7 +5,7 @@
 source flow/settings.tcl
 read_db $build_dir/6_final.odb
 
-set lef_file $::env(FPF_HANDOFF)/fpf.lef
+set lef_file $::env(FPF_HANDOFF)/$design_top.lef
 set tech  [[ord::get_db] getTech]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

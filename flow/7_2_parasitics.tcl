@@ -30,5 +30,29 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 if {$res_factor != 1.0 || $cap_factor != 1.0} {
     adjust_rc -res_factor $res_factor -cc_factor $cap_factor -gndc_factor $cap_factor
 }
-write_spef $handoff_dir/fpf_$corner.spef
+set spef_file $handoff_dir/${design_top}_$corner.spef
+write_spef $spef_file.raw
+
+# ---------------------------------------------------------------- header
+# The note goes after the first line, which readers expect to be *SPEF.
+if {$res_factor != 1.0 || $cap_factor != 1.0} {
+    set note [list "$design_top parasitics at $corner, not extracted at this corner." \
+                   "Scaled from the nominal extraction of the routed block (OpenROAD, the kit's" \
+                   "nominal rules): every resistance x $res_factor, every ground and coupling" \
+                   "capacitance x $cap_factor, the spread of the kit's corner extraction decks against" \
+                   "the nominal one, rounded."]
+} else {
+    set note [list "$design_top parasitics at $corner, extracted from the routed block by" \
+                   "OpenROAD with the kit's nominal rules, unscaled."]
+}
+set raw  [open $spef_file.raw]
+set spef [open $spef_file w]
+puts $spef [gets $raw]
+foreach line $note {
+    puts $spef "// $line"
+}
+fcopy $raw $spef
+close $raw
+close $spef
+file delete $spef_file.raw
 puts [format "%-16s parasitics: nominal extraction, resistance x %.2f, capacitance x %.2f" $corner $res_factor $cap_factor]

@@ -16,7 +16,7 @@ set sram_corner [string map {m40C m55C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 read_db $build_dir/6_final.odb
-read_spef $handoff_dir/fpf_$corner.spef
+read_spef $handoff_dir/${design_top}_$corner.spef
 
 # ---------------------------------------------------------------- constraints
 # The functional constraints without set_driving_cell, which would count the
@@ -26,8 +26,8 @@ read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- view
-set lib_file $handoff_dir/fpf_$corner.lib
-write_timing_model -library_name fpf_$corner -cell_name fpf $lib_file
+set lib_file $handoff_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file
 
 # The header names the corner of the cells and of the SRAM, which differ
 # at the fast corner.
@@ -35,8 +35,8 @@ proc conditions {name} {
     regexp {_(\d)p(\d+)V_(m?)(\d+)C$} $name -> volts decimals minus degrees
     return "$volts.$decimals V, [expr {$minus eq "m" ? "-" : ""}]$degrees C"
 }
-set header [list "fpf timing view, corner $corner." \
-                 "Parasitics: fpf_$corner.spef, extracted from the routed block." \
+set header [list "$design_top timing view, corner $corner." \
+                 "Parasitics: ${design_top}_$corner.spef, extracted from the routed block." \
                  "Cells: sg13g2_stdcell_$corner ([conditions $corner])." \
                  "SRAM: ${sram_master}_$sram_corner ([conditions $sram_corner])."]
 set summary "Cells at [conditions $corner], SRAM at [conditions $sram_corner]"

@@ -73,7 +73,7 @@ dict for {edge entries} $pins {
     set keyed [lsort -real -index 0 [expr {$edge eq "north" ? "-increasing" : "-decreasing"}] $keyed]
 
     set file [open $handoff_dir/pins_$edge.txt w]
-    puts $file "# fpf $edge edge, [llength $keyed] signal pins toward the [dict get $neighbours $edge]"
+    puts $file "# $design_top $edge edge, [llength $keyed] signal pins toward the [dict get $neighbours $edge]"
     puts $file "# Order runs [dict get $runs $edge]. Position is the pin centre's distance from the"
     puts $file [format "# block's %s edge in um, on a die of %.2f x %.2f um." \
                     [expr {$along eq "y" ? "south" : "west"}] [microns [$die dx]] [microns [$die dy]]]

@@ -14,7 +14,7 @@ set sram_corner [string map {m40C m55C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 read_db $build_dir/6_final.odb
-read_spef $handoff_dir/fpf_$corner.spef
+read_spef $handoff_dir/${design_top}_$corner.spef
 
 # ---------------------------------------------------------------- constraints
 # The mode's own constraints with the tree built, so that each port budget

@@ -2,6 +2,7 @@
 # 7_7_mode_sdc.tcl  Stand-alone constraints of one mode
 # ----------------------------------------------------------------------------
 
+set top        $::env(FPF_TOP)
 set mode       $::env(FPF_MODE)
 set mode_file  constraints/fpf_$mode.sdc
 set out_file   $::env(FPF_MODE_SDC)
@@ -177,7 +178,7 @@ close $stream
 
 set ruler "# [string repeat - 76]"
 puts $out $ruler
-puts $out "# fpf_$mode.sdc  $title, stand-alone for hand-off"
+puts $out "# ${top}_$mode.sdc  $title, stand-alone for hand-off"
 puts $out $ruler
 puts $out ""
 puts $out "# Port delays that the block's own constraints count from the mean clock"
@@ -197,7 +198,7 @@ foreach arrivals [list $setup_arrivals $hold_arrivals] {
     }
 }
 puts $out ""
-puts $out "current_design fpf"
+puts $out "current_design $top"
 set blank 0
 
 copy_file $mode_file

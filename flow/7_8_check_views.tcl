@@ -38,7 +38,7 @@ puts [format "  %-28s %6d" "netlist ports (bits)" [dict size $ports]]
 # OpenROAD must read every port of the netlist from the abstract, the ten
 # taps and an obstruction on every layer that the block uses.
 read_lef $tech_lef
-read_lef $handoff_dir/fpf.lef
+read_lef $handoff_dir/$design_top.lef
 set master [[ord::get_db] findMaster $design_top]
 if {$master eq "NULL"} {
     fail "the abstract holds no macro $design_top"

@@ -95,6 +95,7 @@ def commit():
 # ---------------------------------------------------------------- report
 def main():
     parser = argparse.ArgumentParser(description="IR drop and electromigration report of a grid analysis")
+    parser.add_argument("--top", default="fpf", help="block name, for the title")
     parser.add_argument("--run", required=True, help="what the analysis ran, for the title")
     parser.add_argument("--grid", required=True, help="folder with NET.voltage.csv and NET.current.csv")
     parser.add_argument("--density", required=True, help="output of check_current_density.py on that folder")
@@ -138,7 +139,7 @@ def main():
     limit_scaled = arguments.drop_limit * POWER_FACTOR
     factor = POWER_FACTOR / scale
 
-    print(f"fpf supply grid: {arguments.run}")
+    print(f"{arguments.top} supply grid: {arguments.run}")
     print()
     print(f"  {'run':<12} {grid}")
     print(f"  {'commit':<12} {revision}")

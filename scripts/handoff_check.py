@@ -107,13 +107,55 @@ def read_gds_pins(path, label_layers, shape_layers):
     return top.name, layout.dbu, labels, shapes
 
 
+def read_lef_size(path, top):
+    """Width and height of the macro, or None."""
+    macro = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif macro == top and words[:1] == ["SIZE"] and len(words) >= 4:
+            return float(words[1]), float(words[3])
+    return None
+
+
+def read_die(path):
+    """Die width and height of a DEF, in um."""
+    scale = None
+    for line in open(path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            scale = float(words[3])
+        elif words[:1] == ["DIEAREA"] and scale:
+            numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+            xs, ys = numbers[0::2], numbers[1::2]
+            return (max(xs) - min(xs)) / scale, (max(ys) - min(ys)) / scale
+        elif words[:1] == ["COMPONENTS"]:
+            break
+    return None
+
+
+def read_taps(path):
+    """Tap table of the floorplan: (net, (x1, y1, x2, y2)) in um."""
+    taps = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 7 and words[0] in SUPPLY_NETS:
+            taps.append((words[0], tuple(float(value) for value in words[3:7])))
+    return taps
+
+
 def read_pin_orders(paths):
+    """(file, pin, layer) in listed order; the header names the layer's column."""
     entries = []
     for path in paths:
+        column = 3
         for line in Path(path).read_text().splitlines():
             words = line.split()
-            if words and words[0].isdigit():
-                entries.append((Path(path).name, words[1], words[3]))
+            if words[:1] == ["order"] and "layer" in words:
+                column = words.index("layer")
+            elif words and words[0].isdigit():
+                entries.append((Path(path).name, words[1], words[column]))
     return entries
 
 
@@ -206,6 +248,45 @@ def check_pins(arguments, failures):
             failures.add(f"{places[0][0]} gives {name} on {places[0][1]}, the abstract on another layer")
     print(f"  pin orders     {len(entries)} pins in {len(arguments.pin_orders)} files")
 
+    # each edge in the release's order, on the release's layer
+    released = {Path(path).name: path for path in arguments.released_orders}
+    for path in arguments.pin_orders:
+        name = Path(path).name
+        if name not in released:
+            failures.add(f"no released pin order for {name}")
+            continue
+        ours = [(pin, layer) for file, pin, layer in read_pin_orders([path])]
+        theirs = [(pin, layer) for file, pin, layer in read_pin_orders([released[name]])]
+        if ours != theirs:
+            first = next((index for index, pair in enumerate(zip(ours, theirs)) if pair[0] != pair[1]),
+                         min(len(ours), len(theirs)))
+            failures.add(f"{name} departs from the released order at position {first + 1}: "
+                         f"{ours[first] if first < len(ours) else 'end'} against "
+                         f"{theirs[first] if first < len(theirs) else 'end'}")
+    print(f"  released order {len(arguments.released_orders)} edges compared")
+
+    # supply taps at the floorplan's coordinates
+    taps = read_taps(arguments.taps)
+    if len(taps) != 10:
+        failures.add(f"{arguments.taps} lists {len(taps)} taps, not 10")
+    drawn = {(net, tuple(round(value, 2) for value in box)) for net in SUPPLY_NETS
+             for layer, box in pins.get(net, {"shapes": []})["shapes"]}
+    listed = {(net, tuple(round(value, 2) for value in box)) for net, box in taps}
+    for net, box in sorted(listed - drawn):
+        failures.add(f"the {net} tap at {box} of the tap table is no {net} pin shape of the abstract")
+    for net, box in sorted(drawn - listed):
+        failures.add(f"the abstract's {net} pin shape at {box} is not in the tap table")
+    print(f"  supply taps    {len(listed & drawn)} of {len(listed)} at the tap table's coordinates")
+
+    # outline
+    size, die = read_lef_size(arguments.lef, arguments.top), read_die(arguments.layout)
+    if size is None or die is None:
+        failures.add(f"no SIZE of {arguments.top} in the abstract or no DIEAREA in {arguments.layout}")
+    elif max(abs(size[0] - die[0]), abs(size[1] - die[1])) > 0.001:
+        failures.add(f"the abstract is {size[0]:.3f} x {size[1]:.3f} um, the die {die[0]:.3f} x {die[1]:.3f} um")
+    else:
+        print(f"  outline        {size[0]:.2f} x {size[1]:.2f} um, as the die")
+
 
 # ---------------------------------------------------------------- timing
 def check_timing(arguments, failures):
@@ -266,6 +347,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True, help="the platform's LEF/DEF to GDS layer map")
     parser.add_argument("--pin-orders", nargs="+", required=True)
+    parser.add_argument("--released-orders", nargs="+", required=True, help="pin orders of the release's floorplan")
+    parser.add_argument("--taps", required=True, help="tap table of the level's floorplan")
     parser.add_argument("--layout", required=True, help="the DEF that the views come from, as sign-off names it")
     parser.add_argument("--signed-gds", required=True, help="the GDS path as the sign-off report records it")
     parser.add_argument("--signoff-report", required=True)
