@@ -159,6 +159,20 @@ def read_pin_orders(paths):
     return entries
 
 
+def read_positions(paths):
+    """Pin centre along the edge, by pin, from the files that give position_um."""
+    positions = {}
+    for path in paths:
+        column = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["order"]:
+                column = words.index("position_um") if "position_um" in words else None
+            elif column is not None and words and words[0].isdigit():
+                positions[words[1]] = (Path(path).stem.split("_")[-1], float(words[column]))
+    return positions
+
+
 def inside(point, box, margin=0.001):
     x, y = point
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
@@ -247,6 +261,27 @@ def check_pins(arguments, failures):
         elif places[0][1] not in {layer for layer, box in signal[name]["shapes"]}:
             failures.add(f"{places[0][0]} gives {name} on {places[0][1]}, the abstract on another layer")
     print(f"  pin orders     {len(entries)} pins in {len(arguments.pin_orders)} files")
+
+    # each abstract pin on its edge, at the position that its order file gives
+    size = read_lef_size(arguments.lef, arguments.top)
+    positions = read_positions(arguments.pin_orders)
+    placed = 0
+    for name, (edge, position) in sorted(positions.items()):
+        if name not in signal or size is None:
+            continue
+        on_edge = []
+        for layer, (x1, y1, x2, y2) in signal[name]["shapes"]:
+            touches = {"west": abs(x1) < 0.001, "east": abs(x2 - size[0]) < 0.001,
+                       "north": abs(y2 - size[1]) < 0.001, "south": abs(y1) < 0.001}[edge]
+            centre = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+            if touches and abs(centre - position) < 0.005:
+                on_edge.append(layer)
+        if not on_edge:
+            failures.add(f"pin {name} of the abstract is not on the {edge} edge at {position:.3f} um, "
+                         f"where its pin order places it")
+        else:
+            placed += 1
+    print(f"  pin places     {placed} of {len(positions)} abstract pins on the edge and position of their order")
 
     # each edge in the release's order, on the release's layer
     released = {Path(path).name: path for path in arguments.released_orders}
