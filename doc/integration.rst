@@ -41,13 +41,15 @@ codes 1 to 3 have left tells them apart.
 The speed grade ``fpf16`` is a block of its own, with top module and macro
 name ``fpf16``, a die of 2674.08 x 1341.90 um (*Chifeng-FPF specification*,
 section 14.5), the same pin order on each edge and supply taps at the same
-fractions of its width. Its layout is built, but its hand-off views are
-not, so the views and figures below are those of ``fpf``.
+fractions of its width. The views and figures of sections 1 to 9 are those
+of ``fpf``, and section 10 gives those of ``fpf16``.
 
 ``make handoff`` builds the views of version 1.1 listed below into
-``build/handoff`` from the final database of the change, and checks them as
-section 9 describes. ``make handoff-1.0`` builds the same views of version
-1.0 into ``build/handoff-1.0``.
+``build/handoff`` from the final database of the change, those of version
+1.0 into ``build/handoff-1.0`` and those of ``fpf16`` into
+``build/handoff-fpf16``, and checks each set as section 9 describes.
+``make handoff-1.1``, ``make handoff-1.0`` and ``make handoff-fpf16`` build
+one set each.
 
 =================================  ==========================================================
 View                               Files
@@ -254,3 +256,136 @@ timing figure, and its energy per access in the power and grid figures. The
 SRAM's power in the grid analyses is computed from the access counts of the
 stress run and the Liberty's energy per access, because the sign-off power
 analysis gives the macros about a tenth of that (run R08).
+
+10 Speed grade fpf16
+====================
+
+``fpf16`` is handed off from its own final database with every view of
+section 1, each named after its top, and with its spare cell list and one
+grid report for each line slot under memory BIST. The views are listed
+below. Sections 4 to 9 hold for ``fpf16`` as written, with the figures of
+this section.
+
+=================================  ==========================================================
+View                               Files
+=================================  ==========================================================
+GDS                                ``fpf16.gds`` (top cell ``fpf16``)
+Final netlist                      ``fpf16.v``, ``fpf16_physical.v``
+Constraints by mode                ``fpf16_func.sdc``, ``fpf16_shift.sdc``, ``fpf16_bist.sdc``
+Floorplan abstract                 ``fpf16.lef`` (macro ``fpf16``)
+Timing views                       ``fpf16_slow_1p08V_125C.lib``, ``fpf16_typ_1p20V_25C.lib``,
+                                   ``fpf16_fast_1p32V_m40C.lib``
+Parasitics                         ``fpf16_slow_1p08V_125C.spef``, ``fpf16_typ_1p20V_25C.spef``,
+                                   ``fpf16_fast_1p32V_m40C.spef``
+Pin orders                         ``pins_west.txt``, ``pins_east.txt``, ``pins_north.txt``
+Scan chain order                   ``fpf16_scan_chains.txt``
+Spare cells                        ``fpf16_spare_cells.txt``
+IR drop and electromigration       ``grid_stress.txt``, ``grid_bist_slot0.txt`` to
+                                   ``grid_bist_slot3.txt``
+=================================  ==========================================================
+
+10.1 Outline and pins
+---------------------
+
+The core is 2664.48 x 1334.34 um, with the margins of ``fpf``. The pins keep
+the layers, pitch, size and order of section 2, and each edge's pins stand
+at the positions given below.
+
+=====  ======  =========================================
+Edge   Layer   Span
+=====  ======  =========================================
+west   Metal3  33 pins, y 590.3 to 751.6 um
+east   Metal3  21 pins, y 650.8 to 751.6 um
+north  Metal2  45 pins, x 1273.7 to 1400.4 um, in the gap
+               of the north SRAM strip
+=====  ======  =========================================
+
+10.2 Supply
+-----------
+
+The ten TopMetal2 taps are 5 x 10 um, as in section 3, at the positions and
+with the currents at 1.25 times the stress run's power given below (run R17
+of *Chifeng-FPF run table*).
+
+=====  ======  ========  ==================  ====================  ========
+Net    Edge    Fraction  Lower left (um)     Centre (um)           Current
+=====  ======  ========  ==================  ====================  ========
+VDD    north   1/6       438.18, 1331.90     440.68, 1336.90       9.0 mA
+VDD    north   1/2       1329.54, 1331.90    1332.04, 1336.90      8.0 mA
+VDD    north   5/6       2220.90, 1331.90    2223.40, 1336.90      10.6 mA
+VDD    south   1/3       883.86, 0.00        886.36, 5.00          10.6 mA
+VDD    south   2/3       1775.22, 0.00       1777.72, 5.00         11.7 mA
+VSS    north   1/3       893.86, 1331.90     896.36, 1336.90       10.7 mA
+VSS    north   2/3       1785.22, 1331.90    1787.72, 1336.90      11.7 mA
+VSS    south   1/6       448.18, 0.00        450.68, 5.00          8.9 mA
+VSS    south   1/2       1339.54, 0.00       1342.04, 5.00         8.2 mA
+VSS    south   5/6       2230.90, 0.00       2233.40, 5.00         10.3 mA
+=====  ======  ========  ==================  ====================  ========
+
+Each rail draws about 39.9 mA in the stress run and 49.9 mA at 1.25 times
+that power. The block's own static drop at 1.25 times the stress power is
+0.70% per rail, and 0.82% with line slot 0 under memory BIST, the worst of
+the four slots, so the chip's grid must hold its drop to the taps under
+1.18% of the supply. The worst tap carries 29.3% of the technology's DC
+limit at 125 C, and the worst strap or via 41.9% (51.3% with line slot 2
+under memory BIST).
+
+10.3 Clocks
+-----------
+
+The insertion delays below come from the final layout of ``fpf16`` (run
+R17 of *Chifeng-FPF run table*), measured as in section 5.
+
+==========================  ===================  ===================
+Tree                        Slow, mean (range)   Fast, mean (range)
+==========================  ===================  ===================
+clk, registers              2.087 (1.968-2.150)  0.917 (0.871-0.943)
+clk, SRAM clock pins        1.168 (1.161-1.179)  0.540 (0.535-0.548)
+reg_clk, registers          0.358 (0.357-0.359)  0.158 (0.157-0.158)
+==========================  ===================  ===================
+
+The SRAM clock pins run ahead of the register tree's mean arrival by at
+least 0.91 ns at the slow corner and 0.37 ns at the fast corner, against a
+hold need of 0.72 ns and 0.32 ns.
+
+10.4 Test access and spare cells
+--------------------------------
+
+The 16 chains hold 541 flip-flops each in four chains and 540 in the other
+twelve. The ID register reads 0x4616. The block holds 1,440 spare cells in
+90 clusters of logic gates, multiplexers, a buffer and two flip-flops, with
+their tie cells, for a metal-only change. Every spare input is tied, no
+spare output is connected, and the spare flip-flops stand in no chain.
+``fpf16_spare_cells.txt`` lists each spare cell with its cell, the lower
+left corner of its place, its orientation, its cluster and the unit whose
+band it sits in.
+
+10.5 Checks
+-----------
+
+The read-back check of section 9 passes on the views of ``fpf16``. Its
+hand-off slacks lie within 0.031 ns of the sign-off figures, as the table
+below shows.
+
+======  =====  ===============  ========  ========
+Mode    Check  Corner           Hand-off  Sign-off
+======  =====  ===============  ========  ========
+func    setup  slow_1p08V_125C  0.178     0.177
+func    hold   fast_1p32V_m40C  0.070     0.067
+shift   setup  slow_1p08V_125C  0.834     0.865
+shift   hold   fast_1p32V_m40C  0.070     0.067
+bist    setup  slow_1p08V_125C  0.178     0.177
+bist    hold   fast_1p32V_m40C  0.070     0.067
+======  =====  ===============  ========  ========
+
+The stand-alone constraints give the output paths no clock reconvergence
+credit. Their hold budgets count from the late clock arrival at the fast
+corner (0.987 ns for ``clk``), where the block's own constraints time the
+reference register's clock on the early path, as the launch is timed. This
+costs the pixel outputs 0.094 ns of hold slack and the register port's
+outputs 0.016 ns. With the block's own constraints on the same netlist and
+parasitics, ``pix_out_eof`` holds by 0.164 ns, and with the stand-alone
+ones by 0.070 ns, which makes it the worst hold path of the views. The
+worst internal hold path (``u_window.point_q5[8]`` into
+``u_window.head0_q[132]``) holds by 0.072 ns with either set, and the
+sign-off gives 0.067 ns for the block.

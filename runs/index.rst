@@ -66,6 +66,9 @@ R18   release run of 1.0   2042705     +0.615    0         +0.089            0  
       DRC rules, CI
 R19   survivors 9 a 29     04027bd     -         -         -                 -           -      -
       and 8 c 105
+R20   fpf16: hand-off      faa1b34     +0.178    -         +0.070            -           -      -
+      views, read-back                 (views)             (views)
+      check
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -78,6 +81,6 @@ and clock trees measured*, *R09 Release run of version 1.0*, *R10 Change
 Mutant draws of other seeds and the bench*, *R13 Release run of the
 extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
 run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
-First full pass of fpf16*, *R18 Release run and clean run of fpf16* and
-*R19 Survivors 9 a 29 and 8 c 105*. Runs R10,
+First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
+*R19 Survivors 9 a 29 and 8 c 105* and *R20 Hand-off views of fpf16*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

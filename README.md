@@ -11,7 +11,7 @@ threshold sit in 16 SRAMs of 512x16. Registers, memory BIST and scan are
 reached through a request and acknowledge port on the north edge. The
 speed grade `fpf16` is the same filter with three fit engines, taking one
 pixel every 16 cycles; its layout has had its first full pass, with its RTL
-and outline frozen, and its hand-off views are the next stage.
+and outline frozen, and its hand-off views are built and checked.
 
 ![Routed layout](doc/fpf_routed.png)
 
@@ -46,7 +46,7 @@ the flow change only checks that were run again on both final layouts and
 passed (run R18). One item stays open as a fault of the sign-off command, and two
 of the draws 2 to 11 still miss a bar (below).
 
-**Speed grade fpf16, first full pass, RTL frozen, no hand-off views.** `fpf16`
+**Speed grade fpf16, first full pass, RTL frozen, hand-off views built.** `fpf16`
 is the function of 1.1 with `NUM_ENGINES` = 3 (specification, section 14;
 interface specification, section 8), built by `make fpf16-src` from the
 released sources, the patches of 1.1 and its own patch in `fpf16/`. Its
@@ -65,8 +65,9 @@ called for no RTL change, so the RTL and the outline of `fpf16` are frozen
 (specification, section 14.5). A fresh checkout of commit 6b7d713 with an
 empty build folder then rebuilt the same final DEF through `make
 signoff-fpf16`, with SIGNOFF PASS and all eleven own checks passing (run
-R18). Its hand-off views and release 2.0 are the next stage, so it is not
-released.
+R18). Its hand-off views are built from that final database and pass
+their read-back check (run R20). Release 2.0 is the next stage, so it is
+not released.
 
 ## Targets and results
 
@@ -140,10 +141,9 @@ the specification's size was corrected (run R01). The solver's multipliers
   depth SRAM). Run R17 tried it again on `fpf16` and got 7.4 uW for the
   first depth SRAM against 77.8 uW from its counts. The own grid analyses
   (`make grid-stress`, `make bist-grid`) stand in with the counted figures.
-- **Speed grade `fpf16` has no hand-off views yet.** Its LEF abstract,
-  Liberty, SPEF, stand-alone constraints and the read-back check of
-  `make handoff` are the next stage, so it is not released. No item of its
-  sign-off run or its own checks fails (runs R17 and R18).
+- **Speed grade `fpf16` is not released.** Its hand-off views pass their
+  read-back check (run R20), and no item of its sign-off run or its own
+  checks fails (runs R17 and R18); its release run is the next stage.
 - `fpf16`: its setup slack of +0.177 ns is below the release's +0.615 ns,
   and the flow's own extraction reads +0.313 ns, since the sign-off takes
   the slow corner's capacitance 1.12 times higher. The SRAM clock lead at
@@ -205,7 +205,9 @@ the specification's size was corrected (run R01). The solver's multipliers
   over the adjusted capacity for detailed routing (R03, R08).
 - The stand-alone constraints of the hand-off give the output paths no clock
   reconvergence credit, so their hold slack reads 0.045 ns against the
-  sign-off's 0.089 ns.
+  sign-off's 0.089 ns. On `fpf16` it costs the pixel outputs 0.094 ns,
+  and `pix_out_eof` holds by 0.070 ns in the views against the sign-off's
+  0.067 ns for the block (run R20).
 - The grid analysis under BIST takes the stress run's logic power, which
   overstates the logic while the pixel stream is stopped.
 - With random start values before the first reset, RTL runs stop at the
@@ -227,11 +229,15 @@ cells; stand-alone constraints for the modes `func`, `shift` and `bist`;
 the LEF abstract with its ten TopMetal2 supply taps; Liberty and SPEF for
 the slow, typical and fast corners; the pin orders of the west, east and
 north edges; the scan chain order; and the IR-drop and electromigration
-reports of the stress run and of one line slot under BIST. It then reads
-the views back and fails on any mismatch. `make handoff-1.0` builds the
-views of version 1.0 into `build/handoff-1.0/`. The abstracts and pin
-orders of the two versions are the same files. `doc/integration.rst` gives
-the chip team what it needs from them.
+reports of the stress run and of one line slot under BIST. The same views
+of version 1.0 follow in `build/handoff-1.0/`, and those of `fpf16` in
+`build/handoff-fpf16/`, where every file is named after its top
+(`fpf16.gds`, `fpf16.lef`, `fpf16_func.sdc` and so on) and the spare cell
+list and a grid report for each of the four line slots under BIST are
+added. Each set is read back, and the target fails on any mismatch.
+`make handoff-1.1`, `make handoff-1.0` and `make handoff-fpf16` build one
+set each. The abstracts and pin orders of 1.0 and 1.1 are the same files.
+`doc/integration.rst` gives the chip team what it needs from them.
 
 ## Using it
 
@@ -241,7 +247,7 @@ the chip team what it needs from them.
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
 | `make signoff` | both layouts to GDS, the check of the change's frozen table, the whole sign-off run of each, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths |
-| `make handoff`, `make handoff-1.0` | the hand-off views of 1.1 (or 1.0) and their read-back check, after `make signoff` |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16` | the hand-off views of 1.1, 1.0 and `fpf16` (or of one of them) and their read-back check, after `make signoff` and `make signoff-fpf16` |
 | `make LEVEL=fpf_eco TARGET` | any single check below on the layout of 1.1 (`LEVEL=fpf`, the default, is 1.0); results go to `build/checks/LEVEL/` and `build/signoff/LEVEL/` |
 | `make drc-extra` | DRC with the kit's extra rules, a run of its own (30 minutes) |
 | `make congestion`, `make clock-tree`, `make worst-paths` | congestion picture, clock-tree figures, worst paths of the final layout |
