@@ -97,7 +97,7 @@ define hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(PNR_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/corner_rc.tcl tools/tools.mk $(PNR_HOOKS)
 
 # ---------------------------------------------------------------- synthesis
 synth: $(BUILD)/1_synth.v

@@ -8,6 +8,7 @@ read_db $build_dir/3_3_place_detail.odb
 read_sdc $mode_sdc($repair_mode)
 unset_case_analysis [get_pins $repair_free_pins]
 source $layer_rc_script
+source flow/corner_rc.tcl
 set_thread_count $thread_count
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers

@@ -24,8 +24,20 @@ source $layer_rc_script
 set_thread_count $thread_count
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# A level that scales capacitance by corner reads a copy of the SPEF for
+# each corner with its capacitance unit scaled, as sign-off reads it.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
+    set spef $build_dir/6_final.spef
+    if {[dict exists $corner_cap_scale $corner]} {
+        set spef $build_dir/6_final_$corner.spef
+        set unit "*C_UNIT [dict get $corner_cap_scale $corner] PF"
+        exec sed "s/^\\*C_UNIT 1 PF\$/$unit/" $build_dir/6_final.spef > $spef
+        if {[catch {exec grep -m1 -xF $unit $spef}]} {
+            error "final: no capacitance unit of 1 PF to scale in $build_dir/6_final.spef"
+        }
+    }
+    read_spef -corner $corner $spef
 }
 
 # ---------------------------------------------------------------- SRAM hold

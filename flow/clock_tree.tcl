@@ -22,10 +22,15 @@ read_sdc $mode_sdc(func)
 set_propagated_clock [all_clocks]
 
 # The kit's extraction rules hold one model, so the final stage's SPEF
-# serves both corners.
+# serves both corners, or its copy for the corner where the level scales
+# capacitance by corner.
 source $layer_rc_script
 set_thread_count $thread_count
-read_spef $build_dir/6_final.spef
+set spef $build_dir/6_final.spef
+if {[dict exists $corner_cap_scale $corner]} {
+    set spef $build_dir/6_final_$corner.spef
+}
+read_spef $spef
 source flow/annotation.tcl
 set unannotated [unannotated_drivers]
 if {[llength $unannotated]} {
@@ -35,7 +40,7 @@ if {[llength $unannotated]} {
 set file [open $out_dir/corner.tsv w]
 puts $file "corner\t$corner"
 puts $file "constraints\t$mode_sdc(func)"
-puts $file "parasitics\t$build_dir/6_final.spef"
+puts $file "parasitics\t$spef"
 puts $file "libraries\t[join $corner_libs($corner) { }]"
 puts $file "sram_master\t$sram_master"
 puts $file "planned_lead\t$sram_clock_lead"

@@ -138,6 +138,9 @@ set sram_delay_limit    12
 set repair_mode         bist
 set repair_free_pins    {u_test.scan_mode_q$_DFF_PP0_/Q}
 set hold_margin         0.10
+# Wire capacitance by corner in the repairs, as a factor on the kit's
+# values.  Empty keeps the kit's values at every corner.
+set corner_cap_scale    {}
 set sram_hold_delay     sg13g2_dlygate4sd1_1
 
 # ---------------------------------------------------------------- routing

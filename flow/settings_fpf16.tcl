@@ -67,3 +67,15 @@ set unit_regions {
     solver         {u_solver.*}                {1520  214 2400 1120}
     output         {u_output.*}                {2420  450 2664  880}
 }
+
+# ---------------------------------------------------------------- clock tree
+# The SRAM clock lead is built 0.15 ns longer than the release's, so that
+# it covers the SRAM input hold at the fast corner also with the 5% derates
+# on both insertion delays (specification, section 5.4).
+set sram_clock_lead     0.65
+
+# ---------------------------------------------------------------- timing repair
+# Sign-off reads capacitance 1.12 times the extraction rules' at the slow
+# corner and 0.88 times at the fast one.  On the kit's values the repairs
+# stopped 0.14 ns short of sign-off's setup (specification, section 14.10).
+set corner_cap_scale    {slow 1.12 fast 0.88}

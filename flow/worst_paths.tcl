@@ -25,7 +25,12 @@ set_propagated_clock [all_clocks]
 
 source $layer_rc_script
 set_thread_count $thread_count
-read_spef $build_dir/6_final.spef
+# A level that scales capacitance by corner reads the corner's own copy.
+set spef $build_dir/6_final.spef
+if {[dict exists $corner_cap_scale $corner]} {
+    set spef $build_dir/6_final_$corner.spef
+}
+read_spef $spef
 source flow/annotation.tcl
 set unannotated [unannotated_drivers]
 if {[llength $unannotated]} {
