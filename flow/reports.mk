@@ -29,6 +29,10 @@ $(CONGESTION_MAP): $(LEVEL_BUILD)/6_final.odb flow/congestion.tcl scripts/conges
 CLOCK_TREE      := $(REPORTS)/clock_tree
 CLOCK_CORNERS   := slow fast
 
+# The speed grade's lead is judged also with the derates on both insertion
+# delays.  The released layouts keep the bar they were signed off with.
+CLOCK_TREE_FLAGS := $(if $(filter fpf16,$(LEVEL)),--derated)
+
 clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl flow/annotation.tcl scripts/check_clock_tree.py
 	@mkdir -p $(CLOCK_TREE)
 	@for corner in $(CLOCK_CORNERS); do \
@@ -37,7 +41,8 @@ clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl flow/annotation.tcl s
 	        > $(CLOCK_TREE)/$$corner.log 2>&1 || { tail -2 $(CLOCK_TREE)/$$corner.log; rm -rf $(CLOCK_TREE)/$$corner; }; \
 	done
 	python3 scripts/check_clock_tree.py $(CLOCK_TREE) --corners $(CLOCK_CORNERS) \
-	    --constraints constraints/fpf_clocks.sdc --report $(REPORTS)/clock_tree.txt
+	    --constraints constraints/fpf_clocks.sdc --signoff-timing $(SIGNOFF_OUT)/timing $(CLOCK_TREE_FLAGS) \
+	    --report $(REPORTS)/clock_tree.txt
 
 # ---------------------------------------------------------------- worst paths
 # Setup at the slow corner and hold at the fast one, one session for each

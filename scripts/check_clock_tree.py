@@ -338,10 +338,10 @@ def check_corner(folder, corner, constraints):
     return {"registers": spread(registers), "srams": spread(srams), "port": spread(port),
             "counts": (len(registers), len(srams), len(port), len(inputs)),
             "lead": (min(leads.values()), mean(leads.values()), min(leads, key=leads.get)), "need": need,
-            "planned": settings.get("planned_lead", "?")}
+            "planned": settings.get("planned_lead", "?"), "sram_pins": set(srams)}
 
 
-def report(corner, result):
+def report(corner, result, derated):
     lines = [f"{corner} corner, functional constraints, propagated clocks, arrivals midway between early and late"]
     lines.append(f"  {'tree':<34} {'pins':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8} {'mean ns':>8}")
     for label, key, count in (("clk registers", "registers", 0), ("clk SRAM A_CLK and A_BIST_CLK", "srams", 1),
@@ -355,7 +355,8 @@ def report(corner, result):
     lines.append(f"  hold need = hold {need['hold'][0]:.3f} + uncertainty {need['uncertainty']:.3f}"
                  f" - launch {need['launch'][0]:.3f} + register spread {need['register_spread']:.3f}"
                  f" = {need['need']:.3f} ns, margin {least - need['need']:.3f} ns")
-    lines.append(f"  with the derates on both insertion delays (not judged): hold {need['hold'][0]:.3f}"
+    judged = "judged" if derated else "not judged"
+    lines.append(f"  with the derates on both insertion delays ({judged}): hold {need['hold'][0]:.3f}"
                  f" + uncertainty {need['uncertainty']:.3f} - launch {need['launch_derated']:.3f}"
                  f" + derates {need['variation']:.3f} + register spread {need['register_spread']:.3f}"
                  f" = {need['derated_need']:.3f} ns, margin {least - need['derated_need']:.3f} ns")
@@ -365,26 +366,70 @@ def report(corner, result):
     return lines
 
 
+# ---------------------------------------------------------------- sign-off hold
+def signoff_sram_hold(folder, corner_name, srams):
+    """Worst hold slack at an SRAM input in the sign-off run's own tables."""
+    instances = {pin.rsplit("/", 1)[0] for pin in srams}
+    if not instances:
+        raise CheckError("no SRAM clock pins were read, so no SRAM is known")
+    tables = sorted(Path(folder).glob(f"*/{corner_name}/sta.tsv"))
+    if not tables:
+        raise CheckError(f"no sign-off timing tables for {corner_name} in {folder}")
+    worst = None
+    for table in tables:
+        for line in table.read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) < 6 or fields[:3] != ["slack", "min", "hold"]:
+                continue
+            if fields[5].rsplit("/", 1)[0] in instances:
+                slack = float(fields[4])
+                if worst is None or slack < worst[0]:
+                    worst = (slack, table.parts[-3], fields[5])
+    if worst is None:
+        raise CheckError(f"the sign-off tables for {corner_name} time no SRAM input for hold")
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock trees of the final layout and the SRAM clock lead")
     parser.add_argument("folder", help="folder with one subfolder of session outputs per corner")
     parser.add_argument("--constraints", required=True, help="SDC with the clocks' uncertainty and derates")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--derated", action="store_true",
+                        help="judge the lead also with the derates on both insertion delays")
+    parser.add_argument("--signoff-timing", help="timing folder of the level's sign-off run, for its SRAM input hold")
+    parser.add_argument("--signoff-corner", default="fast_1p32V_m40C", help="sign-off corner of that hold figure")
     arguments = parser.parse_args()
 
-    lines, failures = [], []
+    lines, failures, sram_pins = [], [], set()
     for corner in arguments.corners:
         try:
             result = check_corner(Path(arguments.folder, corner), corner, arguments.constraints)
         except CheckError as error:
             failures.append(f"{corner}: {error}")
             continue
-        lines += report(corner, result) + [""]
+        lines += report(corner, result, arguments.derated) + [""]
         least = result["lead"][0]
         need = result["need"]["need"]
         if least < need:
             failures.append(f"{corner}: SRAM clock lead {least:.3f} ns is below the hold need {need:.3f} ns")
+        derated_need = result["need"]["derated_need"]
+        if arguments.derated and least < derated_need:
+            failures.append(f"{corner}: SRAM clock lead {least:.3f} ns is below the derated hold need {derated_need:.3f} ns")
+        sram_pins |= result["sram_pins"]
+
+    # The sign-off hold check times every SRAM input path with its wires,
+    # the derates and the common clock path's credit.
+    if arguments.signoff_timing:
+        try:
+            slack, mode, pin = signoff_sram_hold(arguments.signoff_timing, arguments.signoff_corner, sram_pins)
+            lines.append(f"sign-off hold at SRAM inputs, {arguments.signoff_corner}: worst {slack:+.3f} ns ({mode}, {pin})")
+            if slack < 0:
+                failures.append(f"sign-off hold at {pin} is {slack:.3f} ns")
+        except CheckError as error:
+            failures.append(f"sign-off hold at SRAM inputs: {error}")
+        lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]
     corners = " and ".join(arguments.corners)
     lines.append("FAIL clock tree" if failures else f"PASS clock tree: the SRAM clock lead covers hold at the {corners} corner")
