@@ -28,11 +28,12 @@ export FPF_BUILD := $(BUILD)
 # ---------------------------------------------------------------- levels
 # Release 1.0 is built in $(BUILD) from the RTL.  Release 1.1 is an ECO on
 # its routed database, built by flow/eco.mk into $(ECO) under the same file
-# names.  The speed grade fpf16 is a patched copy of the 1.1 sources, built
-# by flow/fpf16.mk into build/fpf16; it has no layout yet.  The sign-off run and the checks of a final layout read the level
-# that LEVEL names, and write into that level's own folders.
+# names.  The speed grade fpf16 is a patched copy of the 1.1 sources, laid
+# out by flow/fpf16.mk into build/fpf16.  The sign-off run and the checks of
+# a final layout read the level that LEVEL names, and write into that
+# level's own folders.
 LEVEL         ?= fpf
-LEVELS        := fpf fpf_eco
+LEVELS        := fpf fpf_eco fpf16
 # flow/eco.mk, read last, sets the same folder.
 ECO           := build/fpf_eco
 CHECKS_ROOT   ?= build/checks
@@ -288,11 +289,11 @@ model-test-eco: eco-src
 	cd $(ECO)/src && python3 model/fpf_model.py --check tests/cases
 
 # ---------------------------------------------------------------- sign-off
-# Both levels are built to GDS, then each gets its whole sign-off run, one
-# after the other, and last the project's own checks of what the command
-# does not measure.  Every step runs even when an earlier one fails.  The
-# target fails unless both verdicts are SIGNOFF PASS and every own check
-# passes on both levels.
+# The three levels are built to GDS, then each gets its whole sign-off run,
+# one after the other, and last the project's own checks of what the
+# command does not measure.  Every step runs even when an earlier one
+# fails.  The target fails unless every verdict is SIGNOFF PASS and every
+# own check passes on every level.
 PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 LAYOUT_LEFS   := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
@@ -302,6 +303,7 @@ signoff:
 	$(MAKE) --no-print-directory gds || { echo "FAILED: fpf: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory eco || { echo "FAILED: fpf_eco: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory check-eco-frozen || { echo "FAILED: fpf_eco: frozen table"; failed=1; }; \
+	$(MAKE) --no-print-directory fpf16-gds || { echo "FAILED: fpf16: build to GDS"; failed=1; }; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
 	done; \

@@ -127,9 +127,9 @@ fpf16-gds: $(F16)/6_final.gds
 	@cat $(F16)/6_final.txt
 
 # ---------------------------------------------------------------- sign-off
-# The speed grade is judged apart from the release, since its layout is not
-# signed off yet: its GDS, its whole sign-off run and the own checks of its
-# final layout.  Every step runs even when an earlier one fails.
+# The speed grade alone, as make signoff judges it beside the releases: its
+# GDS, its whole sign-off run and the own checks of its final layout.
+# Every step runs even when an earlier one fails.
 .PHONY: signoff-fpf16 fpf16-pictures
 signoff-fpf16:
 	@failed=0; \
@@ -154,8 +154,7 @@ doc/fpf16_routed.png: $(F16)/6_final.odb flow/picture.tcl
 doc/fpf16_units.png: $(F16)/3_3_place_detail.odb scripts/unit_map.py
 	python3 scripts/unit_map.py --def $(F16)/3_3_place_detail.def --title "fpf16 placed registers and spare cells by unit" --out $@
 
-# The stress run's drop map, with the taps of the floorplan stage, since the
-# speed grade has no abstract yet.
+# The stress run's drop map, with the taps of the floorplan stage.
 F16_GRID := $(CHECKS_ROOT)/fpf16/stressgrid
 
 doc/fpf16_ir_drop.png: $(wildcard $(F16_GRID)/*.voltage.csv) $(F16)/2_5_supply_taps.txt scripts/ir_map.py
