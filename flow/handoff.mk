@@ -9,6 +9,10 @@
 # from the ECO's final database, and release 1.0 can be rebuilt beside it.
 # The speed grade is a block of its own, whose views carry its top's name.
 # Every level is built even when an earlier one fails.
+# Each level's views depend on its final database, so a changed layout input
+# rebuilds the layout first.  To hand off a signed-off database as it stands,
+# call make LEVEL=... handoff-views with -o on its final files, because -o
+# does not reach the sub-makes below.
 handoff:
 	@failed=0; \
 	for level in 1.1 1.0 fpf16; do \

@@ -13,10 +13,17 @@ The hand-off stages were extended to the speed grade, and ``make
 LEVEL=fpf16 handoff-views`` built every view of ``fpf16`` into
 ``build/handoff-fpf16`` from the final database of run R18 (final DEF
 ``6fe50a5bcca63e35``, the one that sign-off judged), with the scripts of
-commit 3b74d38 and the read-back check of commit faa1b34. The layout
-products of ``build/fpf16`` were given to make as old files, so that no
-layout stage ran. The grid reports read the stress and BIST analyses of
-run R17 as they stand.
+commit 520b60e. The layout products of ``build/fpf16`` were given to make
+as old files (``-o``), so that no layout stage ran. The grid reports read
+the stress and BIST analyses of run R17 as they stand.
+
+One attempt went through ``make handoff-fpf16``, whose sub-make does not
+take make's ``-o``. Since flow inputs in the working tree had changed, it
+rebuilt every layout stage of ``build/fpf16`` before the views. The final
+database that sign-off judged was copied back from another build folder
+of the same final DEF, the 31 inputs under ``build/fpf16`` that the
+sign-off report records matched their checksums again, and the views were
+built anew from it. The figures below come from that build.
 
 2 Antenna diodes
 ================
@@ -78,6 +85,16 @@ A copy of the views with the abstract's pin ``pix_out_code[0]`` moved
    FAIL: the GDS label pix_out_code[0] on Metal3 at (2673.680, 650.790) lies on no Metal3 shape of its pin in the abstract
    FAIL: pin pix_out_code[0] of the abstract is not on the east edge at 650.790 um, where its pin order places it
    FAIL: 2 faults in the hand-off views
+
+A second copy with the pin ``reg_ack`` removed from the abstract failed
+both checks:
+
+.. code-block:: text
+
+   FAIL: OpenROAD reads no pin reg_ack in the abstract
+   FAIL: port reg_ack of fpf16.v is no signal pin of the abstract
+   FAIL: the GDS labels reg_ack, which is no signal pin of the abstract
+   FAIL: pins_north.txt lists reg_ack, which is no signal pin of the abstract
 
 4 Releases
 ==========

@@ -66,7 +66,7 @@ R18   release run of 1.0   2042705     +0.615    0         +0.089            0  
       DRC rules, CI
 R19   survivors 9 a 29     04027bd     -         -         -                 -           -      -
       and 8 c 105
-R20   fpf16: hand-off      faa1b34     +0.178    -         +0.070            -           -      -
+R20   fpf16: hand-off      520b60e     +0.178    -         +0.070            -           -      -
       views, read-back                 (views)             (views)
       check
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
