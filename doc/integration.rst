@@ -353,12 +353,13 @@ hold need of 0.72 ns and 0.32 ns.
 
 The 16 chains hold 541 flip-flops each in four chains and 540 in the other
 twelve. The ID register reads 0x4616. The block holds 1,440 spare cells in
-90 clusters of logic gates, multiplexers, a buffer and two flip-flops, with
-their tie cells, for a metal-only change. Every spare input is tied, no
+90 clusters for a metal-only change. Each cluster holds two NAND gates, two
+NOR gates, two inverters, an AND-OR-invert and an OR-AND-invert gate, a
+multiplexer, a buffer, two flip-flops and their tie cells. Every spare input is tied, no
 spare output is connected, and the spare flip-flops stand in no chain.
 ``fpf16_spare_cells.txt`` lists each spare cell with its cell, the lower
-left corner of its place, its orientation, its cluster and the unit whose
-band it sits in.
+left corner of its place, its orientation, its cluster and the unit that
+the cluster was placed for.
 
 10.5 Checks
 -----------
