@@ -993,3 +993,48 @@ One line slot under BIST            72.4 mW        0.820% (VSS,      51.3%
 
 The limits are 2% of the supply per rail and 70% of the technology's DC
 limit in every strap, via and tap.
+
+14.10 Timing closure
+--------------------
+
+The sign-off timing extracts the final layout once and takes its
+capacitance 1.12 times at the slow corner and 0.88 times at the fast
+corner. The repairs of the first full pass read the extraction rules'
+values at both corners, so they stopped where sign-off still read 0.14 ns
+less setup slack than the flow (run R17). The repairs of ``fpf16`` at
+placement, after the clock tree and after global routing therefore estimate
+every wire with its capacitance scaled by the same factors at each corner.
+The final stage, the clock tree report and the worst path report read a
+copy of the SPEF for each corner, with its capacitance unit scaled in the
+same way. The release keeps the rules' values, and its layouts do not
+change.
+
+The SRAM clock lead of section 5.4 is built to 0.65 ns at the slow corner
+instead of 0.50 ns, so that at the fast corner it also covers the hold need
+with the 5% derates applied in full to both insertion delays. The own
+check judges that derated case for ``fpf16``. Beside it, the check gives the
+worst hold slack at any SRAM input from the sign-off run's own tables, in
+which every SRAM input path is timed with its wires, the derates and the
+credit of the common clock path. The earlier SRAM clock costs the address
+and data paths into the SRAMs about 0.1 ns of their setup slack of more
+than 5 ns, and gives the same to the read path out of them.
+
+The table below compares the first full pass with the kept layout (run R21
+of *Chifeng-FPF run table*). The flow's figures use the constraints of its
+repairs (mode ``bist`` with scan mode left free), and the sign-off figures
+are those of the slow corner for setup and the fast corner for hold.
+
+=====================================  ===============  ===============
+Figure                                 First pass       Kept layout
+=====================================  ===============  ===============
+Setup after the clock tree, flow       +0.360 ns        +0.361 ns
+Setup after global routing, flow       +0.471 ns        +0.204 ns
+Setup of the final layout, flow        +0.313 ns        +0.232 ns
+Setup, sign-off, func and bist         +0.177 ns        +0.442 ns
+Setup, sign-off, shift                 +0.865 ns        +0.742 ns
+Hold, sign-off                         +0.067 ns        +0.081 ns
+SRAM clock lead, fast corner           0.370 ns         0.414 ns
+Derated hold need at the SRAMs, fast   0.397 ns         0.391 ns
+Worst SRAM input hold, sign-off, fast  +0.337 ns        +0.329 ns 
+Cells, without fill                    90,327           90,699
+=====================================  ===============  ===============

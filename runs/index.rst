@@ -69,6 +69,10 @@ R19   survivors 9 a 29     04027bd     -         -         -                 -  
 R20   fpf16: hand-off      520b60e     +0.178    -         +0.070            -           -      -
       views, read-back                 (views)             (views)
       check
+R21   fpf16: closure,      15ac0da     +0.442    0         +0.081            0           0      1,345,109
+      repairs on scaled                                                                         (fpf16)
+      wires, longer SRAM
+      lead, whole sign-off
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -82,5 +86,6 @@ Mutant draws of other seeds and the bench*, *R13 Release run of the
 extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
 run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
 First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
-*R19 Survivors 9 a 29 and 8 c 105* and *R20 Hand-off views of fpf16*. Runs R10,
+*R19 Survivors 9 a 29 and 8 c 105*, *R20 Hand-off views of fpf16* and
+*R21 Closure of fpf16*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

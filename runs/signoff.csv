@@ -21,20 +21,20 @@ fpf16,bench_cycles_per_pixel,16
 fpf16,bench_latency_cycles,67
 fpf16,bench_stress_end_ns,683978
 fpf16,bench_stress_start_ns,509.3
-fpf16,cell_area_um2,1.33292e+06
+fpf16,cell_area_um2,1.34511e+06
 fpf16,core_area_um2,3.55532e+06
 fpf16,die_area_um2,3.58835e+06
 fpf16,excepted_endpoints,18878
 fpf16,exceptions,12
-fpf16,hold_slack_ns,0.067314
+fpf16,hold_slack_ns,0.081301
 fpf16,latency_spread_cycles,0
 fpf16,max_delays_ns,8.333
 fpf16,period_ns,8.333
-fpf16,power_mw,46.8341
-fpf16,setup_slack_ns,0.177281
+fpf16,power_mw,47.3335
+fpf16,setup_slack_ns,0.441641
 fpf16,synth_cells,79645
 fpf16,timed_endpoints,88884
-fpf16,wire_length_um,5.14617e+06
+fpf16,wire_length_um,5.13534e+06
 fpf_eco,bench_cycles_per_pixel,24
 fpf_eco,bench_latency_cycles,67
 fpf_eco,bench_stress_end_ns,1.02543e+06
