@@ -260,11 +260,33 @@ analysis gives the macros about a tenth of that (run R08).
 10 Speed grade fpf16
 ====================
 
-``fpf16`` is handed off from its own final database with every view of
-section 1, each named after its top, and with its spare cell list and one
-grid report for each line slot under memory BIST. The views are listed
-below. Sections 4 to 9 hold for ``fpf16`` as written, with the figures of
-this section.
+``fpf16`` is a block of its own, with top module and macro name ``fpf16``.
+It is the filter of version 1.1 with three fit engines. It takes one pixel
+every 16 cycles instead of 24, with the same latency of 67 cycles from the
+event that completes a window, the same ports, register map and test
+access, and an ID register that reads 0x4616. The items below differ from
+1.1 for the chip. Everything else in sections 4 to 9 holds for ``fpf16``
+as written.
+
+==========================  ===============================================
+Item                        fpf16
+==========================  ===============================================
+Die                         2674.08 x 1341.90 um
+Core                        2664.48 x 1334.34 um, with the margins of ``fpf``
+Pins                        the layers, pitch, size and order of section 2,
+                            at the positions of section 10.1
+Supply taps                 ten TopMetal2 taps at the fractions of section
+                            3 of the new width (section 10.2)
+Stress power                47.3 mW at one pixel every 16 cycles (38.5 mW
+                            for 1.1 at one pixel every 24 cycles)
+Scan chains                 16 chains of 540 or 541 flip-flops
+Spare cells                 1,440 cells in 90 clusters (section 10.4)
+==========================  ===============================================
+
+The figures of this section come from the final layout of run R21 of
+*Chifeng-FPF run table* and its hand-off views. ``make handoff-fpf16`` builds the views below into
+``build/handoff-fpf16``, each named after the top, and checks them as
+section 9 describes.
 
 =================================  ==========================================================
 View                               Files
@@ -287,9 +309,9 @@ IR drop and electromigration       ``grid_stress.txt``, ``grid_bist_slot0.txt`` 
 10.1 Outline and pins
 ---------------------
 
-The core is 2664.48 x 1334.34 um, with the margins of ``fpf``. The pins keep
-the layers, pitch, size and order of section 2, and each edge's pins stand
-at the positions given below.
+The pins keep the layers, pitch, size and order of section 2. Each edge's
+pins are centred as in 1.1, at the positions given below. The pin order
+files give every pin's position along its edge in routing order.
 
 =====  ======  =========================================
 Edge   Layer   Span
@@ -300,93 +322,126 @@ north  Metal2  45 pins, x 1273.7 to 1400.4 um, in the gap
                of the north SRAM strip
 =====  ======  =========================================
 
+The abstract obstructs Metal1 to Metal5 over the whole block but for the
+notch round each signal pin, and on TopMetal1 and TopMetal2 only the
+block's own straps (24 TopMetal1 pairs north to south at 111.42 um and
+TopMetal2 pairs east to west every 60 um), as section 4 describes for
+``fpf``. Chip routing may use the TopMetal1 and TopMetal2 tracks between
+the straps, with the kit's spacing to them and off the taps.
+
 10.2 Supply
 -----------
 
-The ten TopMetal2 taps are 5 x 10 um, as in section 3, at the positions and
-with the currents at 1.25 times the stress run's power given below (run R17
-of *Chifeng-FPF run table*).
+The ten TopMetal2 taps are 5 x 10 um, as in section 3. Their positions and
+their currents at 1.25 times the stress run's power are given below.
 
 =====  ======  ========  ==================  ====================  ========
 Net    Edge    Fraction  Lower left (um)     Centre (um)           Current
 =====  ======  ========  ==================  ====================  ========
-VDD    north   1/6       438.18, 1331.90     440.68, 1336.90       9.0 mA
-VDD    north   1/2       1329.54, 1331.90    1332.04, 1336.90      8.0 mA
-VDD    north   5/6       2220.90, 1331.90    2223.40, 1336.90      10.6 mA
-VDD    south   1/3       883.86, 0.00        886.36, 5.00          10.6 mA
-VDD    south   2/3       1775.22, 0.00       1777.72, 5.00         11.7 mA
-VSS    north   1/3       893.86, 1331.90     896.36, 1336.90       10.7 mA
-VSS    north   2/3       1785.22, 1331.90    1787.72, 1336.90      11.7 mA
-VSS    south   1/6       448.18, 0.00        450.68, 5.00          8.9 mA
-VSS    south   1/2       1339.54, 0.00       1342.04, 5.00         8.2 mA
-VSS    south   5/6       2230.90, 0.00       2233.40, 5.00         10.3 mA
+VDD    north   1/6       438.18, 1331.90     440.68, 1336.90       9.1 mA
+VDD    north   1/2       1329.54, 1331.90    1332.04, 1336.90      8.1 mA
+VDD    north   5/6       2220.90, 1331.90    2223.40, 1336.90      10.7 mA
+VDD    south   1/3       883.86, 0.00        886.36, 5.00          10.7 mA
+VDD    south   2/3       1775.22, 0.00       1777.72, 5.00         11.8 mA
+VSS    north   1/3       893.86, 1331.90     896.36, 1336.90       10.9 mA
+VSS    north   2/3       1785.22, 1331.90    1787.72, 1336.90      11.8 mA
+VSS    south   1/6       448.18, 0.00        450.68, 5.00          9.0 mA
+VSS    south   1/2       1339.54, 0.00       1342.04, 5.00         8.3 mA
+VSS    south   5/6       2230.90, 0.00       2233.40, 5.00         10.4 mA
 =====  ======  ========  ==================  ====================  ========
 
-Each rail draws about 39.9 mA in the stress run and 49.9 mA at 1.25 times
-that power. The block's own static drop at 1.25 times the stress power is
-0.70% per rail, and 0.82% with line slot 0 under memory BIST, the worst of
-the four slots, so the chip's grid must hold its drop to the taps under
-1.18% of the supply. The worst tap carries 29.3% of the technology's DC
-limit at 125 C, and the worst strap or via 41.9% (51.3% with line slot 2
-under memory BIST).
+Each rail draws 40.3 mA in the stress run and 50.4 mA at 1.25 times its
+power. The block's own static drop at that power is given below with the
+worst current density, as a share of 70% of the technology's DC limit at
+125 C. The chip's grid must hold its drop to the taps under 1.16% of the
+supply, which with the worst case below keeps the 2% of the specification.
+
+==============================  =======  =======  ==========================
+Case, at 1.25 x                 VDD      VSS      Worst current density
+==============================  =======  =======  ==========================
+Stress run                      0.678%   0.708%   40.8% (TopVia1 under the
+                                                  south VDD tap at 2/3)
+Line slot 0 under BIST          0.783%   0.833%   46.9%
+Line slot 1 under BIST          0.774%   0.812%   47.7%
+Line slot 2 under BIST          0.781%   0.808%   51.7%
+Line slot 3 under BIST          0.804%   0.830%   50.1%
+==============================  =======  =======  ==========================
+
+The worst tap carries 29.6% of its limit in the stress run.
 
 10.3 Clocks
 -----------
 
-The insertion delays below come from the final layout of ``fpf16`` (run
-R17 of *Chifeng-FPF run table*), measured as in section 5.
+The insertion delays below are measured as in section 5, from the clock
+pin to the clock pins of the registers and SRAMs.
 
 ==========================  ===================  ===================
 Tree                        Slow, mean (range)   Fast, mean (range)
 ==========================  ===================  ===================
-clk, registers              2.087 (1.968-2.150)  0.917 (0.871-0.943)
-clk, SRAM clock pins        1.168 (1.161-1.179)  0.540 (0.535-0.548)
-reg_clk, registers          0.358 (0.357-0.359)  0.158 (0.157-0.158)
+clk, registers              2.402 (2.306-2.495)  0.973 (0.927-1.016)
+clk, SRAM clock pins        1.282 (1.267-1.298)  0.550 (0.542-0.559)
+reg_clk, registers          0.356 (0.355-0.359)  0.145 (0.145-0.147)
 ==========================  ===================  ===================
 
 The SRAM clock pins run ahead of the register tree's mean arrival by at
-least 0.91 ns at the slow corner and 0.37 ns at the fast corner, against a
-hold need of 0.72 ns and 0.32 ns.
+least 1.105 ns at the slow corner and 0.414 ns at the fast corner, against
+a hold need of 0.715 ns and 0.310 ns at nominal delays, and of 0.391 ns at
+the fast corner with the 5% derates applied in full to both insertion
+delays (*Chifeng-FPF specification*, section 14.10). The sign-off timing,
+which applies the derates to every path and credits the common clock path,
+holds the SRAM inputs by at least 0.329 ns at the fast corner. The lead is
+inside the block and needs nothing from the chip.
 
 10.4 Test access and spare cells
 --------------------------------
 
 The 16 chains hold 541 flip-flops each in four chains and 540 in the other
-twelve. The ID register reads 0x4616. The block holds 1,440 spare cells in
-90 clusters for a metal-only change. Each cluster holds two NAND gates, two
-NOR gates, two inverters, an AND-OR-invert and an OR-AND-invert gate, a
-multiplexer, a buffer, two flip-flops and their tie cells. Every spare input is tied, no
-spare output is connected, and the spare flip-flops stand in no chain.
-``fpf16_spare_cells.txt`` lists each spare cell with its cell, the lower
-left corner of its place, its orientation, its cluster and the unit that
-the cluster was placed for.
+twelve, listed in ``fpf16_scan_chains.txt`` as in section 7. The spare
+flip-flops stand in no chain.
+
+The block holds 1,440 spare cells in 90 clusters for a metal-only change.
+Each cluster holds two NAND gates, two NOR gates, two inverters, an AOI21
+and an OAI21 gate, a multiplexer, a strong buffer (``sg13g2_buf_8``), two
+flip-flops (``sg13g2_dfrbpq_1``) and their tie cells. Every spare input is
+tied low, but the flip-flops' ``RESET_B``, which is tied high, and no spare
+output is connected. ``fpf16_spare_cells.txt`` lists each spare cell with
+its cell, the lower left corner of its place, its orientation, its cluster
+and the unit that the cluster was placed for.
+
+A metal-only change cuts a spare input from its tie cell and joins it to
+the net it needs. A spare flip-flop's clock pin is cut from its tie and
+joined to the output of its cluster's spare buffer, whose input joins the
+clock net above the nearest leaf buffer of the tree, because the leaves
+already drive eight clock pins each, the library's limit. Hold and skew at
+the new flip-flop must then be timed again (*Chifeng-FPF specification*,
+section 14.8).
 
 10.5 Checks
 -----------
 
 The read-back check of section 9 passes on the views of ``fpf16``. Its
-hand-off slacks lie within 0.031 ns of the sign-off figures, as the table
-below shows.
+slacks against the sign-off figures are given below in ns.
 
 ======  =====  ===============  ========  ========
 Mode    Check  Corner           Hand-off  Sign-off
 ======  =====  ===============  ========  ========
-func    setup  slow_1p08V_125C  0.178     0.177
-func    hold   fast_1p32V_m40C  0.070     0.067
-shift   setup  slow_1p08V_125C  0.834     0.865
-shift   hold   fast_1p32V_m40C  0.070     0.067
-bist    setup  slow_1p08V_125C  0.178     0.177
-bist    hold   fast_1p32V_m40C  0.070     0.067
+func    setup  slow_1p08V_125C  +0.449    +0.442
+func    hold   fast_1p32V_m40C  +0.011    +0.081
+shift   setup  slow_1p08V_125C  +0.717    +0.742
+shift   hold   fast_1p32V_m40C  +0.011    +0.081
+bist    setup  slow_1p08V_125C  +0.449    +0.442
+bist    hold   fast_1p32V_m40C  +0.011    +0.081
 ======  =====  ===============  ========  ========
 
-The stand-alone constraints give the output paths no clock reconvergence
-credit. Their hold budgets count from the late clock arrival at the fast
-corner (0.987 ns for ``clk``), where the block's own constraints time the
-reference register's clock on the early path, as the launch is timed. This
-costs the pixel outputs 0.094 ns of hold slack and the register port's
-outputs 0.016 ns. With the block's own constraints on the same netlist and
-parasitics, ``pix_out_eof`` holds by 0.164 ns, and with the stand-alone
-ones by 0.070 ns, which makes it the worst hold path of the views. The
-worst internal hold path (``u_window.point_q5[8]`` into
-``u_window.head0_q[132]``) holds by 0.072 ns with either set, and the
-sign-off gives 0.067 ns for the block.
+The stand-alone constraints cannot carry the credit of the common clock
+path for the output hold budgets, which they count from the late clock
+arrival at the fast corner, where the block's own constraints time the
+reference register's clock on the early path. This costs the pixel outputs
+0.100 ns of hold slack. ``pix_out_eol`` holds by 0.111 ns in the sign-off
+timing and by 0.011 ns with the stand-alone constraints, which makes it the
+worst hold path of the views. The worst internal hold path holds by 0.081 ns
+in the sign-off timing.
+
+The SRAM's setup, hold and clock-to-output and its energy per access come
+from the kit's model of the macro, as section 9 says. They underlie every
+timing figure of this section, the SRAM clock lead and the supply figures.
