@@ -311,5 +311,9 @@ DR-F5  minor     Two parts under one macro name,  The top and every view of the 
                                                                                   of top names on the
                                                                                   DEF, netlists, SPEF and
                                                                                   GDS of run R17; the
-                                                                                  hand-off views follow
+                                                                                  hand-off views name
+                                                                                  ``fpf16`` (GDS top,
+                                                                                  LEF macro, Liberty
+                                                                                  cell) and are read
+                                                                                  back (run R20)
 =====  ========  ===============================  ==============================  =========================

@@ -978,16 +978,16 @@ The grid of section 11 carries over with every width and pitch unchanged:
 Metal5 straps of 2 um at a pitch of 10 um over the macros, TopMetal1 pairs
 of 5 um at 1/24 of the block width (111.42 um) and TopMetal2 pairs of 5 um
 at a pitch of 60 um, fed by the ten taps. The stress run of ``fpf16`` at one
-pixel every 16 cycles draws 46.8 mW by the sign-off power analysis, with the
+pixel every 16 cycles draws 47.3 mW by the sign-off power analysis, with the
 SRAMs taken from their access counts, and the grid holds it with margin
-(run R17), as the table below shows.
+(run R21), as the table below shows.
 
 ==================================  =============  ================  ==========
 Case, at 1.25 x the stress run      Block power    Worst drop        Worst
                                                                      current
 ==================================  =============  ================  ==========
-Stress run                          59.9 mW        0.696% (VSS)      41.9%
-One line slot under BIST            72.4 mW        0.820% (VSS,      51.3%
+Stress run                          60.5 mW        0.708% (VSS)      40.8%
+One line slot under BIST            73.0 mW        0.833% (VSS,      51.7%
                                                    slot 0)           (slot 2)
 ==================================  =============  ================  ==========
 
