@@ -6,11 +6,10 @@
 Chifeng-FPF interface specification
 =====================================
 
-:Version: 1.1
-:Release: commit 96be665, release run R11 of *Chifeng-FPF run table*
-          (version 1.0: commit 891b145, release run R09)
-:fpf16:   function only, no layout; commit 2526f21, run R14 of
-          *Chifeng-FPF run table*
+:Version: 2.0
+:Release: commit 91db34e, release run R22 of *Chifeng-FPF run table*
+          (``fpf16``; version 1.1: commit 96be665, release run R11;
+          version 1.0: commit 891b145, release run R09)
 
 1 Overview
 ==========
@@ -25,7 +24,8 @@ scan. All pixel ports are synchronous to ``clk`` and all register ports to
 ``NUM_ENGINES`` is the only design parameter. Its value sets the pixel
 spacing ``S = 48 / NUM_ENGINES`` (24 cycles with two engines, 16 with
 three). Every figure below that depends on it is given for two engines, with
-the three-engine value in parentheses.
+the three-engine value in parentheses. Version 2.0 is the speed grade
+``fpf16`` with three engines, whose ports differ only as section 8 gives.
 
 2 Ports
 =======

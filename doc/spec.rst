@@ -6,11 +6,10 @@
 Chifeng-FPF specification
 ===========================
 
-:Version: 1.1
-:Release: commit 96be665, release run R11 of *Chifeng-FPF run table*
-          (version 1.0: commit 891b145, release run R09)
-:fpf16:   RTL and outline frozen, first full pass; run R17 of
-          *Chifeng-FPF run table*, no hand-off views yet
+:Version: 2.0
+:Release: commit 91db34e, release run R22 of *Chifeng-FPF run table*
+          (``fpf16``; version 1.1: commit 96be665, release run R11;
+          version 1.0: commit 891b145, release run R09)
 
 1 Design
 ========
@@ -23,7 +22,9 @@ pixel is passed, replaced by the plane's value or invalidated. The block is
 built flat in IHP SG13G2 as one hardened level and top module ``fpf``. It
 runs at 120 MHz (8.333 ns), holds 16 SRAM macros of 512x16 and about 56,000
 standard cells, and has one sizing parameter, ``NUM_ENGINES``, of 2 or 3,
-set to 2.
+set to 2. Version 2.0 adds the speed grade ``fpf16``, the same filter with
+``NUM_ENGINES`` set to 3, which takes one pixel every 16 cycles and is built
+as a block of its own (section 14).
 
 The ports, the pixel stream, the registers and the test access are given in
 *Chifeng-FPF interface specification*. This document gives the function
