@@ -188,6 +188,26 @@ output. A ``pix_in_eof`` accepted while a flush is still running starts a
 new flush, and the rest of the old one is dropped. Neither case can arise
 without overruns.
 
+A lost pixel keeps its raster position, so every later pixel keeps its own,
+and its markers are checked and counted as those of any pixel. A
+``pix_in_eof`` on a lost pixel is accepted where its position allows it.
+Like an overrun pixel, a lost pixel neither reads nor writes the line
+buffer, so later windows see an invalid point at its place. It adds one to
+OVERRUN_COUNT, once, also when it came S cycles or more after the previous
+pixel. Its frame has one output fewer. Every other output leaves at the
+normal latency with the markers of its own position, so the gap shows in
+the line that lacks the output. A pixel of the next frame that completes no
+window, in rows 0 and 1 and at (2, 0) and (2, 1), is stored as usual in the
+cycle of a flush event and is never lost.
+
+When a ``pix_in_eof`` cuts a running flush, an event of the old flush in the
+cycle of that eof still takes place, ahead of the eof pixel, and every later
+event of the old flush is dropped. The windows that the dropped events would
+have completed have no output, so the old frame leaves fewer outputs, and
+none of them carries ``pix_out_eof``. The new flush follows section 4.3 from
+the new eof. Each frame adds one to FRAME_COUNT at its own accepted eof, and
+STATUS bit 1 stays set until the last event of the new flush.
+
 Note that the spacing is measured from input pixels only. The flush events
 of section 4.3 never make a pixel an overrun.
 
@@ -200,9 +220,16 @@ windows of the frame's last two rows. The flush runs on its own schedule
 whatever the input does.
 
 The next frame may start at any time after ``pix_in_eof``, subject only to
-the spacing rule. Its pixels are filtered normally. A new ``LINE_WIDTH``
-takes effect at the first ``pix_in_sof`` that arrives while no flush is
-running, so both frames of an overlap use the same W.
+the spacing rule. Its pixels are filtered normally. Where overruns bring its
+rows 2 and later in before the flush ends, the flush events and these pixels
+share the line buffer and the window, so the windows of either frame can
+hold points of the other (*Chifeng-FPF specification*, sections 5.3 and 6),
+and the outputs of the two frames interleave, each frame's in raster order.
+A new ``LINE_WIDTH`` takes effect at the first ``pix_in_sof`` that arrives
+while no flush is running, so both frames of an overlap use the same W. A
+flush cut by a later ``pix_in_eof`` (section 4.2) is replaced by the new
+flush, which runs to its own last event. A pending ``LINE_WIDTH`` therefore
+waits for that event, and every frame that starts before it keeps W.
 
 4.4 Windows and latency
 -----------------------
@@ -220,9 +247,10 @@ window. If the completing pixel is sampled at the rising edge that ends cycle
 E, the output pixel is on ``pix_out_*`` during cycle E + 67. For a flush
 event, E is its cycle from section 4.3. Outputs leave in raster order, one
 for every pixel of every frame that was started with an accepted
-``pix_in_sof`` and ended with an accepted ``pix_in_eof``. A frame that a BIST
-run, scan mode or a reset abandons leaves only the outputs whose windows
-were completed before.
+``pix_in_sof`` and ended with an accepted ``pix_in_eof``. The windows of lost
+pixels and of dropped flush events are the exceptions (section 4.2), and
+have no output. A frame that a BIST run, scan mode or a reset abandons
+leaves only the outputs whose windows were completed before.
 
 4.5 Output
 ----------
@@ -296,7 +324,7 @@ Address  Name             Access  Reset    Contents
 0x09     STATUS           RO      0        [0] frame active, [1] flush running, [2] BIST
                                            busy, [3] scan mode, [4] input held until the
                                            next pix_in_sof
-0x0A     OVERRUN_COUNT    RO      0        overrun pixels; clear
+0x0A     OVERRUN_COUNT    RO      0        overrun and lost pixels (section 4.2); clear
 0x0B     MARKER_ERRORS    RO      0        pixels with a marker error; clear
 0x0C     FRAME_COUNT      RO      0        frames ended with an accepted eof; clear; wraps
 0x0D     REPLACED_COUNT   RO      0        output pixels sent with code 1; clear (new in 1.1)
@@ -319,7 +347,8 @@ REPLACED_COUNT, OUTLIER_COUNT and NO_FIT_COUNT are new in version 1.1. In
 version 1.0 the addresses 0x0D to 0x0F read 0 and ignore writes. Each counter
 adds one for every output pixel sent with its code (section 4.5). An output
 pixel that is on ``pix_out_*`` in the ``clk`` cycle that ends at edge E is
-counted at E. Pixels sent with code 0 are not counted. A counter stops at
+counted at E. Pixels sent with code 0 are not counted, and neither are the
+windows of section 4.2 that have no output. A counter stops at
 0xFFFF and holds that value until it is cleared or reset.
 
 Any write to a counter's address clears that counter and no other. Where
