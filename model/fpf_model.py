@@ -309,16 +309,17 @@ class Event:
     line_seq:   int
     overrun:    bool = False
     point:      Point = EMPTY
+    lost:       bool = False
 
     @property
     def reads(self):
         if self.flush:
             return self.row < self.frame.height + 2
-        return self.row >= 2 and not self.overrun
+        return self.row >= 2 and not self.overrun and not self.lost
 
     @property
     def writes(self):
-        return not self.flush and not self.overrun
+        return not self.flush and not self.overrun and not self.lost
 
 
 @dataclass
@@ -352,6 +353,8 @@ class Result:
     codes:          list = field(default_factory=lambda: [0] * 4)
     no_engine:      int = 0
     solver:         "SolverFigures" = None
+    lost:           int = 0
+    dropped:        int = 0
 
 # ----------------------------------------------------------------------------
 # Input unit: position, markers, overrun and flush schedule
@@ -378,6 +381,8 @@ class FrontEnd:
         self.events = []
         self.overruns = 0
         self.marker_errors = 0
+        self.lost = 0
+        self.dropped = 0
 
     def flush_running(self, cycle):
         return cycle <= self.flush_end
@@ -438,19 +443,28 @@ class FrontEnd:
         wrong_eof = pixel.eof and not eof_allowed
         if wrong_sof or wrong_sol or wrong_eol or wrong_eof:
             self.marker_errors += 1
-        if overrun:
+
+        # A pixel that completes a window in the cycle of a flush event is
+        # lost: the flush event goes first, and the pixel is neither stored
+        # nor brings a column, and counts as an overrun (interface
+        # specification, section 4.2).
+        completes = self.row >= 3 or (self.row == 2 and self.column >= 2)
+        lost = completes and bool(self.events) and self.events[-1].flush and self.events[-1].cycle == pixel.cycle
+        if lost:
+            self.lost += 1
+        if overrun or lost:
             self.overruns += 1
 
         registers = self.registers
         valid = depth_valid(pixel.depth, pixel.amp, registers.amp_min)
         point = Point(valid, pixel.depth, threshold(pixel.amp, registers.thr_scale))
         self.events.append(Event(pixel.cycle, False, self.frame, self.row, self.column,
-                                 self.line_seq, overrun, point))
+                                 self.line_seq, overrun, point, lost))
 
-        # accepted eof starts the flush
+        # accepted eof starts the flush, and drops the rest of one that runs
         if pixel.eof and eof_allowed:
             if self.flush_frame is not None:
-                raise ModelError("eof at cycle %d while a flush is running" % pixel.cycle)
+                self.dropped += 2 * self.flush_frame.width + 3 - self.flush_next
             frame = self.frame
             frame.height = self.row + 1
             frame.eof_cycle = pixel.cycle
@@ -541,6 +555,8 @@ def form_windows(events, read_words, strict=False):
     head = [[EMPTY] * 5, [EMPTY] * 5]
     windows = []
     for index, event in enumerate(events):
+        if event.lost:
+            continue
         r = event.row
         c = event.column
         changes = r >= 2 and not (event.flush and r == event.frame.height + 2)
@@ -708,7 +724,8 @@ def run(pixels, config=(), stream_writes=(), num_engines=2, strict=False):
     events = sorted(front.events, key=lambda e: (e.cycle, not e.flush))
     windows = form_windows(events, line_buffer_reads(events), strict)
 
-    result = Result([], events, front.frames, front.overruns, front.marker_errors)
+    result = Result([], events, front.frames, front.overruns, front.marker_errors,
+                    lost=front.lost, dropped=front.dropped)
     requests = []
     turn = 0
     last_start = [None] * num_engines
@@ -1214,6 +1231,292 @@ def case_overlap(engines=2):
         "fall in the cycles of flush events.",
         "Registers keep their reset values."],
         pixels, expected={"overruns": 0, "marker_errors": 0}, engines=engines)
+
+
+# ----------------------------------------------------------------------------
+# Rules of the interface specification, section 4.2: a pixel lost to a flush
+# event, and a pix_in_eof that cuts a running flush
+# ----------------------------------------------------------------------------
+
+# Every frame of these cases is W = 8. The first frame of each has four rows
+# at the spacing, so that it writes every word that the next frame can read.
+RULE_WIDTH       = 8
+RULE_LEAD_HEIGHT = 4
+
+
+def rule_frame(random, height, width=RULE_WIDTH):
+    return scene_frame(random, width, height, 1, tail=(1, 12), invalid=(0, 1))
+
+
+def timed_stream(frame, times):
+    # the frame's pixels at the given cycles
+    pixels = frame_stream(frame, 0, every(1))
+    return [pixel._replace(cycle=cycle) for pixel, cycle in zip(pixels, times)]
+
+
+def catch_up(count, eof, target, cycle, into, spacing, after):
+    # Cycles of a frame that starts after an eof at cycle eof and whose pixel
+    # target comes at cycle, the gap into into it. The pixels before it are
+    # spacing apart, back to the first ones, which come one cycle apart as
+    # early as the eof allows. The pixel after it follows after cycles later,
+    # and the rest are spacing apart.
+    times = [None] * count
+    times[target] = cycle
+    if target > 0:
+        times[target - 1] = cycle - into
+    for index in range(target - 2, -1, -1):
+        back = times[index + 1] - spacing
+        times[index] = back if back >= eof + 1 + index else times[index + 1] - 1
+    for index in range(target + 1, count):
+        times[index] = times[index - 1] + (after if index == target + 1 else spacing)
+    if times[0] <= eof:
+        raise ModelError("the next frame cannot catch up by cycle %d" % cycle)
+    return times
+
+
+def flush_event_number(event):
+    return (event.row - event.frame.height) * event.frame.width + event.column + 1
+
+
+def rule_meetings(result):
+    # (flush event, its frame, the pixel's row, column, lost, overrun) for
+    # every pixel in the cycle of a flush event
+    flushes = {event.cycle: event for event in result.events if event.flush}
+    return [(flush_event_number(flushes[event.cycle]), flushes[event.cycle].frame.index,
+             event.row, event.column, event.lost, event.overrun)
+            for event in result.events if not event.flush and event.cycle in flushes]
+
+
+def rule_check(name, result, lost, dropped):
+    found = [(number, row, column) for number, _, row, column, is_lost, _ in rule_meetings(result) if is_lost]
+    if found != lost or result.dropped != dropped:
+        raise ModelError("case %s loses %s and drops %d flush events" % (name, found, result.dropped))
+
+
+def rule_lead(random, spacing):
+    return frame_stream(rule_frame(random, RULE_LEAD_HEIGHT), spacing, every(spacing))
+
+
+def rule_position(index, width=RULE_WIDTH):
+    return "(%d, %d)" % (index // width, index % width)
+
+
+def one_cycle_until(times):
+    # the last pixel of the run one cycle apart at the frame's start
+    index = 1
+    while index < len(times) and times[index] - times[index - 1] == 1:
+        index += 1
+    return rule_position(index - 1)
+
+
+def rule_case(name, engines, pixels, text, lost, dropped, config=(), writes=(), deadline=None):
+    config = [(LINE_WIDTH, RULE_WIDTH)] + list(config)
+    result = run(pixels, config, writes, engines)
+    rule_check(name, result, lost, dropped)
+    text += " Pixels lost: %d. Flush events dropped: %d. Registers: LINE_WIDTH = %d%s." % (
+        result.lost, result.dropped, RULE_WIDTH, ", and as in %s.writes" % name if writes else "")
+    return Case(name, textwrap.wrap(text, 88), pixels, config=config, stream_writes=list(writes),
+                expected={"overruns": result.overruns, "marker_errors": 0, "lost": len(lost), "dropped": dropped},
+                write_deadline=deadline, engines=engines)
+
+
+def case_lost_first(engines=2):
+    spacing = pixel_spacing(engines)
+    random = Random(0x4C464952)
+    pixels = rule_lead(random, spacing)
+    eof = pixels[-1].cycle
+    half = spacing // 2
+
+    # one pixel a cycle, so that a pixel of row 2 comes with flush event 1,
+    # or at 16 cycles, the earliest, with flush event 2
+    if spacing == 24:
+        times = [eof + 5 + index for index in range(20)]
+        lost = [(1, 2, 3)]
+        timing = ("The second frame starts 5 cycles after the first frame's eof with one pixel a cycle, so "
+                  "that its pixel (2, 3) comes with flush event 1 and is lost.")
+    else:
+        times = [eof + 11 + index for index in range(22)]
+        lost = [(2, 2, 5)]
+        timing = ("The second frame starts 11 cycles after the first frame's eof with one pixel a cycle, so "
+                  "that its pixel (0, 5) comes with flush event 1, and (2, 5), a pixel of row 2 that completes "
+                  "a window as early as the spacing allows, comes with flush event 2 and is lost.")
+    times += [times[-1] + spacing + half + spacing * index for index in range(5 * RULE_WIDTH - len(times))]
+    pixels += timed_stream(rule_frame(random, 5), times)
+    return rule_case("lost_first", engines, pixels,
+                     "W = 8, a frame of H = 4 at one pixel every %d cycles and a frame of H = 5. %s Every pixel up "
+                     "to the lost one is an overrun. The next pixel comes %d cycles after it, and the rest every %d "
+                     "cycles, %d cycles after flush events."
+                     % (spacing, timing, spacing + half, spacing, half), lost, 0)
+
+
+def case_lost_middle(engines=2):
+    spacing = pixel_spacing(engines)
+    random = Random(0x4C4D4944)
+    pixels = rule_lead(random, spacing)
+    eof = pixels[-1].cycle
+    half = spacing // 2
+
+    # pixel (3, 4) with flush event 10, at the spacing and a half after the
+    # pixel before it
+    target = 3 * RULE_WIDTH + 4
+    times = catch_up(5 * RULE_WIDTH, eof, target, eof + 10 * spacing, spacing + half, spacing, spacing + half)
+    pixels += timed_stream(rule_frame(random, 5), times)
+    return rule_case("lost_middle", engines, pixels,
+                     "W = 8, a frame of H = 4 at one pixel every %d cycles and a frame of H = 5 that starts %d "
+                     "cycles after its eof. The second frame's pixels up to %s come one cycle apart and are "
+                     "overruns. The rest come every %d cycles, %d cycles after flush events, but for (3, 4), which "
+                     "comes %d cycles after (3, 3), with flush event 10, and is lost without being an overrun, and "
+                     "the pixel after it, which comes %d cycles after it."
+                     % (spacing, times[0] - eof, one_cycle_until(times), spacing, half, spacing + half,
+                        spacing + half), [(10, 3, 4)], 0)
+
+
+def case_lost_last(engines=2):
+    spacing = pixel_spacing(engines)
+    random = Random(0x4C4C5354)
+    pixels = rule_lead(random, spacing)
+    eof = pixels[-1].cycle
+    half = spacing // 2
+
+    # one slot ahead from pixel (0, 4) on, after two overruns of half the
+    # spacing, so that pixel k comes with flush event k
+    times = [eof + spacing]
+    for index in range(1, 5 * RULE_WIDTH):
+        times.append(times[-1] + (half if index in (3, 4) else spacing))
+    pixels += timed_stream(rule_frame(random, 5), times)
+    return rule_case("lost_last", engines, pixels,
+                     "W = 8, a frame of H = 4 at one pixel every %d cycles and a frame of H = 5 that starts %d "
+                     "cycles after its eof, at the spacing. Pixels (0, 3) and (0, 4) come %d cycles after the pixel "
+                     "before them, two overruns that bring the rest one flush event ahead: from (0, 4) on, pixel "
+                     "(r, c) comes with flush event 8 r + c. Rows 0 and 1 are stored as usual, and so is (2, 0), "
+                     "which comes with flush event 16 and completes no window. (2, 2) comes with the last flush "
+                     "event, 18, and is lost without being an overrun." % (spacing, spacing, half),
+                     [(18, 2, 2)], 0)
+
+
+CUT_HEIGHTS = {"cut_first": 3, "cut_middle": 3, "cut_last": 3, "cut_lost": 4}
+
+
+def cut_case(name, engines, seed, times_of, lost, dropped, text):
+    spacing = pixel_spacing(engines)
+    random = Random(seed)
+    pixels = rule_lead(random, spacing)
+    eof = pixels[-1].cycle
+    height = CUT_HEIGHTS[name]
+    times = times_of(height * RULE_WIDTH, eof, spacing)
+    second = timed_stream(rule_frame(random, height), times)
+
+    # a frame at the spacing after the second frame's flush
+    third = frame_stream(rule_frame(random, 3), second[-1].cycle + (2 * RULE_WIDTH + 3) * spacing, every(spacing))
+    return rule_case(name, engines, pixels + second + third,
+                     "W = 8, a frame of H = 4 at one pixel every %d cycles and a frame of H = %d whose eof comes "
+                     "while the first frame's flush runs, %d cycles after its eof, %s A frame of H = 3 at the "
+                     "spacing starts %d cycles after the second frame's eof."
+                     % (spacing, height, times[-1] - eof, text(times, eof, spacing),
+                        (2 * RULE_WIDTH + 3) * spacing), lost, dropped)
+
+
+def case_cut_first(engines=2):
+    def times_of(count, eof, spacing):
+        if spacing == 24:
+            # one pixel a cycle, with a gap of two over flush event 1
+            return [eof + 1 + index for index in range(count - 1)] + [eof + 25]
+        return [eof + 1 + index for index in range(count)]
+
+    def text(times, eof, spacing):
+        return ("just after flush event 1. The second frame starts 1 cycle after the first frame's eof with one "
+                "pixel a cycle%s, so every pixel of it is an overrun. Flush events 2 to 18 are dropped."
+                % (", and its eof comes 2 cycles after the pixel before it, over flush event 1"
+                   if spacing == 24 else ""))
+
+    return cut_case("cut_first", engines, 0x43464952, times_of, [], 17, text)
+
+
+def case_cut_middle(engines=2):
+    def times_of(count, eof, spacing):
+        return catch_up(count, eof, count - 1, eof + 9 * spacing + spacing // 2, spacing, spacing, spacing)
+
+    def text(times, eof, spacing):
+        return ("between flush events 9 and 10. The second frame starts %d cycles after the first frame's eof "
+                "with one pixel a cycle up to %s, and the rest come every %d cycles, %d cycles after flush events. "
+                "Flush events 10 to 18 are dropped."
+                % (times[0] - eof, one_cycle_until(times), spacing, spacing // 2))
+
+    return cut_case("cut_middle", engines, 0x434D4944, times_of, [], 9, text)
+
+
+def case_cut_last(engines=2):
+    def times_of(count, eof, spacing):
+        return catch_up(count, eof, count - 1, eof + 17 * spacing + spacing // 2, spacing, spacing, spacing)
+
+    def text(times, eof, spacing):
+        return ("between flush events 17 and 18. The second frame starts %d cycles after the first frame's eof "
+                "with one pixel a cycle up to %s, and the rest come every %d cycles, %d cycles after flush events. "
+                "Only flush event 18, which completes the window of the first frame's last pixel, is dropped."
+                % (times[0] - eof, one_cycle_until(times), spacing, spacing // 2))
+
+    return cut_case("cut_last", engines, 0x434C5354, times_of, [], 1, text)
+
+
+def case_cut_lost(engines=2):
+    def times_of(count, eof, spacing):
+        return catch_up(count, eof, count - 1, eof + 9 * spacing, spacing + spacing // 2, spacing, spacing)
+
+    def text(times, eof, spacing):
+        return ("with flush event 9, %d cycles after the pixel before it. The eof pixel (3, 7) is lost without "
+                "being an overrun, its eof is accepted and starts a new flush, and flush events 10 to 18 are "
+                "dropped. The second frame starts %d cycles after the first frame's eof with one pixel a cycle "
+                "up to %s, and the rest come every %d cycles, %d cycles after flush events."
+                % (spacing + spacing // 2, times[0] - eof, one_cycle_until(times), spacing, spacing // 2))
+
+    return cut_case("cut_lost", engines, 0x434C4F53, times_of, [(9, 3, 7)], 9, text)
+
+
+CUT_WIDTH_NEXT = 10
+
+
+def case_cut_width(engines=2):
+    spacing = pixel_spacing(engines)
+    half = spacing // 2
+    random = Random(0x43574454)
+    pixels = rule_lead(random, spacing)
+    eof = pixels[-1].cycle
+    flush = (2 * RULE_WIDTH + 2) * spacing
+
+    # the second frame cuts the first one's flush as in the cut_middle case
+    count = 3 * RULE_WIDTH
+    second = timed_stream(rule_frame(random, 3),
+                          catch_up(count, eof, count - 1, eof + 9 * spacing + half, spacing, spacing, spacing))
+
+    # the third starts after the first frame's flush would have ended, while
+    # the second one's runs, and the fourth after the third one's flush
+    third_start = eof + flush + 4 * spacing + half
+    third = frame_stream(rule_frame(random, 3), third_start, every(spacing))
+    fourth_start = third[-1].cycle + flush + 2 * spacing
+    fourth = frame_stream(rule_frame(random, 3, CUT_WIDTH_NEXT), fourth_start, every(spacing))
+
+    write_cycle = pixels[5].cycle
+    pixels = pixels + second + third + fourth
+    case = rule_case("cut_width", engines, pixels,
+                     "Four frames. The first, W = 8 and H = 4 at one pixel every %d cycles, has LINE_WIDTH = %d "
+                     "written during it, started at stream cycle %d and done before stream cycle %d, the fourth "
+                     "frame's sof. The second, H = 3, cuts the first one's flush as in the cut_middle case, with "
+                     "its eof %d cycles after the first frame's eof. The third, H = 3 at the spacing, starts %d "
+                     "cycles after the first frame's eof, %d cycles after the first frame's flush would have "
+                     "ended but while the second one's runs, so it keeps W = 8. The fourth, W = %d and H = 3, "
+                     "starts %d cycles after the third frame's eof, after its flush, and takes the new width."
+                     % (spacing, CUT_WIDTH_NEXT, write_cycle, fourth_start, second[-1].cycle - eof,
+                        third_start - eof, third_start - eof - flush, CUT_WIDTH_NEXT,
+                        fourth_start - third[-1].cycle),
+                     [], 9, writes=[(write_cycle, LINE_WIDTH, CUT_WIDTH_NEXT)], deadline=fourth_start)
+    widths = [frame.width for frame in run(pixels, case.config, case.stream_writes, engines).frames]
+    if widths != [RULE_WIDTH] * 3 + [CUT_WIDTH_NEXT]:
+        raise ModelError("case cut_width has widths %s" % widths)
+    return case
+
+
+RULE_CASES = [case_lost_first, case_lost_middle, case_lost_last,
+              case_cut_first, case_cut_middle, case_cut_last, case_cut_lost, case_cut_width]
 
 
 # ----------------------------------------------------------------------------
@@ -1923,6 +2226,9 @@ def case_thresholds(engines=2):
 CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse,
          case_thresholds, case_limits, case_extremes]
 
+# the cases of the interface rules of section 4.2
+CASES += RULE_CASES
+
 # ----------------------------------------------------------------------------
 # Cases of three engines: solver meetings and the full rate
 # ----------------------------------------------------------------------------
@@ -2106,7 +2412,7 @@ def case_files(case):
         if run(case.pixels, case.config, late, case.engines).outputs != result.outputs:
             raise ModelError("case %s depends on the time of its register write" % case.name)
 
-    pixel_count = sum(frame.width * frame.height for frame in result.frames)
+    pixel_count = sum(frame.width * frame.height for frame in result.frames) - result.lost - result.dropped
     if len(result.outputs) != pixel_count:
         raise ModelError("case %s gives %d outputs for %d pixels"
                          % (case.name, len(result.outputs), pixel_count))

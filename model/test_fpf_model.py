@@ -186,6 +186,154 @@ def test_overlapping_frames_see_their_own_rows():
     assert result.outputs[-1].port_cycle == second[-1].cycle + (2 * width + 2) * 24 + 67
 
 # ----------------------------------------------------------------------------
+# Pixels lost to flush events and cut flushes
+# ----------------------------------------------------------------------------
+
+
+def rule_frames(second_times, second_height=5, width=8):
+    first = stream(flat_frame(width, 4, depth=2000))
+    eof = first[-1].cycle
+    second = model.timed_stream(flat_frame(width, second_height, depth=6000), second_times(eof))
+    return first, second
+
+
+def one_slot_ahead(eof):
+    # (0, 3) and (0, 4) 12 cycles apart, so that (r, c) comes with flush
+    # event 8 r + c from (0, 4) on
+    times = [eof + 24]
+    for index in range(1, 40):
+        times.append(times[-1] + (12 if index in (3, 4) else 24))
+    return times
+
+
+def test_pixel_that_completes_a_window_with_a_flush_event_is_lost():
+    first, second = rule_frames(one_slot_ahead)
+    result = model.run(first + second, [(model.LINE_WIDTH, 8)])
+    eof = first[-1].cycle
+
+    # (2, 2) comes with flush event 18, and its window (0, 0) has no output
+    lost = [event for event in result.events if event.lost]
+    assert [(event.row, event.column, event.cycle, event.overrun) for event in lost] == [(2, 2, eof + 18 * 24, False)]
+    positions = [(o.frame, o.row, o.column) for o in result.outputs]
+    assert (1, 0, 0) not in positions
+    assert len(result.outputs) == 32 + 40 - 1
+    assert result.lost == 1 and result.dropped == 0
+
+    # the flush event's window leaves, and every output keeps the latency
+    # and the markers of its position
+    flush_last = [o for o in result.outputs if o.event_cycle == eof + 18 * 24]
+    assert [(o.frame, o.row, o.column, o.flush, o.eof) for o in flush_last] == [(0, 3, 7, True, True)]
+    second_outputs = [o for o in result.outputs if o.frame == 1]
+    assert [(o.row, o.column) for o in second_outputs] == [(r, c) for r in range(5) for c in range(8)][1:]
+    assert not any(o.sof for o in second_outputs)
+    assert all(o.sol == (o.column == 0) and o.eol == (o.column == 7) for o in second_outputs)
+    events = {(e.frame.index, e.row, e.column): e for e in result.events if not e.flush}
+    for output in second_outputs[:-18]:
+        completing = (output.row + 2, output.column + 2) if output.column < 6 else (output.row + 3, output.column - 6)
+        assert output.event_cycle == events[(1,) + completing].cycle
+
+    # the two overruns and the lost pixel, once
+    assert result.overruns == 3
+    assert model.counts_lines(result)[:2] == ["0003", "0000"]
+
+
+def test_lost_pixel_is_not_stored():
+    first, second = rule_frames(one_slot_ahead)
+    result = model.run(first + second, [(model.LINE_WIDTH, 8)])
+    windows = model.form_windows(result.events, model.line_buffer_reads(result.events))
+    by_center = {(w.frame.index, w.row, w.column): w for w in windows}
+
+    # later windows see an invalid point at (2, 2), and (2, 0) and (2, 1),
+    # which came with flush events 16 and 17, and row 1 as stored
+    window = by_center[(1, 3, 2)]
+    assert window.points[model.OFFSETS.index((0, -1))] == model.EMPTY
+    assert window.points[model.OFFSETS.index((-2, -1))] == model.Point(True, 6000, 20)
+    assert window.points[model.OFFSETS.index((-1, -1))] == model.Point(True, 6000, 20)
+    assert window.points[model.OFFSETS.index((0, -2))] == model.Point(True, 6000, 20)
+    lost = next(event for event in result.events if event.lost)
+    assert not lost.reads and not lost.writes
+
+
+def test_overrun_that_is_lost_counts_once():
+    def times(eof):
+        return [eof + 6 + index for index in range(19)] + [eof + 60 + 24 * index for index in range(21)]
+
+    first, second = rule_frames(times)
+    result = model.run(first + second, [(model.LINE_WIDTH, 8)])
+    lost = [(e.row, e.column, e.overrun) for e in result.events if e.lost]
+    assert lost == [(2, 2, True)]
+    assert result.overruns == 19
+    assert len(result.outputs) == 71
+
+
+def cut_at(offset):
+    def times(eof):
+        return model.catch_up(24, eof, 23, eof + offset, 24, 24, 24)
+    return times
+
+
+def test_eof_during_a_flush_cuts_it():
+    first, second = rule_frames(cut_at(9 * 24 + 12), second_height=3)
+    result = model.run(first + second, [(model.LINE_WIDTH, 8)])
+    eof, cut = first[-1].cycle, second[-1].cycle
+
+    # events 1 to 9 of the first flush leave, 10 to 18 are dropped
+    flush_first = [o for o in result.outputs if o.frame == 0 and o.flush]
+    assert [o.event_cycle - eof for o in flush_first] == [24 * k for k in range(1, 10)]
+    assert not any(o.eof for o in result.outputs if o.frame == 0)
+    assert result.dropped == 9 and result.lost == 0
+    assert len([o for o in result.outputs if o.frame == 0]) == 32 - 9
+
+    # the new flush runs from the cutting eof, and the second frame is whole
+    flush_second = [o for o in result.outputs if o.frame == 1 and o.flush]
+    assert [o.event_cycle - cut for o in flush_second] == [24 * k for k in range(1, 19)]
+    assert flush_second[-1].eof
+    assert [(f.width, f.height) for f in result.frames] == [(8, 4), (8, 3)]
+    assert len([o for o in result.outputs if o.frame == 1]) == 24
+
+
+def test_eof_with_a_flush_event_is_lost_and_cuts_the_flush():
+    def times(eof):
+        return model.catch_up(32, eof, 31, eof + 9 * 24, 36, 24, 24)
+
+    first, second = rule_frames(times, second_height=4)
+    result = model.run(first + second, [(model.LINE_WIDTH, 8)])
+    eof, cut = first[-1].cycle, second[-1].cycle
+    assert cut == eof + 9 * 24
+
+    # flush event 9 goes first, the eof pixel is lost, its eof ends the frame
+    assert [o.event_cycle for o in result.outputs if o.event_cycle == cut] == [cut]
+    assert [(e.row, e.column) for e in result.events if e.lost] == [(3, 7)]
+    assert [(f.width, f.height, f.eof_cycle) for f in result.frames] == [(8, 4, eof), (8, 4, cut)]
+    assert result.dropped == 9
+    assert len(result.outputs) == 32 + 32 - 9 - 1
+
+
+def test_line_width_waits_for_the_flush_that_cut():
+    first, second = rule_frames(cut_at(9 * 24 + 12), second_height=3)
+    eof = first[-1].cycle
+    third = stream(flat_frame(8, 3), eof + 18 * 24 + 60)
+    fourth = stream(flat_frame(10, 3), third[-1].cycle + 20 * 24)
+    writes = [(first[5].cycle, model.LINE_WIDTH, 10)]
+    result = model.run(first + second + third + fourth, [(model.LINE_WIDTH, 8)], writes)
+    assert [frame.width for frame in result.frames] == [8, 8, 8, 10]
+    assert result.marker_errors == 0
+
+    # the third frame starts after the first flush would have ended, while
+    # the one that cut it runs
+    assert eof + 18 * 24 < third[0].cycle <= second[-1].cycle + 18 * 24
+
+
+def test_rule_cases_drive_their_rules():
+    for make in model.RULE_CASES:
+        for engines in model.ENGINE_COUNTS:
+            case = made(make, engines)
+            result = model.run(case.pixels, case.config, case.stream_writes, engines)
+            assert (result.lost, result.dropped) == (case.expected["lost"], case.expected["dropped"])
+            assert result.lost + result.dropped > 0, case.name
+            assert len(result.outputs) == sum(f.width * f.height for f in result.frames) - result.lost - result.dropped
+
+# ----------------------------------------------------------------------------
 # Solver schedule
 # ----------------------------------------------------------------------------
 
@@ -597,7 +745,7 @@ def test_cases_keep_their_function_at_three_engines():
         return [(o.frame, o.row, o.column, o.code, o.depth, o.sof, o.sol, o.eol, o.eof) for o in result.outputs]
 
     for make in model.CASES:
-        if make is model.case_overrun:
+        if make is model.case_overrun or make in model.RULE_CASES:
             continue
         assert function(made(make, 2)) == function(made(make, 3)), make.__name__
 
