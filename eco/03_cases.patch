@@ -1,6 +1,101 @@
 Change 1.1: the .counts and .txt files of every case as written by the patched
 model/fpf_model.py --write-cases, with the three decision counters added; generated, do not edit.
 
+diff -ruN a/tests/cases/cut_first.counts b/tests/cases/cut_first.counts
+--- a/tests/cases/cut_first.counts
++++ b/tests/cases/cut_first.counts
+@@ -1,2 +1,5 @@
+ 0018
+ 0000
++0005
++0001
++001D
+diff -ruN a/tests/cases/cut_first.txt b/tests/cases/cut_first.txt
+--- a/tests/cases/cut_first.txt
++++ b/tests/cases/cut_first.txt
+@@ -11,4 +11,5 @@
+ event at stream cycle 2233.
+ Output codes: pass 28, replaced 5, outlier 1, no fit 29.
+ Residual intervals 0 to 7 in passes 1 and 2: 290, 232, 151, 86, 127, 22, 63, 61.
+-Expected counters: OVERRUN_COUNT 24, MARKER_ERRORS 0, as in cut_first.counts.
++Expected counters: OVERRUN_COUNT 24, MARKER_ERRORS 0, REPLACED_COUNT 5,
++OUTLIER_COUNT 1, NO_FIT_COUNT 29, as in cut_first.counts.
+diff -ruN a/tests/cases/cut_last.counts b/tests/cases/cut_last.counts
+--- a/tests/cases/cut_last.counts
++++ b/tests/cases/cut_last.counts
+@@ -1,2 +1,5 @@
+ 0007
+ 0000
++000C
++0000
++0016
+diff -ruN a/tests/cases/cut_last.txt b/tests/cases/cut_last.txt
+--- a/tests/cases/cut_last.txt
++++ b/tests/cases/cut_last.txt
+@@ -11,4 +11,5 @@
+ event at stream cycle 2628.
+ Output codes: pass 45, replaced 12, outlier 0, no fit 22.
+ Residual intervals 0 to 7 in passes 1 and 2: 445, 400, 273, 218, 144, 100, 85, 79.
+-Expected counters: OVERRUN_COUNT 7, MARKER_ERRORS 0, as in cut_last.counts.
++Expected counters: OVERRUN_COUNT 7, MARKER_ERRORS 0, REPLACED_COUNT 12,
++OUTLIER_COUNT 0, NO_FIT_COUNT 22, as in cut_last.counts.
+diff -ruN a/tests/cases/cut_lost.counts b/tests/cases/cut_lost.counts
+--- a/tests/cases/cut_lost.counts
++++ b/tests/cases/cut_lost.counts
+@@ -1,2 +1,5 @@
+ 001A
+ 0000
++0004
++0000
++0028
+diff -ruN a/tests/cases/cut_lost.txt b/tests/cases/cut_lost.txt
+--- a/tests/cases/cut_lost.txt
++++ b/tests/cases/cut_lost.txt
+@@ -12,4 +12,5 @@
+ event at stream cycle 2424.
+ Output codes: pass 34, replaced 4, outlier 0, no fit 40.
+ Residual intervals 0 to 7 in passes 1 and 2: 476, 294, 195, 80, 69, 3, 46, 73.
+-Expected counters: OVERRUN_COUNT 26, MARKER_ERRORS 0, as in cut_lost.counts.
++Expected counters: OVERRUN_COUNT 26, MARKER_ERRORS 0, REPLACED_COUNT 4,
++OUTLIER_COUNT 0, NO_FIT_COUNT 40, as in cut_lost.counts.
+diff -ruN a/tests/cases/cut_middle.counts b/tests/cases/cut_middle.counts
+--- a/tests/cases/cut_middle.counts
++++ b/tests/cases/cut_middle.counts
+@@ -1,2 +1,5 @@
+ 0010
+ 0000
++0008
++0000
++0020
+diff -ruN a/tests/cases/cut_middle.txt b/tests/cases/cut_middle.txt
+--- a/tests/cases/cut_middle.txt
++++ b/tests/cases/cut_middle.txt
+@@ -11,4 +11,5 @@
+ event at stream cycle 2436.
+ Output codes: pass 31, replaced 8, outlier 0, no fit 32.
+ Residual intervals 0 to 7 in passes 1 and 2: 370, 285, 212, 106, 127, 92, 32, 56.
+-Expected counters: OVERRUN_COUNT 16, MARKER_ERRORS 0, as in cut_middle.counts.
++Expected counters: OVERRUN_COUNT 16, MARKER_ERRORS 0, REPLACED_COUNT 8,
++OUTLIER_COUNT 0, NO_FIT_COUNT 32, as in cut_middle.counts.
+diff -ruN a/tests/cases/cut_width.counts b/tests/cases/cut_width.counts
+--- a/tests/cases/cut_width.counts
++++ b/tests/cases/cut_width.counts
+@@ -1,2 +1,5 @@
+ 0010
+ 0000
++0009
++0001
++0022
+diff -ruN a/tests/cases/cut_width.txt b/tests/cases/cut_width.txt
+--- a/tests/cases/cut_width.txt
++++ b/tests/cases/cut_width.txt
+@@ -13,4 +13,5 @@
+ event at stream cycle 3564.
+ Output codes: pass 57, replaced 9, outlier 1, no fit 34.
+ Residual intervals 0 to 7 in passes 1 and 2: 733, 558, 268, 143, 193, 55, 67, 55.
+-Expected counters: OVERRUN_COUNT 16, MARKER_ERRORS 0, as in cut_width.counts.
++Expected counters: OVERRUN_COUNT 16, MARKER_ERRORS 0, REPLACED_COUNT 9,
++OUTLIER_COUNT 1, NO_FIT_COUNT 34, as in cut_width.counts.
 diff -ruN a/tests/cases/extremes.counts b/tests/cases/extremes.counts
 --- a/tests/cases/extremes.counts
 +++ b/tests/cases/extremes.counts
@@ -39,6 +134,63 @@ diff -ruN a/tests/cases/limits.txt b/tests/cases/limits.txt
 -Expected counters: OVERRUN_COUNT 0, MARKER_ERRORS 0, as in limits.counts.
 +Expected counters: OVERRUN_COUNT 0, MARKER_ERRORS 0, REPLACED_COUNT 220,
 +OUTLIER_COUNT 13, NO_FIT_COUNT 1584, as in limits.counts.
+diff -ruN a/tests/cases/lost_first.counts b/tests/cases/lost_first.counts
+--- a/tests/cases/lost_first.counts
++++ b/tests/cases/lost_first.counts
+@@ -1,2 +1,5 @@
+ 0014
+ 0000
++0004
++0001
++0028
+diff -ruN a/tests/cases/lost_first.txt b/tests/cases/lost_first.txt
+--- a/tests/cases/lost_first.txt
++++ b/tests/cases/lost_first.txt
+@@ -10,4 +10,5 @@
+ event at stream cycle 1716.
+ Output codes: pass 26, replaced 4, outlier 1, no fit 40.
+ Residual intervals 0 to 7 in passes 1 and 2: 287, 213, 145, 74, 86, 31, 42, 54.
+-Expected counters: OVERRUN_COUNT 20, MARKER_ERRORS 0, as in lost_first.counts.
++Expected counters: OVERRUN_COUNT 20, MARKER_ERRORS 0, REPLACED_COUNT 4,
++OUTLIER_COUNT 1, NO_FIT_COUNT 40, as in lost_first.counts.
+diff -ruN a/tests/cases/lost_last.counts b/tests/cases/lost_last.counts
+--- a/tests/cases/lost_last.counts
++++ b/tests/cases/lost_last.counts
+@@ -1,2 +1,5 @@
+ 0003
+ 0000
++0006
++0003
++0009
+diff -ruN a/tests/cases/lost_last.txt b/tests/cases/lost_last.txt
+--- a/tests/cases/lost_last.txt
++++ b/tests/cases/lost_last.txt
+@@ -11,4 +11,5 @@
+ event at stream cycle 2136.
+ Output codes: pass 53, replaced 6, outlier 3, no fit 9.
+ Residual intervals 0 to 7 in passes 1 and 2: 572, 488, 348, 215, 133, 27, 43, 100.
+-Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, as in lost_last.counts.
++Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, REPLACED_COUNT 6,
++OUTLIER_COUNT 3, NO_FIT_COUNT 9, as in lost_last.counts.
+diff -ruN a/tests/cases/lost_middle.counts b/tests/cases/lost_middle.counts
+--- a/tests/cases/lost_middle.counts
++++ b/tests/cases/lost_middle.counts
+@@ -1,2 +1,5 @@
+ 0016
+ 0000
++0003
++0000
++0026
+diff -ruN a/tests/cases/lost_middle.txt b/tests/cases/lost_middle.txt
+--- a/tests/cases/lost_middle.txt
++++ b/tests/cases/lost_middle.txt
+@@ -10,4 +10,5 @@
+ event at stream cycle 1716.
+ Output codes: pass 30, replaced 3, outlier 0, no fit 38.
+ Residual intervals 0 to 7 in passes 1 and 2: 332, 206, 136, 55, 70, 15, 32, 50.
+-Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, as in lost_middle.counts.
++Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, REPLACED_COUNT 3,
++OUTLIER_COUNT 0, NO_FIT_COUNT 38, as in lost_middle.counts.
 diff -ruN a/tests/cases/overlap.counts b/tests/cases/overlap.counts
 --- a/tests/cases/overlap.counts
 +++ b/tests/cases/overlap.counts
