@@ -934,6 +934,7 @@ module fpf_tb;
   longint      stream_base        = 0;
   int          case_flush_firsts[$];
   string       case_solver_text[$];
+  int          case_text_widths[$];
 
   function automatic int find_text(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -972,6 +973,20 @@ module fpf_tb;
       text = {text, " ", line};
     end
     $fclose(file);
+
+    // frame widths as the model gives them
+    case_text_widths.delete();
+    at = find_text(text, "Frames (W x H): ");
+    if (at >= 0) begin
+      line = text.substr(at + 16, text.len() - 1);
+      while ($sscanf(line, "%d", value) == 1) begin
+        case_text_widths.push_back(value);
+        at = find_text(line, ", ");
+        if (at < 0 || at > find_text(line, "."))
+          break;
+        line = line.substr(at + 2, line.len() - 1);
+      end
+    end
 
     at = find_text(text, "Flush outputs after each eof: first at ");
     if (at < 0)
@@ -1117,6 +1132,10 @@ module fpf_tb;
       last_event = longint'(word[47:24]);
     end
 
+    // A window lost to a flush event can leave a frame's first line one
+    // output short or take its sof output, so the model's widths stand.
+    if (case_text_widths.size() > 0)
+      widths = case_text_widths;
     case_widths = widths;
     offline.planning = 1'b1;
     offline.plan_schedule = case_write_cycle.size() == 0;
@@ -1491,6 +1510,71 @@ module fpf_tb;
       wait_stream_done(3000);
       run_next_case("extremes");
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases of the rules of the interface specification, section 4.2
+  // --------------------------------------------------------------------------
+
+  // A pixel lost to a flush event, and an eof that cuts a running flush,
+  // each case played after the cases of run overlap like its second case.
+  // Where an eof cuts a flush, STATUS is read once the cut flush would have
+  // ended, while the new one runs, and must show the flush running.
+  localparam int    RULE_CASE_COUNT = 8;
+  localparam string RULE_CASE_NAMES [RULE_CASE_COUNT] = '{"lost_first", "lost_middle", "lost_last", "cut_first",
+                                                          "cut_middle", "cut_last", "cut_lost", "cut_width"};
+
+  int rule_status_checks = 0;
+
+  // The read samples STATUS between e2 and e4, which must fall after the cut
+  // flush would have ended and before the new one ends.
+  task automatic status_after_cut(ref bit running);
+    int         seen;
+    longint     cut_end;
+    longint     e1;
+    bit         early;
+    bit         in_frame;
+    access_t    result;
+
+    seen = model.cut_flush_ends.size();
+    while (running) begin
+      @(negedge clk);
+      if (model.cut_flush_ends.size() == seen)
+        continue;
+      cut_end = model.cut_flush_ends[seen];
+      seen++;
+      wait_cycle(cut_end + 1);
+      in_frame = model.in_frame;
+      reg_access(1'b0, ADDR_STATUS, 16'h0000, 0, result);
+      e1 = first_clk_edge(result, early);
+      if (e1 < cut_end + 2 || e1 + 6 > model.flush_end || in_frame != model.in_frame)
+        continue;
+      rule_status_checks++;
+      assert (result.rdata[1:0] == {1'b1, in_frame})
+        else fail($sformatf("%s: STATUS %h at cycle %0d, after the cut flush would have ended at %0d, expected frame active %0d and flush running 1",
+                            case_name, result.rdata, e1 + 2, cut_end, in_frame));
+    end
+  endtask
+
+  task automatic run_rule_cases();
+    bit running;
+    int checks_before;
+
+    foreach (RULE_CASE_NAMES[i]) begin
+      running = 1'b1;
+      checks_before = rule_status_checks;
+      fork
+        begin
+          run_next_case(RULE_CASE_NAMES[i]);
+          running = 1'b0;
+        end
+        status_after_cut(running);
+      join
+      if (RULE_CASE_NAMES[i].substr(0, 3) == "cut_")
+        assert (rule_status_checks > checks_before)
+          else fail($sformatf("case %s: STATUS was not read while the new flush ran", RULE_CASE_NAMES[i]));
+    end
+    $display("%0d STATUS reads checked after cut flushes", rule_status_checks);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3319,6 +3403,7 @@ module fpf_tb;
         run_case_test(test_name);
         run_next_case("extremes");
         extremes_on_every_engine();
+        run_rule_cases();
       end
       "sparse": begin
         run_case_test(test_name);

@@ -182,6 +182,13 @@ package fpf_tb_pkg;
     flush_t      flushes[$];
     bit          uncertain;
 
+    // A pixel that completes a window in the cycle of a flush event is lost,
+    // and an eof while a flush runs cuts it (interface specification,
+    // section 4.2). The cut flushes' ends as they were scheduled.
+    longint      last_flush_cycle;
+    int          lost;
+    longint      cut_flush_ends[$];
+
     // results
     window_t     windows[$];
     logic [15:0] centers[longint];
@@ -211,6 +218,8 @@ package fpf_tb_pkg;
       overruns = 0;
       marker_errors = 0;
       frames_ended = 0;
+      last_flush_cycle = -1;
+      lost = 0;
       planning = 0;
       plan_schedule = 0;
       last_latch = -1;
@@ -254,6 +263,7 @@ package fpf_tb_pkg;
       int     count;
       while (flushes.size() > 0 && flushes[0].cycle <= now) begin
         flush = flushes.pop_front();
+        last_flush_cycle = flush.cycle;
         count = windows.size();
         complete(flush.cycle, flush.frame, flush.row, flush.column, flush.width, flush.height, 1'b0);
         if (windows.size() > count) begin
@@ -323,6 +333,7 @@ package fpf_tb_pkg;
       bit     overrun;
       bit     starts;
       bit     error;
+      bit     is_lost;
       flush_t flush;
 
       advance(now);
@@ -360,17 +371,32 @@ package fpf_tb_pkg;
       if (error)
         marker_errors++;
 
+      // a lost pixel is neither stored nor completes its window, and counts
+      // as an overrun
+      is_lost = last_flush_cycle == now && (row >= 3 || (row == 2 && column >= 2));
+      if (is_lost) begin
+        lost++;
+        if (!overrun)
+          overruns++;
+      end
+
       // an unwritten word can alias an older row of the same slot
-      if (overrun)
+      if (overrun || is_lost)
         frame_overruns[frame] = 1;
-      centers[position_key(frame, row, column)] = {1'b0, !overrun && p.depth != 0 && int'(p.amp) >= amp_min, p.depth};
-      complete(now, frame, row, column, width, -1, overrun);
+      centers[position_key(frame, row, column)] = {1'b0, !overrun && !is_lost && p.depth != 0 && int'(p.amp) >= amp_min,
+                                                   p.depth};
+      if (!is_lost)
+        complete(now, frame, row, column, width, -1, overrun);
 
       // frame end and flush schedule
       if (p.eof && column == width - 1 && row >= 2) begin
         in_frame = 0;
         frames_ended++;
         frame_end_cycles.push_back(now);
+        if (flushes.size() > 0) begin
+          cut_flush_ends.push_back(flush_end);
+          flushes.delete();
+        end
         for (int k = 1; k <= 2 * width + 2; k++) begin
           flush.cycle     = now + longint'(k) * SPACING;
           flush.frame     = frame;
