@@ -569,12 +569,18 @@ def form_windows(events, read_words, strict=False):
             else:
                 head[c] = column
 
+        # An event at column 0 or 1 that completes a window shifts an empty
+        # column into M. Column 2 reloads M, so the shift shows only where a
+        # flush event falls between the next frame's columns.
+        if c < 2 and r >= 3:
+            main = main[1:] + [[EMPTY] * 5]
+
         width = event.frame.width
         if r >= 2 and c >= 2:
             columns = main
             center = (r - 2, c - 2)
         elif r >= 3 and c < 2:
-            columns = main[1 + c:] + [[EMPTY] * 5] * (1 + c)
+            columns = main
             center = (r - 3, width - 2 + c)
         else:
             continue
