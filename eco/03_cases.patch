@@ -35,7 +35,7 @@ diff -ruN a/tests/cases/cut_last.txt b/tests/cases/cut_last.txt
 @@ -11,4 +11,5 @@
  event at stream cycle 2628.
  Output codes: pass 45, replaced 12, outlier 0, no fit 22.
- Residual intervals 0 to 7 in passes 1 and 2: 445, 400, 273, 218, 144, 100, 85, 79.
+ Residual intervals 0 to 7 in passes 1 and 2: 446, 400, 273, 218, 144, 99, 85, 75.
 -Expected counters: OVERRUN_COUNT 7, MARKER_ERRORS 0, as in cut_last.counts.
 +Expected counters: OVERRUN_COUNT 7, MARKER_ERRORS 0, REPLACED_COUNT 12,
 +OUTLIER_COUNT 0, NO_FIT_COUNT 22, as in cut_last.counts.
@@ -149,7 +149,7 @@ diff -ruN a/tests/cases/lost_first.txt b/tests/cases/lost_first.txt
 @@ -10,4 +10,5 @@
  event at stream cycle 1716.
  Output codes: pass 26, replaced 4, outlier 1, no fit 40.
- Residual intervals 0 to 7 in passes 1 and 2: 287, 213, 145, 74, 86, 31, 42, 54.
+ Residual intervals 0 to 7 in passes 1 and 2: 283, 215, 145, 68, 89, 32, 38, 54.
 -Expected counters: OVERRUN_COUNT 20, MARKER_ERRORS 0, as in lost_first.counts.
 +Expected counters: OVERRUN_COUNT 20, MARKER_ERRORS 0, REPLACED_COUNT 4,
 +OUTLIER_COUNT 1, NO_FIT_COUNT 40, as in lost_first.counts.
@@ -168,7 +168,7 @@ diff -ruN a/tests/cases/lost_last.txt b/tests/cases/lost_last.txt
 @@ -11,4 +11,5 @@
  event at stream cycle 2136.
  Output codes: pass 53, replaced 6, outlier 3, no fit 9.
- Residual intervals 0 to 7 in passes 1 and 2: 572, 488, 348, 215, 133, 27, 43, 100.
+ Residual intervals 0 to 7 in passes 1 and 2: 565, 487, 346, 212, 132, 27, 41, 80.
 -Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, as in lost_last.counts.
 +Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, REPLACED_COUNT 6,
 +OUTLIER_COUNT 3, NO_FIT_COUNT 9, as in lost_last.counts.
@@ -187,7 +187,7 @@ diff -ruN a/tests/cases/lost_middle.txt b/tests/cases/lost_middle.txt
 @@ -10,4 +10,5 @@
  event at stream cycle 1716.
  Output codes: pass 30, replaced 3, outlier 0, no fit 38.
- Residual intervals 0 to 7 in passes 1 and 2: 332, 206, 136, 55, 70, 15, 32, 50.
+ Residual intervals 0 to 7 in passes 1 and 2: 327, 207, 135, 55, 68, 15, 31, 48.
 -Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, as in lost_middle.counts.
 +Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, REPLACED_COUNT 3,
 +OUTLIER_COUNT 0, NO_FIT_COUNT 38, as in lost_middle.counts.
