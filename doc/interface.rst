@@ -192,13 +192,19 @@ A lost pixel keeps its raster position, so every later pixel keeps its own,
 and its markers are checked and counted as those of any pixel. A
 ``pix_in_eof`` on a lost pixel is accepted where its position allows it.
 Like an overrun pixel, a lost pixel neither reads nor writes the line
-buffer, so later windows see an invalid point at its place. It adds one to
-OVERRUN_COUNT, once, also when it came S cycles or more after the previous
-pixel. Its frame has one output fewer. Every other output leaves at the
-normal latency with the markers of its own position, so the gap shows in
-the line that lacks the output. A pixel of the next frame that completes no
-window, in rows 0 and 1 and at (2, 0) and (2, 1), is stored as usual in the
-cycle of a flush event and is never lost.
+buffer, so later windows see an invalid point at its place. OVERRUN_COUNT
+counts it only when it is an overrun pixel itself. Its frame has one output
+fewer. Every other output leaves at the normal latency with the markers of
+its own position, so the gap shows in the line that lacks the output.
+
+Pixels (2, 0) and (2, 1) of the next frame complete no window, but they
+read the line buffer to load the head of the frame's first windows
+(*Chifeng-FPF specification*, section 3.1). In the cycle of a flush event of
+rows H and H + 1, which reads the line buffer too, such a pixel is lost in
+the same way, and no output is missing, because it completes no window. The
+flush events of row H + 2 read nothing, so (2, 0) and (2, 1) meet them with
+legal input and are stored as usual. The pixels of rows 0 and 1 read
+nothing and are never lost.
 
 When a ``pix_in_eof`` cuts a running flush, an event of the old flush in the
 cycle of that eof still takes place, ahead of the eof pixel, and every later
@@ -324,7 +330,7 @@ Address  Name             Access  Reset    Contents
 0x09     STATUS           RO      0        [0] frame active, [1] flush running, [2] BIST
                                            busy, [3] scan mode, [4] input held until the
                                            next pix_in_sof
-0x0A     OVERRUN_COUNT    RO      0        overrun and lost pixels (section 4.2); clear
+0x0A     OVERRUN_COUNT    RO      0        overrun pixels; clear
 0x0B     MARKER_ERRORS    RO      0        pixels with a marker error; clear
 0x0C     FRAME_COUNT      RO      0        frames ended with an accepted eof; clear; wraps
 0x0D     REPLACED_COUNT   RO      0        output pixels sent with code 1; clear (new in 1.1)

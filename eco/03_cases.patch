@@ -43,7 +43,7 @@ diff -ruN a/tests/cases/cut_lost.counts b/tests/cases/cut_lost.counts
 --- a/tests/cases/cut_lost.counts
 +++ b/tests/cases/cut_lost.counts
 @@ -1,2 +1,5 @@
- 001A
+ 0019
  0000
 +0004
 +0000
@@ -55,8 +55,8 @@ diff -ruN a/tests/cases/cut_lost.txt b/tests/cases/cut_lost.txt
  event at stream cycle 2424.
  Output codes: pass 34, replaced 4, outlier 0, no fit 40.
  Residual intervals 0 to 7 in passes 1 and 2: 476, 294, 195, 80, 69, 3, 46, 73.
--Expected counters: OVERRUN_COUNT 26, MARKER_ERRORS 0, as in cut_lost.counts.
-+Expected counters: OVERRUN_COUNT 26, MARKER_ERRORS 0, REPLACED_COUNT 4,
+-Expected counters: OVERRUN_COUNT 25, MARKER_ERRORS 0, as in cut_lost.counts.
++Expected counters: OVERRUN_COUNT 25, MARKER_ERRORS 0, REPLACED_COUNT 4,
 +OUTLIER_COUNT 0, NO_FIT_COUNT 40, as in cut_lost.counts.
 diff -ruN a/tests/cases/cut_middle.counts b/tests/cases/cut_middle.counts
 --- a/tests/cases/cut_middle.counts
@@ -157,26 +157,26 @@ diff -ruN a/tests/cases/lost_last.counts b/tests/cases/lost_last.counts
 --- a/tests/cases/lost_last.counts
 +++ b/tests/cases/lost_last.counts
 @@ -1,2 +1,5 @@
- 0003
+ 0002
  0000
-+0006
-+0003
-+0009
++0005
++0004
++000B
 diff -ruN a/tests/cases/lost_last.txt b/tests/cases/lost_last.txt
 --- a/tests/cases/lost_last.txt
 +++ b/tests/cases/lost_last.txt
-@@ -11,4 +11,5 @@
+@@ -12,4 +12,5 @@
  event at stream cycle 2136.
- Output codes: pass 53, replaced 6, outlier 3, no fit 9.
- Residual intervals 0 to 7 in passes 1 and 2: 565, 487, 346, 212, 132, 27, 41, 80.
--Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, as in lost_last.counts.
-+Expected counters: OVERRUN_COUNT 3, MARKER_ERRORS 0, REPLACED_COUNT 6,
-+OUTLIER_COUNT 3, NO_FIT_COUNT 9, as in lost_last.counts.
+ Output codes: pass 51, replaced 5, outlier 4, no fit 11.
+ Residual intervals 0 to 7 in passes 1 and 2: 544, 481, 336, 204, 132, 31, 32, 82.
+-Expected counters: OVERRUN_COUNT 2, MARKER_ERRORS 0, as in lost_last.counts.
++Expected counters: OVERRUN_COUNT 2, MARKER_ERRORS 0, REPLACED_COUNT 5,
++OUTLIER_COUNT 4, NO_FIT_COUNT 11, as in lost_last.counts.
 diff -ruN a/tests/cases/lost_middle.counts b/tests/cases/lost_middle.counts
 --- a/tests/cases/lost_middle.counts
 +++ b/tests/cases/lost_middle.counts
 @@ -1,2 +1,5 @@
- 0016
+ 0015
  0000
 +0003
 +0000
@@ -188,8 +188,8 @@ diff -ruN a/tests/cases/lost_middle.txt b/tests/cases/lost_middle.txt
  event at stream cycle 1716.
  Output codes: pass 30, replaced 3, outlier 0, no fit 38.
  Residual intervals 0 to 7 in passes 1 and 2: 327, 207, 135, 55, 68, 15, 31, 48.
--Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, as in lost_middle.counts.
-+Expected counters: OVERRUN_COUNT 22, MARKER_ERRORS 0, REPLACED_COUNT 3,
+-Expected counters: OVERRUN_COUNT 21, MARKER_ERRORS 0, as in lost_middle.counts.
++Expected counters: OVERRUN_COUNT 21, MARKER_ERRORS 0, REPLACED_COUNT 3,
 +OUTLIER_COUNT 0, NO_FIT_COUNT 38, as in lost_middle.counts.
 diff -ruN a/tests/cases/overlap.counts b/tests/cases/overlap.counts
 --- a/tests/cases/overlap.counts

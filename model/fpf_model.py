@@ -354,6 +354,7 @@ class Result:
     no_engine:      int = 0
     solver:         "SolverFigures" = None
     lost:           int = 0
+    lost_windows:   int = 0
     dropped:        int = 0
 
 # ----------------------------------------------------------------------------
@@ -382,6 +383,7 @@ class FrontEnd:
         self.overruns = 0
         self.marker_errors = 0
         self.lost = 0
+        self.lost_windows = 0
         self.dropped = 0
 
     def flush_running(self, cycle):
@@ -444,15 +446,19 @@ class FrontEnd:
         if wrong_sof or wrong_sol or wrong_eol or wrong_eof:
             self.marker_errors += 1
 
-        # A pixel that completes a window in the cycle of a flush event is
-        # lost: the flush event goes first, and the pixel is neither stored
-        # nor brings a column, and counts as an overrun (interface
-        # specification, section 4.2).
+        # A pixel that completes a window in the cycle of a flush event, or
+        # loads the head register in the cycle of a flush event that reads,
+        # is lost: the flush event goes first, and the pixel is neither
+        # stored nor brings a column (interface specification, section 4.2).
+        meeting = self.events[-1] if self.events and self.events[-1].flush \
+            and self.events[-1].cycle == pixel.cycle else None
         completes = self.row >= 3 or (self.row == 2 and self.column >= 2)
-        lost = completes and bool(self.events) and self.events[-1].flush and self.events[-1].cycle == pixel.cycle
+        loads_head = self.row == 2 and self.column < 2
+        lost = meeting is not None and (completes or (loads_head and meeting.reads))
         if lost:
             self.lost += 1
-        if overrun or lost:
+            self.lost_windows += completes
+        if overrun:
             self.overruns += 1
 
         registers = self.registers
@@ -731,7 +737,7 @@ def run(pixels, config=(), stream_writes=(), num_engines=2, strict=False):
     windows = form_windows(events, line_buffer_reads(events), strict)
 
     result = Result([], events, front.frames, front.overruns, front.marker_errors,
-                    lost=front.lost, dropped=front.dropped)
+                    lost=front.lost, lost_windows=front.lost_windows, dropped=front.dropped)
     requests = []
     turn = 0
     last_start = [None] * num_engines
@@ -1394,10 +1400,11 @@ def case_lost_last(engines=2):
                      "W = 8, a frame of H = 4 at one pixel every %d cycles and a frame of H = 5 that starts %d "
                      "cycles after its eof, at the spacing. Pixels (0, 3) and (0, 4) come %d cycles after the pixel "
                      "before them, two overruns that bring the rest one flush event ahead: from (0, 4) on, pixel "
-                     "(r, c) comes with flush event 8 r + c. Rows 0 and 1 are stored as usual, and so is (2, 0), "
-                     "which comes with flush event 16 and completes no window. (2, 2) comes with the last flush "
-                     "event, 18, and is lost without being an overrun." % (spacing, spacing, half),
-                     [(18, 2, 2)], 0)
+                     "(r, c) comes with flush event 8 r + c. Rows 0 and 1 are stored as usual. (2, 0) comes with "
+                     "flush event 16, which reads the line buffer, and is lost, though it completes no window. "
+                     "(2, 1) comes with flush event 17, which reads nothing, and is stored. (2, 2) comes with the "
+                     "last flush event, 18, and is lost. None of the three is an overrun." % (spacing, spacing, half),
+                     [(16, 2, 0), (18, 2, 2)], 0)
 
 
 CUT_HEIGHTS = {"cut_first": 3, "cut_middle": 3, "cut_last": 3, "cut_lost": 4}
@@ -1472,10 +1479,13 @@ def case_cut_lost(engines=2):
         return ("with flush event 9, %d cycles after the pixel before it. The eof pixel (3, 7) is lost without "
                 "being an overrun, its eof is accepted and starts a new flush, and flush events 10 to 18 are "
                 "dropped. The second frame starts %d cycles after the first frame's eof with one pixel a cycle "
-                "up to %s, and the rest come every %d cycles, %d cycles after flush events."
-                % (spacing + spacing // 2, times[0] - eof, one_cycle_until(times), spacing, spacing // 2))
+                "up to %s, and the rest come every %d cycles, %d cycles after flush events.%s"
+                % (spacing + spacing // 2, times[0] - eof, one_cycle_until(times), spacing, spacing // 2,
+                   "" if spacing == 24 else " Pixel (2, 1) comes with flush event 2, which reads the line "
+                   "buffer, and is lost as well, without costing an output."))
 
-    return cut_case("cut_lost", engines, 0x434C4F53, times_of, [(9, 3, 7)], 9, text)
+    lost = [(9, 3, 7)] if pixel_spacing(engines) == 24 else [(2, 2, 1), (9, 3, 7)]
+    return cut_case("cut_lost", engines, 0x434C4F53, times_of, lost, 9, text)
 
 
 CUT_WIDTH_NEXT = 10
@@ -2418,7 +2428,7 @@ def case_files(case):
         if run(case.pixels, case.config, late, case.engines).outputs != result.outputs:
             raise ModelError("case %s depends on the time of its register write" % case.name)
 
-    pixel_count = sum(frame.width * frame.height for frame in result.frames) - result.lost - result.dropped
+    pixel_count = sum(frame.width * frame.height for frame in result.frames) - result.lost_windows - result.dropped
     if len(result.outputs) != pixel_count:
         raise ModelError("case %s gives %d outputs for %d pixels"
                          % (case.name, len(result.outputs), pixel_count))

@@ -211,13 +211,16 @@ def test_pixel_that_completes_a_window_with_a_flush_event_is_lost():
     result = model.run(first + second, [(model.LINE_WIDTH, 8)])
     eof = first[-1].cycle
 
-    # (2, 2) comes with flush event 18, and its window (0, 0) has no output
+    # (2, 2) comes with flush event 18, and its window (0, 0) has no output;
+    # (2, 0) comes with flush event 16, which reads, and is lost without
+    # costing an output; (2, 1) comes with event 17, which reads nothing
     lost = [event for event in result.events if event.lost]
-    assert [(event.row, event.column, event.cycle, event.overrun) for event in lost] == [(2, 2, eof + 18 * 24, False)]
+    assert [(event.row, event.column, event.cycle, event.overrun) for event in lost] == \
+        [(2, 0, eof + 16 * 24, False), (2, 2, eof + 18 * 24, False)]
     positions = [(o.frame, o.row, o.column) for o in result.outputs]
     assert (1, 0, 0) not in positions
     assert len(result.outputs) == 32 + 40 - 1
-    assert result.lost == 1 and result.dropped == 0
+    assert result.lost == 2 and result.dropped == 0
 
     # the flush event's window leaves, and every output keeps the latency
     # and the markers of its position
@@ -232,9 +235,9 @@ def test_pixel_that_completes_a_window_with_a_flush_event_is_lost():
         completing = (output.row + 2, output.column + 2) if output.column < 6 else (output.row + 3, output.column - 6)
         assert output.event_cycle == events[(1,) + completing].cycle
 
-    # the two overruns and the lost pixel, once
-    assert result.overruns == 3
-    assert model.counts_lines(result)[:2] == ["0003", "0000"]
+    # the two overruns alone, since neither lost pixel is an overrun
+    assert result.overruns == 2
+    assert model.counts_lines(result)[:2] == ["0002", "0000"]
 
 
 def test_lost_pixel_is_not_stored():
@@ -243,11 +246,12 @@ def test_lost_pixel_is_not_stored():
     windows = model.form_windows(result.events, model.line_buffer_reads(result.events))
     by_center = {(w.frame.index, w.row, w.column): w for w in windows}
 
-    # later windows see an invalid point at (2, 2), and (2, 0) and (2, 1),
-    # which came with flush events 16 and 17, and row 1 as stored
+    # later windows see an invalid point at (2, 2) and at (2, 0), which came
+    # with flush event 16, and (2, 1), which came with event 17, and row 1
+    # as stored
     window = by_center[(1, 3, 2)]
     assert window.points[model.OFFSETS.index((0, -1))] == model.EMPTY
-    assert window.points[model.OFFSETS.index((-2, -1))] == model.Point(True, 6000, 20)
+    assert window.points[model.OFFSETS.index((-2, -1))] == model.EMPTY
     assert window.points[model.OFFSETS.index((-1, -1))] == model.Point(True, 6000, 20)
     assert window.points[model.OFFSETS.index((0, -2))] == model.Point(True, 6000, 20)
     lost = next(event for event in result.events if event.lost)
@@ -331,7 +335,8 @@ def test_rule_cases_drive_their_rules():
             result = model.run(case.pixels, case.config, case.stream_writes, engines)
             assert (result.lost, result.dropped) == (case.expected["lost"], case.expected["dropped"])
             assert result.lost + result.dropped > 0, case.name
-            assert len(result.outputs) == sum(f.width * f.height for f in result.frames) - result.lost - result.dropped
+            assert len(result.outputs) == sum(f.width * f.height for f in result.frames) - result.lost_windows \
+                - result.dropped
 
 # ----------------------------------------------------------------------------
 # Solver schedule

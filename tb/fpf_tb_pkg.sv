@@ -186,6 +186,7 @@ package fpf_tb_pkg;
     // and an eof while a flush runs cuts it (interface specification,
     // section 4.2). The cut flushes' ends as they were scheduled.
     longint      last_flush_cycle;
+    bit          last_flush_reads;
     int          lost;
     longint      cut_flush_ends[$];
 
@@ -264,6 +265,7 @@ package fpf_tb_pkg;
       while (flushes.size() > 0 && flushes[0].cycle <= now) begin
         flush = flushes.pop_front();
         last_flush_cycle = flush.cycle;
+        last_flush_reads = flush.row < flush.height + 2;
         count = windows.size();
         complete(flush.cycle, flush.frame, flush.row, flush.column, flush.width, flush.height, 1'b0);
         if (windows.size() > count) begin
@@ -371,14 +373,12 @@ package fpf_tb_pkg;
       if (error)
         marker_errors++;
 
-      // a lost pixel is neither stored nor completes its window, and counts
-      // as an overrun
-      is_lost = last_flush_cycle == now && (row >= 3 || (row == 2 && column >= 2));
-      if (is_lost) begin
+      // a lost pixel is neither stored nor completes its window; (2, 0) and
+      // (2, 1) are lost only to a flush event that reads
+      is_lost = last_flush_cycle == now
+                && (row >= 3 || (row == 2 && column >= 2) || (row == 2 && last_flush_reads));
+      if (is_lost)
         lost++;
-        if (!overrun)
-          overruns++;
-      end
 
       // an unwritten word can alias an older row of the same slot
       if (overrun || is_lost)
