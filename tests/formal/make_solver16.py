@@ -7,7 +7,11 @@
 # fpf_solver16_pass_delay.sv never loads engine 1's entry pass, and
 # fpf_solver16_rank_delay.sv reads bit 0 of engine 2's pass as 0 in its rank,
 # the mutants. fpf_solver16_moments_delay.sv never loads engine 1's entry
-# moments, which the proof's check must catch. The core of each copy is a
+# moments, which the proof's check must catch. fpf_solver16_entry_delay.sv
+# loads every entry pass only without a request, fpf_solver16_first_delay.sv
+# reads bit 0 of engine 0's pass as 1 in the rank of its new request, and
+# fpf_solver16_free_delay.sv takes the pass bits of every rank from the port
+# free_pass, which holds any change of them. The core of each copy is a
 # six-cycle delay that returns the whole request as its result.
 source = open("fpf_solver.sv").read()
 
@@ -73,7 +77,20 @@ copies = {
           entry_moments[e] <= req_moments[e];
         end
 """),
+    "_entry": base.replace(load, """        if (!req_valid[e]) begin
+          entry_pass[e]    <= req_pass[e];
+        end
+        if (req_valid[e]) begin
+          entry_moments[e] <= req_moments[e];
+        end
+"""),
+    "_first": base.replace(rank, """    assign rank_next[e]    = {waiting_next[e], req_valid[e] ? (e == 0 ? {req_pass[e][1], 1'b1} : req_pass[e]) : entry_pass[e]};
+"""),
+    "_free": base.replace(rank, """    assign rank_next[e]    = {waiting_next[e], free_pass[e]};
+""").replace("  output logic [NUM_ENGINES-1:0][131:0] rsp_plane\n);",
+             "  output logic [NUM_ENGINES-1:0][131:0] rsp_plane,\n  input  logic [NUM_ENGINES-1:0][1:0]   free_pass\n);"),
 }
+assert "input  logic [NUM_ENGINES-1:0][1:0]   free_pass" in copies["_free"]
 for suffix, text in copies.items():
     text = text.replace("module fpf_solver #(", "module fpf_solver16%s_delay #(" % suffix)
     open("fpf_solver16%s_delay.sv" % suffix, "w").write(text)

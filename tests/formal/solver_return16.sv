@@ -7,7 +7,8 @@ module solver_return16 (
   input  logic              rst_n,
   input  logic [2:0]        req_valid,
   input  logic [2:0][1:0]   req_pass,
-  input  logic [2:0][131:0] req_moments
+  input  logic [2:0][131:0] req_moments,
+  input  logic [2:0][1:0]   free_pass
 );
 
   // Reset first, as the core reset does before any pixel
@@ -49,6 +50,13 @@ module solver_return16 (
 
 `ifdef RANK
   fpf_solver16_rank_delay #(.NUM_ENGINES(3)) u_mutant (
+`elsif ENTRY
+  fpf_solver16_entry_delay #(.NUM_ENGINES(3)) u_mutant (
+`elsif FIRST
+  fpf_solver16_first_delay #(.NUM_ENGINES(3)) u_mutant (
+`elsif FREE
+  fpf_solver16_free_delay #(.NUM_ENGINES(3)) u_mutant (
+    .free_pass(free_pass),
 `elsif MOMENTS
   fpf_solver16_moments_delay #(.NUM_ENGINES(3)) u_mutant (
 `else
