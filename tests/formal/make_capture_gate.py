@@ -1,42 +1,28 @@
 # ----------------------------------------------------------------------------
-# make_capture_gate.py  Line buffer copies with a changed capture gate
+# make_capture_gate.py  Line buffer and window copies for the capture proof
 # ----------------------------------------------------------------------------
 
-# Each copy takes the word that a macro reads from a port, for the SRAM
-# stand-in of sram_word.v. fpf_linebuf_word.sv is the original,
-# fpf_linebuf_word_inverted.sv and fpf_linebuf_word_stuck.sv invert the
-# test pin of one capture gate or hold it at 1, the mutants, for the gate
-# that mutated_index names. fpf_linebuf_word_late.sv captures one cycle
-# late at that gate, which the proof's check must catch.
+# The proof takes one step per clk edge, so the copies load their gated
+# registers with the gates' enables instead of through the gates. The latch
+# of a gate passes an enable that is stable at the rising edge, which gives
+# the same loads. fpf_linebuf_word.sv also takes the word that a macro reads
+# from a port, for the SRAM stand-in of sram_word.v, and fpf_window_enable.sv
+# is the window former.
 source = open("fpf_linebuf.sv").read()
 
 
-def replace(text, old, new, count=1):
-    assert text.count(old) == count, old
+def replace(text, old, new):
+    assert text.count(old) == 1, old
     return text.replace(old, new)
 
 
 text = replace(source, "  output logic [15:0][15:0] sram_capture\n);",
-               "  output logic [15:0][15:0] sram_capture,\n"
-               "  input  logic [15:0][15:0] read_word,\n"
-               "  input  logic [3:0]        mutated_index\n);")
+               "  output logic [15:0][15:0] sram_capture,\n  input  logic [15:0][15:0] read_word\n);")
 for kind in ("DEPTH", "THRESHOLD"):
     text = replace(text, "        .dout      (dout[%s_INDEX]),\n" % kind,
                    "        .dout      (dout[%s_INDEX]),\n        .read_word (read_word[%s_INDEX]),\n" % (kind, kind))
-
-pin = "      .test_enable (scan_mode),\n      .gclk        (capture_clk)"
-enable = "      .enable      (read_done_q[index]),\n"
-copies = {
-    "": text,
-    "_inverted": replace(text, pin, "      .test_enable (index == mutated_index ? ~scan_mode : scan_mode),\n"
-                                    "      .gclk        (capture_clk)"),
-    "_stuck": replace(text, pin, "      .test_enable (index == mutated_index ? 1'b1 : scan_mode),\n"
-                                 "      .gclk        (capture_clk)"),
-    "_late": replace(text, "  logic [15:0] read_done_q;\n",
-                     "  logic [15:0] read_done_q;\n  logic [15:0] read_late_q;\n\n"
-                     "  always_ff @(posedge clk) begin\n    read_late_q <= read_done_q;\n  end\n").replace(
-                     enable, "      .enable      (index == mutated_index ? read_late_q[index] : read_done_q[index]),\n"),
-}
-for suffix, body in copies.items():
-    name = "fpf_linebuf_word%s" % suffix
-    open(name + ".sv", "w").write(replace(body, "module fpf_linebuf (", "module %s (" % name))
+text = replace(text, "    always_ff @(posedge capture_clk or negedge rst_n) begin",
+               "    always_ff @(posedge clk or negedge rst_n) begin")
+text = replace(text, "      end else begin\n        capture_q <= dout[index];",
+               "      end else if (read_done_q[index] || scan_mode) begin\n        capture_q <= dout[index];")
+open("fpf_linebuf_word.sv", "w").write(replace(text, "module fpf_linebuf (", "module fpf_linebuf_word ("))

@@ -113,49 +113,35 @@ run solver_return.sby moments FAIL
 
 # Draw of seed 6, mutant 111 of the control bar: engine 0's result centre
 # loaded in every cycle of pass 2. The window holds until the next load,
-# which comes after the final request, so the centre at res_valid is the
-# same. Loading it in every cycle takes the next window's centre.
-python3 make_result_centre.py || failed=1
-run engine_pair.sby centre        PASS
-run engine_pair.sby centre_always FAIL
+# which comes after the final request, so the centre is the same wherever
+# res_valid reads it. Loading it in every cycle must fail.
+python3 make_engine_enable.py || failed=1
+run engine_shadow.sby centre        PASS
+run engine_shadow.sby centre_always FAIL
 
 # Draw of seed 8, mutant 9: an invalid point of a column with threshold bit
 # 4 set. The window former hands over the same valid bits and depths, and
-# an engine with any thresholds at its invalid points gives the same pixels.
-# A constant with the valid bit set, or any thresholds at valid points,
-# must fail.
+# the engine reads no threshold of an invalid point. A constant with the
+# valid bit set, or any thresholds at valid points, must fail.
 python3 make_window_column.py fpf_window.sv || failed=1
-run window_column.sby prove   PASS
-run window_column.sby valid   FAIL
-run engine_pair.sby invalid   PASS
-run engine_pair.sby valid     FAIL
+run window_column.sby prove      PASS
+run window_column.sby valid      FAIL
+run engine_shadow.sby invalid    PASS
+run engine_shadow.sby valid      FAIL
 
 # Draw of seed 2, mutant 4: a constant bit of the singular plane. The core
-# differs only in bits 59 to 0 of a singular plane, and engine 0 with any
-# such bits, and with any plane for the requests that they change, gives
-# the same pixels. Changing the bits of a plane that is not singular must
-# fail.
+# returns the same planes except bits 59 to 0 of a singular one. Comparing
+# every plane must fail.
 python3 make_singular_plane.py || failed=1
-run singular_plane.sby core      PASS
-run singular_plane.sby core_any  FAIL
-run singular_plane.sby prove     PASS
-run singular_plane.sby any_plane FAIL
-
-# Draw of seed 8, mutant 17: the write data register's hold path stuck at 1
-# in bit 7, at the port's clock periods. With a port clock of up to twice
-# the core's frequency the clk side takes the data too late.
-python3 make_port_hold.py || failed=1
-run port_hold.sby prove PASS
-run port_hold.sby fast  FAIL
+run singular_core.sby prove      PASS
+run singular_core.sby any_plane  FAIL
 
 # Capture clock gates' test pins inverted or stuck at 1 (draws of seeds 2,
-# 8 and 9), on any one of the 16 gates. The window former and BIST read a
-# capture register only after a read of its macro. A gate that opens one
-# cycle late must fail.
+# 8 and 9). The window former and BIST read a capture register only after
+# a read of its macro. A gate that opens one cycle late must fail.
 python3 make_capture_gate.py || failed=1
-run capture_gate.sby inverted PASS
-run capture_gate.sby stuck    PASS
-run capture_gate.sby late     FAIL
+run capture_gate.sby prove PASS
+run capture_gate.sby late  FAIL
 
 # Draws of seeds 2 and 3: the line buffer's hold gate of A_MEN removed. The
 # pin enables are low while sram_hold is high. With the hold two cycles

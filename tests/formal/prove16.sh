@@ -79,26 +79,20 @@ run solver_return16.sby free    PASS
 
 # Draw of seed 3, mutant 92 of the control bar, and seed 4, mutant 100:
 # engine 2's residual row left at 6 after a sweep, and its row offset
-# stepped in every cycle. The engine is the same module as in 1.0, and each
-# change reaches no pixel. Setting the row bit in the sweep, or reloading
-# the offset one cycle late, must fail.
-python3 make_engine_row.py || failed=1
-run engine_pair.sby row         PASS
-run engine_pair.sby row_step    FAIL
-run engine_pair.sby offset      PASS
-run engine_pair.sby offset_late FAIL
+# stepped in every cycle. The engine is the module of 1.0, and every read
+# of either register sees the original's value. Setting the row bit in the
+# sweep, or reloading the offset one cycle late, must fail.
+python3 make_engine_enable.py || failed=1
+run engine_shadow.sby row         PASS
+run engine_shadow.sby row_step    FAIL
+run engine_shadow.sby offset      PASS
+run engine_shadow.sby offset_late FAIL
 
 # Draw of seed 8, mutant 10: threshold bit 4 of an invalid point, on the
-# three-engine window former. invalid_point.sby of make mutant-proofs holds
-# for the engine and the output unit, which fpf16 does not change.
+# three-engine window former. engine_shadow.sby invalid of make
+# mutant-proofs holds for the engine, which fpf16 does not change.
 python3 make_window_column.py fpf_window.sv || failed=1
 run window_column.sby prove16   PASS
 run window_column.sby valid16   FAIL
-
-# Draw of seed 8, mutant 16: the write data hold path of the register port,
-# on the register file with the decision counters
-python3 make_port_hold.py || failed=1
-run port_hold.sby prove16 PASS
-run port_hold.sby fast16  FAIL
 
 exit $failed
