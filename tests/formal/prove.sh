@@ -137,8 +137,9 @@ run singular_core.sby prove      PASS
 run singular_core.sby any_plane  FAIL
 
 # Capture clock gates' test pins inverted or stuck at 1 (draws of seeds 2,
-# 8 and 9). The window former and BIST read a capture register only after
-# a read of its macro. A gate that opens one cycle late must fail.
+# 8 and 9): the gate opens in every functional cycle, and once its macro
+# has been read the capture register equals the original's in every cycle.
+# A gate that opens one cycle late must fail.
 python3 make_capture_gate.py || failed=1
 run capture_gate.sby prove PASS
 run capture_gate.sby late  FAIL
