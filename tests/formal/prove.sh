@@ -111,6 +111,46 @@ run solver_order.sby moments  FAIL
 run solver_return.sby prove   PASS
 run solver_return.sby moments FAIL
 
+# Draw of seed 6, mutant 111 of the control bar: engine 0's result centre
+# loaded in every cycle of pass 2. The window holds until the next load,
+# which comes after the final request, so the centre is the same wherever
+# res_valid reads it. Loading it in every cycle must fail.
+python3 make_engine_enable.py || failed=1
+run engine_shadow.sby centre        PASS
+run engine_shadow.sby centre_always FAIL
+
+# Draw of seed 8, mutant 9: an invalid point of a column with threshold bit
+# 4 set. The window former hands over the same valid bits and depths, and
+# the engine reads no threshold of an invalid point. A constant with the
+# valid bit set, or any thresholds at valid points, must fail.
+python3 make_window_column.py fpf_window.sv || failed=1
+run window_column.sby prove      PASS
+run window_column.sby valid      FAIL
+run engine_shadow.sby invalid    PASS
+run engine_shadow.sby valid      FAIL
+
+# Draw of seed 2, mutant 4: a constant bit of the singular plane. The core
+# returns the same planes except bits 59 to 0 of a singular one. Comparing
+# every plane must fail.
+python3 make_singular_plane.py || failed=1
+run singular_core.sby prove      PASS
+run singular_core.sby any_plane  FAIL
+
+# Capture clock gates' test pins inverted or stuck at 1 (draws of seeds 2,
+# 8 and 9): the gate opens in every functional cycle, and once its macro
+# has been read the capture register equals the original's in every cycle.
+# A gate that opens one cycle late must fail.
+python3 make_capture_gate.py || failed=1
+run capture_gate.sby prove PASS
+run capture_gate.sby late  FAIL
+
+# Draws of seeds 2 and 3: the line buffer's hold gate of A_MEN removed. The
+# pin enables are low while sram_hold is high. With the hold two cycles
+# earlier a front end access meets it.
+python3 make_linebuf_hold.py || failed=1
+run linebuf_hold.sby prove PASS
+run linebuf_hold.sby early FAIL
+
 ./fanout.sh > fanout.txt || failed=1
 echo "fan-out of the engine's registers written to fanout.txt"
 exit $failed
