@@ -257,6 +257,36 @@ TB-22  A final fit singular on every       ``extremes`` played again after      
                                            engine
 =====  ==================================  ====================================  ==============
 
+The survivors that no test reached, a row abandoned at a row start (runs
+R14 and R19), a first failure in a threshold SRAM and the end cycle of a
+BIST run (run R12), added the checks below.
+
+=====  ==================================  ====================================  ==============
+ID     Behaviour that was not tested       Check added                           Run
+=====  ==================================  ====================================  ==============
+TB-33  A row abandoned by BIST at each     frames exactly on one plane,          ``reset_core``
+       column and line sequence number,    abandoned at columns 0, 1, 3, 5, 6
+       with stale centers that a fit       and 7 with every bit of the row's
+       would take                          sequence number both ways, by a whole
+                                           slot run or a hold of one cycle; an
+                                           overrun in each of rows 0 to 3 of
+                                           the next frame leaves code 3 and the
+                                           pixel beside it passes with its
+                                           depth (section 4.2)
+TB-34  A BIST failure first seen in a      four rows of depth 0 after rst_n,     ``bist``
+       threshold SRAM                      thresholds above 0 in one bank only,
+                                           scan mode entered in element 0 of
+                                           each slot; BIST_FAIL and
+                                           BIST_FAIL_ADDR name SRAM 8 + 2 x
+                                           slot + bank (section 6)
+TB-35  The cycle at which a BIST run ends  start and BIST_STATUS reads at        ``bist``
+                                           reg_clk edges 0.5 ns clear of clk;
+                                           busy one edge before T + 5,128 n + 7
+                                           and done at it, for 1, 2 and 4
+                                           slots, as near as the two clocks
+                                           allow (section 6)
+=====  ==================================  ====================================  ==============
+
 Mutants that change no output under any input were proved in
 ``make mutant-proofs``, each beside a check that must fail. The survivors
 left after these checks, and the reason for each, are listed in run R12.

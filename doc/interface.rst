@@ -405,7 +405,34 @@ threshold and bank 0 for even columns. The run is as follows.
 5. Pixels are accepted again from the next ``pix_in_sof``.
 
 A mask of 0 ends the run at once with done set and no fail, and abandons
-the frame like any start. A reset during a run drops ``A_BIST_EN`` next to
+the frame like any start.
+
+The run is timed from the ``clk`` edge T at which the start write takes
+effect, which is e4 of the write in the timing of section 5.3 (e5 where the
+two clocks are too close). Busy is set and pixel acceptance stops at T. The
+first slot's ``A_BIST_EN`` rises at T + 5, after the pixel path's last
+accesses have left the SRAM pins and its enables are low. Each slot then
+takes 5,128 cycles: three with ``A_BIST_EN`` high before its 5,120
+operations, three after them while the last read is captured and compared,
+and two with ``A_BIST_EN`` low. The next slot's ``A_BIST_EN`` rises at the
+end of these, and after the last slot done is set two cycles later. The
+edges are given below for the j-th slot tested of n selected, each event
+taking effect at its edge.
+
+======================  ===================================================
+Edge                    Event
+======================  ===================================================
+T                       BIST_STATUS busy, pixel input held
+T + 5,128 j - 5,123     ``A_BIST_EN`` of the slot rises
+T + 5,128 j - 5,120     first operation of the slot at the SRAM pins
+T + 5,128 j - 1         last operation of the slot at the SRAM pins
+T + 5,128 j + 3         ``A_BIST_EN`` of the slot falls
+T + 5,128 n + 7         BIST_STATUS done, busy cleared
+======================  ===================================================
+
+A read of BIST_STATUS therefore returns done when T + 5,128 n + 7 is its e2
+or an earlier edge, and busy when that edge is its e4 or a later one. A
+start with a mask of 0 sets done at T. A reset during a run drops ``A_BIST_EN`` next to
 an access, which the macro forbids. The line buffer's contents are not kept
 across a reset, so this does no harm, but the SRAM wrapper's assertion
 reports it in simulation.
@@ -429,9 +456,25 @@ BIST_FAIL         bits 2 x slot, 2 x slot + 1, 8 + 2 x slot and
 BIST_FAIL_ADDR    valid, SRAM 2 x slot, address 0
 ================  =====================================================
 
-Later failing reads add to BIST_FAIL but never change BIST_FAIL_ADDR. A
-start written in scan mode is ignored, and leaving scan mode resets the
-core, which ends the run and sets the three registers to 0.
+Later failing reads add to BIST_FAIL but never change BIST_FAIL_ADDR.
+Where several SRAMs fail in one read, BIST_FAIL_ADDR names the lowest
+index. A start written in scan mode is ignored, and leaving scan mode
+resets the core, which ends the run and sets the three registers to 0.
+
+A run stopped in element 0 of a slot, before the slot's first read,
+compares at the first read of element 1 the word of each SRAM's last read
+before the run, which the pixel path made. Every pixel event from row 2 on
+and every flush event of rows H and H + 1 reads column c at address c / 2 in
+the SRAMs of the column's parity in all four slots, depth and threshold
+alike. After a frame that ended with its flush, each SRAM therefore returns
+the word of the last column of its parity in the row held by its slot. The
+words are given in *Chifeng-FPF specification*, sections 4.1 and 5.1. The
+first four rows after ``rst_n`` are held by slots 0 to 3 with tag 0, so
+a pixel with depth 0 leaves a depth word of 0x0000 there, and its threshold
+word is the threshold of its amplitude at the THR_SCALE of the frame. Such a
+run fails first in SRAM 8 + 2 x slot + bank when only the threshold words
+of that bank are not 0, for example after a frame of four rows with depth 0
+whose columns of the other parity give a threshold of 0.
 
 7 Scan access
 =============

@@ -2370,6 +2370,8 @@ module fpf_tb;
     logic [15:0] data;
 
     bist_masks();
+    bist_threshold_failures();
+    bist_end_cycles();
     load_case("small");
     prepare_case();
     apply_case_cfg();
@@ -2390,6 +2392,190 @@ module fpf_tb;
 
     play_case(1'b0);
     check_decisions("after the BIST runs");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // bist: first failure in a threshold SRAM
+  // --------------------------------------------------------------------------
+
+  // Four rows after rst_n with depth 0 leave depth words of 0 in every slot.
+  // At THR_SCALE 256 an amplitude of 1 gives a threshold of 2016 and one of
+  // 4095 a threshold of 0, chosen here by column parity, so that only the
+  // threshold SRAMs of one bank hold words other than 0. Scan mode entered in
+  // element 0 of a slot, before its first read, lets element 1's first read
+  // compare the words of the flush's last reads.
+  task automatic bist_threshold_first(int slot, int bank);
+    access_t     result;
+    pixel_t      pixel;
+    logic [15:0] status;
+    logic [15:0] fail_bits;
+    logic [15:0] fail_address;
+    longint      start;
+    longint      entry_ps;
+    int          sram;
+    int          captures;
+    string       what;
+
+    sram = 8 + 2 * slot + bank;
+    what = $sformatf("BIST of slot %0d stopped in element 0 after threshold words only in bank %0d", slot, bank);
+    fail_bits = 16'h0001 << sram;
+    fail_address = 16'h8000 | (16'(sram) << 9);
+
+    pulse_core_reset(RESET_CORE_PS);
+    wait_cycles(20);
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+    reg_write_checked(ADDR_THR_SCALE, 16'd256);
+    start = cycle + 40;
+    for (int position = 0; position < 32; position++) begin
+      pixel.sof   = position == 0;
+      pixel.sol   = position % 8 == 0;
+      pixel.eol   = position % 8 == 7;
+      pixel.eof   = position == 31;
+      pixel.depth = 14'd0;
+      pixel.amp   = (position % 2 == bank) ? 12'd1 : 12'd4095;
+      pixel.cycle = start + longint'(position) * SPACING;
+      push_pixel(pixel);
+    end
+    wait_stream_done(2000);
+
+    reg_access(1'b1, ADDR_BIST_CTRL, 16'h0001 | (16'h0010 << slot), 0, result);
+    assert (result.acked) else fail({what, ": start was not acknowledged"});
+    model.hold = 1'b1;
+    model.abandon();
+
+    // element 0 of the slot ends 512 cycles after its march starts
+    entry_ps = now_ps() + (result.req_cycle + 512 - 20 - cycle) * clk_period_ps;
+    wait_until_ps(entry_ps);
+    enter_scan_mode();
+    reg_expect(ADDR_BIST_STATUS, 16'h0001, {what, ": BIST_STATUS at scan entry"});
+    reg_expect(ADDR_BIST_FAIL, 16'h0000, {what, ": BIST_FAIL at scan entry"});
+
+    captures = 0;
+    do begin
+      bist_capture(status);
+      captures++;
+    end while (status == 16'h0001 && captures < BIST_CAPTURE_LIMIT);
+    $display("%s: fail after %0d captures", what, captures);
+    assert (status == 16'h0005)
+      else fail($sformatf("%s: BIST_STATUS %h after %0d captures, expected busy with fail", what, status, captures));
+    reg_expect(ADDR_BIST_FAIL, fail_bits, {what, ": BIST_FAIL"});
+    reg_expect(ADDR_BIST_FAIL_ADDR, fail_address, {what, ": BIST_FAIL_ADDR"});
+    leave_scan_mode();
+  endtask
+
+  task automatic bist_threshold_failures();
+    for (int slot = 0; slot < 4; slot++)
+      for (int bank = 0; bank < 2; bank++)
+        bist_threshold_first(slot, bank);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // bist: the cycle at which a run ends
+  // --------------------------------------------------------------------------
+
+  localparam longint PHASE_MARGIN_PS = 500;
+
+  function automatic longint edge_after(longint time_ps);
+    return (time_ps - clk_first_ps) / clk_period_ps + 1;
+  endfunction
+
+  function automatic bit phase_clear(longint time_ps);
+    longint phase;
+    phase = (time_ps - clk_first_ps) % clk_period_ps;
+    return phase >= PHASE_MARGIN_PS && phase <= clk_period_ps - PHASE_MARGIN_PS;
+  endfunction
+
+  // A start and one read of BIST_STATUS, both taken at reg_clk edges at least
+  // 0.5 ns from every clk edge, so that each e1 is exact. The start takes
+  // effect at its e4, called T, and the run ends at T + 5128 n + 7. The read
+  // returns the status after its e2, which is placed as near that end as the
+  // two clocks allow: one edge before it for busy, or at it for done.
+  task automatic bist_end_probe(input logic [3:0] mask, input bit done_side);
+    access_t     start;
+    access_t     read;
+    logic [15:0] expected;
+    logic [15:0] data;
+    longint      base;
+    longint      start_edge;
+    longint      read_edge;
+    longint      best_start;
+    longint      best_read;
+    longint      best_gap;
+    longint      end_offset;
+    longint      target;
+    longint      offset;
+    longint      first;
+    longint      finish;
+    longint      e1;
+    bit          early;
+    int          slots;
+    string       what;
+
+    slots = 0;
+    for (int slot = 0; slot < 4; slot++)
+      slots += int'(mask[slot]);
+    end_offset = longint'(BIST_SLOT_CYCLES + 8) * slots + 7;
+    target = done_side ? end_offset : end_offset - 1;
+    what = $sformatf("BIST of mask %b", mask);
+
+    // a timed access starts at least eight reg_clk periods after any reset
+    best_gap = -1;
+    base = next_reg_posedge(((now_ps() > reset_event_ps) ? now_ps() : reset_event_ps) + 10 * reg_period_ps);
+    for (int k = 0; k < 1000 && best_gap != 0; k++) begin
+      start_edge = base + longint'(k) * reg_period_ps;
+      if (!phase_clear(start_edge))
+        continue;
+      first = ((target + 2) * clk_period_ps) / reg_period_ps - 2;
+      for (longint m = first; m < first + 5; m++) begin
+        read_edge = start_edge + m * reg_period_ps;
+        offset = edge_after(read_edge) - edge_after(start_edge) - 2;
+        if (!phase_clear(read_edge) || (done_side ? offset < target : offset > target))
+          continue;
+        if (best_gap < 0 || (done_side ? offset - target : target - offset) < best_gap) begin
+          best_gap = done_side ? offset - target : target - offset;
+          best_start = start_edge;
+          best_read = read_edge;
+        end
+      end
+    end
+    if (best_gap < 0) begin
+      fail({what, ": no reg_clk edges clear of clk found for the end probe"});
+      return;
+    end
+
+    model.hold = 1'b1;
+    model.abandon();
+    reg_access(1'b1, ADDR_BIST_CTRL, 16'h0001 | (16'(mask) << 4), best_start - reg_period_ps / 2, start);
+    e1 = first_clk_edge(start, early);
+    assert (start.acked && e1 == edge_after(best_start) && !early)
+      else fail($sformatf("%s: start taken with e1 at cycle %0d, planned %0d", what, e1, edge_after(best_start)));
+    reg_access(1'b0, ADDR_BIST_STATUS, 16'h0000, best_read - reg_period_ps / 2, read);
+    e1 = first_clk_edge(read, early);
+    assert (read.acked && e1 == edge_after(best_read) && !early)
+      else fail($sformatf("%s: status read taken with e1 at cycle %0d, planned %0d", what, e1, edge_after(best_read)));
+
+    offset = edge_after(best_read) - edge_after(best_start) - 2;
+    expected = (offset >= end_offset) ? 16'h0002 : 16'h0001;
+    $display("%s: BIST_STATUS %h with e2 at T + %0d, done expected from T + %0d", what, read.rdata, offset, end_offset);
+    assert (read.rdata == expected)
+      else fail($sformatf("%s: BIST_STATUS read with e2 at T + %0d gave %h, expected %h (done from T + %0d)", what,
+                          offset, read.rdata, expected, end_offset));
+
+    finish = cycle + 4 * BIST_SLOT_CYCLES * slots;
+    do
+      reg_read_value(ADDR_BIST_STATUS, data);
+    while (data[0] && cycle < finish);
+    assert (data == 16'h0002) else fail($sformatf("%s: BIST_STATUS %h at the end, expected done", what, data));
+    reg_expect(ADDR_BIST_FAIL, 16'h0000, {what, ": BIST_FAIL after the timed run"});
+    model.hold = 1'b0;
+  endtask
+
+  task automatic bist_end_cycles();
+    bist_end_probe(4'b0100, 1'b0);
+    bist_end_probe(4'b0100, 1'b1);
+    bist_end_probe(4'b1001, 1'b0);
+    bist_end_probe(4'b1001, 1'b1);
+    bist_end_probe(4'b1111, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2580,6 +2766,7 @@ module fpf_tb;
     expect_case_decisions("small case after rst_n");
     pixels_after_reset();
     abandoned_row();
+    abandoned_rows();
   endtask
 
   // rst_n in each cycle of a SCAN_IN write in scan mode. The reset leaves
@@ -3180,6 +3367,178 @@ module fpf_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Rows abandoned at chosen columns and line sequence numbers
+  // --------------------------------------------------------------------------
+
+  // These frames lie exactly on one plane, with amplitudes drawn from a
+  // state of their own, so that every window with a valid center is fitted
+  // whatever the random draws before them.
+  int unsigned plane_state = 32'h1;
+
+  function automatic int plane_random(int low, int high);
+    plane_state ^= plane_state << 13;
+    plane_state ^= plane_state >> 17;
+    plane_state ^= plane_state << 5;
+    return low + int'(plane_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic pixel_t plane_pixel(int row, int column, int height);
+    pixel_t pixel;
+    pixel.sof   = row == 0 && column == 0;
+    pixel.sol   = column == 0;
+    pixel.eol   = column == 7;
+    pixel.eof   = row == height - 1 && column == 7;
+    pixel.depth = 14'(6000 + 3 * column - 2 * row);
+    pixel.amp   = 12'(plane_random(400, 3000));
+    return pixel;
+  endfunction
+
+  // The first count pixels of a W = 8 frame of the given height, S apart
+  task automatic push_plane_pixels(input longint start, input int count, input int height,
+                                   output longint cycles[$]);
+    pixel_t pixel;
+    cycles.delete();
+    for (int position = 0; position < count; position++) begin
+      pixel = plane_pixel(position / 8, position % 8, height);
+      pixel.cycle = start + longint'(position) * SPACING;
+      cycles.push_back(pixel.cycle);
+      push_pixel(pixel);
+    end
+  endtask
+
+  typedef struct {
+    longint due;
+    int     row;
+    int     column;
+    bit     overrun;
+  } probe_t;
+
+  localparam int NEIGHBOURS [4] = '{1, -1, 2, -2};
+
+  // After a core reset, a frame of warm_rows rows, then a frame abandoned by
+  // a BIST start after full_rows rows and the first `column` pixels of the
+  // next row. The six-row frame that follows has one overrun in each of rows
+  // 0 to 3. Rows 0 and 3 take theirs in a column that the abandoned row
+  // wrote (column 1 where the row was abandoned at its start), rows 1 and 2
+  // in columns four and five further on. The window of each overrun pixel
+  // must leave with code 3, whatever older rows the line buffer holds, and
+  // the window of the pixel beside it passes with its input depth, which
+  // shows that a valid center there is fitted.
+  task automatic abandoned_row_case(input int warm_rows, input int full_rows, input int column,
+                                    input logic [3:0] mask);
+    access_t result;
+    longint  cycles[$];
+    probe_t  probes[$];
+    probe_t  probe;
+    pixel_t  pixel;
+    bit      overrun_at[int];
+    int      overrun_column [4];
+    int      position;
+    int      next;
+    longint  event_cycle;
+    string   what;
+
+    what = $sformatf("after %0d + %0d rows and a row abandoned at column %0d by BIST mask %b", warm_rows,
+                     full_rows, column, mask);
+    plane_state = 32'h2545_F491 ^ 32'(warm_rows * 64 + full_rows * 8 + column);
+    pulse_core_reset(RESET_CORE_PS);
+    wait_cycles(20);
+    reg_write_checked(ADDR_LINE_WIDTH, 16'd8);
+
+    push_plane_pixels(cycle + 40, 8 * warm_rows, warm_rows, cycles);
+    wait_stream_done(4000);
+
+    push_plane_pixels(cycle + 40, 8 * full_rows + column, full_rows + 3, cycles);
+    wait_cycle(cycles[$] + 30);
+    reg_access(1'b1, ADDR_BIST_CTRL, 16'h0001 | (16'(mask) << 4), 0, result);
+    assert (result.acked) else fail({what, ": BIST start was not acknowledged"});
+    model.hold = 1'b1;
+    model.abandon();
+    if (mask != 4'b0000)
+      bist_wait(result.req_cycle, result.ack_cycle, 1, {"BIST ", what});
+    wait_cycles(20);
+    model.hold = 1'b0;
+
+    // next frame with its overruns; a stray pixel just before the sof makes
+    // an overrun of pixel (0, 0)
+    overrun_column[0] = (column > 0) ? column - 1 : 1;
+    overrun_column[3] = overrun_column[0];
+    overrun_column[2] = (overrun_column[0] + 4) % 8;
+    overrun_column[1] = (overrun_column[0] + 5) % 8;
+    if (overrun_column[0] == 0) begin
+      pixel = plane_pixel(1, 1, 6);
+      pixel.cycle = cycle + 40 - SPACING;
+      push_pixel(pixel);
+    end
+    push_plane_pixels(cycle + 40, 48, 6, cycles);
+    for (int row = 0; row < 4; row++) begin
+      position = pixel_queue.size() - 48 + 8 * row + overrun_column[row];
+      pixel_queue[position].cycle -= 4;
+      cycles[8 * row + overrun_column[row]] -= 4;
+      overrun_at[8 * row + overrun_column[row]] = 1'b1;
+    end
+
+    // each overrun center and a pixel beside it, by the cycle of the event
+    // that completes its window; a window completed by an overrun is never
+    // fitted, so no probe may have one
+    for (int row = 0; row < 4; row++) begin
+      probe.row     = row;
+      probe.column  = overrun_column[row];
+      probe.overrun = 1'b1;
+      position = 8 * row + overrun_column[row] + 18;
+      assert (!overrun_at.exists(position)) else fail($sformatf("%s: overrun at (%0d, %0d) completed by an overrun", what, row, probe.column));
+      probes.push_back(probe);
+      probe.overrun = 1'b0;
+      foreach (NEIGHBOURS[k]) begin
+        next = overrun_column[row] + NEIGHBOURS[k];
+        position = 8 * row + next;
+        if (next >= 0 && next < 8 && !overrun_at.exists(position) && !overrun_at.exists(position + 18)) begin
+          probe.column = next;
+          probes.push_back(probe);
+          break;
+        end
+      end
+    end
+    foreach (probes[i]) begin
+      position = 8 * probes[i].row + probes[i].column + 18;
+      event_cycle = (position < 48) ? cycles[position] : cycles[47] + longint'(position - 47) * SPACING;
+      probes[i].due = event_cycle + LATENCY;
+    end
+    assert (probes.size() == 8) else fail($sformatf("%s: %0d windows to probe, expected 8", what, probes.size()));
+    probes.sort() with (item.due);
+
+    foreach (probes[i]) begin
+      wait_cycle(probes[i].due);
+      if (probes[i].overrun)
+        assert (pix_out_valid && pix_out_code == 2'd3 && pix_out_depth == 14'd0)
+          else fail($sformatf("window of the overrun pixel (%0d, %0d) %s: valid %0d code %0d depth %0d",
+                              probes[i].row, probes[i].column, what, pix_out_valid, pix_out_code, pix_out_depth));
+      else
+        assert (pix_out_valid && pix_out_code == 2'd0
+                && pix_out_depth == 14'(6000 + 3 * probes[i].column - 2 * probes[i].row))
+          else fail($sformatf("window of pixel (%0d, %0d) beside an overrun %s: valid %0d code %0d depth %0d, expected code 0 depth %0d",
+                              probes[i].row, probes[i].column, what, pix_out_valid, pix_out_code, pix_out_depth,
+                              6000 + 3 * probes[i].column - 2 * probes[i].row));
+    end
+    wait_stream_done(2000);
+  endtask
+
+  // The row's line sequence number at the hold, counted from rst_n, is
+  // warm_rows + full_rows. The cases set each of its bits both ways, and hold
+  // the input at the first, second, next-to-last and last column. The slot
+  // that the BIST tests is the one after the next frame's row 0, so that its
+  // cleared words hide no stale row that the overruns look for.
+  task automatic abandoned_rows();
+    abandoned_row_case(6, 4, 5, 4'b0001);
+    abandoned_row_case(4, 0, 1, 4'b0100);
+    abandoned_row_case(4, 1, 7, 4'b1000);
+    abandoned_row_case(4, 2, 6, 4'b0001);
+    abandoned_row_case(4, 3, 0, 4'b0001);
+    abandoned_row_case(5, 2, 3, 4'b0010);
+    abandoned_row_case(4, 2, 0, 4'b0000);
+  endtask
+
   // reg_rdata changes only at the edge where reg_ack rises, apart from the
   // clear by a reset
   logic [15:0] rdata_seen     = '0;
@@ -3248,8 +3607,9 @@ module fpf_tb;
       "wide":      return 3.5;
       "overlap":   return 4.0;
       "registers": return 3.0;
-      "bist":      return 3.0;
+      "bist":      return 4.0;
       "scan":      return 3.0;
+      "reset_core": return 2.5;
       default:     return 1.5;
     endcase
   endfunction
