@@ -405,7 +405,10 @@ threshold and bank 0 for even columns. The run is as follows.
 5. Pixels are accepted again from the next ``pix_in_sof``.
 
 A mask of 0 ends the run at once with done set and no fail, and abandons
-the frame like any start.
+the frame like any start. A reset during a run drops ``A_BIST_EN`` next to
+an access, which the macro forbids. The line buffer's contents are not kept
+across a reset, so this does no harm, but the SRAM wrapper's assertion
+reports it in simulation.
 
 The run is timed from the ``clk`` edge T at which the start write takes
 effect, which is e4 of the write in the timing of section 5.3 (e5 where the
@@ -432,10 +435,7 @@ T + 5,128 n + 7         BIST_STATUS done, busy cleared
 
 A read of BIST_STATUS therefore returns done when T + 5,128 n + 7 is its e2
 or an earlier edge, and busy when that edge is its e4 or a later one. A
-start with a mask of 0 sets done at T. A reset during a run drops ``A_BIST_EN`` next to
-an access, which the macro forbids. The line buffer's contents are not kept
-across a reset, so this does no harm, but the SRAM wrapper's assertion
-reports it in simulation.
+start with a mask of 0 sets done at T.
 
 Scan mode entered during a run stops the run with BIST_STATUS busy. No
 operation reaches the SRAMs in scan mode. Each capture cycle advances the
