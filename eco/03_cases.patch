@@ -77,6 +77,25 @@ diff -ruN a/tests/cases/overrun.txt b/tests/cases/overrun.txt
 -Expected counters: OVERRUN_COUNT 1, MARKER_ERRORS 8, as in overrun.counts.
 +Expected counters: OVERRUN_COUNT 1, MARKER_ERRORS 8, REPLACED_COUNT 24,
 +OUTLIER_COUNT 6, NO_FIT_COUNT 4, as in overrun.counts.
+diff -ruN a/tests/cases/rounding.counts b/tests/cases/rounding.counts
+--- a/tests/cases/rounding.counts
++++ b/tests/cases/rounding.counts
+@@ -1,2 +1,5 @@
+ 0000
+ 0000
++014C
++0000
++01A2
+diff -ruN a/tests/cases/rounding.txt b/tests/cases/rounding.txt
+--- a/tests/cases/rounding.txt
++++ b/tests/cases/rounding.txt
+@@ -28,4 +28,5 @@
+ event at stream cycle 20904.
+ Output codes: pass 0, replaced 332, outlier 0, no fit 418.
+ Residual intervals 0 to 7 in passes 1 and 2: 9642, 1584, 185, 91, 3, 5, 12, 4.
+-Expected counters: OVERRUN_COUNT 0, MARKER_ERRORS 0, as in rounding.counts.
++Expected counters: OVERRUN_COUNT 0, MARKER_ERRORS 0, REPLACED_COUNT 332,
++OUTLIER_COUNT 0, NO_FIT_COUNT 418, as in rounding.counts.
 diff -ruN a/tests/cases/small.counts b/tests/cases/small.counts
 --- a/tests/cases/small.counts
 +++ b/tests/cases/small.counts

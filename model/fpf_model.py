@@ -1920,8 +1920,387 @@ def case_thresholds(engines=2):
         engines=engines)
 
 
+# ----------------------------------------------------------------------------
+# Rounding case: coefficients at the edges of the rounding and the clamp
+# ----------------------------------------------------------------------------
+
+ROUNDING_WIDTH = 50
+
+# Every point at amplitude 1 to 7 has a threshold of 65535 under this scale,
+# so its residual stays in interval 0 whatever its depth
+ROUNDING_SCALE = 0xFFFF
+FREE_AMPLITUDE = 4
+
+STEEP_SETTINGS = [(THR_SCALE, ROUNDING_SCALE), (AMP_MIN, 1), (WEIGHT_LO, 0x0005), (WEIGHT_HI, 0x0000),
+                  (MIN_SUPPORT, 15), (DET_FLOOR, 1), (DECISION, 0xF0)]
+EDGE_SETTINGS  = [(WEIGHT_LO, 0x50DF)]
+
+# An aligned numerator with bit 22 as its highest bit that differs from the
+# sign overflows 44 bits only for D below 128
+STEEP_NUMERATOR = 1 << 22
+STEEP_LANES     = (0, 0, 0, 0, 1, 1, 2, 2, 0, 0)
+STEEP_SIGNS     = (1, -1, 1, -1, 1, -1, 1, -1, 1, -1)
+
+
+def amplitude_table(scale):
+    table = {}
+    for amplitude in range(4095, 0, -1):
+        table.setdefault(threshold(amplitude, scale), amplitude)
+    return table
+
+
+def lane_weights(triangle):
+    # each point's share of a, b and c for the plane through three points
+    (x1, y1), (x2, y2), (x3, y3) = triangle
+    det = (x2 - x1) * (y3 - y1) - (x3 - x1) * (y2 - y1)
+    shares = []
+    for (xa, ya), (xb, yb) in (((x2, y2), (x3, y3)), ((x3, y3), (x1, y1)), ((x1, y1), (x2, y2))):
+        shares.append(((xa * yb - xb * ya) * det, (ya - yb) * det, (xb - xa) * det))
+    return shares
+
+
+def steep_triangles(lane):
+    # triangles of determinant 1 whose lane value can pass 2^22 / 125
+    points = [offset for offset in OFFSETS if offset != (0, 0)]
+    found = []
+    for i, first in enumerate(points):
+        for j in range(i + 1, len(points)):
+            for second in points[j + 1:]:
+                triangle = (first, points[j], second)
+                (x1, y1), (x2, y2), (x3, y3) = triangle
+                if abs((x2 - x1) * (y3 - y1) - (x3 - x1) * (y2 - y1)) != 1:
+                    continue
+                if sum(max(share[lane], 0) for share in lane_weights(triangle)) >= 3:
+                    found.append(triangle)
+    return found
+
+
+def island_from(depths, amplitudes, registers):
+    points = []
+    for offset in OFFSETS:
+        if offset in depths:
+            valid = depth_valid(depths[offset], amplitudes[offset], registers.amp_min)
+            points.append(Point(valid, depths[offset], threshold(amplitudes[offset], registers.thr_scale)))
+        else:
+            points.append(EMPTY)
+    return points
+
+
+def steep_island(random, lane, sign, registers):
+    triangles = steep_triangles(lane)
+    amplitudes_by_threshold = amplitude_table(registers.thr_scale)
+    while True:
+        triangle = triangles[random.below(len(triangles))]
+        shares = lane_weights(triangle)
+        depths = {}
+        for offset, share in zip(triangle, shares):
+            high = share[lane] * sign > 0
+            depths[offset] = DEPTH_MAX - random.below(3000) if high else 1 + random.below(3000)
+        depths[(0, 0)] = random.between(1, DEPTH_MAX)
+        amplitudes = {offset: FREE_AMPLITUDE for offset in triangle}
+
+        # a center threshold that drops the center after the plain fit and
+        # still lets the final plane replace it
+        amplitudes[(0, 0)] = FREE_AMPLITUDE
+        sums = []
+        planes = fit_window(island_from(depths, amplitudes, registers), registers, sums=sums)
+        if planes[0].singular:
+            continue
+        wanted = [t for t in amplitudes_by_threshold if 8 * t <= abs(planes[0].a)]
+        if not wanted:
+            continue
+        amplitudes[(0, 0)] = amplitudes_by_threshold[max(wanted)]
+        points = island_from(depths, amplitudes, registers)
+        sums = []
+        planes = fit_window(points, registers, sums=sums)
+        if any(plane.singular for plane in planes) or sums[1] != sums[2] or sums[2][0] != 15:
+            continue
+        numerator = numerators(sums[2])[lane]
+        if not STEEP_NUMERATOR <= numerator * sign < 2 * STEEP_NUMERATOR:
+            continue
+        if outcome(points, planes, registers)[0] != REPLACED:
+            continue
+        return depths, amplitudes
+
+
+
+# The rounding reads the product P = N 2^(27 - n) R + 2^38, whose bits 39 up
+# are the coefficient. It is formed from the reciprocal's upper eight bits
+# (with the rounding term 2^30 at their weight) and its lower eight bits.
+def rounding_product(numerator, d):
+    n, normalized = normalize(d)
+    aligned = numerator << (27 - n)
+    reciprocal = (1 << 31) // normalized
+    return aligned * (reciprocal >> 8) + (1 << 30), aligned * reciprocal + (1 << 38)
+
+
+# A product this close above or below a multiple of 2^39 moves the
+# coefficient by one if any term of 2^10 or more is lost or added
+EDGE_MARGIN = 1 << 10
+EDGE_SPAN   = 1 << 39
+EDGE_GOALS  = {"above": 0, "below": EDGE_SPAN - EDGE_MARGIN}
+EDGE_STEP   = {"above": -1, "below": 1}
+
+# Four points of each island sit 0.75 thresholds off the plane in interval
+# 1 (weight 13), the rest in interval 0 (weight 15), so that the numerator
+# has no large common factor. One more point, the sentinel, lies in
+# interval 2 (weight 0) after the plain fit and exactly 1.5 thresholds off
+# the second plane, where interval 3 gives it weight 5. A unit step of the
+# second plane's coefficient towards it takes it back to weight 0.
+ANCHOR_THRESHOLD   = 8063
+ANCHOR_COUNT       = 4
+SENTINEL_THRESHOLD = 2015
+MOVER_SPANS        = (3000, 40)
+
+# Lane, edge, then bits 2 and 3 of the upper partial product (None: either)
+EDGE_TARGETS = [
+    (0, "above", 1, 1), (0, "above", 1, 1), (0, "below", None, 0), (0, "below", None, 0),
+    (1, "above", 1, None), (1, "below", None, None),
+    (2, "above", 1, None), (2, "above", 1, None), (2, "above", 1, None),
+    (2, "below", None, None), (2, "below", None, None), (2, "below", None, None),
+]
+
+def lane_coordinate(lane, offset):
+    return (1, offset[0], offset[1])[lane]
+
+
+def edge_of(moments, lane):
+    # the edge that a coefficient of these moments lies at, if any
+    d = determinant(moments)
+    if d <= 0 or d & (d - 1) == 0:
+        return None
+    _, product = rounding_product(numerators(moments)[lane], d)
+    position = product % EDGE_SPAN
+    for edge, goal in EDGE_GOALS.items():
+        if goal <= position < goal + EDGE_MARGIN:
+            return edge
+    return None
+
+
+def fits_with_step(points, registers, fit_index, lane, step):
+    # the fits with one coefficient of one fit moved by a unit
+    center_depth = points[CENTER].depth
+    weights = [PASS0_WEIGHT if point.valid else 0 for point in points]
+    planes = []
+    for fit in range(3):
+        if fit > 0:
+            weights = reweight(points, planes[-1], center_depth, registers.weights)
+        plane = solve(accumulate(points, weights, center_depth), registers.det_floor, registers.min_support)
+        if fit == fit_index and not plane.singular:
+            values = list(plane[:3])
+            values[lane] += step
+            plane = Plane(*values, False)
+        planes.append(plane)
+    return planes
+
+
+def edge_fits(points, registers):
+    sums = []
+    planes = fit_window(points, registers, sums=sums)
+    if any(plane.singular for plane in planes):
+        return None
+    return sums, planes
+
+
+def edge_base(random, lane, registers):
+    # a tilted plane with four anchors, a sentinel far off and up to two
+    # points missing
+    table = amplitude_table(registers.thr_scale)
+    points_free = [offset for offset in OFFSETS if offset != (0, 0)]
+    while True:
+        chosen = []
+        while len(chosen) < ANCHOR_COUNT + 1:
+            offset = points_free[random.below(len(points_free))]
+            if offset not in chosen:
+                chosen.append(offset)
+        anchors, sentinel = chosen[:-1], chosen[-1]
+        if lane_coordinate(lane, sentinel) == 0:
+            continue
+        dropped = {points_free[random.below(len(points_free))] for _ in range(random.below(3))}
+        center_depth = random.between(5000, 11000)
+        slope_x = random.between(-150, 150)
+        slope_y = random.between(-150, 150)
+        depths = {}
+        amplitudes = {}
+        for index, (x, y) in enumerate(OFFSETS):
+            if (x, y) in dropped and (x, y) not in chosen:
+                continue
+            depth = center_depth + slope_x * x + slope_y * y
+            if (x, y) in anchors:
+                depth += (1 if index % 2 else -1) * (3 * ANCHOR_THRESHOLD // 4)
+                amplitudes[(x, y)] = table[ANCHOR_THRESHOLD]
+            elif (x, y) == sentinel:
+                depth += 8 * SENTINEL_THRESHOLD // 5
+                amplitudes[(x, y)] = table[SENTINEL_THRESHOLD]
+            else:
+                if (x, y) != (0, 0):
+                    depth += random.between(-20, 20)
+                amplitudes[(x, y)] = FREE_AMPLITUDE
+            depths[(x, y)] = depth
+        points = island_from(depths, amplitudes, registers)
+        found = edge_fits(points, registers)
+        if found is None or determinant(found[0][1]).bit_length() - 1 < 25:
+            continue
+        if reweight(points, found[1][0], center_depth, registers.weights)[OFFSETS.index(sentinel)] == 0:
+            return depths, amplitudes, anchors, sentinel, points, found
+
+
+def edge_hits(random, lane, registers):
+    # islands of one base whose second fit has this lane at an edge, found by
+    # meeting in the middle over two points in interval 0 and two anchors
+    depths, amplitudes, anchors, sentinel, points, (sums, planes) = edge_base(random, lane, registers)
+    center_depth = depths[(0, 0)]
+    cofactor = cofactors(sums[1])
+    row = ((cofactor[0], cofactor[1], cofactor[2]), (cofactor[1], cofactor[3], cofactor[4]),
+           (cofactor[2], cofactor[4], cofactor[5]))[lane]
+    d = determinant(sums[1])
+    n, normalized = normalize(d)
+    factor = ((1 << 31) // normalized) << (27 - n)
+    weights = reweight(points, planes[0], center_depth, registers.weights)
+    share = {(x, y): weight * (row[0] + row[1] * x + row[2] * y)
+             for weight, (x, y) in zip(weights, OFFSETS) if weight}
+    base = sum(share[offset] * (depth - center_depth) for offset, depth in depths.items() if offset in share)
+
+    # the two wide steps have weight 15 and the narrow ones weight 13, so
+    # that the four shares have a small common factor
+    movers = [offset for offset in share if offset not in anchors and offset != (0, 0)]
+    first = movers[random.below(len(movers))]
+    second = first
+    while second == first:
+        second = movers[random.below(len(movers))]
+    chosen = (first, anchors[0], second, anchors[1])
+
+    wide, narrow = MOVER_SPANS
+    steps = [(i, j) for i in range(-wide, wide + 1) for j in range(-narrow, narrow + 1)]
+    count = len(steps)
+    keys = sorted(((share[chosen[0]] * i + share[chosen[1]] * j) * factor % EDGE_SPAN) * count + index
+                  for index, (i, j) in enumerate(steps))
+    hits = []
+    for k, l in steps:
+        rest = ((base + share[chosen[2]] * k + share[chosen[3]] * l) * factor + (1 << 38)) % EDGE_SPAN
+        for goal in EDGE_GOALS.values():
+            low = (goal - rest) % EDGE_SPAN
+            at = bisect.bisect_left(keys, low * count)
+            while at < count and keys[at] // count < low + EDGE_MARGIN:
+                i, j = steps[keys[at] % count]
+                at += 1
+                moved = dict(depths)
+                for offset, step in zip(chosen, (i, j, k, l)):
+                    moved[offset] += step
+                hits.append(moved)
+
+    # the sentinel goes exactly 1.5 thresholds off the second plane, on the
+    # side where the unit step brings it back into interval 2
+    islands = {}
+    for moved in hits:
+        island = island_from(moved, amplitudes, registers)
+        found = edge_fits(island, registers)
+        if found is None:
+            continue
+        edge = edge_of(found[0][1], lane)
+        numerator = numerators(found[0][1])[lane]
+        if edge is None or numerator in islands:
+            continue
+        plane = found[1][1]
+        x, y = sentinel
+        side = 1 if EDGE_STEP[edge] * lane_coordinate(lane, sentinel) > 0 else -1
+        residual = side * 24 * SENTINEL_THRESHOLD + plane.a + plane.b * x + plane.c * y
+        if residual % 16:
+            continue
+        moved[sentinel] = center_depth + residual // 16
+        if not all(1 <= depth <= DEPTH_MAX for depth in moved.values()):
+            continue
+        island = island_from(moved, amplitudes, registers)
+        found = edge_fits(island, registers)
+        if found is None or edge_of(found[0][1], lane) != edge or numerators(found[0][1])[lane] != numerator:
+            continue
+        result = outcome(island, found[1], registers)
+        stepped = outcome(island, fits_with_step(island, registers, 1, lane, EDGE_STEP[edge]), registers)
+        if result[0] != REPLACED or stepped == result:
+            continue
+        upper, _ = rounding_product(numerator, determinant(found[0][1]))
+        islands[numerator] = (edge, (upper >> 2) & 1, (upper >> 3) & 1, moved, amplitudes)
+    return list(islands.values())
+
+
+def edge_islands(random, registers):
+    chosen = [None] * len(EDGE_TARGETS)
+    while None in chosen:
+        lane = EDGE_TARGETS[chosen.index(None)][0]
+        for edge, bit2, bit3, depths, amplitudes in edge_hits(random, lane, registers):
+            for index, (want_lane, want_edge, want2, want3) in enumerate(EDGE_TARGETS):
+                if chosen[index] is None and (want_lane, want_edge) == (lane, edge) \
+                        and want2 in (None, bit2) and want3 in (None, bit3):
+                    chosen[index] = (depths, amplitudes)
+                    break
+    return chosen
+
+
+
+def rounding_frame(islands, rows):
+    frame = empty_frame(5 * rows, ROUNDING_WIDTH, FREE_AMPLITUDE)
+    for index, (depths, amplitudes) in enumerate(islands):
+        row = 2 + 5 * (index // 10)
+        column = 2 + ISLAND_STEP * (index % 10)
+        for (x, y), depth in depths.items():
+            frame[row + y][column + x] = (depth, amplitudes[(x, y)])
+    return frame
+
+
+# The searches do not depend on the engine count, so the frames are made once
+@functools.lru_cache(maxsize=None)
+def rounding_frames():
+    registers = Registers()
+    apply_writes(registers, [(LINE_WIDTH, ROUNDING_WIDTH)] + STEEP_SETTINGS)
+    random = Random(0x524F554E)
+    steep = [steep_island(random, lane, sign, registers) for lane, sign in zip(STEEP_LANES, STEEP_SIGNS)]
+    apply_writes(registers, EDGE_SETTINGS)
+    edges = edge_islands(random, registers)
+    frames = [rounding_frame(steep, 1), rounding_frame(edges, 2)]
+    return tuple(tuple(tuple(row) for row in frame) for frame in frames)
+
+
+def case_rounding(engines=2):
+    spacing = pixel_spacing(engines)
+    frames = rounding_frames()
+    config = [(LINE_WIDTH, ROUNDING_WIDTH)] + STEEP_SETTINGS
+
+    # the second frame changes only the weights, so it may start before
+    # the write as long as its first window completes after it
+    pixels = frame_stream(frames[0], spacing, every(spacing))
+    write_cycle = pixels[-1].cycle + (2 * ROUNDING_WIDTH + 2) * spacing + 80
+    pixels += frame_stream(frames[1], write_cycle + 400 - (2 * ROUNDING_WIDTH + 2) * spacing, every(spacing))
+    stream_writes = [(write_cycle, address, data) for address, data in EDGE_SETTINGS]
+    return Case("rounding", [
+        "W = %d, two frames, one pixel every %d cycles, each frame holding islands as in the" % (ROUNDING_WIDTH, spacing),
+        "limits case: a center and its neighbours with the rest of the 5 x 5 window invalid.",
+        "THR_SCALE = 0xFFFF gives amplitudes 1 to 7 a threshold of 65535, so that such a point",
+        "stays in interval 0 at any depth.",
+        "Frame 1 (5 x 50): three points of weight 5 and determinant 1 (D = 125) whose plane",
+        "lies 33,555 to 67,108 depth units from the center depth at the center (lane a), or",
+        "has that slope (lanes b, c), so that the numerator has bit 22 as its highest bit",
+        "apart from the sign and the aligned numerator overflows 44 bits. Each coefficient",
+        "is clamped, and the center, dropped after the plain fit by its own threshold, is",
+        "replaced. Lanes a, a, a, a, b, b, c, c, a, a with signs +, -, + and so on.",
+        "Registers: WEIGHT_LO = 0x0005, WEIGHT_HI = 0, AMP_MIN = 1, MIN_SUPPORT = 15,",
+        "DET_FLOOR = 1, DECISION = 0xF0 (never pass, replace below 7.5 thresholds).",
+        "Frame 2 (10 x 50): full windows of weight 15, four points 0.75 thresholds off the",
+        "plane at weight 13 (WEIGHT_LO = 0x50DF), whose second fit has one coefficient within",
+        "2^10 of a rounding edge in its product N 2^(27 - n) R + 2^38 (2^-29 in 1/16 units):",
+        "just above a half, so that it rounds down if 2^10 were lost, or just below, so that",
+        "it rounds up if 2^10 were added. One sentinel point lies exactly 1.5 thresholds off",
+        "the second plane, where one unit of that coefficient moves it between weight 5 and",
+        "0, and it changes the replaced depth. Lanes and edges: a above twice and below",
+        "twice, b above and below, c above three times and below three times. Where the",
+        "edge is above, the partial product of the reciprocal's upper eight bits has bit 2",
+        "set, and in lane a also bit 3; in lane a below, bit 3 is clear.",
+        "WEIGHT_LO is written 80 cycles after the first frame's last flush event, and the",
+        "second frame's first window completes 400 cycles after the write."],
+        pixels, config=config, stream_writes=stream_writes,
+        expected={"overruns": 0, "marker_errors": 0}, engines=engines)
+
 CASES = [case_workload, case_wide, case_small, case_overrun, case_overlap, case_sparse,
-         case_thresholds, case_limits, case_extremes]
+         case_thresholds, case_limits, case_extremes, case_rounding]
 
 # ----------------------------------------------------------------------------
 # Cases of three engines: solver meetings and the full rate

@@ -3312,6 +3312,7 @@ module fpf_tb;
       "small": begin
         run_case_test(test_name);
         run_next_case("thresholds");
+        run_next_case("rounding");
         if (ENGINES == 3)
           run_next_case("three_requests");
       end
