@@ -257,6 +257,23 @@ TB-22  A final fit singular on every       ``extremes`` played again after      
                                            engine
 =====  ==================================  ====================================  ==============
 
+The solver's rounding and range cases that random data reaches about once
+in 2^29 added the checks below (*Chifeng-FPF specification*, section 7.3).
+
+=====  ==================================  ====================================  ==============
+ID     Behaviour that was not tested       Check added                           Run
+=====  ==================================  ====================================  ==============
+TB-43  A coefficient within 2^-29 of a     case ``rounding``, frame 2: second    ``small``
+       rounding edge                       fits within 2^10 of an edge of the
+                                           product, above and below, in each
+                                           lane, with a point that one unit of
+                                           error moves between weights 5 and 0
+TB-44  A numerator that overflows the      case ``rounding``, frame 1: three     ``small``
+       alignment, D below 128              points of D = 125 whose numerator
+                                           has bit 22 set, in each lane and
+                                           sign, clamped and replaced
+=====  ==================================  ====================================  ==============
+
 Mutants that change no output under any input were proved in
 ``make mutant-proofs``, each beside a check that must fail. The survivors
 left after these checks, and the reason for each, are listed in run R12.

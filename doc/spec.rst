@@ -381,6 +381,24 @@ fit the corner and reject the L.
 
 A window is not fitted when any of its three fits is singular.
 
+Precision is lost only at the steps listed below. Every sum and product
+between them is exact, so a coefficient whose product N R lies within 2^-29
+of a 1/16 unit above or below a half must still round as the formula gives.
+
+==================  ========================  ===============================================
+Step                Result                    Rounding
+==================  ========================  ===============================================
+normalization       Dn                        bits of D below the upper 16 dropped
+reciprocal          R = floor(2^31 / Dn)      toward zero, 2^15 <= R <= 2^16, and R = 2^16
+                                              only for a power-of-two D
+coefficient         a, b, c in 1/16 units     to nearest, a half rounds up (2.5 to 3, -2.5
+                                              to -2)
+clamp               a, b, c                   to -524288 .. 524287, however far outside the
+                                              exact quotient lies
+replaced depth      section 8                 to nearest depth unit, a half rounds up, then
+                                              clamped to 1 .. 16383
+==================  ========================  ===============================================
+
 7.4 Solver timing
 -----------------
 
