@@ -411,6 +411,92 @@ def test_extremes_case_meets_after_passes_2_and_0():
         assert solver.largest_wait == wait and solver.waits[wait] == pairs
 
 # ----------------------------------------------------------------------------
+# Rounding and clamp
+# ----------------------------------------------------------------------------
+
+
+def test_halves_round_up():
+    # D = 2^15: n = 15, R = 2^16, so a = floor(N / 2^11 + 1/2)
+    for numerator, expected in ((5 << 10, 3), (-5 << 10, -2), ((5 << 10) - 1, 2), ((-5 << 10) - 1, -3)):
+        assert model.quotient(numerator, 1 << 16, 15) == expected
+
+    center = model.Point(True, 3000, 1000)
+    replace_all = model.Registers()
+    model.apply_writes(replace_all, [(model.DECISION, 0xF0)])
+    assert model.decide(True, center, 8, replace_all) == (model.REPLACED, 3001)
+    assert model.decide(True, center, -8, replace_all) == (model.REPLACED, 3000)
+    assert model.decide(True, center, -9, replace_all) == (model.REPLACED, 2999)
+
+
+def test_rounding_product_splits_at_the_reciprocal_byte():
+    random = model.Random(0x50524F44)
+    for _ in range(2000):
+        d = random.between(1, (1 << 28) - 1)
+        numerator = random.between(-(1 << 40), 1 << 40)
+        n, normalized = model.normalize(d)
+        reciprocal = (1 << 31) // normalized
+        upper, product = model.rounding_product(numerator, d)
+        assert product >> 39 == (numerator * reciprocal + (1 << (n + 11))) >> (n + 12)
+        assert product == 256 * upper + (numerator << (27 - n)) * (reciprocal & 255)
+
+
+def island_records(case, frame, count):
+    _, records = fitted_windows(case)
+    centers = {(2 + 5 * (index // 10), 2 + model.ISLAND_STEP * (index % 10)): index for index in range(count)}
+    found = {}
+    for record in records:
+        window = record[0]
+        if window.frame.index == frame and (window.row, window.column) in centers:
+            found[centers[(window.row, window.column)]] = record
+    assert sorted(found) == list(range(count))
+    return [found[index] for index in range(count)]
+
+
+def test_rounding_case_clamps_numerators_past_bit_22():
+    case = made(model.case_rounding, 2)
+    records = island_records(case, 0, len(model.STEEP_LANES))
+    for (window, registers, sums, planes, output), lane, sign in zip(records, model.STEEP_LANES, model.STEEP_SIGNS):
+        for moments, plane in zip(sums[1:], planes[1:]):
+            d = model.determinant(moments)
+            numerator = model.numerators(moments)[lane]
+            assert d == 125 and model.normalize(d)[0] == 6
+            assert 1 << 22 <= sign * numerator < 1 << 23
+            assert plane[lane] == (model.PLANE_MAX if sign > 0 else model.PLANE_MIN)
+        assert output.code == model.REPLACED
+        if lane == 0:
+            assert output.depth == (model.DEPTH_MAX if sign > 0 else 1)
+
+        # the coefficient clamped to the other limit changes the output
+        other = list(planes[1][:3])
+        other[lane] = model.PLANE_MIN if sign > 0 else model.PLANE_MAX
+        flipped = model.fit_window(window.points, registers, substitute={1: model.Plane(*other, False)})
+        assert model.outcome(window.points, flipped, registers) != (output.code, output.depth)
+
+
+def test_rounding_case_lands_within_2_to_the_10_of_the_edges():
+    case = made(model.case_rounding, 2)
+    records = island_records(case, 1, len(model.EDGE_TARGETS))
+    census = {}
+    for (window, registers, sums, planes, output), target in zip(records, model.EDGE_TARGETS):
+        lane, edge, bit2, bit3 = target
+        assert model.edge_of(sums[1], lane) == edge
+        numerator = model.numerators(sums[1])[lane]
+        upper, product = model.rounding_product(numerator, model.determinant(sums[1]))
+        position = product % (1 << 39)
+        assert position < 1 << 10 if edge == "above" else position >= (1 << 39) - (1 << 10)
+        assert bit2 in (None, (upper >> 2) & 1) and bit3 in (None, (upper >> 3) & 1)
+        assert output.code == model.REPLACED
+
+        # one unit of that coefficient, in the direction that a lost or an
+        # added term of 2^10 would move it, changes the replaced depth
+        stepped = model.fits_with_step(window.points, registers, 1, lane, model.EDGE_STEP[edge])
+        assert model.outcome(window.points, stepped, registers) != (output.code, output.depth)
+        census[(lane, edge)] = census.get((lane, edge), 0) + 1
+    print("edges", sorted(census.items()))
+    assert all(census.get((lane, edge), 0) >= 1 for lane in range(3) for edge in ("above", "below"))
+
+
+# ----------------------------------------------------------------------------
 # Cases of three engines
 # ----------------------------------------------------------------------------
 
@@ -610,88 +696,3 @@ def test_case_text_gives_the_figures_at_three_engines():
     assert "Flush outputs after each eof: first at eof + 83, last at eof + 1379 (W = 40)." in three
     assert model.cases_for(2) == model.CASES
     assert [make(3).engines for make in model.THREE_ENGINE_CASES] == [3, 3, 3]
-
-# ----------------------------------------------------------------------------
-# Rounding and clamp
-# ----------------------------------------------------------------------------
-
-
-def test_halves_round_up():
-    # D = 2^15: n = 15, R = 2^16, so a = floor(N / 2^11 + 1/2)
-    for numerator, expected in ((5 << 10, 3), (-5 << 10, -2), ((5 << 10) - 1, 2), ((-5 << 10) - 1, -3)):
-        assert model.quotient(numerator, 1 << 16, 15) == expected
-
-    center = model.Point(True, 3000, 1000)
-    replace_all = model.Registers()
-    model.apply_writes(replace_all, [(model.DECISION, 0xF0)])
-    assert model.decide(True, center, 8, replace_all) == (model.REPLACED, 3001)
-    assert model.decide(True, center, -8, replace_all) == (model.REPLACED, 3000)
-    assert model.decide(True, center, -9, replace_all) == (model.REPLACED, 2999)
-
-
-def test_rounding_product_splits_at_the_reciprocal_byte():
-    random = model.Random(0x50524F44)
-    for _ in range(2000):
-        d = random.between(1, (1 << 28) - 1)
-        numerator = random.between(-(1 << 40), 1 << 40)
-        n, normalized = model.normalize(d)
-        reciprocal = (1 << 31) // normalized
-        upper, product = model.rounding_product(numerator, d)
-        assert product >> 39 == (numerator * reciprocal + (1 << (n + 11))) >> (n + 12)
-        assert product == 256 * upper + (numerator << (27 - n)) * (reciprocal & 255)
-
-
-def island_records(case, frame, count):
-    _, records = fitted_windows(case)
-    centers = {(2 + 5 * (index // 10), 2 + model.ISLAND_STEP * (index % 10)): index for index in range(count)}
-    found = {}
-    for record in records:
-        window = record[0]
-        if window.frame.index == frame and (window.row, window.column) in centers:
-            found[centers[(window.row, window.column)]] = record
-    assert sorted(found) == list(range(count))
-    return [found[index] for index in range(count)]
-
-
-def test_rounding_case_clamps_numerators_past_bit_22():
-    case = made(model.case_rounding, 2)
-    records = island_records(case, 0, len(model.STEEP_LANES))
-    for (window, registers, sums, planes, output), lane, sign in zip(records, model.STEEP_LANES, model.STEEP_SIGNS):
-        for moments, plane in zip(sums[1:], planes[1:]):
-            d = model.determinant(moments)
-            numerator = model.numerators(moments)[lane]
-            assert d == 125 and model.normalize(d)[0] == 6
-            assert 1 << 22 <= sign * numerator < 1 << 23
-            assert plane[lane] == (model.PLANE_MAX if sign > 0 else model.PLANE_MIN)
-        assert output.code == model.REPLACED
-        if lane == 0:
-            assert output.depth == (model.DEPTH_MAX if sign > 0 else 1)
-
-        # the coefficient clamped to the other limit changes the output
-        other = list(planes[1][:3])
-        other[lane] = model.PLANE_MIN if sign > 0 else model.PLANE_MAX
-        flipped = model.fit_window(window.points, registers, substitute={1: model.Plane(*other, False)})
-        assert model.outcome(window.points, flipped, registers) != (output.code, output.depth)
-
-
-def test_rounding_case_lands_within_2_to_the_10_of_the_edges():
-    case = made(model.case_rounding, 2)
-    records = island_records(case, 1, len(model.EDGE_TARGETS))
-    census = {}
-    for (window, registers, sums, planes, output), target in zip(records, model.EDGE_TARGETS):
-        lane, edge, bit2, bit3 = target
-        assert model.edge_of(sums[1], lane) == edge
-        numerator = model.numerators(sums[1])[lane]
-        upper, product = model.rounding_product(numerator, model.determinant(sums[1]))
-        position = product % (1 << 39)
-        assert position < 1 << 10 if edge == "above" else position >= (1 << 39) - (1 << 10)
-        assert bit2 in (None, (upper >> 2) & 1) and bit3 in (None, (upper >> 3) & 1)
-        assert output.code == model.REPLACED
-
-        # one unit of that coefficient, in the direction that a lost or an
-        # added term of 2^10 would move it, changes the replaced depth
-        stepped = model.fits_with_step(window.points, registers, 1, lane, model.EDGE_STEP[edge])
-        assert model.outcome(window.points, stepped, registers) != (output.code, output.depth)
-        census[(lane, edge)] = census.get((lane, edge), 0) + 1
-    print("edges", sorted(census.items()))
-    assert all(census.get((lane, edge), 0) >= 1 for lane in range(3) for edge in ("above", "below"))
