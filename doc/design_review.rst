@@ -257,14 +257,25 @@ TB-22  A final fit singular on every       ``extremes`` played again after      
                                            engine
 =====  ==================================  ====================================  ==============
 
-The survivors that no test reached, a row abandoned at a row start (runs
-R14 and R19), a first failure in a threshold SRAM and the end cycle of a
-BIST run (run R12), added the checks below.
+The two overlap rules of the interface specification, section 4.2, the
+survivors that no test reached (a row abandoned at a row start, a first
+failure in a threshold SRAM, the end cycle of a BIST run) and the solver's
+rounding and range cases that random data reaches about once in 2^29
+(*Chifeng-FPF specification*, section 7.3) added the checks below (run
+R23).
 
 =====  ==================================  ====================================  ==============
 ID     Behaviour that was not tested       Check added                           Run
 =====  ==================================  ====================================  ==============
-TB-33  A row abandoned by BIST at each     frames exactly on one plane,          ``reset_core``
+TB-23  A next-frame pixel that meets a     cases ``lost_first``,                 ``overlap``
+       flush event, and an eof while a     ``lost_middle``, ``lost_last``,
+       flush runs                          ``cut_first``, ``cut_middle``,
+                                           ``cut_last``, ``cut_lost`` and
+                                           ``cut_width`` at 24 and 16 cycles;
+                                           every output, the counters and
+                                           STATUS against the model (section
+                                           4.2)
+TB-24  A row abandoned by BIST at each     frames exactly on one plane,          ``reset_core``
        column and line sequence number,    abandoned at columns 0, 1, 3, 5, 6
        with stale centers that a fit       and 7 with every bit of the row's
        would take                          sequence number both ways, by a whole
@@ -273,23 +284,32 @@ TB-33  A row abandoned by BIST at each     frames exactly on one plane,         
                                            the next frame leaves code 3 and the
                                            pixel beside it passes with its
                                            depth (section 4.2)
-TB-34  A BIST failure first seen in a      four rows of depth 0 after rst_n,     ``bist``
+TB-25  A BIST failure first seen in a      four rows of depth 0 after rst_n,     ``bist``
        threshold SRAM                      thresholds above 0 in one bank only,
                                            scan mode entered in element 0 of
                                            each slot; BIST_FAIL and
                                            BIST_FAIL_ADDR name SRAM 8 + 2 x
                                            slot + bank (section 6)
-TB-35  The cycle at which a BIST run ends  start and BIST_STATUS reads at        ``bist``
+TB-26  The cycle at which a BIST run ends  start and BIST_STATUS reads at        ``bist``
                                            reg_clk edges 0.5 ns clear of clk;
                                            busy one edge before T + 5,128 n + 7
                                            and done at it, for 1, 2 and 4
                                            slots, as near as the two clocks
                                            allow (section 6)
+TB-27  A coefficient within 2^-29 of a     case ``rounding``, frame 2: second    ``small``
+       rounding edge                       fits within 2^10 of an edge of the
+                                           product, above and below, in each
+                                           lane, with a point that one unit of
+                                           error moves between weights 5 and 0
+TB-28  A numerator that overflows the      case ``rounding``, frame 1: three     ``small``
+       alignment, D below 128              points of D = 125 whose numerator
+                                           has bit 22 set, in each lane and
+                                           sign, clamped and replaced
 =====  ==================================  ====================================  ==============
 
 Mutants that change no output under any input were proved in
 ``make mutant-proofs``, each beside a check that must fail. The survivors
-left after these checks, and the reason for each, are listed in run R12.
+left after these checks, and the reason for each, are listed in runs R12 and R23.
 
 6 Review of the speed grade fpf16
 =================================
