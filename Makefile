@@ -79,7 +79,7 @@ design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 bench_defines = $(shell python3 -c 'import json, shlex; defines = json.load(open("$(LEVEL_DESIGN)"))["bench"].get("defines") or {}; \
                     print(" ".join(shlex.quote("%s=%s" % item) for item in defines.items()))' 2>/dev/null)
 
-.PHONY: early-eco draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
+.PHONY: rounding-islands early-eco draws draws-table draws-eco mutant-proofs drc-extra all synth floorplan place cts route final gds flow-ci checks check-floorplan equivalence equivalence-scan check-chains \
         early picture clean FORCE function function-eco model-test model-test-eco ci signoff signoff-level final-checks \
         final-floorplan final-chains final-density final-spares final-names
 all: gds
@@ -282,6 +282,11 @@ function-eco: eco-src
 model-test:
 	python3 -m pytest -q model/test_fpf_model.py
 	python3 model/fpf_model.py --check tests/cases
+
+# The islands of case rounding stand in the model as a search of about 40 s
+# found them.  This searches again and fails where they differ.
+rounding-islands:
+	python3 model/fpf_model.py --search-rounding
 
 # The patched model against the patched cases of the ECO.
 model-test-eco: eco-src
