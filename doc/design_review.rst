@@ -278,12 +278,12 @@ TB-23  A next-frame pixel that meets a     cases ``lost_first``,                
 TB-24  A row abandoned by BIST at each     frames exactly on one plane,          ``reset_core``
        column and line sequence number,    abandoned at columns 0, 1, 3, 5, 6
        with stale centers that a fit       and 7 with every bit of the row's
-       would take                          sequence number both ways, by a whole
-                                           slot run or a hold of one cycle; an
-                                           overrun in each of rows 0 to 3 of
-                                           the next frame leaves code 3 and the
-                                           pixel beside it passes with its
-                                           depth (section 4.2)
+       would take                          sequence number both ways, by a
+                                           whole slot run or a hold of one
+                                           cycle; an overrun in each of rows 0
+                                           to 3 of the next frame leaves code 3
+                                           and the pixel beside it passes with
+                                           its depth (section 4.2)
 TB-25  A BIST failure first seen in a      four rows of depth 0 after rst_n,     ``bist``
        threshold SRAM                      thresholds above 0 in one bank only,
                                            scan mode entered in element 0 of

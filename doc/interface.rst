@@ -6,9 +6,10 @@
 Chifeng-FPF interface specification
 =====================================
 
-:Version: 2.0
-:Release: commit 91db34e, release run R22 of *Chifeng-FPF run table*
-          (``fpf16``; version 1.1: commit 96be665, release run R11;
+:Version: 2.0.1
+:Release: commit 7abe5d6, release run R23 of *Chifeng-FPF run table*
+          (the bench's release, with the silicon of 2.0: commit 91db34e,
+          release run R22; version 1.1: commit 96be665, release run R11;
           version 1.0: commit 891b145, release run R09)
 
 1 Overview
@@ -26,6 +27,8 @@ spacing ``S = 48 / NUM_ENGINES`` (24 cycles with two engines, 16 with
 three). Every figure below that depends on it is given for two engines, with
 the three-engine value in parentheses. Version 2.0 is the speed grade
 ``fpf16`` with three engines, whose ports differ only as section 8 gives.
+Version 2.0.1 states the overlap of frames with overruns (section 4.2) and
+the BIST run's end cycle (section 6) and changes no port or register.
 
 2 Ports
 =======

@@ -6,9 +6,10 @@
 Chifeng-FPF specification
 ===========================
 
-:Version: 2.0
-:Release: commit 91db34e, release run R22 of *Chifeng-FPF run table*
-          (``fpf16``; version 1.1: commit 96be665, release run R11;
+:Version: 2.0.1
+:Release: commit 7abe5d6, release run R23 of *Chifeng-FPF run table*
+          (the bench's release, with the silicon of 2.0: commit 91db34e,
+          release run R22; version 1.1: commit 96be665, release run R11;
           version 1.0: commit 891b145, release run R09)
 
 1 Design
@@ -24,7 +25,8 @@ runs at 120 MHz (8.333 ns), holds 16 SRAM macros of 512x16 and about 56,000
 standard cells, and has one sizing parameter, ``NUM_ENGINES``, of 2 or 3,
 set to 2. Version 2.0 adds the speed grade ``fpf16``, the same filter with
 ``NUM_ENGINES`` set to 3, which takes one pixel every 16 cycles and is built
-as a block of its own (section 14).
+as a block of its own (section 14). Version 2.0.1 adds the solver's rounding
+(section 7.3) and changes only the bench, the cases and the reference model.
 
 The ports, the pixel stream, the registers and the test access are given in
 *Chifeng-FPF interface specification*. This document gives the function

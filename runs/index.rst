@@ -72,12 +72,19 @@ R20   fpf16: hand-off      520b60e     +0.178    -         +0.070            -  
 R21   fpf16: closure,      15ac0da     +0.442    0         +0.081            0           0      1,345,109
       repairs on scaled                                                                         (fpf16)
       wires, longer SRAM
-      lead, whole sign-off
+      lead, whole
+      sign-off
 R22   release run of 2.0:  91db34e     +0.616    0         +0.089            0           0      995,569
       three layouts,                   +0.615              +0.089                                1,001,984
       whole sign-off and               +0.442              +0.081                                1,345,109
-      own checks, hand-off,                                                                     (1.0, 1.1,
-      release bars                                                                              fpf16)
+      own checks,                                                                               (1.0, 1.1,
+      hand-off, release                                                                         fpf16)
+      bars
+R23   bench release        7abe5d6     +0.616    0         +0.089            0           0      995,569
+      2.0.1: overlap                   +0.615              +0.089                                1,001,984
+      rules, survivors,                +0.442              +0.081                                1,345,109
+      draws; release run                                                                        (1.0, 1.1,
+      of the three levels                                                                       fpf16)
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -91,6 +98,7 @@ Mutant draws of other seeds and the bench*, *R13 Release run of the
 extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
 run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
 First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
-*R19 Survivors 9 a 29 and 8 c 105*, *R20 Hand-off views of fpf16*, *R21 Closure of fpf16* and *R22
-Release run of version 2.0*. Runs R10,
+*R19 Survivors 9 a 29 and 8 c 105*, *R20 Hand-off views of fpf16*, *R21 Closure of fpf16*, *R22
+Release run of version 2.0* and *R23 Bench release 2.0.1 and its release
+run*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

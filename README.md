@@ -33,17 +33,21 @@ the register file (`doc/fpf_eco_cells.png`). The congestion pictures are
 `doc/fpf_congestion.png` and `doc/fpf16_congestion.png`, and the static drop
 maps `doc/fpf_ir_drop.png` and `doc/fpf16_ir_drop.png`.
 
-**Release 2.0, signed off.** The release run R22 took a fresh checkout
-of commit 91db34e with an empty build folder through `make signoff`,
-which built all three layouts and gave SIGNOFF PASS on `signoff/fpf.toml`,
-`signoff/fpf_eco.toml` and `signoff/fpf16.toml` with every own check
-passing on every level, then `make handoff`, which built and read back the
-views of all three, and `signoff run ... --release` on each configuration,
-which gave SIGNOFF PASS. The final DEFs of 1.0 and 1.1 kept the checksums of
-run R11 (`bebc1fcfdb3e75d8`, `2329875a1b816abb`), and that of `fpf16` is
-`01f2eadfe1ebe484`, the layout of run R21. Commits after 91db34e change
-only documents and the pictures of `fpf16`, whose drop map the release run
-drew byte for byte the same.
+**Release 2.0.1, signed off.** Version 2.0.1 releases the bench, the cases
+and the reference model with the silicon of 2.0 unchanged. The bench now
+covers the two overlap rules of the interface specification (section 4.2),
+answers the survivors that earlier draws left open, and every mutant draw
+was repeated on it (run R23). The release run R23 took a fresh checkout of
+commit 7abe5d6 with an empty build folder through `make signoff`, which
+rebuilt the three layouts with the final DEF checksums of run R22
+(`bebc1fcfdb3e75d8`, `2329875a1b816abb`, `01f2eadfe1ebe484`) and gave
+SIGNOFF PASS on `signoff/fpf.toml`, `signoff/fpf_eco.toml` and
+`signoff/fpf16.toml` with every own check passing on every level, then
+`make handoff`, which built and read back the views of all three, and
+`signoff run ... --release` on each configuration, which gave SIGNOFF PASS.
+Commits after 7abe5d6 change only documents and the way the model holds the
+islands of case `rounding`, with every written case the same. Release 2.0
+(run R22, commit 91db34e) built the same three layouts.
 
 **Speed grade fpf16.** `fpf16` is the function of 1.1 with `NUM_ENGINES` =
 3 (specification, section 14; interface specification, section 8). Its
@@ -62,36 +66,35 @@ chip team's notes on it are section 10 of `doc/integration.rst`.
 
 ## Targets and results
 
-The figures of `fpf16` below come from the release run R22 at commit
-91db34e, which rebuilt the final DEF of run R21 and gave its figures
-again; the draws come from run R14.
+The figures of `fpf16` below come from the release run R23 at commit
+7abe5d6, which rebuilt the final DEF of run R21 and gave the figures of
+run R22 again, and the draws on the same bench.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R22 |
-| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R22 |
-| Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.442 ns (func, bist), +0.742 ns (shift) | R22 |
-| Hold, slow and fast corners | slack >= 0 | +0.081 ns (fast) | R22 |
-| Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R22 |
-| Size | ceiling 155,200 cells (twice the estimate of 77,600) | 79,661 synthesized, 90,699 placed with 1,440 spare cells | R14, R22 |
-| Utilization | 52% at the outline | 52.01% as synthesized with 2% of spares, 58.22% placed | R22 |
-| Outline | about 2:1, fixed at RTL freeze | die 2674.08 x 1341.90 um (3,588,350 um², goal 3,586,000 to 3,591,000), aspect 1.997, frozen | R22 |
-| Spare cells | about 2% of the cell area, outside the chains | 90 clusters, 22,045 um² (2.00%), every input tied, no output connected, none chained | R22 |
-| Static IR drop | 2% per rail at 1.25 x stress power | 0.708% (SRAMs from access counts); 0.833% with one slot under BIST | R22 |
-| Electromigration | under 70% of the DC limit at 125 C | worst 40.8% at 1.25 x; 51.7% with one slot under BIST | R22 |
-| DRC, LVS, antennas | clean | 0 violations (main rules, and the kit's extra rules in a run of their own on the same GDS), LVS clean, 0 antenna faults | R22 |
-| Function | bench, coverage, mutants | every run of the bench on RTL and on the synthesized and final netlists, the BIST run with its runs stopped by scan mode in each slot among them; 100% of lines, 99.8% of branches; default draw 29 of 30 and 18 of 20 | R22 |
-| Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 24 of 30 | R14 |
-| Scan | full scan through the register port | 16 chains, four of 541 and twelve of 540 flops, spare flops outside, shifted, captured and read back on the final netlist | R22 |
-| SRAM clock lead | covers the SRAM input hold | 1.105 ns against 0.715 ns slow; 0.414 ns against 0.310 ns fast, and 0.391 ns with the derates on both insertion delays; sign-off holds the SRAM inputs by 0.329 ns fast | R22 |
-| Power, stress run | - | 47.33 mW by sign-off | R22 |
+| Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R23 |
+| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R23 |
+| Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.442 ns (func, bist), +0.742 ns (shift) | R23 |
+| Hold, slow and fast corners | slack >= 0 | +0.081 ns (fast) | R23 |
+| Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R23 |
+| Size | ceiling 155,200 cells (twice the estimate of 77,600) | 79,661 synthesized, 90,699 placed with 1,440 spare cells | R14, R23 |
+| Utilization | 52% at the outline | 52.01% as synthesized with 2% of spares, 58.22% placed | R23 |
+| Outline | about 2:1, fixed at RTL freeze | die 2674.08 x 1341.90 um (3,588,350 um², goal 3,586,000 to 3,591,000), aspect 1.997, frozen | R23 |
+| Spare cells | about 2% of the cell area, outside the chains | 90 clusters, 22,045 um² (2.00%), every input tied, no output connected, none chained | R23 |
+| Static IR drop | 2% per rail at 1.25 x stress power | 0.708% (SRAMs from access counts); 0.833% with one slot under BIST | R23 |
+| Electromigration | under 70% of the DC limit at 125 C | worst 40.8% at 1.25 x; 51.7% with one slot under BIST | R23 |
+| DRC, LVS, antennas | clean | 0 violations (main rules; the kit's extra rules in a run of their own on the same GDS in run R22), LVS clean, 0 antenna faults | R23, R22 |
+| Function | bench, coverage, mutants | every run of the bench on RTL and on the synthesized and final netlists, the overlap rules at 16 cycles, the rounding edges and the BIST run with its runs stopped by scan mode in each slot among them; 100% of lines, 99.8% of branches; default draw 29 of 30 and 18 of 20 | R23 |
+| Mutant draws, seeds 2 to 9 | 26 of 30 and 14 of 20 | 7 of 8 pass both bars; draw 9 gives 25 of 30 | R23 |
+| Scan | full scan through the register port | 16 chains, four of 541 and twelve of 540 flops, spare flops outside, shifted, captured and read back on the final netlist | R23 |
+| SRAM clock lead | covers the SRAM input hold | 1.105 ns against 0.715 ns slow; 0.414 ns against 0.310 ns fast, and 0.391 ns with the derates on both insertion delays; sign-off holds the SRAM inputs by 0.329 ns fast | R23 |
+| Power, stress run | - | 47.33 mW by sign-off | R23 |
 
 The figures of versions 1.1 and 1.0 come from run R11 at commit 96be665,
 with the figure of 1.0 in parentheses where it differs, unless another run
-is named. The release runs R13, R15, R18 and R22 rebuilt the same
-layouts and gave the same sign-off figures; the function figures come from
-run R15 on the one bench of the three configurations, and the draws from
-runs R12 and R14. The run table and the records are in `runs/`.
+is named. The release runs R13, R15, R18, R22 and R23 rebuilt the same
+layouts and gave the same sign-off figures; the function and draw figures
+come from run R23. The run table and the records are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -106,8 +109,8 @@ runs R12 and R14. The run table and the records are in `runs/`.
 | Static IR drop | 2% per rail at 1.25 x stress power | 0.576% (SRAMs from access counts); 0.709% with one slot under BIST; sign-off's own analysis 0.455% at 1.0 x (1.0: 0.571%, 0.704%, 0.451%) | R11 |
 | Electromigration | under 70% of the DC limit at 125 C | worst 32.6% at 1.25 x; 46.5% with one slot under BIST (1.0: 32.2%, 46.1%) | R11 |
 | DRC, LVS, antennas | clean | 0 violations (main rules), LVS clean, 0 antenna faults; kit's extra rules 0 markers on 1.0 | R11, R07 |
-| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists; 100% of lines, 99.8% of branches (1.0: 1,200 lines, 462 of 463 branches); default draw 29 of 30 and 18 of 20 on both versions; draws with seeds 2 to 11 pass both bars in 8 of 10 on each version (seeds 9 and 11: 25 of 30) | R15, R14 |
-| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run, including runs stopped by scan mode that must fail in each slot) | R13 |
+| Function | bench, coverage, mutants | 12 of 12 runs on RTL and on the synthesized and final netlists, the overlap rules at 24 cycles among them; 100% of lines, 99.8% of branches (1.0: 1,200 lines, 462 of 463 branches); default draw 29 of 30 and 18 of 20 on both versions; draws with seeds 2 to 9 pass both bars in 8 of 8 on each version | R23 |
+| Memory BIST on the final netlist | passes | passes (gate simulation of the bench's BIST run, including runs stopped by scan mode that must fail in each slot, a first failure in each threshold SRAM and the end cycle of a run) | R23 |
 | Scan | full scan through the register port | 16 chains of 434 and 435 flops (1.0: 431 and 432), shifted, captured and read back on the final netlist | R11 |
 | SRAM clock lead | covers the SRAM input hold (specification, section 5.4) | 0.878 ns against 0.652 ns slow, 0.353 against 0.284 ns fast | R11 |
 | Power, stress run | - | 38.50 mW by sign-off (1.0: 38.16 mW) | R11 |
@@ -129,9 +132,9 @@ the specification's size was corrected (run R01). The solver's multipliers
   the same command version and got the same figures (4.0 uW for the first
   depth SRAM). Run R17 tried it again on `fpf16` and got 7.4 uW for the
   first depth SRAM against 77.8 uW from its counts, and run R21 on its kept
-  layout got 7.37 uW against 77.80 uW with the command of this release. The
-  own grid analyses (`make grid-stress`, `make bist-grid`) stand in with the
-  counted figures.
+  layout got 7.37 uW against 77.80 uW with the command of this release, as
+  did release run R23. The own grid analyses (`make grid-stress`,
+  `make bist-grid`) stand in with the counted figures.
 - `fpf16`: the flow's final stage now reads 0.21 ns less setup slack than
   sign-off on the same worst path, because its own extraction gives the
   nets about 5.6% more capacitance than sign-off's, and the scale by corner
@@ -139,42 +142,37 @@ the specification's size was corrected (run R01). The solver's multipliers
   lead covers the derated case at the fast corner by 0.023 ns. The global
   route fills up to 0.98 of the allowed Metal4 tracks in engine 1's region,
   with no overflow and no router violation.
-- `fpf16` draws (run R14): draw 9 gives 24 of 30, two under the bar. Of
-  its six survivors, engine 2's `singular_q` inverted after
-  `final_pending_q` (9 a 29) is now proved equivalent in
-  `make mutant-proofs-fpf16` (run R19), and the others are argued or
-  proved equivalent or not reached as in run R12. Two rounding cases of
-  the three-engine quotient (4 a 13, 6 a 6) have no test, and six
-  equivalent survivors are argued without a proof of their own.
-- Draw 8 of 1.1 catches 17 of 20 control mutants against 18 in run R12:
-  `pixel_seq_q` bit 1 held at 0 during an input hold at a row start
-  (8 c 105) is not caught by the one bench on any configuration. The 1.1
-  bench of run R12 caught it by chance: the window that shows it is
-  fitted only with some random pixel data, and the one bench draws other
-  random values before that case, so the window ends as "no fit" whether
-  or not the mutant acts (run R19). A bench change that draws that case's
-  pixels without noise or outliers would catch it; the bench is locked
-  for now. The draws of 1.0 and 1.1 ran on the one bench before its last
-  changes (a second play of `extremes` in `overlap`, and the `fpf16`
-  cases) and were not repeated.
-- The reference model refuses two inputs that the interface specification
-  defines (section 4.2): a next-frame pixel completing a window in the
-  cycle of a flush event, and an eof accepted while a flush runs. No case
-  covers those rules.
+- `fpf16` draw 9 catches 25 of 30, one under the bar (run R23). Of its five
+  survivors, the rank of engine 0's request (9 a 7), the waiting write's
+  parity (9 a 9), a capture clock gate's test pin (9 a 14) and engine 2's
+  singular flag (9 a 29) are proved equivalent by the project's own proofs
+  (`make mutant-proofs`, `make mutant-proofs-fpf16`), which the command
+  does not count, and the inverted SRAM clock (9 a 15) is argued only.
+- The RTL lets a stale word through where a BIST start abandons a row in
+  mid-row and an overrun of the next frame's row 3 falls at or after that
+  column, in a slot that the run did not clear: the older row's tag equals
+  the new row's, so the overrun pixel's point is taken as valid where the
+  interface specification, section 4.2, makes it invalid (run R23, section
+  6). A copy of the bench showed it on the RTL of 1.1. It is not in the
+  bench, since a run that fails without a mutant stops the coverage and
+  mutant checks of every level, and belongs to the next change of the RTL.
 - The bench saturates only NO_FIT_COUNT (by overruns). REPLACED_COUNT and
   OUTLIER_COUNT would need 1.57 million cycles each; the three counters
   share one saturating incrementer, so the one saturated burst exercises
   it (review finding DR-18).
-- Mutant draws (runs R12 and R14): draws 9 and 11 miss the bar of 26 of
-  30 by one on both versions. Two of draw 9's five survivors are proved
-  equivalent in `make mutant-proofs`, two (a capture clock gate's test pin,
-  an inverted SRAM clock) are argued equivalent without a proof, and one
-  (a range check of the solver's scaling) needs a plane slope that no test
-  reaches. The gaps that draws 10 and 11 showed in run R12 (`pix_out_eof`
-  without a reset, NO_FIT_COUNT decoded without address bit 4) are now
-  caught. Seven equivalent survivors are argued only, and four mutants of
-  rare rounding cases, a BIST failure first seen in a threshold SRAM and
-  the BIST end cycle have no test (run R12, section 7).
+- Survivors argued equivalent without a proof (run R23, section 4): the
+  write data hold path (8 a 17), whose property rests on the ratio of the
+  two clock periods; the inverted SRAM clock (9 a 16), which a proof could
+  show only with the macro's array; the singular plane's constant on the
+  engine's side (2 a 4, proved at the solver core); the capture clock gates
+  before a macro's first read; and the output unit's rule that results are
+  read only with `res_valid`, on which two proofs end. The split quotient's
+  low addend of `fpf16` (6 a 6) is argued equivalent by arithmetic. The
+  scan gates of `A_MEN` and of the window's head clock gate (2 a 3, 4 a 23)
+  change outputs only in scan mode, which are not specified. Draws 10 and 11
+  were not repeated on this bench. Seeds 12 and 13 ran once and pass both
+  bars on every level; three of their survivors were not analysed, and
+  SCAN_OUT loaded at a capture (12 c 101) has no test (run R23, section 5).
 - The change's new clock leaves drive eight flip-flops each over the
   register file's area, and the largest clock-pin slew at the typical
   corner rose from 61 ps to 88 ps (limit 150 ps).
@@ -241,7 +239,8 @@ set each. The abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make drc-extra` | DRC with the kit's extra rules, a run of its own (30 minutes) |
 | `make congestion`, `make clock-tree`, `make worst-paths` | congestion picture, clock-tree figures, worst paths of the final layout |
 | `make eco-picture`, `make eco-frozen` | the picture of the change's cells; the change's frozen table written again from its stages |
-| `make mutant-proofs` | the proofs for the surviving mutants, each beside a check that must fail (about 30 minutes) |
+| `make mutant-proofs`, `make mutant-proofs-fpf16` | the proofs for the surviving mutants on the sources of 1.0 and of `fpf16`, each beside a check that must fail (about 35 minutes each) |
+| `make rounding-islands` | the search for the islands of case `rounding` again, failing where it differs from the islands that the model holds (about a minute) |
 | `make draws`, `make draws-eco` | mutant draws with the seeds of `DRAW_SEEDS` (2 to 9) on 1.0 or on the patched copy, tabulated from their reports |
 | `make eco-cases` | `eco/03_cases.patch` written again from the patched reference model |
 | `make fpf16-src`, `make fpf16-synth` | the patched copy of the speed grade in `build/fpf16/src/` (1.0 sources, then `eco/*.patch`, then `fpf16/*.patch`); its trial synthesis with the release's script, which fails on a read past an array's end |
@@ -255,8 +254,8 @@ set each. The abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit 91db34e with an empty build folder and an empty HOME it passed all
-eleven steps in 19 minutes 40 seconds, while the release run R22 used
+commit 8703df5 with an empty build folder and an empty HOME it passed all
+eleven steps in 17 minutes 25 seconds, while the release run R23 used
 the machine. The layout of `fpf16` runs outside CI. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
 
@@ -268,8 +267,8 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Documents
 
-- `doc/spec.rst`: the specification, version 2.0, with the floorplan, clocking, change 1.1 and the speed grade `fpf16` (section 14).
-- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.0, and what `fpf16` changes at the ports (section 8).
+- `doc/spec.rst`: the specification, version 2.0.1, with the floorplan, clocking, change 1.1 and the speed grade `fpf16` (section 14).
+- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.0.1, and what `fpf16` changes at the ports (section 8).
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration, with `fpf16` in section 10.
 - `runs/`: the run table and a record of each run that decided something.
