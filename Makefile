@@ -440,3 +440,4 @@ include flow/handoff.mk
 include flow/reports.mk
 include flow/eco.mk
 include flow/fpf16.mk
+include flow/fpf16_eco.mk

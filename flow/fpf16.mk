@@ -7,7 +7,7 @@
 # then the speed grade's own patches, applied in name order to a copy.
 F16          := build/fpf16
 F16_SRC      := $(F16)/src
-F16_PATCHES  := $(sort $(wildcard fpf16/*.patch))
+F16_PATCHES  := fpf16/01_rtl.patch
 F16_DESIGN   := $(F16_SRC)/design.json
 F16_CASES    := tests/cases/fpf16
 F16_ID       := 16'h4616
