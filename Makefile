@@ -33,7 +33,7 @@ export FPF_BUILD := $(BUILD)
 # a final layout read the level that LEVEL names, and write into that
 # level's own folders.
 LEVEL         ?= fpf
-LEVELS        := fpf fpf_eco fpf16
+LEVELS        := fpf fpf_eco fpf16 fpf16_eco
 # flow/eco.mk, read last, sets the same folder.
 ECO           := build/fpf_eco
 CHECKS_ROOT   ?= build/checks
@@ -51,8 +51,12 @@ else ifeq ($(LEVEL),fpf16)
 LEVEL_BUILD    := build/fpf16
 LEVEL_DESIGN   := build/fpf16/src/design.json
 LEVEL_HANDOFF  := build/handoff-fpf16
+else ifeq ($(LEVEL),fpf16_eco)
+LEVEL_BUILD    := build/fpf16_eco
+LEVEL_DESIGN   := build/fpf16_eco/src/design.json
+LEVEL_HANDOFF  := build/handoff-fpf16-2.1
 else
-$(error LEVEL is fpf, fpf_eco or fpf16, not $(LEVEL))
+$(error LEVEL is fpf, fpf_eco, fpf16 or fpf16_eco, not $(LEVEL))
 endif
 
 LEVEL_CONFIG   := signoff/$(LEVEL).toml
@@ -67,7 +71,7 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 LEVEL_PICTURES := $(if $(filter fpf fpf16,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
 
 # The change is made with the release's layout settings.
-FLOW_LEVEL     := $(if $(filter fpf16,$(LEVEL)),fpf16,fpf)
+FLOW_LEVEL     := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),fpf16,fpf)
 
 # design_list KEYS
 # Files that the level's design file lists under KEYS, such as ["files"].
@@ -359,7 +363,7 @@ final-checks:
 	$(call own_check,bist-grid,grid with each line slot under BIST)
 	$(call own_check,clock-tree,clock tree and SRAM clock lead)
 	$(call own_check,worst-paths,worst paths)
-ifeq ($(LEVEL),fpf16)
+ifneq ($(filter fpf16 fpf16_eco,$(LEVEL)),)
 	$(call own_check,final-spares,spare cells)
 	$(call own_check,final-names,top names)
 endif
@@ -379,7 +383,7 @@ final-spares: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/3_2_scan_chains.txt
 
 # Every layout file of the level names the level's own top.
 final-names: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/6_final.gds
-	python3 scripts/check_top_names.py --top $(LEVEL) --def $(LEVEL_BUILD)/6_final.def --gds $(LEVEL_BUILD)/6_final.gds \
+	python3 scripts/check_top_names.py --top $(HANDOFF_TOP) --def $(LEVEL_BUILD)/6_final.def --gds $(LEVEL_BUILD)/6_final.gds \
 	    --netlist $(LEVEL_BUILD)/1_synth.v --netlist $(LEVEL_BUILD)/6_final.v --spef $(LEVEL_BUILD)/6_final.spef
 
 final-density: $(LEVEL_BUILD)/6_final.def

@@ -35,7 +35,7 @@ handoff-fpf16:
 # checks take one corner a session, setup at the slow corner and hold at
 # the fast one.
 HANDOFF          ?= $(LEVEL_HANDOFF)
-HANDOFF_TOP      := $(if $(filter fpf16,$(LEVEL)),fpf16,fpf)
+HANDOFF_TOP      := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),fpf16,fpf)
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LOGS     := $(HANDOFF)/logs
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
