@@ -445,3 +445,73 @@ in the sign-off timing.
 The SRAM's setup, hold and clock-to-output and its energy per access come
 from the kit's model of the macro, as section 9 says. They underlie every
 timing figure of this section, the SRAM clock lead and the supply figures.
+
+11 Version 2.1 of fpf16
+=======================
+
+11.1 What changed
+-----------------
+
+Version 2.1 removes the stale line word of section 12 from ``fpf16``. Every
+pixel of a frame now writes its depth word, and an overrun or lost pixel
+writes it as invalid (*Chifeng-FPF specification*, section 15). With legal
+input the outputs are those of 2.0, cycle for cycle. The ID register reads
+0x4617, where 2.0 reads 0x4616, so a driver reads ID once after reset to
+learn whether the workaround of section 12.3 is needed.
+
+The change was made on the routed layout of 2.0 with the spare cells of
+section 10.4 and new wires on Metal1 to Metal5 alone. It adds no
+flip-flop, so the scan chains, their lengths and the scan patterns of 2.0
+hold for 2.1. The macro name, the abstract, the pin orders, the supply
+taps, the outline and the port budgets are those of 2.0.
+
+12 Erratum of versions 1.0, 1.1 and 2.0
+=======================================
+
+12.1 Conditions
+---------------
+
+An overrun pixel writes nothing into the line buffer in these versions,
+so its point is invalid only when the word left at its place fails the tag
+check (*Chifeng-FPF specification*, section 5.1). The check lets an older
+row's point through in two cases that ordinary operation can reach.
+
+* A BIST start or an entry into scan mode while a frame runs abandons a row
+  at a column c greater than 0. A BIST start with a slot mask of 0, which
+  holds the input for one cycle, is enough. The next frame then has an
+  overrun at column c or later in its row 3, the row that lands in the
+  abandoned row's slot. The overrun pixel's point is taken from the row
+  eight rows before it, where it was written with the same tag.
+* A frame is narrower than the frame before it, and a later frame is wider
+  again, with an overrun beyond the narrower width in a row whose slot
+  holds a word of the wider frame with the same tag. With frames of 1,024
+  pixels and eight rows, then 640 pixels and four rows, then 1,024 pixels,
+  an overrun at (0, 700) takes a word of the first frame.
+
+Both need an overrun, so a source that keeps the pixel spacing of
+*Chifeng-FPF interface specification*, section 4.2, never meets them.
+OVERRUN_COUNT shows whether a frame had one.
+
+12.2 What the point-cloud unit sees
+-----------------------------------
+
+The windows that hold the overrun pixel's position, up to 25 output pixels
+of the next two rows and columns, take the stale point as a valid one with
+its old depth and threshold. Fits of those windows can move, so outputs
+near the overrun can be replaced or marked as outliers with other values
+than the interface specification gives. The overrun pixel's own output
+leaves with code 3, as specified, and the counts and markers are unaffected.
+
+12.3 Workaround
+---------------
+
+A BIST run over all four slots leaves every word 0x0000, whose valid bit is
+clear, so no word can pass the check until a row writes it again. The
+driver applies it as follows.
+
+1. After a BIST start or scan mode that may have abandoned a frame, and
+   before a frame wider than the one before it, write BIST_CTRL with 0x00F1
+   and wait for done (about 20,500 cycles of ``clk``, 171 us at 120 MHz).
+2. Then start the next frame as usual.
+
+On version 2.1 (ID 0x4617) the workaround is not needed and does no harm.

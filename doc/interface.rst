@@ -177,10 +177,13 @@ below 2
 Pixels must be at least S cycles apart (24, or 16 with three engines). A
 pixel that arrives fewer than S cycles after the previous pixel with
 ``pix_in_valid`` high is an overrun and adds one to ``OVERRUN_COUNT``. An
-overrun pixel keeps its raster position, but it neither reads nor writes the
-line buffer. The column of five points that it brings into the window is
-therefore invalid, and later windows see an invalid point at the pixel
-itself. The window that it completes (section 4.4) is not fitted and leaves
+overrun pixel keeps its raster position, but it reads nothing from the line
+buffer, and in version 2.1 it writes its point there as invalid. The column
+of five points that it brings into the window is therefore invalid, and
+later windows see an invalid point at the pixel itself. In versions 1.0,
+1.1 and 2.0 it writes nothing, and later windows can then see an older
+row's point at its place (*Chifeng-FPF specification*, section 5.1, and
+the erratum in *Chifeng-FPF integration notes*). The window that it completes (section 4.4) is not fitted and leaves
 with code 3 at the normal latency, so the output count is kept.
 
 Overruns can move the rest of the stream earlier, so that a pixel of the
@@ -194,8 +197,9 @@ without overruns.
 A lost pixel keeps its raster position, so every later pixel keeps its own,
 and its markers are checked and counted as those of any pixel. A
 ``pix_in_eof`` on a lost pixel is accepted where its position allows it.
-Like an overrun pixel, a lost pixel neither reads nor writes the line
-buffer, so later windows see an invalid point at its place. OVERRUN_COUNT
+Like an overrun pixel, a lost pixel reads nothing and writes its point as
+invalid in version 2.1 (nothing in 1.0, 1.1 and 2.0), so later windows see
+an invalid point at its place. OVERRUN_COUNT
 counts it only when it is an overrun pixel itself. Its frame has one output
 fewer. Every other output leaves at the normal latency with the markers of
 its own position, so the gap shows in the line that lacks the output.
@@ -216,6 +220,12 @@ have completed have no output, so the old frame leaves fewer outputs, and
 none of them carries ``pix_out_eof``. The new flush follows section 4.3 from
 the new eof. Each frame adds one to FRAME_COUNT at its own accepted eof, and
 STATUS bit 1 stays set until the last event of the new flush.
+
+In version 2.1 an overrun or lost pixel that comes one cycle after a pixel
+can meet a flush event whose read the earlier pixel's write must wait for.
+That flush event's read is then not made, and the window it updates holds
+no point in its column, as if those rows lay outside the frame. This needs
+two pixels in consecutive cycles, so it never happens with legal input.
 
 Note that the spacing is measured from input pixels only. The flush events
 of section 4.3 never make a pixel an overrun.
@@ -320,7 +330,8 @@ saturate at 0xFFFF. In scan mode, writes to the RW parameter registers
 =======  ===============  ======  =======  ==================================================
 Address  Name             Access  Reset    Contents
 =======  ===============  ======  =======  ==================================================
-0x00     ID               RO      0x4650   block identifier (0x4616 in fpf16, section 8)
+0x00     ID               RO      0x4650   block identifier (0x4616 in fpf16 2.0, 0x4617 in
+                                           fpf16 2.1, section 8)
 0x01     LINE_WIDTH       RW      640      [10:0] W, clamped to 8..1024 on write
 0x02     THR_SCALE        RW      2560     [15:0] threshold scale
 0x03     AMP_MIN          RW      16       [11:0] least amplitude of a valid depth
@@ -553,7 +564,7 @@ items that a user sees differ as listed below.
 ==============================  ================================================
 Item                            fpf16
 ==============================  ================================================
-ID (0x00)                       0x4616 from reset
+ID (0x00)                       0x4616 from reset in version 2.0, 0x4617 in 2.1
 Pixel spacing S                 16 cycles; a pixel fewer than 16 cycles after the
                                 previous input pixel is an overrun (section 4.2)
 Flush                           events at E + 16k for k = 1 to 2W + 2 after an
@@ -569,3 +580,9 @@ Scan chains                     16, four of 541 flip-flops and twelve of 540
 Everything else, the resets and their lengths, the handshake, the counters,
 the requests that meet on one register, the BIST and the scan access, is as
 in sections 3 to 7.
+
+Version 2.1 of ``fpf16`` writes the point of an overrun or lost pixel as
+invalid (section 4.2) and reads 0x4617 from ID, which is how software tells
+it from 2.0. Its ports, pin order, outline and timing budgets are those of
+2.0. Its scan chains keep the lengths above, because the change adds no
+flip-flop.

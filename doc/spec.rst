@@ -180,12 +180,36 @@ threshold   [15:0] threshold
 
 The tag is bit 2 of the row's ``line_seq``. A word read for row q is taken
 as valid only when its valid bit is set and its tag equals bit 2 of
-``line_seq`` of row q. A word that an overrun did not write therefore reads
-as invalid. Note that this fails only where two overruns fall in one column
-four rows apart, and the older row's point is then taken. The SRAM contents
-after power-up are unknown, and ``line_seq`` resets to 0. Only an overrun in
-the first rows after a reset can make a window read a word that was never
-written.
+``line_seq`` of row q.
+
+In version 2.1 of ``fpf16`` every pixel of a frame writes its word at its
+position, and an overrun or lost pixel writes it with the valid bit
+cleared (section 15). The words of a slot are therefore always those of
+its last row, up to that row's width, and a word is taken as valid only
+where the row that reads it wrote it with a valid point. A row that a hold
+abandons leaves its partial words in its slot, and a frame narrower than
+the one before leaves older rows' words beyond its width, but every later
+row of that slot writes each column that is read for it before the read.
+The SRAM contents after power-up are unknown, and ``line_seq`` resets to 0.
+No window reads a word that was never written.
+
+In versions 1.0, 1.1 and 2.0 an overrun or lost pixel writes nothing, so
+its point reads as invalid only when the word left in its place fails the
+check. That word was written four rows earlier, with the other tag, where
+the slot's previous row wrote the column. The rule fails where that row did
+not write it, and a word of eight rows earlier, with the same tag, is then
+taken. This happens in three cases.
+
+* Two overruns fall in one column four rows apart.
+* A hold abandons a row in mid-row, and the next row of that slot, row 3 of
+  the next frame, has an overrun at or after the abandoned column.
+* A frame is narrower than the one before, and the next wider frame has an
+  overrun beyond the narrower width in a row whose slot then holds a word
+  with its tag.
+
+An overrun in the first rows after a reset can also make a window read a
+word that was never written. The second and third cases are the erratum
+of these versions, with its workaround in *Chifeng-FPF integration notes*.
 
 5.2 Pipeline
 ------------
@@ -215,6 +239,14 @@ the write waits one cycle. Reads are at least S cycles apart, so a write
 waits at most once, and writes never queue. Only the macros in use have
 ``A_MEN`` raised.
 
+In version 2.1 an overrun or lost pixel writes too, so a write can follow
+the waiting one in the next cycle. That happens only where such a pixel
+comes one cycle after a pixel whose write meets the read of a flush event.
+The read is then cancelled in cycle E+2 of the flush event, the waiting
+write goes at once, and the flush event's column holds no point, as if its
+rows lay outside the frame. With legal input a pixel never follows another
+in the next cycle, so no read is ever cancelled.
+
 5.3 Order of reads and writes
 -----------------------------
 
@@ -222,9 +254,9 @@ With legal input the next frame's pixel (0, c) arrives no earlier than the
 flush event (H, c), and (1, c) no earlier than (H + 1, c), because both
 streams advance at S cycles per position and the next frame starts at least
 S cycles after ``pix_in_eof``. Each such pixel therefore writes its word after
-the flush has read the word it replaces. Overrun pixels write nothing, but
-the spacing of later pixels is measured from them, so after overruns the
-next frame can run ahead of the flush. The line buffer then follows the
+the flush has read the word it replaces. Overrun pixels write nothing (an
+invalid word in version 2.1), and the spacing of later pixels is measured
+from them, so after overruns the next frame can run ahead of the flush. The line buffer then follows the
 actual order of reads and writes, and the outcome is the one that the
 reference model gives for the same cycles.
 
@@ -1059,3 +1091,55 @@ Derated hold need at the SRAMs, fast   0.397 ns         0.391 ns
 Worst SRAM input hold, sign-off, fast  +0.337 ns        +0.329 ns 
 Cells, without fill                    90,327           90,699
 =====================================  ===============  ===============
+
+15 Change 2.1 of fpf16
+======================
+
+15.1 Function
+-------------
+
+Version 2.1 of ``fpf16`` removes the stale line word of versions 1.0, 1.1
+and 2.0 (section 5.1). Every pixel accepted into a frame writes its depth
+word at its position. A pixel that is neither an overrun nor lost writes its
+point as before, and an overrun or lost pixel writes the same word with the
+valid bit cleared. The rule needs no new state, so it fits a change of the
+metal layers alone. Its source is a patch of its own on the source of
+``fpf16``, and the level is named ``fpf16_eco``. The top module, the macro
+name, the ports and the layout's cells and places are those of ``fpf16``.
+
+The table below gives what a user sees of the change.
+
+=============================  =====================  =====================
+Item                           fpf16 2.0              fpf16 2.1
+=============================  =====================  =====================
+ID register                    0x4616                 0x4617
+Overrun or lost pixel          writes nothing         writes an invalid word
+Stale word after an abandoned  taken as valid         never taken
+row or a narrower frame
+Two overruns four rows apart   older point taken      invalid
+in one column
+Flush read meeting a write     never happens          read cancelled, its
+that cannot wait                                      column holds no point
+=============================  =====================  =====================
+
+Outcomes differ from those of 2.0 only where an overrun or lost pixel is
+involved. With legal input the outputs are those of 2.0, cycle for cycle.
+
+15.2 Write scheduling
+---------------------
+
+The write of an overrun or lost pixel takes the same path as any write,
+in cycle E+4 at the SRAM pins. A read cancel is decided in cycle E+2 of the
+reading event from four registers of the input unit, and it is given by
+the expression below. The line buffer then treats the read as not made,
+and the input unit clears bits 3 to 0 of the event's row mask, so the
+column assembly of section 6 takes none of the captured words.
+
+::
+
+    read_cancel = read_valid & write_valid & write_valid_q2
+                & (read_parity == write_parity)
+
+write_valid_q2 is the write request of the next cycle. Only a flush event
+can meet this, because a pixel that reads is never within S cycles of an
+earlier pixel.
