@@ -88,6 +88,7 @@ include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/srampower.mk
+include tools/bench.mk
 
 # ---------------------------------------------------------------- stamps
 # A stage is redone when the content of its inputs changes.  Each stage's
@@ -441,3 +442,4 @@ include flow/reports.mk
 include flow/eco.mk
 include flow/fpf16.mk
 include flow/fpf16_eco.mk
+include flow/erratum.mk
