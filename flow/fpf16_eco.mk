@@ -24,3 +24,27 @@ $(F16E_DESIGN): $(DESIGN) $(ECO_PATCHES) $(F16E_PATCHES) $(shell find $(ECO_COPY
 	    --cases $(F16E_CASES) $(F16E_DEFINES) --claimed 16.0 > $@.tmp && mv $@.tmp $@
 
 fpf16-eco-src: $(F16E_DESIGN)
+
+# ---------------------------------------------------------------- model and cases
+# The change's cases are every case of fpf16 as the model of 2.1 writes it,
+# and the cases of the stale line word. The erratum cases are the stale line
+# word's cases without the fix, at the spacing of each released level.
+ERRATUM24 := tests/cases/erratum24
+ERRATUM16 := tests/cases/erratum16
+
+.PHONY: erratum-cases
+
+fpf16-eco-cases: fpf16-eco-src
+	rm -rf $(F16E_CASES)
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 3 --write-cases $(abspath $(F16E_CASES))
+
+erratum-cases: fpf16-eco-src
+	rm -rf $(ERRATUM24) $(ERRATUM16)
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 2 --erratum --write-cases $(abspath $(ERRATUM24))
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 3 --erratum --write-cases $(abspath $(ERRATUM16))
+
+model-test-fpf16-eco: fpf16-eco-src
+	cd $(F16E_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_fpf_model.py
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 3 --check $(abspath $(F16E_CASES))
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 2 --erratum --check $(abspath $(ERRATUM24))
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 3 --erratum --check $(abspath $(ERRATUM16))
