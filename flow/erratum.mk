@@ -63,12 +63,15 @@ erratum-runs:
 # ---------------------------------------------------------------- trial on 1.1
 # The fix of change 2.1 on a copy of the 1.1 sources, with rtl/fpf.sv for
 # rtl/fpf16.sv and without the identifier's hunk, so that the copy keeps
-# 0x4650.  The 1.1 bench runs on it as sign-off runs it, then the 24-cycle
-# erratum cases with the bench of 2.1.  No layout is made.
+# 0x4650.  The 1.1 bench runs on it as sign-off runs it, first with the 1.1
+# cases and then with the cases that the model of 2.1 writes for two
+# engines, and last the 24-cycle erratum cases run with the bench of 2.1.
+# The 1.1 cases hold the outputs without the fix, so the first bench run is
+# printed and does not stop the target.  No layout is made.
 TRIAL         := build/fpf_trial
 TRIAL_SRC     := $(TRIAL)/src
 TRIAL_DESIGN  := $(TRIAL_SRC)/design.json
-TRIAL_CONFIG  := $(TRIAL)/config/fpf_eco.toml
+TRIAL_CASES   := $(TRIAL)/cases
 
 $(TRIAL_DESIGN): $(ECO_DESIGN) fpf16/02_stale_word.patch
 	rm -rf $(TRIAL_SRC) && mkdir -p $(TRIAL_SRC)
@@ -80,10 +83,22 @@ $(TRIAL_DESIGN): $(ECO_DESIGN) fpf16/02_stale_word.patch
 	grep -q 'read_cancel' $(TRIAL_SRC)/rtl/fpf.sv
 	sed 's|$(ECO_SRC)/|$(TRIAL_SRC)/|g' $(ECO_DESIGN) > $@
 
+# trial_bench NAME, DESIGN, PREFIX
+# A copy of the 1.1 configuration that names DESIGN, and its bench run,
+# whose failure PREFIX - lets pass.
+define trial_bench
+	@mkdir -p $(TRIAL)/$(1)/config
+	sed 's|^design *=.*|design   = "$(2)"|' signoff/fpf_eco.toml > $(TRIAL)/$(1)/config/fpf_eco.toml
+	grep -q '^design *= "$(2)"' $(TRIAL)/$(1)/config/fpf_eco.toml
+	$(3)$(SIGNOFF) run $(TRIAL)/$(1)/config/fpf_eco.toml --only bench --out $(TRIAL)/$(1)/run | tee $(TRIAL)/$(1).log
+endef
+
 erratum-fpf-trial: $(TRIAL_DESIGN) fpf16-eco-src
-	@mkdir -p $(dir $(TRIAL_CONFIG))
-	sed 's|^design *=.*|design   = "$(TRIAL_DESIGN)"|' signoff/fpf_eco.toml > $(TRIAL_CONFIG)
-	grep -q '^design *= "$(TRIAL_DESIGN)"' $(TRIAL_CONFIG)
-	-$(SIGNOFF) run $(TRIAL_CONFIG) --only bench --out $(TRIAL)/bench | tee $(TRIAL)/bench.log
+	$(call trial_bench,bench11,$(TRIAL_DESIGN),-)
+	rm -rf $(TRIAL_CASES) && mkdir -p $(TRIAL_CASES)
+	cd $(F16E_SRC) && python3 model/fpf_model.py --engines 2 --write-cases $(abspath $(TRIAL_CASES)) > /dev/null
+	sed 's|$(TRIAL_SRC)/tests/cases|$(TRIAL_CASES)|g' $(TRIAL_DESIGN) > $(TRIAL)/design21.json
+	grep -q '"$(TRIAL_CASES)"' $(TRIAL)/design21.json
+	$(call trial_bench,bench21,$(TRIAL)/design21.json,)
 	$(MAKE) --no-print-directory erratum-runs ERRATUM=$(TRIAL)/erratum \
 	    ERRATUM_RUNS=fpf_trial:$(TRIAL_DESIGN):$(ERRATUM_CASES_24) ERRATUM_FIXED=fpf_trial
