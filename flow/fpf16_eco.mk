@@ -24,3 +24,112 @@ $(F16E_DESIGN): $(DESIGN) $(ECO_PATCHES) $(F16E_PATCHES) $(shell find $(ECO_COPY
 	    --cases $(F16E_CASES) $(F16E_DEFINES) --claimed 16.0 > $@.tmp && mv $@.tmp $@
 
 fpf16-eco-src: $(F16E_DESIGN)
+
+# ---------------------------------------------------------------- synthesis
+# The fixed RTL is synthesized with the release's script and settings.  The
+# netlist is the equivalence check's reference for the change; the layout
+# keeps the 2.0 netlist with the fix mapped onto spare cells.
+F16E_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F16E_DESIGN)"))["files"]))' 2>/dev/null)
+F16E_STAMPS := $(F16E)/stamps
+F16E_THREADS := 6
+
+$(F16E_STAMPS)/1_synth.sum: $(F16E_DESIGN) FORCE
+	@mkdir -p $(F16E_STAMPS) $(F16E)/logs
+	$(call hash,$@,$(F16E_DESIGN) $(F16E_RTL) $(SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON))
+
+$(F16E)/1_synth.v: $(F16E_STAMPS)/1_synth.sum
+	@mkdir -p $(F16E)/logs
+	FPF_TOP=fpf16 FPF_THREADS=$(F16E_THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(F16E) constraints/fpf_func.sdc $(F16E_RTL) > $(F16E)/logs/1_synth.log 2>&1
+	@grep -E $(SYNTH_SUMMARY) $(F16E)/logs/1_synth.log
+	@! grep -E $(SYNTH_RANGE) $(F16E)/logs/1_synth.log || { echo "FAIL: a read can pass the end of an array"; rm -f $@; exit 1; }
+
+.PHONY: fpf16-eco-synth
+fpf16-eco-synth: $(F16E)/1_synth.v
+
+# ---------------------------------------------------------------- spare mapping
+# The change's gates, described in flow/eco16_gates.txt, go onto the nearest
+# free spares of their kind in the final layout of 2.0.  The released
+# files are hashed into the stamps but are no prerequisites, so that make
+# never rebuilds the release under the change.
+F16E_ENV      := FPF_LEVEL=fpf16 FPF_BUILD=$(F16E) FPF_RELEASED=$(F16) FPF_THREADS=$(F16E_THREADS)
+F16E_COMMON   := $(FLOW_COMMON) flow/settings_fpf16.tcl
+F16E_RELEASED := $(F16)/6_final.odb $(F16)/6_final.def $(F16)/spare_cells.txt
+F16E_MAP_IN   := flow/eco16_gates.txt scripts/eco16_map.py
+
+$(F16E_STAMPS)/eco16_map.sum: $(F16E_MAP_IN) FORCE
+	@mkdir -p $(F16E_STAMPS) $(F16E)/logs
+	@for file in $(F16E_RELEASED); do test -f $$file || { echo "FAIL: released layout file $$file is missing"; exit 1; }; done
+	$(call hash,$@,$(F16E_MAP_IN) $(F16E_RELEASED))
+
+$(F16E)/eco16_edits.tcl: $(F16E_STAMPS)/eco16_map.sum
+	python3 scripts/eco16_map.py --gates flow/eco16_gates.txt --def $(F16)/6_final.def --spares $(F16)/spare_cells.txt \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --edits $@ --table $(F16E)/eco16_map.txt > $(F16E)/logs/eco16_map.log
+	@cat $(F16E)/logs/eco16_map.log
+$(F16E)/eco16_map.txt: $(F16E)/eco16_edits.tcl
+
+# ---------------------------------------------------------------- stages
+# f16e_stage OUTPUT, SCRIPT, INPUTS, RELEASED_INPUTS
+define f16e_stage
+$(F16E_STAMPS)/$(2).sum: $(3) FORCE
+	@mkdir -p $(F16E_STAMPS) $(F16E)/logs
+	$$(call hash,$$@,$(3) $(4) flow/$(2).tcl $(F16E_COMMON))
+
+$(1): $(F16E_STAMPS)/$(2).sum
+	$(F16E_ENV) $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(F16E)/logs/$(2).log 2>&1
+endef
+
+# The release's final stage serves the change unchanged: the route stage
+# writes its database under the release's name.
+$(eval $(call f16e_stage,$(F16E)/5_2_route.odb,eco16_1_route,$(F16E)/eco16_edits.tcl,$(F16)/6_final.odb))
+$(eval $(call f16e_stage,$(F16E)/6_final.odb,6_final,$(F16E)/5_2_route.odb $(SDC) flow/supply.tcl,))
+$(F16E)/6_final.def $(F16E)/6_final.v $(F16E)/6_final_slow.spef $(F16E)/6_final_fast.spef: $(F16E)/6_final.odb
+
+# Extracted timing in every mode, one session a mode.
+F16E_MODES := func shift bist
+$(F16E)/eco16_timing_%.txt: $(F16E)/6_final.odb $(F16E)/eco16_map.txt flow/eco16_2_timing.tcl
+	FPF_MODE=$* $(F16E_ENV) $(PNR) $(PNR_FLAGS) flow/eco16_2_timing.tcl > $(F16E)/logs/eco16_timing_$*.log 2>&1
+
+$(F16E)/6_final.gds: $(F16E)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(F16E)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(F16E)/logs/6_gds.log 2>&1
+	@tail -1 $(F16E)/logs/6_gds.log
+
+# ---------------------------------------------------------------- lists
+# The spares used with their connections, and every net whose wires differ
+# from 2.0, the router's moves of untouched nets included.
+$(F16E)/eco_spares_used.txt: $(F16E)/6_final.odb $(F16E)/eco16_map.txt scripts/eco16_lists.py
+	python3 scripts/eco16_lists.py --start $(F16)/6_final.def --final $(F16E)/6_final.def --map $(F16E)/eco16_map.txt \
+	    --spares $@ --rerouted $(F16E)/eco_nets_rerouted.txt
+$(F16E)/eco_nets_rerouted.txt: $(F16E)/eco_spares_used.txt
+
+.PHONY: fpf16-eco fpf16-eco-timing
+fpf16-eco-timing: $(foreach mode,$(F16E_MODES),$(F16E)/eco16_timing_$(mode).txt)
+	@cat $^
+fpf16-eco: $(F16E)/1_synth.v $(F16E)/6_final.gds $(F16E)/eco_spares_used.txt fpf16-eco-timing
+	@cat $(F16E)/logs/eco16_map.log $(F16E)/6_final.txt
+
+# ---------------------------------------------------------------- frozen table
+# The exceptions of the frozen table are the spares that the mapping chose.
+# The table is committed, and the check fails when it no longer follows.
+F16E_FROZEN := signoff/fpf16_eco_frozen.toml
+
+.PHONY: fpf16-eco-frozen check-fpf16-eco-frozen
+fpf16-eco-frozen: $(F16E)/eco16_map.txt scripts/eco16_frozen.py
+	python3 scripts/eco16_frozen.py --map $(F16E)/eco16_map.txt > $(F16E_FROZEN)
+
+check-fpf16-eco-frozen: $(F16E)/eco16_map.txt scripts/eco16_frozen.py
+	python3 scripts/eco16_frozen.py --map $(F16E)/eco16_map.txt | diff -q - $(F16E_FROZEN) \
+	    || { echo "FAIL: $(F16E_FROZEN) does not follow from the spare mapping; make fpf16-eco-frozen"; exit 1; }
+	@echo "PASS: $(F16E_FROZEN) follows from the spare mapping"
+
+# ---------------------------------------------------------------- picture
+# The spares used and the nets whose wires changed, over the placed cells.
+F16E_AREA := 380 560 1580 1200
+
+.PHONY: fpf16-eco-picture
+fpf16-eco-picture: doc/fpf16_eco_change.png
+
+doc/fpf16_eco_change.png: $(F16E)/eco_spares_used.txt flow/eco16_picture.tcl flow/fpf16_eco.mk
+	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(F16E)/6_final.def FPF_SPARES=$(F16E)/eco_spares_used.txt \
+	    FPF_NETS=$(F16E)/eco_nets_rerouted.txt FPF_AREA="$(F16E_AREA)" FPF_PNG=$@ \
+	    openroad -gui -exit flow/eco16_picture.tcl > $(F16E)/logs/picture.log 2>&1
