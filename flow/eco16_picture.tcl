@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# eco16_picture.tcl  Spare cells and rerouted nets of change 2.1
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(FPF_DEF)
+
+proc names_in {file} {
+    set names {}
+    foreach line [split [read [open $file]] \n] {
+        if {[regexp {^([^#\s]\S*)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# ---------------------------------------------------------------- highlight
+# Spares used in yellow, rerouted nets in orange.
+foreach spare [names_in $::env(FPF_SPARES)] {
+    select -type Inst -name $spare -highlight 0
+}
+foreach net [names_in $::env(FPF_NETS)] {
+    select -type Net -name $net -highlight 2
+}
+
+# ---------------------------------------------------------------- image
+# Only the highlighted wires are drawn, over the placed cells of 2.0.
+set hidden {}
+foreach group {Signal Clock Power Ground} {
+    lappend hidden -display_option [list Nets/$group false]
+}
+foreach option {{Instances/Physical/Fill cell} {Misc/Instances/Pins} {Shape Types/Pins}} {
+    lappend hidden -display_option [list $option false]
+}
+lassign $::env(FPF_AREA) x0 y0 x1 y1
+save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / 1600.0}] {*}$hidden $::env(FPF_PNG)
