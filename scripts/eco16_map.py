@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------------
 """Choose a spare cell for each gate of the change and write the edits.
 
-Gates are taken in the order of the description.  Each gets the free spare
-of its kind with the least summed distance to the cells that it joins: the
-drivers of its input nets, the sinks that move to its output net and the
-spares already chosen for the gates around it.  Ties go to the lower name.
+Each gate gets the free spare of its kind with the least summed distance to
+the cells that it joins: the drivers of its input nets, the sinks that move
+to its output net and the spares chosen for the gates around it.  Ties go
+to the lower name.
 """
 
 import argparse
@@ -24,7 +24,6 @@ KIND_PINS = {
     "buffer":   ("X", ("A",)),
 }
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO"}
-TIE_MASTERS = ("sg13g2_tielo",)
 
 
 def def_name(text):
