@@ -8,23 +8,18 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(FPF_DEF)
 
-proc names_in {file} {
-    set names {}
-    foreach line [split [read [open $file]] \n] {
-        if {[regexp {^([^#\s]\S*)} $line -> name]} {
-            lappend names $name
-        }
-    }
-    return [lsort -unique $names]
-}
-
 # ---------------------------------------------------------------- highlight
-# Spares used in yellow, rerouted nets in orange.
-foreach spare [names_in $::env(FPF_SPARES)] {
-    select -type Inst -name $spare -highlight 0
+# Spares used in the first highlight colour, new and reconnected nets in the
+# third, and nets that the router alone moved in the fifth.
+foreach line [split [read [open $::env(FPF_SPARES)]] \n] {
+    if {[regexp {^(spare_\S+)} $line -> spare]} {
+        select -type Inst -name $spare -highlight 0
+    }
 }
-foreach net [names_in $::env(FPF_NETS)] {
-    select -type Net -name $net -highlight 2
+foreach line [split [read [open $::env(FPF_NETS)]] \n] {
+    if {[regexp {^([^#\s]\S*)\s+(\S+)} $line -> net cause]} {
+        select -type Net -name $net -highlight [expr {$cause eq "moved" ? 4 : 2}]
+    }
 }
 
 # ---------------------------------------------------------------- image
