@@ -85,6 +85,10 @@ R23   bench release        7abe5d6     +0.616    0         +0.089            0  
       rules, survivors,                +0.442              +0.081                                1,345,109
       draws; release run                                                                        (1.0, 1.1,
       of the three levels                                                                       fpf16)
+R24   change 2.1 of        a092f7d     +0.442    0         +0.082            -           0      1,345,109
+      fpf16 on spare                                                                            (fpf16)
+      cells: route, sign-
+      off groups
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -99,6 +103,6 @@ extended bench*, *R14 Function of the speed grade fpf16*, *R15 Release
 run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
 First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
 *R19 Survivors 9 a 29 and 8 c 105*, *R20 Hand-off views of fpf16*, *R21 Closure of fpf16*, *R22
-Release run of version 2.0* and *R23 Bench release 2.0.1 and its release
-run*. Runs R10,
+Release run of version 2.0*, *R23 Bench release 2.0.1 and its release
+run* and *R24 Change 2.1 of fpf16 on spare cells*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.
