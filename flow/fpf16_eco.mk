@@ -27,8 +27,8 @@ fpf16-eco-src: $(F16E_DESIGN)
 
 # ---------------------------------------------------------------- synthesis
 # The fixed RTL is synthesized with the release's script and settings.  The
-# netlist is the equivalence check's reference for the change; the layout
-# keeps the 2.0 netlist with the fix mapped onto spare cells.
+# netlist is the equivalence check's reference for the change, while the
+# layout keeps the 2.0 netlist with the fix mapped onto spare cells.
 F16E_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F16E_DESIGN)"))["files"]))' 2>/dev/null)
 F16E_STAMPS := $(F16E)/stamps
 F16E_THREADS := 6
@@ -109,8 +109,8 @@ fpf16-eco: $(F16E)/1_synth.v $(F16E)/6_final.gds $(F16E)/eco_spares_used.txt fpf
 	@cat $(F16E)/logs/eco16_map.log $(F16E)/6_final.txt
 
 # ---------------------------------------------------------------- frozen table
-# The exceptions of the frozen table are the spares that the mapping chose.
-# The table is committed, and the check fails when it no longer follows.
+# The frozen table names the spares that the mapping chose.  It is
+# committed, and the check fails when it no longer follows.
 F16E_FROZEN := signoff/fpf16_eco_frozen.toml
 
 .PHONY: fpf16-eco-frozen check-fpf16-eco-frozen
