@@ -299,7 +299,7 @@ model-test-eco: eco-src
 	cd $(ECO)/src && python3 model/fpf_model.py --check tests/cases
 
 # ---------------------------------------------------------------- sign-off
-# The three levels are built to GDS, then each gets its whole sign-off run,
+# The four levels are built to GDS, then each gets its whole sign-off run,
 # one after the other, and last the project's own checks of what the
 # command does not measure.  Every step runs even when an earlier one
 # fails.  The target fails unless every verdict is SIGNOFF PASS and every
@@ -314,6 +314,8 @@ signoff:
 	$(MAKE) --no-print-directory eco || { echo "FAILED: fpf_eco: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory check-eco-frozen || { echo "FAILED: fpf_eco: frozen table"; failed=1; }; \
 	$(MAKE) --no-print-directory fpf16-gds || { echo "FAILED: fpf16: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory fpf16-eco || { echo "FAILED: fpf16_eco: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory check-fpf16-eco-frozen || { echo "FAILED: fpf16_eco: frozen table"; failed=1; }; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
 	done; \

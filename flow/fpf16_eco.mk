@@ -157,3 +157,14 @@ doc/fpf16_eco_change.png: $(F16E)/eco_spares_used.txt flow/eco16_picture.tcl flo
 	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(F16E)/6_final.def FPF_SPARES=$(F16E)/eco_spares_used.txt \
 	    FPF_NETS=$(F16E)/eco_nets_rerouted.txt FPF_AREA="$(F16E_AREA)" FPF_PNG=$@ \
 	    openroad -gui -exit flow/eco16_picture.tcl > $(F16E)/logs/picture.log 2>&1
+
+# ---------------------------------------------------------------- kept files
+# The change keeps the supply taps and the scan chains of 2.0, which the
+# level's own checks read from its folder.
+$(F16E)/2_5_supply_taps.txt: $(F16)/2_5_supply_taps.txt
+	cp $< $@
+
+$(F16E)/3_2_scan_chains.txt: $(F16)/3_2_scan_chains.txt
+	cp $< $@
+
+fpf16-eco: $(F16E)/2_5_supply_taps.txt $(F16E)/3_2_scan_chains.txt
