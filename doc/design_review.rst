@@ -367,3 +367,52 @@ DR-F5  minor     Two parts under one macro name,  The top and every view of the 
                                                                                   cell) and are read
                                                                                   back (run R20)
 =====  ========  ===============================  ==============================  =========================
+
+7 Review of change 2.1
+======================
+
+The plan of change 2.1 of ``fpf16`` (*Chifeng-FPF specification*, section
+15) was reviewed before its source was written, by a reviewer who read the
+requirements, the plan, the released RTL and patches, the tag rule, the
+notes on spare cells and the record of the fault, and worked the cases by
+hand, without a flow or a simulation. The findings are listed below with
+the check or run that covers each.
+
+=====  ========  ===============================  ==============================  =========================
+ID     Severity  Failing case                     Fix                             Covered by
+=====  ========  ===============================  ==============================  =========================
+DR-M1  serious   A spare flip-flop clocked from   The fix adds no state, so no    own spare cell check of
+                 the nearest leaf is behind a     spare flip-flop is used and     2.1 (13 gates used, no
+                 functional clock gate, on the    no clock is joined; a used      flip-flop) and the
+                 SRAM branch or on ``reg_clk``,   flip-flop would take a leaf     frozen check keeping
+                 and misses a mask-0 BIST start.  that only the root gate         ``clock_tree``; case
+                                                  precedes.                       ``stale_gate`` (mask-0
+                                                                                  start at column 5,
+                                                                                  overrun at (3, 9)) on
+                                                                                  RTL and on the
+                                                                                  synthesized and final
+                                                                                  netlists (run R25)
+DR-M2  serious   A narrower frame leaves words    The rule covers every word      cases ``stale_narrow_*``
+                 that pass the check with no      that the slot's last row did    in run ``overlap`` of
+                 hold at all.                     not write: every pixel writes   2.1; ``make erratum`` on
+                                                  its word, so no stale word      every level; the proof
+                                                  remains.                        ``make stale-word-proof``
+                                                                                  with ``LINE_WIDTH`` free
+                                                                                  (run R25)
+DR-M3  serious   A stitched spare flip-flop       No flip-flop is added, so the   own chain check on the
+                 unbalances the chains and        chains keep their lengths       2.1 chain file and scan
+                 changes the published lengths.   and the patterns of 2.0 hold.   shift simulation of all
+                                                                                  16 chains on the 2.1
+                                                                                  final netlist (run R25)
+DR-M4  minor     The frozen table keeps the       The table keeps ports, pins,    ``--only frozen`` passes
+                 clock tree and the logic,        pin order, outline,             on 2.1 (run R24) and
+                 which a used flip-flop and a     placement, base layers and      fails on a copy of 2.0
+                 functional change break.         the clock tree; logic is        with one logic cell
+                                                  judged by ``equiv`` against     moved (``make
+                                                  the resynthesized source.       frozen-negative``)
+=====  ========  ===============================  ==============================  =========================
+
+The frozen table names no exception: a used spare keeps its place and
+cells, so it changes no kept item, and the check refuses an exception that
+matches no change. The spares used are listed in the table's comments,
+which ``make check-fpf16-eco-frozen`` keeps in step with the mapping.
