@@ -168,3 +168,49 @@ $(F16E)/3_2_scan_chains.txt: $(F16)/3_2_scan_chains.txt
 	cp $< $@
 
 fpf16-eco: $(F16E)/2_5_supply_taps.txt $(F16E)/3_2_scan_chains.txt
+
+# ---------------------------------------------------------------- frozen check, negative run
+# The change's frozen table must fail on the 2.0 layout with one cell that
+# is no spare moved by a site, and pass on an unchanged copy.  Each run
+# reads a copy of the configuration whose files.def names its DEF copy.
+FROZEN_NEGATIVE  := build/checks/fpf16_eco/frozen-negative
+
+# The released files are read, never named as prerequisites: their stage
+# rules would rebuild the 2.0 layout over them.
+define released
+	@test -s $(1) || { echo "FAIL: $(1) of release 2.0 is missing"; exit 1; }
+endef
+
+.PHONY: frozen-negative
+
+$(FROZEN_NEGATIVE)/moved.def: scripts/broken_copy.py
+	$(call released,$(F16)/6_final.def)
+	@mkdir -p $(@D)
+	python3 scripts/broken_copy.py def-move $(F16)/6_final.def $@ | tee $(@D)/moved.txt
+
+# Sign-off refuses a final layout that is byte for byte its start, so the
+# unchanged copy carries one comment line more.
+$(FROZEN_NEGATIVE)/unchanged.def:
+	$(call released,$(F16)/6_final.def)
+	@mkdir -p $(@D)
+	{ echo "# unchanged copy of $(F16)/6_final.def"; cat $(F16)/6_final.def; } > $@
+
+$(FROZEN_NEGATIVE)/fpf16_eco_%.toml: signoff/fpf16_eco.toml $(FROZEN_NEGATIVE)/%.def
+	sed 's|^def *= *".*"|def   = "$(FROZEN_NEGATIVE)/$*.def"|' $< > $@
+	@grep -q '^def   = "$(FROZEN_NEGATIVE)/$*.def"' $@ || { echo "FAIL: no files.def line in $<"; rm -f $@; exit 1; }
+
+# The moved copy must end in SIGNOFF FAIL with a frozen item failing, and
+# the unchanged copy in a verdict without a failure.
+frozen-negative: $(FROZEN_NEGATIVE)/fpf16_eco_moved.toml $(FROZEN_NEGATIVE)/fpf16_eco_unchanged.toml $(F16E_DESIGN)
+	@failed=0; \
+	for copy in moved unchanged; do \
+	    $(SIGNOFF) run $(FROZEN_NEGATIVE)/fpf16_eco_$$copy.toml --only frozen --out $(FROZEN_NEGATIVE)/run-$$copy \
+	        > $(FROZEN_NEGATIVE)/$$copy.log 2>&1; \
+	    echo "$$copy copy: exit $$?, $$(tail -1 $(FROZEN_NEGATIVE)/$$copy.log)"; \
+	done; \
+	grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(FROZEN_NEGATIVE)/moved.log | head -5; \
+	tail -1 $(FROZEN_NEGATIVE)/moved.log | grep -q '^SIGNOFF FAIL' \
+	    || { echo "FAIL: the frozen check passed a copy with a moved cell"; failed=1; }; \
+	tail -1 $(FROZEN_NEGATIVE)/unchanged.log | grep -qE '^SIGNOFF (PASS|PARTIAL)' \
+	    || { echo "FAIL: the frozen check failed the unchanged 2.0 layout"; failed=1; }; \
+	test $$failed -eq 0 && echo "PASS: frozen check fails on a moved cell and passes on the unchanged layout"
