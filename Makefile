@@ -370,6 +370,9 @@ ifneq ($(filter fpf16 fpf16_eco,$(LEVEL)),)
 	$(call own_check,final-spares,spare cells)
 	$(call own_check,final-names,top names)
 endif
+ifeq ($(LEVEL),fpf16_eco)
+	$(call own_check,gds-xor,GDS against release 2.0)
+endif
 	@! grep '^FAIL' $(LEVEL_CHECKS)/checks.txt
 
 final-floorplan: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/1_synth.v $(LEVEL_BUILD)/2_5_supply_taps.txt
@@ -380,9 +383,11 @@ final-chains: $(LEVEL_BUILD)/6_final.v $(LEVEL_BUILD)/3_2_scan_chains.txt
 	python3 scripts/check_chains.py $(LEVEL_BUILD)/3_2_scan_chains.txt --netlist $(LEVEL_BUILD)/6_final.v
 
 # The spare cells of the final layout, and their list for the hand-off.
+# Change 2.1 counts its used spares against its change list.
 final-spares: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/3_2_scan_chains.txt
 	python3 scripts/check_spares.py $(LEVEL_BUILD)/6_final.def --chains $(LEVEL_BUILD)/3_2_scan_chains.txt \
-	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --list $(LEVEL_BUILD)/spare_cells.txt
+	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --list $(LEVEL_BUILD)/spare_cells.txt \
+	    $(if $(filter fpf16_eco,$(LEVEL)),--change-list $(F16E_CHANGE_LIST))
 
 # Every layout file of the level names the level's own top.
 final-names: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/6_final.gds

@@ -214,3 +214,82 @@ frozen-negative: $(FROZEN_NEGATIVE)/fpf16_eco_moved.toml $(FROZEN_NEGATIVE)/fpf1
 	tail -1 $(FROZEN_NEGATIVE)/unchanged.log | grep -qE '^SIGNOFF (PASS|PARTIAL)' \
 	    || { echo "FAIL: the frozen check failed the unchanged 2.0 layout"; failed=1; }; \
 	test $$failed -eq 0 && echo "PASS: frozen check fails on a moved cell and passes on the unchanged layout"
+
+# ---------------------------------------------------------------- GDS against release 2.0
+# Every layer below Metal1 must be that of 2.0.  The report that the
+# comparison writes is the mask change list of the hand-off.
+F16E_CHECKS      := $(CHECKS_ROOT)/fpf16_eco
+GDS_XOR_REPORT   := $(F16E_CHECKS)/gds_xor.txt
+KLAYOUT_TECH     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+GDS_XOR           = $(HANDOFF_PYTHON) scripts/gds_xor.py --top fpf16 --threads 2 \
+                    --layers $(KLAYOUT_TECH)/sg13g2.lyp --technology $(KLAYOUT_TECH)/sg13g2.lyt
+
+.PHONY: gds-xor gds-xor-negative
+
+$(GDS_XOR_REPORT): $(F16E)/6_final.gds scripts/gds_xor.py
+	$(call released,$(F16_RELEASE)/6_final.gds)
+	@mkdir -p $(@D)
+	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $< --report $@ > $(F16E_CHECKS)/gds_xor.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(F16E_CHECKS)/gds_xor.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $@
+
+gds-xor: $(GDS_XOR_REPORT)
+
+# The comparison must fail on the 2.0 GDS with one logic cell moved by a
+# site, and find no difference between the 2.0 GDS and itself.
+GDS_NEGATIVE     := $(F16E_CHECKS)/gds-negative
+
+$(GDS_NEGATIVE)/moved.gds: scripts/broken_copy.py
+	$(call released,$(F16_RELEASE)/6_final.gds)
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/broken_copy.py gds-move $(F16_RELEASE)/6_final.gds $@ | tee $(@D)/moved.txt
+
+gds-xor-negative: $(GDS_NEGATIVE)/moved.gds scripts/gds_xor.py
+	@failed=0; \
+	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $< --report $(GDS_NEGATIVE)/moved_xor.txt \
+	    > $(GDS_NEGATIVE)/moved.log 2>&1 && { echo "FAIL: the comparison passed a GDS with a moved cell"; failed=1; }; \
+	grep -E '^(PASS|FAIL|gds_xor)' $(GDS_NEGATIVE)/moved.log; \
+	grep -q '^FAIL base layer Activ' $(GDS_NEGATIVE)/moved.log || { echo "FAIL: no Activ difference reported"; failed=1; }; \
+	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $(F16_RELEASE)/6_final.gds --report $(GDS_NEGATIVE)/same_xor.txt \
+	    > $(GDS_NEGATIVE)/same.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL|gds_xor)' $(GDS_NEGATIVE)/same.log; \
+	grep -q '^PASS: no difference' $(GDS_NEGATIVE)/same.log || { echo "FAIL: 2.0 differs from itself"; failed=1; }; \
+	test $$failed -eq 0 && echo "PASS: the comparison fails on a moved cell and finds no difference in 2.0 against itself"
+
+# ---------------------------------------------------------------- change list
+# The ECO stage lists each used spare's new connections and the nets whose
+# wires changed.  The list of the hand-off joins them to the mask change list.
+F16E_SPARES_USED := $(F16E)/eco_spares_used.txt
+F16E_REROUTED    := $(F16E)/eco_nets_rerouted.txt
+F16E_CHANGE_LIST := build/handoff-fpf16-2.1/fpf16_change_list.txt
+
+.PHONY: change-list spares-negative
+
+$(F16E_CHANGE_LIST): $(F16E_SPARES_USED) $(F16E_REROUTED) $(GDS_XOR_REPORT) scripts/change_list.py
+	@mkdir -p $(@D)
+	python3 scripts/change_list.py --spares $(F16E_SPARES_USED) --rerouted $(F16E_REROUTED) --masks $(GDS_XOR_REPORT) \
+	    --top fpf16 --release 2.1 --base 2.0 --out $@
+
+change-list: $(F16E_CHANGE_LIST)
+
+ifeq ($(LEVEL),fpf16_eco)
+final-spares: $(F16E_CHANGE_LIST)
+endif
+
+# The spare check must fail on a copy of the change's DEF in which one more
+# spare drives a net that the change list does not give.
+SPARES_NEGATIVE  := $(F16E_CHECKS)/spares-negative
+SPARE_UNLISTED   ?= spare_window_0_inverter0/Y
+
+spares-negative: $(F16E)/6_final.def $(F16E)/3_2_scan_chains.txt $(F16E_CHANGE_LIST) scripts/broken_copy.py
+	@mkdir -p $(SPARES_NEGATIVE)
+	python3 scripts/broken_copy.py def-connect $(F16E)/6_final.def $(SPARES_NEGATIVE)/connected.def \
+	    --pin $(SPARE_UNLISTED) --net unlisted_spare_output
+	@if python3 scripts/check_spares.py $(SPARES_NEGATIVE)/connected.def --chains $(F16E)/3_2_scan_chains.txt \
+	        --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --change-list $(F16E_CHANGE_LIST) > $(SPARES_NEGATIVE)/check.log 2>&1; then \
+	    echo "FAIL: the spare check passed an output that the change list does not give"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|check_spares)' $(SPARES_NEGATIVE)/check.log; \
+	grep -q '^FAIL $(SPARE_UNLISTED): output on net' $(SPARES_NEGATIVE)/check.log \
+	    || { echo "FAIL: the spare check did not name $(SPARE_UNLISTED)"; exit 1; }; \
+	echo "PASS: the spare check fails on $(SPARE_UNLISTED), which the change list does not give"

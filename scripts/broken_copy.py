@@ -81,9 +81,8 @@ def connect_in_def(source, target, pin, net):
         for index in range(first, last + 1):
             if pair.search(lines[index]) and old is None:
                 old = (name, index)
-    if old is None:
-        raise Refused(f"{source}: {pin} is on no net")
-    lines[old[1]] = pair.sub("", lines[old[1]], count=1)
+    if old is not None:
+        lines[old[1]] = pair.sub("", lines[old[1]], count=1)
 
     joined = f"( {instance} {pin_name} )"
     if new is None:
@@ -99,7 +98,7 @@ def connect_in_def(source, target, pin, net):
         lines[new] = f"{head[:cut]} {joined}{head[cut:]}\n"
     with open(target, "w") as writer:
         writer.writelines(lines)
-    print(f"moved {pin} from net {old[0]} to {'new ' if new is None else ''}net {net}")
+    print(f"moved {pin} from {'net ' + old[0] if old else 'no net'} to {'new ' if new is None else ''}net {net}")
 
 
 # ---------------------------------------------------------------- GDS cell move
@@ -109,17 +108,34 @@ def move_in_gds(source, target, cell, shift_um):
     layout = kdb.Layout()
     layout.read(source)
     top = layout.top_cell()
+    chosen = None
     for instance in top.each_inst():
         name = instance.cell.name
         wanted = name == cell if cell else (name.startswith("sg13g2_") and not KEEP_STILL.search(name))
         if wanted and not instance.is_regular_array():
-            before = instance.dcplx_trans.disp.x
-            instance.transform(kdb.DTrans(shift_um, 0.0))
-            print(f"moved an instance of {name} in {top.name} from x = {before:.3f} "
-                  f"to {instance.dcplx_trans.disp.x:.3f} um")
-            layout.write(target)
-            return
-    raise Refused(f"{source}: {top.name} holds no single instance of {cell or 'a logic cell'}")
+            chosen = instance
+            break
+    if chosen is None:
+        raise Refused(f"{source}: {top.name} holds no single instance of {cell or 'a logic cell'}")
+    name = chosen.cell.name
+    before = chosen.dcplx_trans.disp
+    chosen.transform(kdb.DTrans(shift_um, 0.0))
+    print(f"moved an instance of {name} in {top.name} from ({before.x:.3f}, {before.y:.3f}) "
+          f"to x = {chosen.dcplx_trans.disp.x:.3f} um")
+    layout.write(target)
+
+
+def add_in_gds(source, target, layer, box):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    number, datatype = (int(part) for part in layer.split("/"))
+    x1, y1, x2, y2 = (float(part) for part in box.split(","))
+    top.shapes(layout.layer(number, datatype)).insert(kdb.DBox(x1, y1, x2, y2))
+    layout.write(target)
+    print(f"added a box ({x1}, {y1}) to ({x2}, {y2}) um on {layer} of {top.name}")
 
 
 # ---------------------------------------------------------------- main
@@ -140,6 +156,11 @@ move_gds.add_argument("source")
 move_gds.add_argument("target")
 move_gds.add_argument("--cell", help="master name; default the first logic cell")
 move_gds.add_argument("--shift", type=float, default=0.48, help="shift in um")
+add_gds = commands.add_parser("gds-add", help="add one box to the top cell")
+add_gds.add_argument("source")
+add_gds.add_argument("target")
+add_gds.add_argument("--layer", required=True, help="LAYER/DATATYPE")
+add_gds.add_argument("--box", required=True, help="x1,y1,x2,y2 in um")
 arguments = parser.parse_args()
 
 try:
@@ -147,8 +168,10 @@ try:
         move_in_def(arguments.source, arguments.target, arguments.cell, arguments.shift)
     elif arguments.command == "def-connect":
         connect_in_def(arguments.source, arguments.target, arguments.pin, arguments.net)
-    else:
+    elif arguments.command == "gds-move":
         move_in_gds(arguments.source, arguments.target, arguments.cell, arguments.shift)
+    else:
+        add_in_gds(arguments.source, arguments.target, arguments.layer, arguments.box)
 except (OSError, Refused) as error:
     print(f"FAIL {error}")
     sys.exit(1)

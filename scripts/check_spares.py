@@ -210,8 +210,46 @@ def read_chains(path):
     return members
 
 
+# ---------------------------------------------------------------- change list
+def read_change_list(path):
+    """Connections of the used spares, {(instance, pin): net}, and their
+    masters, from the change list's section 'Spare cells used'."""
+    used = {}
+    listed_masters = {}
+    section = None
+    expected = None
+    with open(path) as listing:
+        for number, line in enumerate(listing, start=1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            heading = re.fullmatch(r"(.+?):\s*(\d+)", text)
+            if heading:
+                section = heading.group(1)
+                if section == "Spare cells used":
+                    expected = int(heading.group(2))
+                continue
+            if section != "Spare cells used":
+                continue
+            fields = text.split()
+            if fields == ["instance", "master", "pin", "net"]:
+                continue
+            if len(fields) != 4 or not fields[0].startswith(PREFIX):
+                raise Unreadable(f"{path} line {number}: {text!r}")
+            key = (fields[0], fields[2])
+            if key in used and used[key] != fields[3]:
+                raise Unreadable(f"{path} line {number}: {fields[0]}/{fields[2]} is listed on two nets")
+            used[key] = fields[3]
+            listed_masters[fields[0]] = fields[1]
+    if expected is None:
+        raise Unreadable(f"{path} has no section 'Spare cells used: N'")
+    if expected != len(listed_masters):
+        raise Unreadable(f"{path} gives {expected} spare cells used and lists {len(listed_masters)}")
+    return used, listed_masters
+
+
 # ---------------------------------------------------------------- checks
-def check(components, nets, special, masters, chained):
+def check(components, nets, special, masters, chained, used=None, listed_masters=None):
     faults = []
     net_of = {}
     for net, pairs in nets.items():
@@ -233,11 +271,42 @@ def check(components, nets, special, masters, chained):
         return (entry is not None and entry[0] in TIE_CELLS
                 and masters[entry[0]][1].get(pin) == "OUTPUT")
 
+    # Used spares must be connected exactly as the change list gives, and
+    # their nets are no tie nets.
+    listing = used is not None
+    used = used or {}
+    used_cells = {instance for instance, pin in used}
+    changed_nets = set(used.values())
+    for instance, pin in sorted(used, key=lambda pair: natural(pair[0])):
+        listed = used[(instance, pin)]
+        if instance not in spares:
+            faults.append(f"{instance}: in the change list but no spare cell of the layout")
+            continue
+        pins = masters[spares[instance][0]][1]
+        if listed_masters and listed_masters.get(instance) != spares[instance][0]:
+            faults.append(f"{instance}: {spares[instance][0]} in the layout, {listed_masters.get(instance)} "
+                          f"in the change list")
+        elif pin not in pins:
+            faults.append(f"{instance}/{pin}: in the change list but no signal pin of {spares[instance][0]}")
+        elif net_of.get((instance, pin)) != listed:
+            faults.append(f"{instance}/{pin}: on net {net_of.get((instance, pin))}, the change list gives {listed}")
+    for instance in sorted(used_cells & set(spares), key=natural):
+        master = spares[instance][0]
+        for pin in sorted(masters[master][1]):
+            net = net_of.get((instance, pin))
+            if (instance, pin) in used or net is None:
+                continue
+            if masters[master][1][pin] == "INPUT" and any(is_tie_driver(pair) for pair in nets.get(net, [])):
+                continue
+            faults.append(f"{instance}/{pin}: on net {net}, which the change list does not give")
+
     tie_nets = set()
     for name, (master, where) in sorted(spares.items(), key=lambda item: natural(item[0])):
         pins = masters[master][1]
         if where is None:
             faults.append(f"{name}: not placed")
+        if name in used_cells:
+            continue
         if bare(name) in chained:
             faults.append(f"{name}: stands in a scan chain")
         scan = sorted(SCAN_PINS & set(pins))
@@ -259,9 +328,10 @@ def check(components, nets, special, masters, chained):
                 else:
                     tie_nets.add(net)
             elif net is not None:
-                faults.append(f"{name}/{pin}: output on net {net}")
+                faults.append(f"{name}/{pin}: output on net {net}"
+                              + (", and the spare is not in the change list" if listing else ""))
 
-    for net in sorted(tie_nets, key=natural):
+    for net in sorted(tie_nets - changed_nets, key=natural):
         strangers = sorted({component if component != "PIN" else f"port {pin}"
                             for component, pin in nets[net] if not component.startswith(PREFIX)})
         if strangers:
@@ -316,11 +386,14 @@ parser.add_argument("def_file", metavar="DEF", help="routed DEF of the level")
 parser.add_argument("--chains", required=True, help="scan chain file of the level")
 parser.add_argument("--lef", required=True, help="standard cell LEF, for pin directions and sizes")
 parser.add_argument("--list", metavar="FILE", help="write the spare cells with master and location")
+parser.add_argument("--change-list", metavar="FILE", help="change list of a metal-only change, whose used spares "
+                    "must be connected as it gives")
 args = parser.parse_args()
 
 try:
     masters = read_lef(args.lef)
     chained = read_chains(args.chains)
+    used, listed_masters = read_change_list(args.change_list) if args.change_list else (None, None)
     scale, components, nets, special = read_def(args.def_file)
 except OSError as error:
     print(f"FAIL cannot read {error.filename}: {error.strerror}")
@@ -333,9 +406,17 @@ if missing:
     print(f"FAIL tie cells {' '.join(missing)} are not in {args.lef}")
     sys.exit(1)
 
-faults, spares = check(components, nets, special, masters, chained)
+faults, spares = check(components, nets, special, masters, chained, used, listed_masters)
 if spares:
     summary(spares, masters)
+if used is not None:
+    cells = sorted({instance for instance, pin in used}, key=natural)
+    print(f"spare cells used: {len(cells)} with {len(used)} connections in the change list, "
+          f"{len(spares) - len(cells)} unused")
+    for instance in cells:
+        master = spares[instance][0] if instance in spares else "-"
+        joined = ", ".join(f"{pin} {net}" for (name, pin), net in sorted(used.items()) if name == instance)
+        print(f"  {instance:<28} {master:<18} {joined}")
 if args.list and spares:
     try:
         write_list(args.list, scale, spares)
@@ -346,4 +427,8 @@ for fault in faults:
 if faults:
     print(f"check_spares: {len(faults)} fault{'' if len(faults) == 1 else 's'}")
     sys.exit(1)
-print("check_spares: every spare input tied, no output connected, no spare chained")
+if used:
+    print("check_spares: every used spare connected as the change list gives, every other spare input tied, "
+          "no other output connected, no unused spare chained")
+else:
+    print("check_spares: every spare input tied, no output connected, no spare chained")
