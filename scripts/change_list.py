@@ -17,18 +17,21 @@ def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-def rows(path, width, header):
+def rows(path, header):
     """Lines of a whitespace table, without comments, blank lines and its
-    header; every line must have exactly width fields."""
+    header.  Every line holds the header's fields, and its last column may
+    be left out, which gives '-'."""
     found = []
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         text = line.split("#", 1)[0].strip()
         if not text:
             continue
         fields = text.split()
-        if fields == header:
+        if fields in (header, header[:-1]):
             continue
-        if len(fields) != width:
+        if len(fields) == len(header) - 1:
+            fields.append("-")
+        if len(fields) != len(header):
             raise Unreadable(f"{path} line {number}: {text!r} does not hold {' '.join(header)}")
         found.append(fields)
     return found
@@ -36,9 +39,9 @@ def rows(path, width, header):
 
 # ---------------------------------------------------------------- inputs
 def read_spares(path):
-    connections = rows(path, 4, ["instance", "master", "pin", "net"])
+    connections = rows(path, ["instance", "master", "pin", "net", "gate"])
     seen = {}
-    for instance, master, pin, net in connections:
+    for instance, master, pin, net, gate in connections:
         if not instance.startswith("spare_"):
             raise Unreadable(f"{path}: {instance} is no spare cell")
         if seen.get((instance, pin), net) != net:
@@ -48,10 +51,10 @@ def read_spares(path):
 
 
 def read_nets(path):
-    nets = [fields[0] for fields in rows(path, 1, ["net"])]
-    if len(set(nets)) != len(nets):
+    nets = rows(path, ["net", "cause"])
+    if len({net for net, cause in nets}) != len(nets):
         raise Unreadable(f"{path} lists a net twice")
-    return sorted(nets, key=natural)
+    return sorted(nets, key=lambda row: natural(row[0]))
 
 
 def read_masks(path):
@@ -98,10 +101,12 @@ def write(arguments, spares, nets, layers):
         f"# {len(spares)} new connections, one a row.",
     ]
     width = max([len("instance")] + [len(row[0]) for row in spares])
-    lines.append(f"{'instance':<{width}}  {'master':<18} {'pin':<8} net")
-    for instance, master, pin, net in spares:
-        lines.append(f"{instance:<{width}}  {master:<18} {pin:<8} {net}")
-    lines += ["", f"Nets rerouted: {len(nets)}", "net"] + nets
+    net_width = max([len("net")] + [len(row[3]) for row in spares] + [len(row[0]) for row in nets])
+    lines.append(f"{'instance':<{width}}  {'master':<18} {'pin':<8} {'net':<{net_width}}  gate")
+    for instance, master, pin, net, gate in spares:
+        lines.append(f"{instance:<{width}}  {master:<18} {pin:<8} {net:<{net_width}}  {gate}")
+    lines += ["", f"Nets rerouted: {len(nets)}", f"{'net':<{net_width}}  cause"]
+    lines += [f"{net:<{net_width}}  {cause}" for net, cause in nets]
     lines += ["", f"Mask layers that differ: {len(layers)}",
               f"{'layer':<24} {'gds':>7}  {'shapes':>8} {'area_um2':>12} {'texts':>7}"]
     for name, gds, kind, count, area, texts in layers:
@@ -112,8 +117,8 @@ def write(arguments, spares, nets, layers):
 
 def main():
     parser = argparse.ArgumentParser(description="Change list of a metal-only change")
-    parser.add_argument("--spares", required=True, help="used spares' new connections: instance master pin net")
-    parser.add_argument("--rerouted", required=True, help="nets whose wires changed, one a line")
+    parser.add_argument("--spares", required=True, help="used spares' connections: instance master pin net [gate]")
+    parser.add_argument("--rerouted", required=True, help="nets whose wires changed: net [cause]")
     parser.add_argument("--masks", required=True, help="report of the GDS comparison")
     parser.add_argument("--top", required=True)
     parser.add_argument("--release", required=True, help="release of the change, such as 2.1")
@@ -137,7 +142,7 @@ def main():
     if not nets:
         print(f"FAIL {arguments.rerouted} lists no net")
         return 1
-    unrouted = sorted({row[3] for row in spares} - set(nets), key=natural)
+    unrouted = sorted({row[3] for row in spares} - {net for net, cause in nets}, key=natural)
     if unrouted:
         print(f"FAIL nets that spares join but {arguments.rerouted} does not list: {' '.join(unrouted[:10])}")
         return 1

@@ -232,14 +232,14 @@ def read_change_list(path):
             if section != "Spare cells used":
                 continue
             fields = text.split()
-            if fields == ["instance", "master", "pin", "net"]:
+            if fields[:4] == ["instance", "master", "pin", "net"]:
                 continue
-            if len(fields) != 4 or not fields[0].startswith(PREFIX):
+            if len(fields) not in (4, 5) or not fields[0].startswith(PREFIX):
                 raise Unreadable(f"{path} line {number}: {text!r}")
             key = (fields[0], fields[2])
-            if key in used and used[key] != fields[3]:
+            if key in used and used[key] != bare(fields[3]):
                 raise Unreadable(f"{path} line {number}: {fields[0]}/{fields[2]} is listed on two nets")
-            used[key] = fields[3]
+            used[key] = bare(fields[3])
             listed_masters[fields[0]] = fields[1]
     if expected is None:
         raise Unreadable(f"{path} has no section 'Spare cells used: N'")
@@ -276,7 +276,8 @@ def check(components, nets, special, masters, chained, used=None, listed_masters
     listing = used is not None
     used = used or {}
     used_cells = {instance for instance, pin in used}
-    changed_nets = set(used.values())
+    listed_nets = set(used.values())
+    changed_nets = {net for net in nets if bare(net) in listed_nets}
     for instance, pin in sorted(used, key=lambda pair: natural(pair[0])):
         listed = used[(instance, pin)]
         if instance not in spares:
@@ -288,7 +289,7 @@ def check(components, nets, special, masters, chained, used=None, listed_masters
                           f"in the change list")
         elif pin not in pins:
             faults.append(f"{instance}/{pin}: in the change list but no signal pin of {spares[instance][0]}")
-        elif net_of.get((instance, pin)) != listed:
+        elif bare(net_of.get((instance, pin)) or "-") != listed:
             faults.append(f"{instance}/{pin}: on net {net_of.get((instance, pin))}, the change list gives {listed}")
     for instance in sorted(used_cells & set(spares), key=natural):
         master = spares[instance][0]
