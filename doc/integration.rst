@@ -465,6 +465,56 @@ flip-flop, so the scan chains, their lengths and the scan patterns of 2.0
 hold for 2.1. The macro name, the abstract, the pin orders, the supply
 taps, the outline and the port budgets are those of 2.0.
 
+11.2 Views of 2.1
+-----------------
+
+``make handoff-2.1`` builds the views of 2.1 into ``build/handoff-fpf16-2.1``
+and checks them as section 9 describes. ``make handoff`` builds them after
+those of ``fpf16``. The views are those of section 10, each named after the
+top, with the change list below added.
+
+=================================  ==========================================================
+View                               Files
+=================================  ==========================================================
+Change list                        ``fpf16_change_list.txt``
+=================================  ==========================================================
+
+The change list has three sections, each headed by its name and count and
+given as a table with the columns below. Lines that start with ``#`` are
+comments.
+
+========================  ===========================================  ==================================
+Section                   One row per                                  Columns
+========================  ===========================================  ==================================
+Spare cells used          connection of a used spare cell (the count   instance, master, pin, net, gate
+                          is of cells)
+Nets rerouted             net whose wires changed                      net, cause
+Mask layers that differ   GDS layer that differs from the 2.0 GDS      layer, gds, shapes, area_um2, texts
+========================  ===========================================  ==================================
+
+The mask layers come from an exclusive-or of the 2.1 GDS against the 2.0
+GDS, layer by layer, with every cell flattened into the top. Metal1 to
+TopMetal2 and their vias may differ. Every other layer of the kit's layer
+table, and any layer that the table does not name, must show no
+difference, or ``make LEVEL=fpf16_eco gds-xor`` fails and no change list is
+written. Only the masks in this section are made again for 2.1.
+
+``fpf16_spare_cells.txt`` lists every spare cell as in section 10.4, the
+used ones included. A later change can take any spare that the change list
+does not name.
+
+11.3 Checks of the views
+------------------------
+
+Besides the checks of section 9, the hand-off check of 2.1 compares its
+abstract and pin orders line by line with those written from the 2.0
+database, and fails on any difference. It also holds the change list to
+its counts, its spare cells to the components of the layout and its mask
+layers to the metal layers of the kit's LEF/DEF layer map. The spare cell
+check of the final layout counts the used spares against the change list.
+A used spare must be connected exactly as the list gives, and an unused
+one keeps its tied inputs and open outputs.
+
 12 Erratum of versions 1.0, 1.1 and 2.0
 =======================================
 

@@ -2,20 +2,21 @@
 # handoff.mk  Hand-off views and their checks
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-fpf16 handoff-views ir-map
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-fpf16 handoff-2.1 handoff-views ir-map
 
 # ---------------------------------------------------------------- levels
 # The block keeps its name in both releases.  Release 1.1 is handed off
 # from the ECO's final database, and release 1.0 can be rebuilt beside it.
-# The speed grade is a block of its own, whose views carry its top's name.
-# Every level is built even when an earlier one fails.
+# The speed grade is a block of its own, whose views carry its top's name,
+# and its change 2.1 is handed off under the same name.  Every level is
+# built even when an earlier one fails.
 # Each level's views depend on its final database, so a changed layout input
 # rebuilds the layout first.  To hand off a signed-off database as it stands,
 # call make LEVEL=... handoff-views with -o on its final files, because -o
 # does not reach the sub-makes below.
 handoff:
 	@failed=0; \
-	for level in 1.1 1.0 fpf16; do \
+	for level in 1.1 1.0 fpf16 2.1; do \
 	    echo "==== hand-off $$level"; \
 	    $(MAKE) --no-print-directory handoff-$$level || { echo "FAILED: hand-off $$level"; failed=1; }; \
 	done; \
@@ -29,6 +30,9 @@ handoff-1.0:
 
 handoff-fpf16:
 	$(MAKE) --no-print-directory LEVEL=fpf16 handoff-views
+
+handoff-2.1:
+	$(MAKE) --no-print-directory LEVEL=fpf16_eco handoff-views
 
 # ---------------------------------------------------------------- hand-off views
 # Every view comes from the final database.  The timing views and the
@@ -119,8 +123,8 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_WORK)/arrival_%_$(SETUP_CORNER).txt $
 
 # ---------------------------------------------------------------- spare cells
 # The spare cells of the final layout, for the next metal-only change.  The
-# releases have none.
-HANDOFF_SPARES   := $(if $(filter fpf16,$(LEVEL)),$(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt)
+# releases of fpf have none.
+HANDOFF_SPARES   := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),$(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt)
 
 $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_spare_cells.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -133,7 +137,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_
 # for the releases, each of the four for the speed grade.  Each report reads
 # the analysis's voltage files and the current-density check of its current
 # files, and fails where a limit is missed.
-BIST_REPORT_SLOTS ?= $(if $(filter fpf16,$(LEVEL)),0 1 2 3,0)
+BIST_REPORT_SLOTS ?= $(if $(filter fpf16 fpf16_eco,$(LEVEL)),0 1 2 3,0)
 STRESS_SCALE      ?=
 GRID_REPORTS      := $(HANDOFF)/grid_stress.txt $(foreach slot,$(BIST_REPORT_SLOTS),$(HANDOFF)/grid_bist_slot$(slot).txt)
 IR_LIMIT_PCT      := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(LEVEL_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
@@ -174,7 +178,7 @@ $(foreach slot,$(BIST_REPORT_SLOTS),$(eval $(call bist_report,$(slot))))
 # which holds the same taps as its abstract.
 IR_MAP := $(LEVEL_PICTURES)/$(LEVEL)_ir_drop.png
 
-ifneq ($(LEVEL),fpf16)
+ifeq ($(filter fpf16 fpf16_eco,$(LEVEL)),)
 $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF_LEF) scripts/ir_map.py
 	@mkdir -p $(@D)
 	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
@@ -182,6 +186,15 @@ $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF_LEF) scripts/ir_map
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install -q matplotlib
 	python3 scripts/ir_map.py --grid $(STRESSGRID) --abstract $(HANDOFF_LEF) --def $(LEVEL_BUILD)/6_final.def \
 	    --macro-lef $(SRAM_LEF) --title "fpf static IR drop, stress run" --out $@
+endif
+
+ifeq ($(LEVEL),fpf16_eco)
+$(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(LEVEL_BUILD)/2_5_supply_taps.txt scripts/ir_map.py
+	@mkdir -p $(@D)
+	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
+	    || { echo "FAIL: no voltage files in $(STRESSGRID)"; exit 1; }
+	python3 scripts/ir_map.py --grid $(STRESSGRID) --taps $(LEVEL_BUILD)/2_5_supply_taps.txt --def $(LEVEL_BUILD)/6_final.def \
+	    --macro-lef $(SRAM_LEF) --title "fpf16 2.1 static IR drop, stress run" --out $@
 endif
 
 ir-map: $(IR_MAP)
@@ -206,11 +219,37 @@ endef
 $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),setup,$(SETUP_CORNER),max)))
 $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),hold,$(HOLD_CORNER),min)))
 
+# ---------------------------------------------------------------- change 2.1
+# Change 2.1 must drop into the place of 2.0, so its abstract and pin
+# orders are compared with those that the 2.0 database gives, and the
+# change list joins its views.  A differing line passes only if it holds
+# one of the words in ABSTRACT_CHANGES, which is empty because a
+# metal-only change keeps the abstract.  The 2.0 database is read, never
+# named as a prerequisite, because its stage rules would rebuild it.
+REPLACED_VIEWS   := $(HANDOFF_WORK)/release-2.0
+ABSTRACT_CHANGES ?=
+
+ifeq ($(LEVEL),fpf16_eco)
+HANDOFF_CHANGE   := $(HANDOFF)/$(HANDOFF_TOP)_change_list.txt
+HANDOFF_REPLACED := --base-abstract $(REPLACED_VIEWS)/fpf16.lef \
+                    --base-orders $(foreach edge,west north east,$(REPLACED_VIEWS)/pins_$(edge).txt) \
+                    $(foreach text,$(ABSTRACT_CHANGES),--allow-difference '$(text)') --change-list $(HANDOFF_CHANGE)
+
+$(REPLACED_VIEWS)/fpf16.lef: flow/7_1_abstract.tcl flow/7_5_pin_orders.tcl
+	@test -s build/fpf16/6_final.odb || { echo "FAIL: build/fpf16/6_final.odb of release 2.0 is missing"; exit 1; }
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	FPF_LEVEL=fpf16 FPF_BUILD=build/fpf16 FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_1_abstract.tcl \
+	    > $(HANDOFF_LOGS)/7_1_abstract_2.0.log 2>&1
+	FPF_LEVEL=fpf16 FPF_BUILD=build/fpf16 FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl \
+	    > $(HANDOFF_LOGS)/7_5_pin_orders_2.0.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/7_1_abstract_2.0.log
+endif
+
 HANDOFF_VIEWS    := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                    $(HANDOFF_SDCS) $(PIN_ORDERS) $(HANDOFF_CHAINS) $(HANDOFF_SPARES) $(GRID_REPORTS)
+                    $(HANDOFF_SDCS) $(PIN_ORDERS) $(HANDOFF_CHAINS) $(HANDOFF_SPARES) $(GRID_REPORTS) $(HANDOFF_CHANGE)
 
 # Both checks run, and the target fails if either finds a fault.
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP) $(if $(HANDOFF_CHANGE),$(REPLACED_VIEWS)/fpf16.lef)
 	@failed=0; \
 	$(HANDOFF_ENV) FPF_NETLIST=$(HANDOFF_NETLIST) FPF_LIBS="$(HANDOFF_LIBS)" \
 	    openroad -no_splash -exit flow/7_8_check_views.tcl > $(HANDOFF_LOGS)/7_8_check_views.log 2>&1 || failed=1; \
@@ -219,7 +258,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP)
 	    --physical-netlist $(HANDOFF)/$(HANDOFF_TOP)_physical.v --gds $(HANDOFF_GDS) --layer-map $(PLATFORM)/sg13g2.map \
 	    --pin-orders $(PIN_ORDERS) --released-orders $(RELEASED_ORDERS) --taps $(LEVEL_BUILD)/2_5_supply_taps.txt \
 	    --layout $(LEVEL_BUILD)/6_final.def --signed-gds $(LEVEL_BUILD)/6_final.gds --signoff-report $(SIGNOFF_REPORT) \
-	    --timing $(HANDOFF_TIMING) \
+	    --timing $(HANDOFF_TIMING) $(HANDOFF_REPLACED) \
 	    | tee $(HANDOFF_LOGS)/handoff_check.log || failed=1; \
 	cd $(HANDOFF) && ls -l --block-size=K $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | awk '{printf "  %8s  %s\n", $$5, $$9}'; \
 	test $$failed -eq 0

@@ -98,7 +98,7 @@ def write(arguments, spares, nets, layers):
         f"# {arguments.rerouted} and {arguments.masks}.",
         "",
         f"Spare cells used: {len(cells)}",
-        f"# {len(spares)} new connections, one a row.",
+        f"# {len(spares)} connections of the used spares, one a row.",
     ]
     width = max([len("instance")] + [len(row[0]) for row in spares])
     net_width = max([len("net")] + [len(row[3]) for row in spares] + [len(row[0]) for row in nets])

@@ -323,6 +323,110 @@ def check_pins(arguments, failures):
         print(f"  outline        {size[0]:.2f} x {size[1]:.2f} um, as the die")
 
 
+# ---------------------------------------------------------------- release it replaces
+def view_lines(path):
+    """Lines of a view without comments, blank lines and spacing."""
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        text = " ".join(line.split("#", 1)[0].split())
+        if text:
+            lines.append(text)
+    return lines
+
+
+def check_base(arguments, failures):
+    """The abstract and pin orders against those of the release that this
+    one replaces; a difference passes only if an allowed text is in it."""
+    import difflib
+
+    pairs = [(arguments.base_abstract, arguments.lef)]
+    base_orders = {Path(path).name: path for path in arguments.base_orders}
+    for path in arguments.pin_orders:
+        if Path(path).name not in base_orders:
+            failures.add(f"no pin order {Path(path).name} of the replaced release")
+            continue
+        pairs.append((base_orders[Path(path).name], path))
+    for old, new in pairs:
+        allowed = listed = 0
+        diff = difflib.unified_diff(view_lines(old), view_lines(new), lineterm="", n=0)
+        for line in diff:
+            if line.startswith(("---", "+++", "@@")):
+                continue
+            listed += 1
+            if any(text in line for text in arguments.allow_difference):
+                allowed += 1
+                print(f"  allowed        {Path(new).name}: {line[:100]}")
+            else:
+                failures.add(f"{Path(new).name} differs from the replaced release: {line[:100]}")
+        print(f"  replaced       {Path(new).name} against {old}: {listed} lines differ, {allowed} allowed")
+
+
+def check_change_list(arguments, failures):
+    """Sections and counts of the change list, its spares in the layout and
+    its mask layers among the metal layers of the layer map."""
+    before = len(failures)
+    sections = {}
+    current = None
+    for line in Path(arguments.change_list).read_text().splitlines():
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        heading = re.fullmatch(r"(.+?):\s*(\d+)", text)
+        if heading:
+            current = heading.group(1)
+            sections[current] = (int(heading.group(2)), [])
+        elif current is None:
+            failures.add(f"{arguments.change_list}: {text!r} stands before the first section")
+        else:
+            sections[current][1].append(text.split())
+    wanted = {"Spare cells used": ["instance", "master", "pin", "net", "gate"], "Nets rerouted": ["net", "cause"],
+              "Mask layers that differ": ["layer", "gds", "shapes", "area_um2", "texts"]}
+    for name, header in wanted.items():
+        if name not in sections:
+            failures.add(f"{arguments.change_list} has no section {name!r}")
+            continue
+        count, rows = sections[name]
+        if not rows or rows[0] != header:
+            failures.add(f"section {name!r} of the change list does not start with {' '.join(header)}")
+            continue
+        rows = rows[1:]
+        if any(len(row) != len(header) for row in rows):
+            failures.add(f"section {name!r} of the change list holds a row without {len(header)} fields")
+        number = len({row[0] for row in rows}) if name == "Spare cells used" else len(rows)
+        if number != count:
+            failures.add(f"section {name!r} of the change list gives {count} and lists {number}")
+        sections[name] = rows
+    if len(failures) > before:
+        return
+
+    components = set()
+    with open(arguments.layout) as layout:
+        inside = False
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                components.add(line.split()[1])
+    spares = sorted({row[0] for row in sections["Spare cells used"]})
+    for name in spares:
+        if name not in components:
+            failures.add(f"the change list's spare {name} is no component of {arguments.layout}")
+    metal = set()
+    for line in Path(arguments.layer_map).read_text().splitlines():
+        words = line.split()
+        if len(words) == 4 and words[2].isdigit() and not line.startswith("#") \
+                and re.fullmatch(r"(Metal\d|TopMetal\d|Via\d|TopVia\d)", words[0]):
+            metal.add(int(words[2]))
+    for row in sections["Mask layers that differ"]:
+        if int(row[1].split("/")[0]) not in metal:
+            failures.add(f"the change list gives a difference on {row[0]} ({row[1]}), no metal layer of the layer map")
+    print(f"  change list    {len(spares)} spare cells, {len(sections['Nets rerouted'])} nets, "
+          f"{len(sections['Mask layers that differ'])} mask layers: "
+          f"{' '.join(row[0] for row in sections['Mask layers that differ'])}")
+
+
 # ---------------------------------------------------------------- timing
 def check_timing(arguments, failures):
     report_path = Path(arguments.signoff_report)
@@ -388,12 +492,23 @@ def main():
     parser.add_argument("--signed-gds", required=True, help="the GDS path as the sign-off report records it")
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--timing", nargs="+", required=True, help="slack files of the hand-off timing runs")
+    parser.add_argument("--base-abstract", help="abstract of the release that this one replaces")
+    parser.add_argument("--base-orders", nargs="+", default=[], help="pin orders of the release that this one replaces")
+    parser.add_argument("--allow-difference", action="append", default=[],
+                        help="text of a line that may differ from the replaced release")
+    parser.add_argument("--change-list", help="change list of a metal-only change")
     arguments = parser.parse_args()
     arguments.signed = {"layout": arguments.layout, "GDS": arguments.signed_gds}
 
     failures = Failures()
     print("Pins")
     check_pins(arguments, failures)
+    if arguments.base_abstract:
+        print("Replaced release")
+        check_base(arguments, failures)
+    if arguments.change_list:
+        print("Change list")
+        check_change_list(arguments, failures)
     print("Timing")
     check_timing(arguments, failures)
     if failures:
