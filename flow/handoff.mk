@@ -128,7 +128,8 @@ HANDOFF_SPARES   := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),$(HANDOFF)/$(HANDOFF
 
 $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_spare_cells.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) FPF_SPARES=$@ $(PNR) $(PNR_FLAGS) flow/7_10_spare_cells.tcl > $(HANDOFF_LOGS)/7_10_spare_cells.log 2>&1 \
+	$(HANDOFF_ENV) FPF_SPARES=$@ $(if $(filter fpf16_eco,$(LEVEL)),FPF_CHANGE_LIST=$(HANDOFF_TOP)_change_list.txt) \
+	    $(PNR) $(PNR_FLAGS) flow/7_10_spare_cells.tcl > $(HANDOFF_LOGS)/7_10_spare_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/7_10_spare_cells.log; rm -f $@; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/7_10_spare_cells.log
 

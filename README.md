@@ -221,9 +221,13 @@ of version 1.0 follow in `build/handoff-1.0/`, and those of `fpf16` in
 `build/handoff-fpf16/`, where every file is named after its top
 (`fpf16.gds`, `fpf16.lef`, `fpf16_func.sdc` and so on) and the spare cell
 list and a grid report for each of the four line slots under BIST are
-added. Each set is read back, and the target fails on any mismatch.
-`make handoff-1.1`, `make handoff-1.0` and `make handoff-fpf16` build one
-set each. The abstracts and pin orders of 1.0 and 1.1 are the same files.
+added. Change 2.1 of `fpf16` is handed off in `build/handoff-fpf16-2.1/`
+under the same names, with a change list of the spares used, the nets
+rerouted and the mask layers that differ from the 2.0 GDS, and its abstract
+and pin orders are compared with those of 2.0. Each set is read back, and
+the target fails on any mismatch. `make handoff-1.1`, `make handoff-1.0`,
+`make handoff-fpf16` and `make handoff-2.1` build one set each. The
+abstracts and pin orders of 1.0 and 1.1 are the same files.
 `doc/integration.rst` gives the chip team what it needs from them.
 
 ## Using it
@@ -234,7 +238,9 @@ set each. The abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
 | `make signoff` | the three layouts to GDS, the check of the change's frozen table, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, and for `fpf16` also spare cells and top names |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16` | the hand-off views of 1.1, 1.0 and `fpf16` (or of one of them) and their read-back check, after `make signoff` |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16`, `make handoff-2.1` | the hand-off views of 1.1, 1.0, `fpf16` and its change 2.1 (or of one of them) and their read-back check, after `make signoff` |
+| `make LEVEL=fpf16_eco gds-xor`, `make LEVEL=fpf16_eco change-list` | the layer-by-layer comparison of the 2.1 GDS with the 2.0 GDS (about 4 minutes), which fails on any difference below Metal1; the change list of the hand-off |
+| `make gds-xor-negative`, `make frozen-negative`, `make LEVEL=fpf16_eco spares-negative` | the GDS comparison, the frozen check of 2.1 and the spare check, each run on a copy with one known fault that it must find, and the first two also on an unchanged copy that must pass |
 | `make LEVEL=fpf_eco TARGET` | any single check below on the layout of 1.1 (`LEVEL=fpf`, the default, is 1.0); results go to `build/checks/LEVEL/` and `build/signoff/LEVEL/` |
 | `make drc-extra` | DRC with the kit's extra rules, a run of its own (30 minutes) |
 | `make congestion`, `make clock-tree`, `make worst-paths` | congestion picture, clock-tree figures, worst paths of the final layout |
