@@ -227,9 +227,9 @@ GDS_XOR           = $(HANDOFF_PYTHON) scripts/gds_xor.py --top fpf16 --threads 2
 .PHONY: gds-xor gds-xor-negative
 
 $(GDS_XOR_REPORT): $(F16E)/6_final.gds scripts/gds_xor.py
-	$(call released,$(F16_RELEASE)/6_final.gds)
+	$(call released,$(F16)/6_final.gds)
 	@mkdir -p $(@D)
-	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $< --report $@ > $(F16E_CHECKS)/gds_xor.log 2>&1 \
+	$(GDS_XOR) --old $(F16)/6_final.gds --new $< --report $@ > $(F16E_CHECKS)/gds_xor.log 2>&1 \
 	    || { grep -E '^FAIL|Error' $(F16E_CHECKS)/gds_xor.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $@
 
@@ -240,17 +240,17 @@ gds-xor: $(GDS_XOR_REPORT)
 GDS_NEGATIVE     := $(F16E_CHECKS)/gds-negative
 
 $(GDS_NEGATIVE)/moved.gds: scripts/broken_copy.py
-	$(call released,$(F16_RELEASE)/6_final.gds)
+	$(call released,$(F16)/6_final.gds)
 	@mkdir -p $(@D)
-	$(HANDOFF_PYTHON) scripts/broken_copy.py gds-move $(F16_RELEASE)/6_final.gds $@ | tee $(@D)/moved.txt
+	$(HANDOFF_PYTHON) scripts/broken_copy.py gds-move $(F16)/6_final.gds $@ | tee $(@D)/moved.txt
 
 gds-xor-negative: $(GDS_NEGATIVE)/moved.gds scripts/gds_xor.py
 	@failed=0; \
-	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $< --report $(GDS_NEGATIVE)/moved_xor.txt \
+	$(GDS_XOR) --old $(F16)/6_final.gds --new $< --report $(GDS_NEGATIVE)/moved_xor.txt \
 	    > $(GDS_NEGATIVE)/moved.log 2>&1 && { echo "FAIL: the comparison passed a GDS with a moved cell"; failed=1; }; \
 	grep -E '^(PASS|FAIL|gds_xor)' $(GDS_NEGATIVE)/moved.log; \
 	grep -q '^FAIL base layer Activ' $(GDS_NEGATIVE)/moved.log || { echo "FAIL: no Activ difference reported"; failed=1; }; \
-	$(GDS_XOR) --old $(F16_RELEASE)/6_final.gds --new $(F16_RELEASE)/6_final.gds --report $(GDS_NEGATIVE)/same_xor.txt \
+	$(GDS_XOR) --old $(F16)/6_final.gds --new $(F16)/6_final.gds --report $(GDS_NEGATIVE)/same_xor.txt \
 	    > $(GDS_NEGATIVE)/same.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|gds_xor)' $(GDS_NEGATIVE)/same.log; \
 	grep -q '^PASS: no difference' $(GDS_NEGATIVE)/same.log || { echo "FAIL: 2.0 differs from itself"; failed=1; }; \
@@ -281,7 +281,7 @@ endif
 SPARES_NEGATIVE  := $(F16E_CHECKS)/spares-negative
 SPARE_UNLISTED   ?= spare_window_0_inverter0/Y
 
-spares-negative: $(F16E)/6_final.def $(F16E)/3_2_scan_chains.txt $(F16E_CHANGE_LIST) scripts/broken_copy.py
+spares-negative: $(F16E)/6_final.def $(F16E_CHANGE_LIST) scripts/broken_copy.py
 	@mkdir -p $(SPARES_NEGATIVE)
 	python3 scripts/broken_copy.py def-connect $(F16E)/6_final.def $(SPARES_NEGATIVE)/connected.def \
 	    --pin $(SPARE_UNLISTED) --net unlisted_spare_output
