@@ -72,7 +72,8 @@ fpf16-eco-synth: $(F16E)/1_synth.v
 
 # ---------------------------------------------------------------- spare mapping
 # The change's gates, described in flow/eco16_gates.txt, go onto the nearest
-# free spares of their kind in the final layout of 2.0.  The released
+# free spares of their kind in the final layout of 2.0 whose pins no Metal2
+# wire of another net crosses.  The released
 # files are hashed into the stamps but are no prerequisites, so that make
 # never rebuilds the release under the change.
 F16E_ENV      := FPF_LEVEL=fpf16 FPF_BUILD=$(F16E) FPF_RELEASED=$(F16) FPF_THREADS=$(F16E_THREADS)
@@ -102,9 +103,18 @@ $(1): $(F16E_STAMPS)/$(2).sum
 	$(F16E_ENV) $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(F16E)/logs/$(2).log 2>&1
 endef
 
-# The release's final stage serves the change unchanged: the route stage
-# writes its database under the release's name.
-$(eval $(call f16e_stage,$(F16E)/5_2_route.odb,eco16_1_route,$(F16E)/eco16_edits.tcl,$(F16)/6_final.odb))
+# The edits go onto the released database.  The changed nets are routed in
+# a scratch session from its DEF in which every other net is special, and
+# their wiring is spliced into the patched DEF, so that no other wire moves.
+# The release's final stage then serves the change unchanged.
+$(eval $(call f16e_stage,$(F16E)/5_1_patch.odb,eco16_1_patch,$(F16E)/eco16_edits.tcl,$(F16)/6_final.odb))
+$(F16E)/5_1_patch.def $(F16E)/eco16_nets.txt: $(F16E)/5_1_patch.odb
+$(eval $(call f16e_stage,$(F16E)/5_2_scratch.def,eco16_2_route,$(F16E)/5_1_patch.def $(F16E)/eco16_nets.txt,))
+
+$(F16E)/5_2_route.def: $(F16E)/5_2_scratch.def scripts/eco16_splice.py
+	python3 scripts/eco16_splice.py --patched $(F16E)/5_1_patch.def --scratch $(F16E)/5_2_scratch.def \
+	    --nets $(F16E)/eco16_nets.txt --out $@
+$(eval $(call f16e_stage,$(F16E)/5_2_route.odb,eco16_3_database,$(F16E)/5_2_route.def,))
 $(eval $(call f16e_stage,$(F16E)/6_final.odb,6_final,$(F16E)/5_2_route.odb $(SDC) flow/supply.tcl,))
 $(F16E)/6_final.def $(F16E)/6_final.v $(F16E)/6_final_slow.spef $(F16E)/6_final_fast.spef: $(F16E)/6_final.odb
 
@@ -120,17 +130,17 @@ $(F16E)/6_final.gds: $(F16E)/6_final.odb flow/6_gds.py
 
 # ---------------------------------------------------------------- lists
 # The spares used with their connections, and every net whose wires differ
-# from 2.0, the router's moves of untouched nets included.
+# from 2.0.  The lists fail when a net outside the changed ones differs.
 $(F16E)/eco_spares_used.txt: $(F16E)/6_final.odb $(F16E)/eco16_map.txt scripts/eco16_lists.py
 	python3 scripts/eco16_lists.py --start $(F16)/6_final.def --final $(F16E)/6_final.def --map $(F16E)/eco16_map.txt \
-	    --spares $@ --rerouted $(F16E)/eco_nets_rerouted.txt
+	    --changed $(F16E)/eco16_nets.txt --spares $@ --rerouted $(F16E)/eco_nets_rerouted.txt
 $(F16E)/eco_nets_rerouted.txt: $(F16E)/eco_spares_used.txt
 
 .PHONY: fpf16-eco fpf16-eco-timing
 fpf16-eco-timing: $(foreach mode,$(F16E_MODES),$(F16E)/eco16_timing_$(mode).txt)
 	@cat $^
 fpf16-eco: $(F16E)/1_synth.v $(F16E)/6_final.gds $(F16E)/eco_spares_used.txt fpf16-eco-timing
-	@cat $(F16E)/logs/eco16_map.log $(F16E)/6_final.txt
+	@cat $(F16E)/logs/eco16_map.log $(F16E)/eco16_route.txt $(F16E)/6_final.txt
 
 # ---------------------------------------------------------------- frozen table
 # The frozen table names the spares that the mapping chose.  It is

@@ -8,6 +8,7 @@ the nets whose wires differ between the 2.0 and 2.1 DEFs."""
 import argparse
 import hashlib
 import re
+import sys
 
 
 def def_name(text):
@@ -47,6 +48,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of release 2.0")
     parser.add_argument("--final", required=True, help="DEF of change 2.1")
     parser.add_argument("--map", required=True, help="mapping table of eco16_map.py")
+    parser.add_argument("--changed", required=True, help="nets whose pins the change alters, one a line")
     parser.add_argument("--spares", required=True, help="list of used spares to write")
     parser.add_argument("--rerouted", required=True, help="list of changed nets to write")
     args = parser.parse_args()
@@ -74,7 +76,9 @@ def main():
 
     # ---------------------------------------------------------------- wires
     # A net is listed when its wiring differs.  The cause column tells the
-    # nets whose pins changed from those that the router moved.
+    # nets whose pins changed from those that the router moved, and a moved
+    # net or one outside the changed list fails the stage.
+    allowed = {def_name(line.strip()) for line in open(args.changed) if line.strip() and not line.startswith("#")}
     changed = []
     for net in sorted(set(start) | set(final)):
         before = start.get(net)
@@ -101,6 +105,9 @@ def main():
         counts[cause] = counts.get(cause, 0) + 1
     print(f"spare pins: {len(rows)} on {len(used)} cells; nets whose wires changed: {len(changed)} "
           + ", ".join(f"{cause} {count}" for cause, count in sorted(counts.items())))
+    outside = [net for net, cause in changed if cause == "moved" or net not in allowed]
+    if outside:
+        sys.exit(f"FAIL: {len(outside)} nets outside the change differ from 2.0: " + " ".join(outside[:10]))
 
 
 if __name__ == "__main__":

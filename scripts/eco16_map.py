@@ -7,7 +7,10 @@
 Each gate gets the free spare of its kind with the least summed distance to
 the cells that it joins: the drivers of its input nets, the sinks that move
 to its output net and the spares chosen for the gates around it.  Ties go
-to the lower name.
+to the lower name.  A spare is
+left out when a Metal2 wire of another net crosses one of its signal pins
+within half a track, because the route holds every other net's wires as
+they are and that pin may then be out of reach.
 """
 
 import argparse
@@ -31,16 +34,30 @@ def def_name(text):
 
 
 def read_sizes(lef_paths):
+    """Size of each macro and the Metal1 rectangles of its signal pins."""
     sizes = {}
+    pins = {}
     for path in lef_paths:
         macro = None
+        pin = None
+        layer = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
+                macro, pin = words[1], None
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"] and layer == "Metal1":
+                pins.setdefault(macro, {}).setdefault(pin, []).append(tuple(float(word) for word in words[1:5]))
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+    return sizes, pins
 
 
 def read_def(path, sizes):
@@ -48,8 +65,10 @@ def read_def(path, sizes):
     units = 1000.0
     centres = {}
     masters = {}
+    outlines = {}
     nets = {}
     pin_net = {}
+    metal2 = []
     section = None
     statement = ""
     for line in open(path):
@@ -69,12 +88,14 @@ def read_def(path, sizes):
             continue
         text, statement = statement, ""
         if section == "COMPONENTS":
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", text)
             if match:
                 name, master = def_name(match.group(1)), match.group(2)
                 width, height = sizes.get(master, (0.0, 0.0))
-                centres[name] = (int(match.group(3)) / units + width / 2, int(match.group(4)) / units + height / 2)
+                x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                centres[name] = (x + width / 2, y + height / 2)
                 masters[name] = master
+                outlines[name] = (x, y, width, height, match.group(5))
         else:
             match = re.match(r"\s*-\s+(\S+)", text)
             if not match:
@@ -85,7 +106,13 @@ def read_def(path, sizes):
             nets[net] = pins
             for inst, pin in pins:
                 pin_net[(inst, pin)] = net
-    return centres, masters, nets, pin_net
+            for x, y, x_end, y_end in re.findall(r"Metal2 \(\s*(\d+)\s+(\d+)\s+(?:\d+\s+)?\)\s+\(\s*(\S+)\s+(\S+)", text):
+                x_end = x if x_end == "*" else x_end
+                y_end = y if y_end == "*" else y_end
+                xs = sorted((int(x) / units, int(x_end) / units))
+                ys = sorted((int(y) / units, int(y_end) / units))
+                metal2.append((net, xs[0], ys[0], xs[1], ys[1]))
+    return centres, masters, outlines, nets, pin_net, metal2
 
 
 def read_spares(path):
@@ -134,8 +161,8 @@ def main():
     parser.add_argument("--table", required=True, help="mapping table to write")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
-    centres, masters, nets, pin_net = read_def(args.def_path, sizes)
+    sizes, pin_shapes = read_sizes(args.lef)
+    centres, masters, outlines, nets, pin_net, metal2 = read_def(args.def_path, sizes)
     spares = read_spares(args.spares)
     gates, sinks = read_gates(args.gates)
     new_nets = {gate["output"] for gate in gates}
@@ -156,8 +183,37 @@ def main():
     # ---------------------------------------------------------------- free spares
     # A spare is free while its output drives no net and each input sits on
     # a tie net of its own cluster.
+    # Signal pins of the spares in um, for the orientations of the rows.
+    half_track = 0.24
+    pin_boxes = []
+    for name, kind, master in spares:
+        if name not in outlines:
+            continue
+        x, y, width, height, orientation = outlines[name]
+        for rects in pin_shapes.get(master, {}).values():
+            for left, bottom, right, top in rects:
+                if orientation in ("FN", "S"):
+                    left, right = width - right, width - left
+                if orientation in ("FS", "S"):
+                    bottom, top = height - top, height - bottom
+                pin_boxes.append((name, x + left - half_track, y + bottom, x + right + half_track, y + top))
+    by_cell = {}
+    for box in pin_boxes:
+        by_cell.setdefault((int(box[1] // 20), int(box[2] // 20)), []).append(box)
+
+    crossed = set()
+    for net, x0, y0, x1, y1 in metal2:
+        for column in range(int(x0 // 20) - 1, int(x1 // 20) + 1):
+            for row in range(int(y0 // 20) - 1, int(y1 // 20) + 1):
+                for name, left, bottom, right, top in by_cell.get((column, row), []):
+                    if x0 <= right and x1 >= left and y0 <= top and y1 >= bottom \
+                            and not net.startswith(name.rsplit("_", 1)[0] + "_"):
+                        crossed.add(name)
+
     free = []
     for name, kind, master in spares:
+        if name in crossed:
+            continue
         output, inputs = KIND_PINS[kind]
         if (name, output) in pin_net or name not in centres:
             continue
