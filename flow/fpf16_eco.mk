@@ -120,8 +120,8 @@ $(F16E)/6_final.def $(F16E)/6_final.v $(F16E)/6_final_slow.spef $(F16E)/6_final_
 
 # Extracted timing in every mode, one session a mode.
 F16E_MODES := func shift bist
-$(F16E)/eco16_timing_%.txt: $(F16E)/6_final.odb $(F16E)/eco16_map.txt flow/eco16_2_timing.tcl
-	FPF_MODE=$* $(F16E_ENV) $(PNR) $(PNR_FLAGS) flow/eco16_2_timing.tcl > $(F16E)/logs/eco16_timing_$*.log 2>&1
+$(F16E)/eco16_timing_%.txt: $(F16E)/6_final.odb $(F16E)/eco16_map.txt flow/eco16_4_timing.tcl
+	FPF_MODE=$* $(F16E_ENV) $(PNR) $(PNR_FLAGS) flow/eco16_4_timing.tcl > $(F16E)/logs/eco16_timing_$*.log 2>&1
 
 $(F16E)/6_final.gds: $(F16E)/6_final.odb flow/6_gds.py
 	klayout -zz -r flow/6_gds.py -rd in_def=$(F16E)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
@@ -158,7 +158,7 @@ check-fpf16-eco-frozen: $(F16E)/eco16_map.txt scripts/eco16_frozen.py
 
 # ---------------------------------------------------------------- picture
 # The spares used and the nets whose wires changed, over the placed cells.
-F16E_AREA := 380 560 1580 1200
+F16E_AREA := 380 400 1580 1200
 
 .PHONY: fpf16-eco-picture
 fpf16-eco-picture: doc/fpf16_eco_change.png
