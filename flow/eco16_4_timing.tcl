@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco16_2_timing.tcl  Extracted timing of change 2.1 in one mode
+# eco16_4_timing.tcl  Extracted timing of change 2.1 in one mode
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
