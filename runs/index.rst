@@ -85,7 +85,7 @@ R23   bench release        7abe5d6     +0.616    0         +0.089            0  
       rules, survivors,                +0.442              +0.081                                1,345,109
       draws; release run                                                                        (1.0, 1.1,
       of the three levels                                                                       fpf16)
-R24   change 2.1 of        a092f7d     +0.442    0         +0.082            -           0      1,345,109
+R24   change 2.1 of        f60d579     +0.441    0         +0.079            -           0      1,345,109
       fpf16 on spare                                                                            (fpf16)
       cells: route, sign-
       off groups
