@@ -7,10 +7,10 @@
 Each gate gets the free spare of its kind with the least summed distance to
 the cells that it joins: the drivers of its input nets, the sinks that move
 to its output net and the spares chosen for the gates around it.  Ties go
-to the lower name.  A spare is
-left out when a Metal2 wire of another net crosses one of its signal pins
-within half a track, because the route holds every other net's wires as
-they are and that pin may then be out of reach.
+to the lower name.  A spare is left out when a Metal2 wire of another net
+crosses one of its signal pins within half a track, because the route
+holds every other net's wires as they are and that pin may then be out of
+reach.
 """
 
 import argparse
