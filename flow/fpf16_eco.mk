@@ -24,3 +24,16 @@ $(F16E_DESIGN): $(DESIGN) $(ECO_PATCHES) $(F16E_PATCHES) $(shell find $(ECO_COPY
 	    --cases $(F16E_CASES) $(F16E_DEFINES) --claimed 16.0 > $@.tmp && mv $@.tmp $@
 
 fpf16-eco-src: $(F16E_DESIGN)
+
+# ---------------------------------------------------------------- stale word proof
+# The proof of the fix against both releases' RTL, with a copy of release
+# 2.1 for each line of the fix broken. It runs outside CI.
+FORMAL_STALE := build/formal_stale
+
+.PHONY: stale-word-proof
+stale-word-proof: fpf16-src fpf16-eco-src
+	rm -rf $(FORMAL_STALE) && mkdir -p $(FORMAL_STALE)/release20 $(FORMAL_STALE)/release21
+	cp tests/formal/* $(FORMAL_STALE)/
+	cp $(F16_SRC)/rtl/*.sv $(FORMAL_STALE)/release20/
+	cp $(F16E_SRC)/rtl/*.sv $(FORMAL_STALE)/release21/
+	$(FORMAL_STALE)/stale_word.sh
