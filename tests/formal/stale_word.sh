@@ -30,6 +30,10 @@ python3 make_stale_word_breaks.py release21 || failed=1
 # Release 2.1: a word taken as valid was written by the row that reads it
 run prove PASS
 
+# The same without the reads of a flush for a row whose line_seq value the
+# next frame has taken again, which overruns allow
+run ahead PASS
+
 # Release 2.0 with the two cases of the specification, section 5.1, left
 # out: the released fault remains
 run fault FAIL

@@ -97,6 +97,16 @@ module stale_word (
     assume (cfg_line_width >= 11'd8 && cfg_line_width <= 11'd1024);
   end
 
+  // The tasks that must fail only have to find a trace. Reset once and
+  // rows of eight pixels keep their search short.
+`ifdef SHORT_TRACE
+  always @(*) begin
+    if (started)
+      assume (rst_n);
+    assume (cfg_line_width == 11'd8);
+  end
+`endif
+
   // ------------------------------------------------------------------ watched column
   // One free column of each depth macro is kept exactly, the same in every
   // slot.
@@ -182,6 +192,21 @@ module stale_word (
       overran_q[row_now[3:0]] <= 1'b1;
   end
 
+  // ------------------------------------------------------------------ reused line_seq
+  // After overruns the next frame can run ahead of the flush until a row of
+  // it takes the line_seq value, slot and tag of a row that the flush still
+  // reads. For the task that leaves this out, reused_q marks a read, by its
+  // row k, made in E+3 when row q + 8 had already begun.
+  logic [3:0] reused;
+  logic [1:0][3:0] reused_q;
+
+  always @(*)
+    for (int k = 0; k < 4; k++)
+      reused[k] = ROW_BITS'(row_now - (event_row_q[1] - ROW_BITS'(4) + ROW_BITS'(k))) >= ROW_BITS'(8);
+
+  always @(posedge clk)
+    reused_q <= {reused_q[0], reused};
+
   // ------------------------------------------------------------------ property
   // Row k of the column is row r - 4 + k of the event's row r. A word taken
   // as valid must be the watched column's, written since the last reset by
@@ -209,6 +234,11 @@ module stale_word (
       assert (!(taken[1] && !excepted[1]) || own_row[1]);
       assert (!(taken[2] && !excepted[2]) || own_row[2]);
       assert (!(taken[3] && !excepted[3]) || own_row[3]);
+`elsif REUSED_EXCLUDED
+      assert (!(taken[0] && !reused_q[1][0]) || own_row[0]);
+      assert (!(taken[1] && !reused_q[1][1]) || own_row[1]);
+      assert (!(taken[2] && !reused_q[1][2]) || own_row[2]);
+      assert (!(taken[3] && !reused_q[1][3]) || own_row[3]);
 `else
       assert (!taken[0] || own_row[0]);
       assert (!taken[1] || own_row[1]);
