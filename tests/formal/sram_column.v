@@ -44,4 +44,8 @@ module fpf_sram (
     if (!scan_mode && !bist_en && men && ren)
       dout <= (addr == watch_address) ? {word[15:14], written_q, word[12:0]} : {other_word[15:14], 1'b0, other_word[12:0]};
   end
+
+  // The macro has one port, so a read and a write never meet at its pins.
+  always @(posedge clk)
+    single_port: assert (!rst_n || scan_mode || bist_en || !(men && wen && ren));
 endmodule
