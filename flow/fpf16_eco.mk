@@ -303,3 +303,16 @@ spares-negative: $(F16E)/6_final.def $(F16E_CHANGE_LIST) scripts/broken_copy.py
 	grep -q '^FAIL $(SPARE_UNLISTED): output on net' $(SPARES_NEGATIVE)/check.log \
 	    || { echo "FAIL: the spare check did not name $(SPARE_UNLISTED)"; exit 1; }; \
 	echo "PASS: the spare check fails on $(SPARE_UNLISTED), which the change list does not give"
+
+# ---------------------------------------------------------------- stale word proof
+# The proof of the fix against both releases' RTL, with a copy of release
+# 2.1 for each line of the fix broken. It runs outside CI.
+FORMAL_STALE := build/formal_stale
+
+.PHONY: stale-word-proof
+stale-word-proof: fpf16-src fpf16-eco-src
+	rm -rf $(FORMAL_STALE) && mkdir -p $(FORMAL_STALE)/release20 $(FORMAL_STALE)/release21
+	cp tests/formal/* $(FORMAL_STALE)/
+	cp $(F16_SRC)/rtl/*.sv $(FORMAL_STALE)/release20/
+	cp $(F16E_SRC)/rtl/*.sv $(FORMAL_STALE)/release21/
+	$(FORMAL_STALE)/stale_word.sh
