@@ -81,7 +81,12 @@ F16E_COMMON   := $(FLOW_COMMON) flow/settings_fpf16.tcl
 F16E_RELEASED := $(F16)/6_final.odb $(F16)/6_final.def $(F16)/spare_cells.txt
 F16E_MAP_IN   := flow/eco16_gates.txt scripts/eco16_map.py
 
-$(F16E_STAMPS)/eco16_map.sum: $(F16E_MAP_IN) FORCE
+# The spare list of 2.0 comes from its own spare check, which make signoff
+# runs only after every layout is built.
+$(F16)/spare_cells.txt:
+	$(MAKE) --no-print-directory LEVEL=fpf16 final-spares
+
+$(F16E_STAMPS)/eco16_map.sum: $(F16E_MAP_IN) FORCE | $(F16)/spare_cells.txt
 	@mkdir -p $(F16E_STAMPS) $(F16E)/logs
 	@for file in $(F16E_RELEASED); do test -f $$file || { echo "FAIL: released layout file $$file is missing"; exit 1; }; done
 	$(call hash,$@,$(F16E_MAP_IN) $(F16E_RELEASED))
