@@ -193,6 +193,12 @@ row of that slot writes each column that is read for it before the read.
 The SRAM contents after power-up are unknown, and ``line_seq`` resets to 0.
 No window reads a word that was never written.
 
+The one exception is the overlap of section 5.3. Where overruns let the
+next frame run ahead of the flush, its row 4 + k takes the slot and tag of
+the old frame's row H - 4 + k, and a flush event that reads that slot
+later takes the new frame's point, as *Chifeng-FPF interface
+specification*, section 4.3, allows.
+
 In versions 1.0, 1.1 and 2.0 an overrun or lost pixel writes nothing, so
 its point reads as invalid only when the word left in its place fails the
 check. That word was written four rows earlier, with the other tag, where
