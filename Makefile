@@ -425,9 +425,10 @@ mutant-proofs:
 # The README's test command: function checks, the reference model, the flow
 # through global placement with its checks, equivalence and early sign-off,
 # then the model, function checks and early sign-off of the ECO and of the
-# speed grade on their patched copies.
+# speed grade on their patched copies, and the model tests and cases of
+# change 2.1.
 CI_STEPS := model-test function flow-ci equivalence early model-test-eco function-eco early-eco \
-            model-test-fpf16 function-fpf16 early-fpf16
+            model-test-fpf16 function-fpf16 early-fpf16 model-test-fpf16-eco
 
 ci:
 	@passed=0; failed=0; \
