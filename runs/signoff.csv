@@ -35,6 +35,24 @@ fpf16,setup_slack_ns,0.441641
 fpf16,synth_cells,79645
 fpf16,timed_endpoints,88884
 fpf16,wire_length_um,5.13534e+06
+fpf16_eco,bench_cycles_per_pixel,16
+fpf16_eco,bench_latency_cycles,67
+fpf16_eco,bench_stress_end_ns,683978
+fpf16_eco,bench_stress_start_ns,509.3
+fpf16_eco,cell_area_um2,1.34511e+06
+fpf16_eco,core_area_um2,3.55532e+06
+fpf16_eco,die_area_um2,3.58835e+06
+fpf16_eco,excepted_endpoints,18878
+fpf16_eco,exceptions,12
+fpf16_eco,hold_slack_ns,0.079465
+fpf16_eco,latency_spread_cycles,0
+fpf16_eco,max_delays_ns,8.333
+fpf16_eco,period_ns,8.333
+fpf16_eco,power_mw,47.3168
+fpf16_eco,setup_slack_ns,0.441083
+fpf16_eco,synth_cells,79881
+fpf16_eco,timed_endpoints,88883
+fpf16_eco,wire_length_um,5.14094e+06
 fpf_eco,bench_cycles_per_pixel,24
 fpf_eco,bench_latency_cycles,67
 fpf_eco,bench_stress_end_ns,1.02543e+06

@@ -10,18 +10,21 @@ completes its window. Four lines of depth and threshold sit in 16 SRAMs of
 512x16. Registers, memory BIST and scan are reached through a request and
 acknowledge port on the north edge.
 
-The repository holds three levels, each signed off with its own
+The repository holds four levels, each signed off with its own
 configuration in `signoff/`.
 
 | Level | Release | Top | Engines | Cycles per pixel | Die (um) | Made by |
 |---|---|---|---|---|---|---|
 | `fpf` | 1.0 | `fpf` | 2 | 24 | 2444.16 x 1228.50 | the flow from the RTL in `rtl/` |
 | `fpf_eco` | 1.1 | `fpf` | 2 | 24 | 2444.16 x 1228.50 | a functional ECO on the routed 1.0 database (decision counters), patches in `eco/` |
-| `fpf16` | 2.0 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | the flow from the 1.1 sources with the patch in `fpf16/` and its own settings |
+| `fpf16` | 2.0 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | the flow from the 1.1 sources with `fpf16/01_rtl.patch` and its own settings |
+| `fpf16_eco` | 2.1 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | a metal-only change on the routed 2.0 database (the stale line word fixed on 13 spare cells), `fpf16/02_stale_word.patch` and the model, bench and case patches after it |
 
 | Version 1.0 (`fpf`) | Version 2.0 (`fpf16`) |
 |---|---|
 | ![Routed layout of fpf](doc/fpf_routed.png) | ![Routed layout of fpf16](doc/fpf16_routed.png) |
+
+![Change 2.1 over the 2.0 layout](doc/fpf16_eco_change.png)
 
 Both pictures show the routed design: the depth line buffers on the north
 edge, the threshold line buffers on the south edge, and the logic between
@@ -31,7 +34,10 @@ three engines are stacked north to south between the window former and the
 solver (`doc/fpf16_units.png`). Version 1.1 differs from 1.0 only around
 the register file (`doc/fpf_eco_cells.png`). The congestion pictures are
 `doc/fpf_congestion.png` and `doc/fpf16_congestion.png`, and the static drop
-maps `doc/fpf_ir_drop.png` and `doc/fpf16_ir_drop.png`.
+maps `doc/fpf_ir_drop.png` and `doc/fpf16_ir_drop.png`. The third picture
+shows change 2.1 over the placed cells of 2.0: the 13 spare cells that it
+uses and the 39 nets whose wires it changed, from the input unit and line
+buffer control in the west to the register file's read data (run R24).
 
 **Release 2.0.1, signed off.** Version 2.0.1 releases the bench, the cases
 and the reference model with the silicon of 2.0 unchanged. The bench now
@@ -148,14 +154,38 @@ the specification's size was corrected (run R01). The solver's multipliers
   singular flag (9 a 29) are proved equivalent by the project's own proofs
   (`make mutant-proofs`, `make mutant-proofs-fpf16`), which the command
   does not count, and the inverted SRAM clock (9 a 15) is argued only.
-- The RTL lets a stale word through where a BIST start abandons a row in
-  mid-row and an overrun of the next frame's row 3 falls at or after that
-  column, in a slot that the run did not clear: the older row's tag equals
-  the new row's, so the overrun pixel's point is taken as valid where the
-  interface specification, section 4.2, makes it invalid (run R23, section
-  6). A copy of the bench showed it on the RTL of 1.1. It is not in the
-  bench, since a run that fails without a mutant stops the coverage and
-  mutant checks of every level, and belongs to the next change of the RTL.
+- **Erratum of 1.0, 1.1 and 2.0, fixed in 2.1.** Where a hold abandons a
+  row in mid-row and the next frame's row 3 has an overrun at or after that
+  column, or where a frame narrower than the one before is followed by a
+  wider one with an overrun beyond the narrower width, the released RTL
+  takes a word of eight rows earlier as the overrun pixel's point. The
+  released silicon keeps it; integration notes, section 12, give the
+  conditions and the driver's workaround (a BIST run over all four slots).
+  `make erratum` shows the fault on the RTL of 1.0, 1.1 and 2.0 and none on
+  2.1 or with the workaround (run R25). The same source change, tried on
+  the 1.1 sources by simulation, passes every 1.1 run except `overlap`,
+  whose cases `lost_first` and `cut_last` change where lost pixels now
+  write invalid words, and passes all runs with the cases that the model of
+  2.1 writes for two engines; no layout of `fpf` was made.
+- **Open, the unbounded proof of the fix on 2.1** (`make stale-word-proof`).
+  On 2.0 it fails with the released fault as its counterexample, as it
+  must. On 2.1 the property is false in one case, the overlap of
+  specification, section 5.3, in which a flush event takes a word that the
+  next frame wrote after running ahead; section 5.1 now names it. With that
+  case left out the proof was undecided after 55 minutes (run R25). Each
+  broken line of the fix fails the proof's bounded tasks or the line
+  buffer's assertions.
+- The bench lists the cases of the stale line word by name in run
+  `overlap`, so a new case file is left out unless it is added there, and
+  no case starts a BIST run while a flush runs or combines an abandoned
+  row with a narrower frame. The bench takes a BIST start to act between 3
+  and 14 cycles after its write, from its own clock periods, and checks
+  the edge at which it acts.
+- Change 2.1's frozen table names no exception: the spares used keep their
+  places, so they change no kept item, and the check refuses an exception
+  that matches no change. The table lists them in its comments. The final
+  database of 2.1 is built from the spliced DEF, so marks kept only in the
+  database (such as the spares' dont_touch) are not carried over.
 - The bench saturates only NO_FIT_COUNT (by overruns). REPLACED_COUNT and
   OUTLIER_COUNT would need 1.57 million cycles each; the three counters
   share one saturating incrementer, so the one saturated burst exercises
@@ -202,7 +232,7 @@ the specification's size was corrected (run R01). The solver's multipliers
   from reset.
 - Software cannot tell 1.1 from 1.0 at reset: the ID register is the same
   and 0x0D to 0x0F read 0 in both (review finding DR-22). `fpf16` reads
-  0x4616.
+  0x4616 in 2.0 and 0x4617 in 2.1.
 - Windows across a depth step of many thresholds end as "no fit", because
   the reweighted passes start from the plain fit between the surfaces and
   every weight falls to zero. This is how the specified filter behaves, and
@@ -237,7 +267,12 @@ abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
-| `make signoff` | the three layouts to GDS, the check of the change's frozen table, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, and for `fpf16` also spare cells and top names |
+| `make signoff` | the four layouts to GDS, the checks of the two changes' frozen tables, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, for `fpf16` and `fpf16_eco` also spare cells and top names, and for `fpf16_eco` the GDS against 2.0 |
+| `make fpf16-eco-src`, `make fpf16-eco` | the patched copy of change 2.1 in `build/fpf16_eco/src/`; the resynthesis of its source for the equivalence check, the mapping of the fix onto named spare cells of 2.0, the route of the changed nets alone with every other net held, and the final views, timing and GDS in `build/fpf16_eco/` (about a minute) |
+| `make fpf16-eco-cases`, `make erratum-cases`, `make model-test-fpf16-eco` | the cases of 2.1 in `tests/cases/fpf16_eco/` and the erratum cases at 24 and 16 cycles in `tests/cases/erratum24/` and `tests/cases/erratum16/`, written by the model of 2.1; the model tests and the check of all three folders |
+| `make erratum`, `make erratum-fpf-trial` | the erratum and workaround cases on the RTL of every level, with the table of what each gave (fails on any result other than the fault on 1.0, 1.1 and 2.0 and none on 2.1 or with the workaround); the fix tried on the 1.1 sources by simulation |
+| `make stale-word-proof` | the proof of the fix on the sources of 2.0 (must fail with the released fault) and 2.1 (must pass), and the bounded checks of each broken line of the fix |
+| `make fpf16-eco-picture`, `make fpf16-eco-frozen`, `make check-fpf16-eco-frozen` | the picture of change 2.1; its frozen table written again from the spare mapping, or compared with the committed one |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16`, `make handoff-2.1` | the hand-off views of 1.1, 1.0, `fpf16` and its change 2.1 (or of one of them) and their read-back check, after `make signoff` |
 | `make LEVEL=fpf16_eco gds-xor`, `make LEVEL=fpf16_eco change-list` | the layer-by-layer comparison of the 2.1 GDS with the 2.0 GDS (about 4 minutes), which fails on any difference below Metal1; the change list of the hand-off |
 | `make gds-xor-negative`, `make frozen-negative`, `make LEVEL=fpf16_eco spares-negative` | the GDS comparison, the frozen check of 2.1 and the spare check, each run on a copy with one known fault that it must find, and the first two also on an unchanged copy that must pass |
@@ -273,8 +308,8 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Documents
 
-- `doc/spec.rst`: the specification, version 2.0.1, with the floorplan, clocking, change 1.1 and the speed grade `fpf16` (section 14).
-- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.0.1, and what `fpf16` changes at the ports (section 8).
+- `doc/spec.rst`: the specification, version 2.1, with the floorplan, clocking, change 1.1, the speed grade `fpf16` (section 14) and its change 2.1 (section 15).
+- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.1, and what `fpf16` changes at the ports (section 8).
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration, with `fpf16` in section 10.
+- `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration, with `fpf16` in section 10, its version 2.1 in section 11 and the erratum of 1.0, 1.1 and 2.0 with its workaround in section 12.
 - `runs/`: the run table and a record of each run that decided something.
