@@ -32,11 +32,14 @@ module fpf_sram (
   wire [15:0] other_word;
   reg        written_q = 1'b0;
 
+  // Write of the kept word, which the proof's ghost state follows
+  wire watch_write = !scan_mode && !bist_en && men && wen && addr == watch_address;
+
   always @(posedge clk) begin
     watch_address <= watch_address;
     if (!rst_n)
       written_q <= 1'b0;
-    if (!scan_mode && !bist_en && men && wen && addr == watch_address) begin
+    if (watch_write) begin
       word <= din;
       if (rst_n)
         written_q <= 1'b1;

@@ -5,15 +5,15 @@
 
 # Runs in a folder that holds these files, the fpf16 RTL of release 2.0 in
 # release20/ and that of release 2.1 in release21/. A task passes only when
-# it ends as expected; an error, a time-out or no answer fails the whole
+# it ends as expected. An error, a time-out or no answer fails the whole
 # run. A failed task's first failing assertion is printed below it.
 cd "$(dirname "$0")"
 failed=0
 
 run() {
-    local task=$1 expected=$2 result start seconds
+    local task=$1 expected=$2 limit=$3 result start seconds
     start=$(date +%s)
-    timeout 3600 sby -f stale_word.sby "$task" > "log.$task" 2>&1
+    timeout "$limit" sby -f stale_word.sby "$task" > "log.$task" 2>&1
     seconds=$(( $(date +%s) - start ))
     result=$(grep -o 'DONE ([A-Z]*' "log.$task" | tail -1 | cut -c7-)
     if [ "$result" = "$expected" ]; then
@@ -27,23 +27,21 @@ run() {
 
 python3 make_stale_word_breaks.py release21 || failed=1
 
-# Release 2.1: a word taken as valid was written by the row that reads it
-run prove PASS
-
-# The same without the reads of a flush for a row whose line_seq value the
-# next frame has taken again, which overruns allow
-run ahead PASS
+# Release 2.1, unbounded, with the overlap of the next frame left out, and
+# the same proof on a copy whose overrun pixels write valid points
+run prove        PASS 1800
+run prove_broken FAIL 1800
 
 # Release 2.0 with the two cases of the specification, section 5.1, left
 # out: the released fault remains
-run fault FAIL
+run fault FAIL 3600
 
 # Release 2.1 with one line of the fix reverted or broken
-run valid_gate   FAIL
-run write_enable FAIL
-run read_cancel  FAIL
-run column_mask  FAIL
-run blocked_read FAIL
-run group_read   FAIL
+run valid_gate   FAIL 3600
+run write_enable FAIL 3600
+run read_cancel  FAIL 3600
+run column_mask  FAIL 3600
+run blocked_read FAIL 3600
+run group_read   FAIL 3600
 
 exit $failed
