@@ -321,3 +321,77 @@ stale-word-proof: fpf16-src fpf16-eco-src
 	cp $(F16_SRC)/rtl/*.sv $(FORMAL_STALE)/release20/
 	cp $(F16E_SRC)/rtl/*.sv $(FORMAL_STALE)/release21/
 	$(FORMAL_STALE)/stale_word.sh
+
+# ---------------------------------------------------------------- fix lines on the bench
+# Each line of the fix broken in its own copy of the 2.1 sources, exactly as
+# the stale word proof breaks it, and the bench of 2.1 run on every copy,
+# test by test in the order of the sign-off configuration. A test fails on
+# an error line of the bench or the simulator, a failed assertion or an exit
+# status other than 0. The table gives each copy's first failing test, the
+# case that was running and the first error. An unbroken copy runs too and
+# must pass every test. A broken copy that passes every test fails the
+# target, and so does a first failure without an outcome line.
+FIX_LINES         ?= build/fix_lines
+FIX_LINES_BREAKS  ?= valid_gate write_enable read_cancel column_mask blocked_read group_read
+FIX_LINES_TESTS   ?= workload wide small overrun overlap sparse registers reset_core reset_port reset_both bist scan
+FIX_LINES_JOBS    ?= 2
+FIX_LINES_SECONDS ?= 1800
+
+.PHONY: fix-lines-bench
+
+fix-lines-bench: fpf16-eco-src
+	@rm -rf $(FIX_LINES) && mkdir -p $(FIX_LINES)/breaks
+	@cd $(FIX_LINES)/breaks && python3 $(abspath tests/formal/make_stale_word_breaks.py) $(abspath $(F16E_SRC)/rtl)
+	@for name in unbroken $(FIX_LINES_BREAKS); do \
+	    mkdir -p $(FIX_LINES)/$$name; \
+	    cp -r $(F16E_SRC) $(FIX_LINES)/$$name/src; \
+	    if [ $$name != unbroken ]; then \
+	        source=$$(ls $(FIX_LINES)/breaks/fpf_*_$$name.sv) || exit 1; \
+	        target=$$(basename $$source _$$name.sv).sv; \
+	        cp $$source $(FIX_LINES)/$$name/src/rtl/$$target; \
+	        ! cmp -s $$source $(F16E_SRC)/rtl/$$target || { echo "fix-lines-bench: $$name changes nothing"; exit 1; }; \
+	    fi; \
+	    sed 's|$(F16E_SRC)/|$(FIX_LINES)/'$$name'/src/|g' $(F16E_DESIGN) > $(FIX_LINES)/$$name/design.json; \
+	    $(call bench_args,$(FIX_LINES)/$$name/design.json,$(ERRATUM_BENCH),$(FIX_LINES)/$$name/arguments.f) || exit 1; \
+	    grep -q '$(FIX_LINES)/'$$name'/src/rtl/fpf_input.sv' $(FIX_LINES)/$$name/arguments.f || exit 1; \
+	done
+	@for name in unbroken $(FIX_LINES_BREAKS); do \
+	    for test in $(FIX_LINES_TESTS); do \
+	        while [ $$(jobs -r | wc -l) -ge $(FIX_LINES_JOBS) ]; do wait -n; done; \
+	        ( folder=$(FIX_LINES)/$$name; \
+	          start=$$(date +%s); \
+	          timeout $(FIX_LINES_SECONDS) $(call bench_run,$$folder/arguments.f,$$folder/cache_$$test,$$folder/$$test.log,+test=$$test +cases=$(F16E_SRC)/tests/cases/fpf16_eco); \
+	          status=$$?; \
+	          outcome=$$(grep -m1 -o '^BENCH .*' $$folder/$$test.log || echo "BENCH none"); \
+	          verdict=pass; \
+	          if [ $$status -ne 0 ] || [ "$$outcome" != "BENCH PASS" ] || grep -q '^ERROR' $$folder/$$test.log; then verdict=fail; fi; \
+	          echo "$$name $$test: $$verdict, exit $$status, $$outcome ($$(( $$(date +%s) - start )) s)" | tee $$folder/$$test.outcome ) & \
+	    done; \
+	done; \
+	wait
+	@echo "==== fix lines on the bench"
+	@failed=0; \
+	for name in unbroken $(FIX_LINES_BREAKS); do \
+	    first=""; \
+	    for test in $(FIX_LINES_TESTS); do \
+	        grep -q ': pass,' $(FIX_LINES)/$$name/$$test.outcome && continue; \
+	        first=$$test; break; \
+	    done; \
+	    if [ $$name = unbroken ]; then \
+	        if [ -n "$$first" ]; then \
+	            printf '%-13s %-11s fails: FAIL\n' $$name $$first; failed=1; \
+	        else \
+	            printf '%-13s every test passes\n' $$name; \
+	        fi; \
+	        continue; \
+	    fi; \
+	    if [ -z "$$first" ]; then \
+	        printf '%-13s every test passes: FAIL\n' $$name; failed=1; continue; \
+	    fi; \
+	    log=$(FIX_LINES)/$$name/$$first.log; \
+	    error=$$(grep -m1 -E '^(ERROR|BENCH FAIL)' $$log | cut -c1-160); \
+	    failing_case=$$(awk '/^ERROR/ {seen = 1} seen && /^[a-z0-9_]+: first flush output/ {print $$1; exit}' $$log | tr -d :); \
+	    printf '%-13s %-11s %-16s %s\n' $$name $$first "$${failing_case:-unnamed}" "$${error:-no error line}"; \
+	    grep -q 'BENCH none' $(FIX_LINES)/$$name/$$first.outcome && failed=1; \
+	done; \
+	exit $$failed
