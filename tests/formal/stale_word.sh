@@ -32,6 +32,10 @@ python3 make_stale_word_breaks.py release21 || failed=1
 run prove        PASS 1800
 run prove_broken FAIL 1800
 
+# Release 2.1 with the overlap kept in the property: the trace of the one
+# exception of the specification, section 5.1, which the proof leaves out
+run overlap FAIL 1800
+
 # Release 2.0 with the two cases of the specification, section 5.1, left
 # out: the released fault remains
 run fault FAIL 3600

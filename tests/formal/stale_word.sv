@@ -109,6 +109,15 @@ module stale_word (
   always @(posedge clk)
     watch_column <= watch_column;
 
+  // The overlap task only has to show the overlap. Without holds and with
+  // column 3 watched, its trace is 93 cycles long.
+`ifdef OVERLAP
+  always @(*) begin
+    assume (!input_hold);
+    assume (watch_column == 10'd3);
+  end
+`endif
+
   always @(*) begin
     assume (u_linebuf.g_slot[0].g_bank[0].u_depth.watch_address == watch_column[9:1]);
     assume (u_linebuf.g_slot[0].g_bank[1].u_depth.watch_address == watch_column[9:1]);
