@@ -385,8 +385,11 @@ DR-M1  serious   A spare flip-flop clocked from   The fix adds no state, so no  
                  the nearest leaf is behind a     spare flip-flop is used and     2.1 (13 gates used, no
                  functional clock gate, on the    no clock is joined; a used      flip-flop) and the
                  SRAM branch or on ``reg_clk``,   flip-flop would take a leaf     frozen check keeping
-                 and misses a mask-0 BIST start.  that only the root gate         ``clock_tree``; case
-                                                  precedes.                       ``stale_gate`` (mask-0
+                 and misses a mask-0 BIST start.  that only the root gate         ``clock_tree``, which
+                                                  precedes.                       fails on any sink that
+                                                                                  a spare flip-flop adds
+                                                                                  to a clock; case
+                                                                                  ``stale_gate`` (mask-0
                                                                                   start at column 5,
                                                                                   overrun at (3, 9)) on
                                                                                   RTL and on the

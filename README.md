@@ -167,14 +167,18 @@ the specification's size was corrected (run R01). The solver's multipliers
   whose cases `lost_first` and `cut_last` change where lost pixels now
   write invalid words, and passes all runs with the cases that the model of
   2.1 writes for two engines; no layout of `fpf` was made.
-- **Open, the unbounded proof of the fix on 2.1** (`make stale-word-proof`).
-  On 2.0 it fails with the released fault as its counterexample, as it
-  must. On 2.1 the property is false in one case, the overlap of
-  specification, section 5.3, in which a flush event takes a word that the
-  next frame wrote after running ahead; section 5.1 now names it. With that
-  case left out the proof was undecided after 55 minutes (run R25). Each
-  broken line of the fix fails the proof's bounded tasks or the line
-  buffer's assertions.
+- The proof of the fix (`make stale-word-proof`) fails on 2.0 with the
+  released fault as its counterexample and passes unbounded on 2.1 by
+  k-induction, with one case left out: the overlap of specification,
+  section 5.3, in which a flush event takes a word that the next frame
+  wrote after running ahead, which section 5.1 names and a bounded task
+  shows (run R25). Scan, BIST writes and `sram_hold` are held inactive in
+  it, and it checks the words that are taken, not that valid words are.
+- **Listed misses of the bench:** with the column mask of a cancelled read
+  removed, or with a cancelled read still made at the SRAM pins, every
+  case of the bench passes (`make fix-lines-bench`, which fails on them).
+  The proof catches both; the other four lines of the fix each fail a case
+  (run R25).
 - The bench lists the cases of the stale line word by name in run
   `overlap`, so a new case file is left out unless it is added there, and
   no case starts a BIST run while a flush runs or combines an abandoned
