@@ -334,6 +334,32 @@ def view_lines(path):
     return lines
 
 
+def abstract_lines(path):
+    """The abstract's lines with its PIN blocks in name order.  The writer
+    lists the pins in the database's order, which a database read back from
+    DEF changes, so the order alone is no difference."""
+    lines = view_lines(path)
+    head, pins, tail = [], {}, []
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        if len(words) == 2 and words[0] == "PIN":
+            end = f"END {words[1]}"
+            stop = index
+            while stop < len(lines) and lines[stop] != end:
+                stop += 1
+            if stop == len(lines):
+                raise ValueError(f"{path}: PIN {words[1]} has no {end}")
+            if words[1] in pins:
+                raise ValueError(f"{path}: PIN {words[1]} twice")
+            pins[words[1]] = lines[index:stop + 1]
+            index = stop + 1
+            continue
+        (tail if pins else head).append(lines[index])
+        index += 1
+    return head + [line for name in sorted(pins) for line in pins[name]] + tail
+
+
 def check_base(arguments, failures):
     """The abstract and pin orders against those of the release that this
     one replaces; a difference passes only if an allowed text is in it."""
@@ -348,7 +374,12 @@ def check_base(arguments, failures):
         pairs.append((base_orders[Path(path).name], path))
     for old, new in pairs:
         allowed = listed = 0
-        diff = difflib.unified_diff(view_lines(old), view_lines(new), lineterm="", n=0)
+        read = abstract_lines if new == arguments.lef else view_lines
+        try:
+            diff = list(difflib.unified_diff(read(old), read(new), lineterm="", n=0))
+        except ValueError as error:
+            failures.add(str(error))
+            continue
         for line in diff:
             if line.startswith(("---", "+++", "@@")):
                 continue
