@@ -6,11 +6,12 @@
 Chifeng-FPF interface specification
 =====================================
 
-:Version: 2.0.1
-:Release: commit 7abe5d6, release run R23 of *Chifeng-FPF run table*
-          (the bench's release, with the silicon of 2.0: commit 91db34e,
-          release run R22; version 1.1: commit 96be665, release run R11;
-          version 1.0: commit 891b145, release run R09)
+:Version: 2.1
+:Release: commit f3c729f, release run R25 of *Chifeng-FPF run table*
+          (change 2.1 of fpf16; version 2.0.1: commit 7abe5d6, release
+          run R23; version 2.0: commit 91db34e, release run R22; version
+          1.1: commit 96be665, release run R11; version 1.0: commit
+          891b145, release run R09)
 
 1 Overview
 ==========
@@ -29,6 +30,8 @@ the three-engine value in parentheses. Version 2.0 is the speed grade
 ``fpf16`` with three engines, whose ports differ only as section 8 gives.
 Version 2.0.1 states the overlap of frames with overruns (section 4.2) and
 the BIST run's end cycle (section 6) and changes no port or register.
+Version 2.1 of ``fpf16`` writes the point of an overrun or lost pixel as
+invalid (section 4.2) and reads 0x4617 from ID (section 8).
 
 2 Ports
 =======

@@ -6,11 +6,12 @@
 Chifeng-FPF specification
 ===========================
 
-:Version: 2.0.1
-:Release: commit 7abe5d6, release run R23 of *Chifeng-FPF run table*
-          (the bench's release, with the silicon of 2.0: commit 91db34e,
-          release run R22; version 1.1: commit 96be665, release run R11;
-          version 1.0: commit 891b145, release run R09)
+:Version: 2.1
+:Release: commit f3c729f, release run R25 of *Chifeng-FPF run table*
+          (change 2.1 of fpf16; version 2.0.1: commit 7abe5d6, release
+          run R23; version 2.0: commit 91db34e, release run R22; version
+          1.1: commit 96be665, release run R11; version 1.0: commit
+          891b145, release run R09)
 
 1 Design
 ========
@@ -27,6 +28,8 @@ set to 2. Version 2.0 adds the speed grade ``fpf16``, the same filter with
 ``NUM_ENGINES`` set to 3, which takes one pixel every 16 cycles and is built
 as a block of its own (section 14). Version 2.0.1 adds the solver's rounding
 (section 7.3) and changes only the bench, the cases and the reference model.
+Version 2.1 is a change of ``fpf16`` alone, made on its routed layout, that
+fixes the stale line word of the earlier versions (sections 5.1 and 15).
 
 The ports, the pixel stream, the registers and the test access are given in
 *Chifeng-FPF interface specification*. This document gives the function

@@ -39,6 +39,29 @@ shows change 2.1 over the placed cells of 2.0: the 13 spare cells that it
 uses and the 39 nets whose wires it changed, from the input unit and line
 buffer control in the west to the register file's read data (run R24).
 
+**Release 2.1, signed off.** Version 2.1 fixes the stale line word of
+`fpf16` (specification, sections 5.1 and 15) as a metal-only change on the
+routed 2.0 database: every pixel now writes its word, overrun and lost
+pixels as invalid, and ID reads 0x4617. Thirteen placed spare cells carry
+the fix, only the 39 changed nets were rerouted on Metal1 to Metal5, and
+the GDS comparison with 2.0 finds no difference below Metal1 (run R24).
+The release run R25 took a fresh checkout of commit f3c729f with an empty
+build folder through `make signoff`, which rebuilt the three released
+layouts with the final DEF checksums of run R22 and the layout of 2.1
+(`e8068278fc4a25bf`), and gave SIGNOFF PASS on all four configurations with
+every own check passing, and `signoff run ... --release` on each
+configuration, which gave SIGNOFF PASS. Its `make handoff` built and read
+back the views of 1.1, 1.0 and 2.0, and failed on those of 2.1 only
+because the check compared the abstract with that of 2.0 line by line and
+the abstract of 2.1 lists the same pins in another order. Commit 89224ca
+compares it pin by pin, and `make handoff-2.1` at that commit, in the same
+build folder, passed with no line of the abstract or the pin orders
+differing from 2.0 (run R25). Releases 1.0, 1.1 and 2.0 keep their
+layouts, bench and verdicts, and the fault is their erratum, with a
+workaround for drivers (integration notes, section 12). Commits after
+f3c729f change only documents, the run records, the hand-off check and the
+proof's files.
+
 **Release 2.0.1, signed off.** Version 2.0.1 releases the bench, the cases
 and the reference model with the silicon of 2.0 unchanged. The bench now
 covers the two overlap rules of the interface specification (section 4.2),
@@ -71,6 +94,22 @@ derated SRAM input hold case, not judged before, is judged and passes. The
 chip team's notes on it are section 10 of `doc/integration.rst`.
 
 ## Targets and results
+
+The figures of change 2.1 come from the release run R25 at commit f3c729f
+and from runs R24 and R25 for the change itself. Every other figure of
+`fpf16` holds for 2.1 as given for 2.0 below.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Metal-only change | base layers of 2.0 untouched, spare cells only | 13 spare gates used (6 MUX2, 3 NAND2, 2 NOR2, 2 inverters, no flip-flop), 0 cells added, moved or removed; 39 nets rerouted, no other net's wiring moved; masks that differ: Metal1 to Metal5 and Via1 to Via4 | R24, R25 |
+| Setup and hold, every mode | slack >= 0 | +0.441 ns (func, bist), +0.733 ns (shift) setup; +0.079 ns hold (fast) | R25 |
+| Frozen check | ports, pins, pin order, outline, placement, base layers, clock tree kept | passes; fails on a copy with one logic cell moved | R24, R25 |
+| Equivalence | final netlist against the resynthesized fixed source | passes | R25 |
+| Scan | chains of 2.0 | 16 chains of 541 and 540, shifted, captured and read back on the final netlist of 2.1 | R25 |
+| Function | bench, coverage, mutants | every run on RTL and on the synthesized and final netlists with 39 cases of the stale line word; 100% of lines, 99.8% of branches; default draw 28 of 30 and 18 of 20 | R25 |
+| Fault | fixed, proved | proof fails on 2.0 with the released fault and passes unbounded on 2.1 (the overlap of section 5.3 left out); `make erratum` shows the fault on 1.0, 1.1 and 2.0 and none on 2.1 or with the workaround | R25 |
+| Static IR drop, electromigration | 2% per rail at 1.25 x stress power; under 70% | 0.708%; worst 40.8%, 51.6% with one slot under BIST | R25 |
+| Power, stress run | - | 47.32 mW by sign-off | R25 |
 
 The figures of `fpf16` below come from the release run R23 at commit
 7abe5d6, which rebuilt the final DEF of run R21 and gave the figures of
@@ -174,6 +213,15 @@ the specification's size was corrected (run R01). The solver's multipliers
   wrote after running ahead, which section 5.1 names and a bounded task
   shows (run R25). Scan, BIST writes and `sram_hold` are held inactive in
   it, and it checks the words that are taken, not that valid words are.
+- The default mutant draw of 2.1 left survivor 14, the parity comparison
+  of `write_blocked` stuck at 1, so that a write also waits for a read of
+  the other bank. It shows only where a pixel and an overrun or lost pixel
+  in the next cycle meet a flush read of the other bank, when two writes
+  would then meet (the line buffer's assertion `write_after_wait`), and no
+  case has that. It needs a case (run R25). Its other survivors are the
+  test controller's step register without a reset and engine 1's
+  `rsp_valid` in two plane registers, which the project's earlier proofs
+  cover on 1.0 and 2.0.
 - **Listed misses of the bench:** with the column mask of a cancelled read
   removed, or with a cancelled read still made at the SRAM pins, every
   case of the bench passes (`make fix-lines-bench`, which fails on them).
