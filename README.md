@@ -316,7 +316,7 @@ abstracts and pin orders of 1.0 and 1.1 are the same files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist |
+| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist, and the model tests and cases of change 2.1 |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
 | `make signoff` | the four layouts to GDS, the checks of the two changes' frozen tables, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, for `fpf16` and `fpf16_eco` also spare cells and top names, and for `fpf16_eco` the GDS against 2.0 |
@@ -347,9 +347,9 @@ abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit 8703df5 with an empty build folder and an empty HOME it passed all
-eleven steps in 17 minutes 25 seconds, while the release run R23 used
-the machine. The layout of `fpf16` runs outside CI. `build/` may be a link
+commit f3c729f with an empty build folder and an empty HOME it passed all
+twelve steps in 21 minutes 8 seconds, while the release run R25 used the
+machine, against an aim of 20 minutes. The layout of `fpf16` runs outside CI. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
