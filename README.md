@@ -178,7 +178,7 @@ the specification's size was corrected (run R01). The solver's multipliers
   depth SRAM). Run R17 tried it again on `fpf16` and got 7.4 uW for the
   first depth SRAM against 77.8 uW from its counts, and run R21 on its kept
   layout got 7.37 uW against 77.80 uW with the command of this release, as
-  did release run R23. The own grid analyses (`make grid-stress`,
+  did release runs R23 and R25 (on 2.0 and 2.1). The own grid analyses (`make grid-stress`,
   `make bist-grid`) stand in with the counted figures.
 - `fpf16`: the flow's final stage now reads 0.21 ns less setup slack than
   sign-off on the same worst path, because its own extraction gives the
@@ -323,7 +323,7 @@ abstracts and pin orders of 1.0 and 1.1 are the same files.
 | `make fpf16-eco-src`, `make fpf16-eco` | the patched copy of change 2.1 in `build/fpf16_eco/src/`; the resynthesis of its source for the equivalence check, the mapping of the fix onto named spare cells of 2.0, the route of the changed nets alone with every other net held, and the final views, timing and GDS in `build/fpf16_eco/` (about a minute) |
 | `make fpf16-eco-cases`, `make erratum-cases`, `make model-test-fpf16-eco` | the cases of 2.1 in `tests/cases/fpf16_eco/` and the erratum cases at 24 and 16 cycles in `tests/cases/erratum24/` and `tests/cases/erratum16/`, written by the model of 2.1; the model tests and the check of all three folders |
 | `make erratum`, `make erratum-fpf-trial` | the erratum and workaround cases on the RTL of every level, with the table of what each gave (fails on any result other than the fault on 1.0, 1.1 and 2.0 and none on 2.1 or with the workaround); the fix tried on the 1.1 sources by simulation |
-| `make stale-word-proof` | the proof of the fix on the sources of 2.0 (must fail with the released fault) and 2.1 (must pass), and the bounded checks of each broken line of the fix |
+| `make stale-word-proof`, `make fix-lines-bench` | the proof of the fix on the sources of 2.0 (must fail with the released fault) and 2.1 (must pass), and the bounded checks of each broken line of the fix (about 16 minutes); the bench on a copy of 2.1 with each line of the fix broken, which fails while a broken copy passes (about 7 minutes) |
 | `make fpf16-eco-picture`, `make fpf16-eco-frozen`, `make check-fpf16-eco-frozen` | the picture of change 2.1; its frozen table written again from the spare mapping, or compared with the committed one |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16`, `make handoff-2.1` | the hand-off views of 1.1, 1.0, `fpf16` and its change 2.1 (or of one of them) and their read-back check, after `make signoff` |
 | `make LEVEL=fpf16_eco gds-xor`, `make LEVEL=fpf16_eco change-list` | the layer-by-layer comparison of the 2.1 GDS with the 2.0 GDS (about 4 minutes), which fails on any difference below Metal1; the change list of the hand-off |
