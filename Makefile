@@ -55,9 +55,21 @@ else ifeq ($(LEVEL),fpf16_eco)
 LEVEL_BUILD    := build/fpf16_eco
 LEVEL_DESIGN   := build/fpf16_eco/src/design.json
 LEVEL_HANDOFF  := build/handoff-fpf16-2.1
+else ifeq ($(LEVEL),fpf_eco2)
+LEVEL_BUILD    := build/fpf_eco2
+LEVEL_DESIGN   := build/fpf_eco2/src/design.json
+LEVEL_HANDOFF  := build/handoff-1.2
+else ifeq ($(LEVEL),fpf16_eco2)
+LEVEL_BUILD    := build/fpf16_eco2
+LEVEL_DESIGN   := build/fpf16_eco2/src/design.json
+LEVEL_HANDOFF  := build/handoff-fpf16-2.2
 else
-$(error LEVEL is fpf, fpf_eco, fpf16 or fpf16_eco, not $(LEVEL))
+$(error LEVEL is fpf, fpf_eco, fpf16, fpf16_eco, fpf_eco2 or fpf16_eco2, not $(LEVEL))
 endif
+
+# The levels of each top.
+F16_LEVELS     := fpf16 fpf16_eco fpf16_eco2
+IS_F16         := $(filter $(F16_LEVELS),$(LEVEL))
 
 LEVEL_CONFIG   := signoff/$(LEVEL).toml
 LEVEL_LIMITS   := signoff/$(LEVEL).limits.toml
@@ -71,7 +83,7 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 LEVEL_PICTURES := $(if $(filter fpf fpf16,$(LEVEL)),doc,$(LEVEL_CHECKS)/pictures)
 
 # The change is made with the release's layout settings.
-FLOW_LEVEL     := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),fpf16,fpf)
+FLOW_LEVEL     := $(if $(IS_F16),fpf16,fpf)
 
 # design_list KEYS
 # Files that the level's design file lists under KEYS, such as ["files"].
@@ -366,7 +378,7 @@ final-checks:
 	$(call own_check,bist-grid,grid with each line slot under BIST)
 	$(call own_check,clock-tree,clock tree and SRAM clock lead)
 	$(call own_check,worst-paths,worst paths)
-ifneq ($(filter fpf16 fpf16_eco,$(LEVEL)),)
+ifneq ($(IS_F16),)
 	$(call own_check,final-spares,spare cells)
 	$(call own_check,final-names,top names)
 endif
@@ -454,4 +466,5 @@ include flow/reports.mk
 include flow/eco.mk
 include flow/fpf16.mk
 include flow/fpf16_eco.mk
+include flow/eco2.mk
 include flow/erratum.mk

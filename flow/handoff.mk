@@ -39,7 +39,7 @@ handoff-2.1:
 # checks take one corner a session, setup at the slow corner and hold at
 # the fast one.
 HANDOFF          ?= $(LEVEL_HANDOFF)
-HANDOFF_TOP      := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),fpf16,fpf)
+HANDOFF_TOP      := $(if $(IS_F16),fpf16,fpf)
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LOGS     := $(HANDOFF)/logs
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -124,7 +124,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_WORK)/arrival_%_$(SETUP_CORNER).txt $
 # ---------------------------------------------------------------- spare cells
 # The spare cells of the final layout, for the next metal-only change.  The
 # releases of fpf have none.
-HANDOFF_SPARES   := $(if $(filter fpf16 fpf16_eco,$(LEVEL)),$(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt)
+HANDOFF_SPARES   := $(if $(IS_F16),$(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt)
 
 $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_spare_cells.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -138,7 +138,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_
 # for the releases, each of the four for the speed grade.  Each report reads
 # the analysis's voltage files and the current-density check of its current
 # files, and fails where a limit is missed.
-BIST_REPORT_SLOTS ?= $(if $(filter fpf16 fpf16_eco,$(LEVEL)),0 1 2 3,0)
+BIST_REPORT_SLOTS ?= $(if $(IS_F16),0 1 2 3,0)
 STRESS_SCALE      ?=
 GRID_REPORTS      := $(HANDOFF)/grid_stress.txt $(foreach slot,$(BIST_REPORT_SLOTS),$(HANDOFF)/grid_bist_slot$(slot).txt)
 IR_LIMIT_PCT      := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(LEVEL_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
@@ -179,7 +179,7 @@ $(foreach slot,$(BIST_REPORT_SLOTS),$(eval $(call bist_report,$(slot))))
 # which holds the same taps as its abstract.
 IR_MAP := $(LEVEL_PICTURES)/$(LEVEL)_ir_drop.png
 
-ifeq ($(filter fpf16 fpf16_eco,$(LEVEL)),)
+ifeq ($(IS_F16),)
 $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF_LEF) scripts/ir_map.py
 	@mkdir -p $(@D)
 	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
