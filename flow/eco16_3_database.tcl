@@ -20,7 +20,7 @@ set antennas [check_antennas -report_file $build_dir/eco16_antennas.txt]
 set changed [llength [lsearch -all -inline -not [split [string trim [read [open $build_dir/eco16_nets.txt]]] "\n"] "#*"]]
 
 set report [open $build_dir/eco16_route.txt w]
-puts $report "Change 2.1 routed on the 2.0 layout"
+puts $report "Change $::env(FPF_CHANGE) routed on the $::env(FPF_BASE) layout"
 puts $report [format "  %-36s %8d" "nets new or with changed pins" $changed]
 puts $report [format "  %-36s %8d" "router violations" [regexp -all -line {^violation type} [read [open $build_dir/5_2_route_drc.rpt]]]]
 puts $report [format "  %-36s %8d" "antenna violations" $antennas]

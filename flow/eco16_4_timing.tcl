@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco16_4_timing.tcl  Extracted timing of change 2.1 in one mode
+# eco16_4_timing.tcl  Extracted timing of a spare change in one mode
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -21,25 +21,26 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
-# ---------------------------------------------------------------- spares used
+# ---------------------------------------------------------------- cells used
+# The third column of the mapping table names the cell of each gate.
 set spares {}
 foreach line [split [read [open $build_dir/eco16_map.txt]] \n] {
-    if {[regexp {^\S+\s+\S+\s+(spare_\S+)} $line -> spare]} {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)} $line -> gate spare] && $gate ne "gate" && ![string match "#*" $gate]} {
         lappend spares $spare
     }
 }
 
 # ---------------------------------------------------------------- report
 set report [open $build_dir/eco16_timing_$mode.txt w]
-puts $report "Change 2.1, extracted parasitics, $mode constraints"
+puts $report "Change $::env(FPF_CHANGE), extracted parasitics, $mode constraints"
 puts $report [format "  %-36s %8.3f ns" "setup worst slack, slow" [worst_slack -max -scene slow]]
 puts $report [format "  %-36s %8.3f ns" "setup total negative slack, slow" [total_negative_slack -max -scene slow]]
 foreach scene {slow fast} {
     puts $report [format "  %-36s %8.3f ns" "hold worst slack, $scene" [worst_slack -min -scene $scene]]
 }
 puts $report ""
-puts $report "Worst paths through the spare cells used"
-puts $report [format "  %-26s %-5s %-5s %8s  %s" spare check scene slack "startpoint -> endpoint"]
+puts $report "Worst paths through the cells of the change"
+puts $report [format "  %-26s %-5s %-5s %8s  %s" cell check scene slack "startpoint -> endpoint"]
 foreach spare $spares {
     set output [get_pins -of_objects [get_cells $spare] -filter "direction == output"]
     foreach {check scene} {max slow min slow min fast} {

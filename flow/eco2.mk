@@ -86,3 +86,146 @@ $(E22)/1_synth.v: $(E22)/stamps/1_synth.sum
 .PHONY: eco2-synth fpf16-eco2-synth
 eco2-synth: $(E12)/1_synth.v
 fpf16-eco2-synth: $(E22)/1_synth.v
+
+# ---------------------------------------------------------------- layout of 2.2
+# The gates of flow/eco2_gates_fpf16.txt go onto free spares of the final
+# layout of 2.1, and only their nets are routed, as for change 2.1.  The
+# released files are hashed into the stamps but are no prerequisites, so
+# that make never rebuilds an earlier release under the change.
+E22_ENV      := FPF_LEVEL=fpf16 FPF_BUILD=$(E22) FPF_RELEASED=$(F16E) FPF_THREADS=$(E2_THREADS) \
+                FPF_CHANGE=2.2 FPF_BASE=2.1 FPF_GATES=flow/eco2_gates_fpf16.txt
+E22_RELEASED := $(F16E)/6_final.odb $(F16E)/6_final.def $(F16)/spare_cells.txt
+E22_MAP_IN   := flow/eco2_gates_fpf16.txt scripts/eco16_map.py
+
+$(E22)/stamps/eco16_map.sum: $(E22_MAP_IN) FORCE | $(F16)/spare_cells.txt
+	@mkdir -p $(E22)/stamps $(E22)/logs
+	@for file in $(E22_RELEASED); do test -f $$file || { echo "FAIL: released layout file $$file is missing"; exit 1; }; done
+	$(call hash,$@,$(E22_MAP_IN) $(E22_RELEASED))
+
+$(E22)/eco16_edits.tcl: $(E22)/stamps/eco16_map.sum
+	python3 scripts/eco16_map.py --gates flow/eco2_gates_fpf16.txt --def $(F16E)/6_final.def --spares $(F16)/spare_cells.txt \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --edits $@ --table $(E22)/eco16_map.txt > $(E22)/logs/eco16_map.log
+	@cat $(E22)/logs/eco16_map.log
+$(E22)/eco16_map.txt: $(E22)/eco16_edits.tcl
+
+# e2_stage BUILD, ENV, OUTPUT, SCRIPT, INPUTS, RELEASED_INPUTS
+define e2_stage
+$(1)/stamps/$(4).sum: $(5) FORCE
+	@mkdir -p $(1)/stamps $(1)/logs
+	$$(call hash,$$@,$(5) $(6) flow/$(4).tcl $(F16E_COMMON))
+
+$(3): $(1)/stamps/$(4).sum
+	$(2) $(PNR) $(PNR_FLAGS) flow/$(4).tcl > $(1)/logs/$(4).log 2>&1
+endef
+
+$(eval $(call e2_stage,$(E22),$(E22_ENV),$(E22)/5_1_patch.odb,eco16_1_patch,$(E22)/eco16_edits.tcl,$(F16E)/6_final.odb))
+$(E22)/5_1_patch.def $(E22)/eco16_nets.txt: $(E22)/5_1_patch.odb
+$(eval $(call e2_stage,$(E22),$(E22_ENV),$(E22)/5_2_scratch.def,eco16_2_route,$(E22)/5_1_patch.def $(E22)/eco16_nets.txt,))
+
+$(E22)/5_2_route.def: $(E22)/5_2_scratch.def scripts/eco16_splice.py
+	python3 scripts/eco16_splice.py --patched $(E22)/5_1_patch.def --scratch $(E22)/5_2_scratch.def \
+	    --nets $(E22)/eco16_nets.txt --out $@
+$(eval $(call e2_stage,$(E22),$(E22_ENV),$(E22)/5_2_route.odb,eco16_3_database,$(E22)/5_2_route.def,))
+$(eval $(call e2_stage,$(E22),$(E22_ENV),$(E22)/6_final.odb,6_final,$(E22)/5_2_route.odb $(SDC) flow/supply.tcl,))
+$(E22)/6_final.def $(E22)/6_final.v $(E22)/6_final_slow.spef $(E22)/6_final_fast.spef: $(E22)/6_final.odb
+
+$(E22)/eco16_timing_%.txt: $(E22)/6_final.odb $(E22)/eco16_map.txt flow/eco16_4_timing.tcl
+	FPF_MODE=$* $(E22_ENV) $(PNR) $(PNR_FLAGS) flow/eco16_4_timing.tcl > $(E22)/logs/eco16_timing_$*.log 2>&1
+
+$(E22)/6_final.gds: $(E22)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(E22)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(E22)/logs/6_gds.log 2>&1
+	@tail -1 $(E22)/logs/6_gds.log
+
+# The spares used and every net whose wires differ from 2.1.  The lists
+# fail when a net outside the changed ones differs.
+$(E22)/eco_spares_used.txt: $(E22)/6_final.odb $(E22)/eco16_map.txt scripts/eco16_lists.py
+	python3 scripts/eco16_lists.py --start $(F16E)/6_final.def --final $(E22)/6_final.def --map $(E22)/eco16_map.txt \
+	    --changed $(E22)/eco16_nets.txt --spares $@ --rerouted $(E22)/eco_nets_rerouted.txt --change 2.2 --base 2.1
+$(E22)/eco_nets_rerouted.txt: $(E22)/eco_spares_used.txt
+
+# The change keeps the supply taps and the scan chains of 2.0.
+$(E22)/2_5_supply_taps.txt: $(F16)/2_5_supply_taps.txt
+	cp $< $@
+
+$(E22)/3_2_scan_chains.txt: $(F16)/3_2_scan_chains.txt
+	cp $< $@
+
+.PHONY: fpf16-eco2 fpf16-eco2-timing
+fpf16-eco2-timing: $(foreach mode,$(F16E_MODES),$(E22)/eco16_timing_$(mode).txt)
+	@cat $^
+fpf16-eco2: $(E22)/1_synth.v $(E22)/6_final.gds $(E22)/eco_spares_used.txt $(E22)/2_5_supply_taps.txt \
+            $(E22)/3_2_scan_chains.txt fpf16-eco2-timing
+	@cat $(E22)/logs/eco16_map.log $(E22)/eco16_route.txt $(E22)/6_final.txt
+
+# ---------------------------------------------------------------- layout of 1.2
+# Release 1.1 has no spare cells, so the gates of flow/eco2_gates_fpf.txt
+# are new cells, legalized into the free sites of the final layout of 1.1
+# with every released cell locked.  Only their nets are routed, with every
+# other wire held, as for a spare change.
+E12_ENV      := FPF_LEVEL=fpf FPF_BUILD=$(E12) FPF_RELEASED=$(ECO) FPF_THREADS=$(E2_THREADS) \
+                FPF_CHANGE=1.2 FPF_BASE=1.1 FPF_GATES=flow/eco2_gates_fpf.txt
+
+$(E12)/stamps/eco2_sites.sum: flow/eco2_gates_fpf.txt scripts/eco2_sites.py FORCE
+	@mkdir -p $(E12)/stamps $(E12)/logs
+	@test -f $(ECO)/6_final.def || { echo "FAIL: released layout file $(ECO)/6_final.def is missing"; exit 1; }
+	$(call hash,$@,flow/eco2_gates_fpf.txt scripts/eco2_sites.py $(ECO)/6_final.def)
+
+$(E12)/eco2_sites.txt: $(E12)/stamps/eco2_sites.sum
+	python3 scripts/eco2_sites.py --gates flow/eco2_gates_fpf.txt --def $(ECO)/6_final.def \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --out $@ > $(E12)/logs/eco2_sites.log
+	@cat $(E12)/logs/eco2_sites.log
+
+$(eval $(call e2_stage,$(E12),$(E12_ENV),$(E12)/5_1_patch.odb,eco2_1_cells,flow/eco2_gates_fpf.txt $(E12)/eco2_sites.txt flow/supply.tcl,$(ECO)/6_final.odb))
+$(E12)/5_1_patch.def $(E12)/eco16_nets.txt $(E12)/eco16_map.txt: $(E12)/5_1_patch.odb
+$(eval $(call e2_stage,$(E12),$(E12_ENV),$(E12)/5_2_scratch.def,eco16_2_route,$(E12)/5_1_patch.def $(E12)/eco16_nets.txt,))
+
+$(E12)/5_2_route.def: $(E12)/5_2_scratch.def scripts/eco16_splice.py
+	python3 scripts/eco16_splice.py --patched $(E12)/5_1_patch.def --scratch $(E12)/5_2_scratch.def \
+	    --nets $(E12)/eco16_nets.txt --out $@
+$(eval $(call e2_stage,$(E12),$(E12_ENV),$(E12)/5_2_route.odb,eco16_3_database,$(E12)/5_2_route.def,))
+$(eval $(call e2_stage,$(E12),$(E12_ENV),$(E12)/6_final.odb,6_final,$(E12)/5_2_route.odb $(SDC) flow/supply.tcl,))
+$(E12)/6_final.def $(E12)/6_final.v $(E12)/6_final.spef: $(E12)/6_final.odb
+
+$(E12)/eco16_timing_%.txt: $(E12)/6_final.odb $(E12)/eco16_map.txt flow/eco16_4_timing.tcl
+	FPF_MODE=$* $(E12_ENV) $(PNR) $(PNR_FLAGS) flow/eco16_4_timing.tcl > $(E12)/logs/eco16_timing_$*.log 2>&1
+
+$(E12)/6_final.gds: $(E12)/6_final.odb flow/6_gds.py
+	klayout -zz -r flow/6_gds.py -rd in_def=$(E12)/6_final.def -rd out_gds=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)" > $(E12)/logs/6_gds.log 2>&1
+	@tail -1 $(E12)/logs/6_gds.log
+
+$(E12)/eco_cells_added.txt: $(E12)/6_final.odb $(E12)/eco16_map.txt scripts/eco16_lists.py
+	python3 scripts/eco16_lists.py --start $(ECO)/6_final.def --final $(E12)/6_final.def --map $(E12)/eco16_map.txt \
+	    --changed $(E12)/eco16_nets.txt --spares $@ --rerouted $(E12)/eco_nets_rerouted.txt --change 1.2 --base 1.1
+$(E12)/eco_nets_rerouted.txt: $(E12)/eco_cells_added.txt
+
+# The change keeps the supply taps of 1.0 and the scan chains of 1.1.
+$(E12)/2_5_supply_taps.txt: $(BUILD)/2_5_supply_taps.txt
+	cp $< $@
+
+$(E12)/3_2_scan_chains.txt: $(ECO)/3_2_scan_chains.txt
+	cp $< $@
+
+.PHONY: eco2 eco2-timing
+eco2-timing: $(foreach mode,$(F16E_MODES),$(E12)/eco16_timing_$(mode).txt)
+	@cat $^
+eco2: $(E12)/1_synth.v $(E12)/6_final.gds $(E12)/eco_cells_added.txt $(E12)/2_5_supply_taps.txt \
+      $(E12)/3_2_scan_chains.txt eco2-timing
+	@cat $(E12)/eco16_map.txt $(E12)/eco16_route.txt $(E12)/6_final.txt
+
+# ---------------------------------------------------------------- frozen tables
+# The table of 2.2 names the spares that the mapping chose, and is
+# generated as that of 2.1.  The table of 1.2 is written by hand.  Both are
+# committed.
+E22_FROZEN := signoff/fpf16_eco2_frozen.toml
+E22_FROZEN_ARGS := --map $(E22)/eco16_map.txt --change 2.2 --base 2.1 --start $(F16E)/6_final.def --target fpf16-eco2-frozen
+
+.PHONY: fpf16-eco2-frozen check-fpf16-eco2-frozen
+fpf16-eco2-frozen: $(E22)/eco16_map.txt scripts/eco16_frozen.py
+	python3 scripts/eco16_frozen.py $(E22_FROZEN_ARGS) > $(E22_FROZEN)
+
+check-fpf16-eco2-frozen: $(E22)/eco16_map.txt scripts/eco16_frozen.py
+	python3 scripts/eco16_frozen.py $(E22_FROZEN_ARGS) | diff -q - $(E22_FROZEN) \
+	    || { echo "FAIL: $(E22_FROZEN) does not follow from the spare mapping; make fpf16-eco2-frozen"; exit 1; }
+	@echo "PASS: $(E22_FROZEN) follows from the spare mapping"

@@ -76,7 +76,8 @@ fpf16-eco-synth: $(F16E)/1_synth.v
 # wire of another net crosses.  The released
 # files are hashed into the stamps but are no prerequisites, so that make
 # never rebuilds the release under the change.
-F16E_ENV      := FPF_LEVEL=fpf16 FPF_BUILD=$(F16E) FPF_RELEASED=$(F16) FPF_THREADS=$(F16E_THREADS)
+F16E_ENV      := FPF_LEVEL=fpf16 FPF_BUILD=$(F16E) FPF_RELEASED=$(F16) FPF_THREADS=$(F16E_THREADS) \
+                 FPF_CHANGE=2.1 FPF_BASE=2.0 FPF_GATES=flow/eco16_gates.txt
 F16E_COMMON   := $(FLOW_COMMON) flow/settings_fpf16.tcl
 F16E_RELEASED := $(F16)/6_final.odb $(F16)/6_final.def $(F16)/spare_cells.txt
 F16E_MAP_IN   := flow/eco16_gates.txt scripts/eco16_map.py

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# eco16_map.py  Maps the gates of change 2.1 onto spare cells
+# eco16_map.py  Maps the gates of a change onto spare cells
 # ----------------------------------------------------------------------------
 """Choose a spare cell for each gate of the change and write the edits.
 
