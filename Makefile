@@ -33,7 +33,7 @@ export FPF_BUILD := $(BUILD)
 # a final layout read the level that LEVEL names, and write into that
 # level's own folders.
 LEVEL         ?= fpf
-LEVELS        := fpf fpf_eco fpf16 fpf16_eco
+LEVELS        := fpf fpf_eco fpf16 fpf16_eco fpf_eco2 fpf16_eco2
 # flow/eco.mk, read last, sets the same folder.
 ECO           := build/fpf_eco
 CHECKS_ROOT   ?= build/checks
@@ -70,6 +70,14 @@ endif
 # The levels of each top.
 F16_LEVELS     := fpf16 fpf16_eco fpf16_eco2
 IS_F16         := $(filter $(F16_LEVELS),$(LEVEL))
+
+# A change made on a released layout: its release, the release that it
+# changes and that release's build.  A metal-only change uses spare cells
+# alone and keeps every base layer.
+METAL_ONLY     := $(filter fpf16_eco fpf16_eco2,$(LEVEL))
+CHANGE_RELEASE := $(if $(filter fpf16_eco,$(LEVEL)),2.1,$(if $(filter fpf16_eco2,$(LEVEL)),2.2,$(if $(filter fpf_eco2,$(LEVEL)),1.2)))
+CHANGE_BASE    := $(if $(filter fpf16_eco,$(LEVEL)),2.0,$(if $(filter fpf16_eco2,$(LEVEL)),2.1,$(if $(filter fpf_eco2,$(LEVEL)),1.1)))
+BASE_BUILD     := $(if $(filter fpf16_eco,$(LEVEL)),build/fpf16,$(if $(filter fpf16_eco2,$(LEVEL)),build/fpf16_eco,$(if $(filter fpf_eco2,$(LEVEL)),build/fpf_eco)))
 
 LEVEL_CONFIG   := signoff/$(LEVEL).toml
 LEVEL_LIMITS   := signoff/$(LEVEL).limits.toml
@@ -311,7 +319,7 @@ model-test-eco: eco-src
 	cd $(ECO)/src && python3 model/fpf_model.py --check tests/cases
 
 # ---------------------------------------------------------------- sign-off
-# The four levels are built to GDS, then each gets its whole sign-off run,
+# The six levels are built to GDS, then each gets its whole sign-off run,
 # one after the other, and last the project's own checks of what the
 # command does not measure.  Every step runs even when an earlier one
 # fails.  The target fails unless every verdict is SIGNOFF PASS and every
@@ -328,6 +336,9 @@ signoff:
 	$(MAKE) --no-print-directory fpf16-gds || { echo "FAILED: fpf16: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory fpf16-eco || { echo "FAILED: fpf16_eco: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory check-fpf16-eco-frozen || { echo "FAILED: fpf16_eco: frozen table"; failed=1; }; \
+	$(MAKE) --no-print-directory eco2 || { echo "FAILED: fpf_eco2: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory fpf16-eco2 || { echo "FAILED: fpf16_eco2: build to GDS"; failed=1; }; \
+	$(MAKE) --no-print-directory check-fpf16-eco2-frozen || { echo "FAILED: fpf16_eco2: frozen table"; failed=1; }; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
 	done; \
@@ -385,6 +396,9 @@ endif
 ifeq ($(LEVEL),fpf16_eco)
 	$(call own_check,gds-xor,GDS against release 2.0)
 endif
+ifeq ($(LEVEL),fpf16_eco2)
+	$(call own_check,gds-xor-2.2,GDS against release 2.1)
+endif
 	@! grep '^FAIL' $(LEVEL_CHECKS)/checks.txt
 
 final-floorplan: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/1_synth.v $(LEVEL_BUILD)/2_5_supply_taps.txt
@@ -399,7 +413,8 @@ final-chains: $(LEVEL_BUILD)/6_final.v $(LEVEL_BUILD)/3_2_scan_chains.txt
 final-spares: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/3_2_scan_chains.txt
 	python3 scripts/check_spares.py $(LEVEL_BUILD)/6_final.def --chains $(LEVEL_BUILD)/3_2_scan_chains.txt \
 	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --list $(LEVEL_BUILD)/spare_cells.txt \
-	    $(if $(filter fpf16_eco,$(LEVEL)),--change-list $(F16E_CHANGE_LIST))
+	    $(if $(filter fpf16_eco fpf16_eco2,$(LEVEL)),--change-list $(F16E_CHANGE_LIST)) \
+	    $(if $(filter fpf16_eco2,$(LEVEL)),--change-list $(E22_CHANGE_LIST))
 
 # Every layout file of the level names the level's own top.
 final-names: $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/6_final.gds
@@ -437,10 +452,11 @@ mutant-proofs:
 # The README's test command: function checks, the reference model, the flow
 # through global placement with its checks, equivalence and early sign-off,
 # then the model, function checks and early sign-off of the ECO and of the
-# speed grade on their patched copies, and the model tests and cases of
-# change 2.1.
+# speed grade on their patched copies, the model tests and cases of change
+# 2.1, and the reset runs of the bench of changes 1.2 and 2.2 with and
+# without their fix.
 CI_STEPS := model-test function flow-ci equivalence early model-test-eco function-eco early-eco \
-            model-test-fpf16 function-fpf16 early-fpf16 model-test-fpf16-eco
+            model-test-fpf16 function-fpf16 early-fpf16 model-test-fpf16-eco reset-read-bench
 
 ci:
 	@passed=0; failed=0; \

@@ -565,3 +565,62 @@ driver applies it as follows.
 2. Then start the next frame as usual.
 
 On version 2.1 (ID 0x4617) the workaround is not needed and does no harm.
+
+13 Versions 1.2 of fpf and 2.2 of fpf16
+=======================================
+
+13.1 What changed
+-----------------
+
+Versions 1.2 and 2.2 remove the erratum of section 14 from ``fpf`` 1.1 and
+``fpf16`` 2.1. ``reg_rdata`` is gated with the register port's synchronized
+resets, as ``reg_ack`` is, so it goes to 0 at the edge at which a reset
+reaches the port and never shows a read value without ``reg_ack``
+(*Chifeng-FPF specification*, section 16). Everything else that a user or
+the chip sees is that of 1.1 and 2.1, the ID register included.
+
+Version 1.2 was made on the routed layout of 1.1 with 16 new AND gates
+placed in free sites, and version 2.2 on the routed layout of 2.1 with 29
+spare cells and new wires on Metal1 to Metal5 alone. Neither adds a
+flip-flop, so the scan chains and patterns of 1.1 and 2.1 hold. The macro
+names, abstracts, pin orders, supply taps, outlines and port budgets are
+those of 1.1 and 2.1, and the insertion delays of sections 5 and 10.3 are
+unchanged.
+
+13.2 Views of 1.2 and 2.2
+-------------------------
+
+``make handoff-1.2`` builds the views of 1.2 into ``build/handoff-1.2``, and
+``make handoff-2.2`` those of 2.2 into ``build/handoff-fpf16-2.2``. Both sets
+are the views of sections 4 and 10, checked as section 9 describes, and
+``make handoff`` builds them after the earlier versions. The hand-off check
+compares the abstract and pin orders of each with those written from the
+database that it changes, 1.1 or 2.1, and fails on any difference.
+
+The views of 2.2 add a change list in the form of section 11.2, against
+2.1, whose mask section comes from an exclusive-or of the 2.2 GDS against
+the 2.1 GDS (``make LEVEL=fpf16_eco2 gds-xor-2.2``). The spare cell check
+of 2.2 reads the change lists of 2.1 and 2.2 together, since the layout
+holds both changes. The new cells of 1.2 stand in sites of the fill cells
+of 1.1, so its base layers change there, and every mask of 1.2 is made
+again.
+
+14 Erratum of versions 1.0 to 2.1: read data at a reset
+=======================================================
+
+In versions 1.0, 1.1, 2.0 and 2.1, a read that completes at the second
+rising edge of ``reg_clk`` after a reset is asserted puts its value on
+``reg_rdata`` at that edge, while ``reg_ack`` stays low, and the third edge
+clears it. The reset must fall between about 80 and 120 ns after the edge
+that takes the read at the port's clock of 40 ns. ``reg_rdata`` also keeps
+an earlier value up to the third edge, where the specification clears it
+at the second.
+
+A master that reads ``reg_rdata`` only while ``reg_ack`` is high never sees
+either, since ``reg_ack`` stays low from the second edge on and the held
+request is served again after the reset. Such a master needs no
+workaround. A master or monitor that samples ``reg_rdata`` without
+``reg_ack`` must ignore it from the assertion of a reset until the first
+acknowledge after the reset. Versions 1.2 and 2.2 keep the ID of 1.1 and
+2.1, because no workaround depends on the version.
+

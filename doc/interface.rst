@@ -31,7 +31,9 @@ the three-engine value in parentheses. Version 2.0 is the speed grade
 Version 2.0.1 states the overlap of frames with overruns (section 4.2) and
 the BIST run's end cycle (section 6) and changes no port or register.
 Version 2.1 of ``fpf16`` writes the point of an overrun or lost pixel as
-invalid (section 4.2) and reads 0x4617 from ID (section 8).
+invalid (section 4.2) and reads 0x4617 from ID (section 8). Versions 1.2 of
+``fpf`` and 2.2 of ``fpf16`` clear ``reg_rdata`` at the edge at which a reset
+reaches the register port (section 3), and change no port or register.
 
 2 Ports
 =======
@@ -112,8 +114,11 @@ While ``rst_n`` is low, pixels are ignored, every ``pix_out_*`` output is
 low from the fall of ``rst_n`` on, without waiting for a ``clk`` edge, and a
 held register request is not acknowledged. After it ends, the filter is
 between frames, so pixels up to the first ``pix_in_sof`` are dropped and
-counted as marker errors (section 4.1). ``reg_ack`` is low from two
-``reg_clk`` edges after either reset is asserted.
+counted as marker errors (section 4.1). ``reg_ack`` and ``reg_rdata`` are
+low from the second rising edge of ``reg_clk`` after either reset is
+asserted. In versions 1.0, 1.1, 2.0 and 2.1, ``reg_rdata`` is cleared only at
+the third edge, and a read that completes at the second edge shows its
+value there for one cycle without ``reg_ack``.
 
 The core leaves reset through a two-flop synchronizer on ``clk``. A pixel
 sampled at the first or second rising edge of ``clk`` after ``rst_n`` rises
@@ -124,8 +129,11 @@ as the first.
 A register request that the port still holds when a reset of either domain
 ends is served exactly once after both resets have ended, and acknowledged
 once. A write that was served before a reset and whose request is still held
-afterwards is therefore executed a second time. An access made in the first
-``reg_clk`` cycle after a reset ends is served normally.
+afterwards is therefore executed a second time. After both resets have
+ended, the port takes no request before the third rising edge of
+``reg_clk`` after the later one ends, so a request held through a reset or
+raised in the first cycle after it is taken at that edge. An edge that falls
+within the recovery time of the rise may not count as the first.
 
 A reset of ``reg_rst_n`` alone never changes a register of the register file
 and never interrupts the pixel stream. A write whose strobe falls in the
@@ -334,8 +342,9 @@ saturate at 0xFFFF. In scan mode, writes to the RW parameter registers
 Address  Name             Access  Reset    Contents
 =======  ===============  ======  =======  ==================================================
 0x00     ID               RO      0x4650   block identifier (0x4616 in fpf16 2.0, 0x4617 in
-                                           fpf16 2.1, section 8)
-0x01     LINE_WIDTH       RW      640      [10:0] W, clamped to 8..1024 on write
+                                           fpf16 2.1 and 2.2, section 8)
+0x01     LINE_WIDTH       RW      640      [10:0] W; the written 16-bit value is clamped
+                                           to 8..1024 (0x0800 reads 1024)
 0x02     THR_SCALE        RW      2560     [15:0] threshold scale
 0x03     AMP_MIN          RW      16       [11:0] least amplitude of a valid depth
 0x04     WEIGHT_LO        RW      0x9CEF   weights of intervals 0 to 3, [3:0] is interval 0
@@ -345,8 +354,9 @@ Address  Name             Access  Reset    Contents
 0x08     DECISION         RW      0x00C4   [3:0] pass limit, [7:4] replace limit, each in
                                            half thresholds
 0x09     STATUS           RO      0        [0] frame active, [1] flush running, [2] BIST
-                                           busy, [3] scan mode, [4] input held until the
-                                           next pix_in_sof
+                                           busy, [3] scan mode, [4] input held, set by a
+                                           BIST start and cleared by the next accepted
+                                           pix_in_sof or a core reset
 0x0A     OVERRUN_COUNT    RO      0        overrun pixels; clear
 0x0B     MARKER_ERRORS    RO      0        pixels with a marker error; clear
 0x0C     FRAME_COUNT      RO      0        frames ended with an accepted eof; clear; wraps
@@ -395,6 +405,9 @@ clear                  e4: cleared        e5            e6: counted after
 
 A read samples the counters at e3 (or e4), and a clear takes effect at e4
 (or e5). Pixels counted at the free edge may fall on either side.
+OVERRUN_COUNT, MARKER_ERRORS and FRAME_COUNT count a pixel, or an accepted
+``pix_in_eof``, at the second rising edge of ``clk`` after the edge that
+samples it, and the table holds for them with E taken as that edge.
 
 The counters are part of the core. ``rst_n`` clears all three to 0, also in
 the middle of a frame, and they count again from the first output pixel
@@ -416,16 +429,20 @@ the table below.
 ======================================  ===================================================
 Case                                    Outcome
 ======================================  ===================================================
-parameter write (0x02 to 0x08) during   takes effect within 4 cycles; a window in flight
-traffic                                 may use the old or the new value (order free), so
-                                        parameters should be written between frames
+parameter write (0x02 to 0x08) during   takes effect at e4 (or e5) of section 5.3, so a
+traffic                                 pixel sampled at that edge or later takes a new
+                                        AMP_MIN or THR_SCALE; a window in flight may use
+                                        the old or the new value of the others (order
+                                        free), so parameters should be written between
+                                        frames
 LINE_WIDTH write during a frame         takes effect at the next pix_in_sof with no flush
                                         running
 counter clear in the cycle of an        the clear wins and the event is not counted;
 increment                               this holds for the decision counters too
 read of a decision counter in the       returns the count before or after that pixel
 cycle in which a pixel is counted       (order free)
-BIST start while BIST busy              ignored
+BIST start while BIST busy              the start is ignored, the slot mask is stored,
+                                        and the run keeps its own slots
 BIST start during traffic               the frame is abandoned, as in section 6
 BIST start in scan mode                 ignored
 capture outside scan mode               ignored; TEST_CTRL bit 0 still takes effect
@@ -541,7 +558,8 @@ cycle. Writing TEST_CTRL bit 0 with 0 leaves scan mode and resets the core
 for 16 cycles, so the pipeline does not restart from the shifted contents.
 The parameter registers and the counters of the register file, the
 decision counters of version 1.1 among them, are part of the chains and
-return to their reset values. Pixels are accepted again from the next ``pix_in_sof``, and no
+return to their reset values. SCAN_IN and SCAN_OUT keep their values, and
+only ``rst_n`` clears them. Pixels are accepted again from the next ``pix_in_sof``, and no
 output pixel leaves before it.
 
 The edges e1, e2 and so on of section 5.3 are counted from the rising edge
@@ -568,6 +586,7 @@ items that a user sees differ as listed below.
 Item                            fpf16
 ==============================  ================================================
 ID (0x00)                       0x4616 from reset in version 2.0, 0x4617 in 2.1
+                                and 2.2
 Pixel spacing S                 16 cycles; a pixel fewer than 16 cycles after the
                                 previous input pixel is an overrun (section 4.2)
 Flush                           events at E + 16k for k = 1 to 2W + 2 after an
@@ -588,4 +607,6 @@ Version 2.1 of ``fpf16`` writes the point of an overrun or lost pixel as
 invalid (section 4.2) and reads 0x4617 from ID, which is how software tells
 it from 2.0. Its ports, pin order, outline and timing budgets are those of
 2.0. Its scan chains keep the lengths above, because the change adds no
-flip-flop.
+flip-flop. Version 2.2 differs from 2.1 only in ``reg_rdata`` at a reset
+(section 3), as version 1.2 of ``fpf`` differs from 1.1, and reads ID as 2.1
+does.

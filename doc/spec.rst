@@ -30,6 +30,9 @@ as a block of its own (section 14). Version 2.0.1 adds the solver's rounding
 (section 7.3) and changes only the bench, the cases and the reference model.
 Version 2.1 is a change of ``fpf16`` alone, made on its routed layout, that
 fixes the stale line word of the earlier versions (sections 5.1 and 15).
+Versions 1.2 of ``fpf`` and 2.2 of ``fpf16`` are changes on the routed
+layouts of 1.1 and 2.1 that keep ``reg_rdata`` from taking a read value at
+the edge at which a reset reaches the register port (section 16).
 
 The ports, the pixel stream, the registers and the test access are given in
 *Chifeng-FPF interface specification*. This document gives the function
@@ -116,7 +119,7 @@ With legal input, window-completing events are at least S cycles apart, so
 every window is fitted. A window whose center is invalid still takes an
 engine and advances the turn. Parameters are taken as they stand in the
 pixel's input register cycle (AMP_MIN, THR_SCALE) or in the cycle in which
-they are used by the engine and the output unit (weights, support, floor,
+they are used by the engines, the solver and the output unit (weights, support, floor,
 decision limits). The next frame's first completing pixel (2, 2)
 follows the last flush event by at least S cycles.
 
@@ -151,7 +154,8 @@ The marker rules and the overrun rule are those of the interface
 specification, section 4. The spacing counter restarts at every cycle with
 ``pix_in_valid`` high, dropped and held pixels included, and only pixels
 accepted into a frame are counted as overruns. Pixels are ignored and not
-counted while the input is held by a BIST run or scan mode. When a hold
+counted while a BIST run is busy or scan mode is on, and at the edge of a
+BIST start whose slot mask is 0. When a hold
 abandons a frame in mid-row, ``line_seq`` advances by one, so that the words
 of the partial row fail the tag check of the next frame's row 0. The latched
 line width resets to 640, and the cycle of the flush's last event counts as
@@ -321,8 +325,9 @@ line in a head register. A column holds, for each of the rows r - 4 to r, the
 point's valid bit, depth and threshold. An event at column c >= 3 shifts its
 column into M. An event at column 2 loads M with two empty columns, the two
 head columns and its own column. An event at column 0 or 1 shifts an empty
-column into M and writes its own column into the head register. An overrun
-pixel's column is all invalid. The window handed to an engine is always M,
+column into M when it completes a window (section 3.1). A pixel of row 2 or
+later and a flush event of rows H and H + 1 at column 0 or 1 write their
+column into the head register. An overrun pixel's column is all invalid. The window handed to an engine is always M,
 taken straight from its flip-flops.
 
 Points of rows outside 0 to H - 1 and of columns outside 0 to W - 1 are
@@ -470,7 +475,11 @@ DECISION register in half thresholds::
     outlier      else
 
 The result is registered twice, so the pixel leaves at E + 67, as
-counted in the table below.
+counted in the table below. The latency requirement is read from the event
+that completes the window, which is the last pixel of the window only for
+an interior pixel. Read from the last pixel itself, it cannot hold for every
+pixel, because three windows end with the last pixel of a line and nine
+with the last pixel of a frame, and the block sends one pixel per cycle.
 
 ===========================================  ======
 Stage                                        Cycles
@@ -515,7 +524,11 @@ qualified by a synchronized toggle.
 
 ``rst_n`` clears the core asynchronously through a reset synchronizer. The
 ``reg_clk`` side sees it through a two-flop synchronizer and clears its
-handshake state synchronously, with ``reg_ack`` low. ``reg_rst_n`` reaches
+handshake state synchronously, with ``reg_ack`` low. The port's registers
+still take a completion or a request at the edge at which the synchronized
+reset falls and are cleared one edge later, so ``reg_ack`` and, from
+versions 1.2 and 2.2 on, ``reg_rdata`` are gated with the synchronized
+resets and go low at that edge (section 16). ``reg_rst_n`` reaches
 the ``reg_clk`` side through a two-flop synchronizer, so its state is
 cleared synchronously and the request registers stay unchanged for at least
 one ``reg_clk`` edge. It reaches the ``clk`` side through another two-flop
@@ -1152,3 +1165,58 @@ column assembly of section 6 takes none of the captured words.
 write_valid_q2 is the write request of the next cycle. Only a flush event
 can meet this, because a pixel that reads is never within S cycles of an
 earlier pixel.
+
+16 Changes 1.2 of fpf and 2.2 of fpf16
+======================================
+
+16.1 Function
+-------------
+
+In versions 1.0, 1.1, 2.0 and 2.1 a read that completes at the edge at
+which a synchronized reset reaches the register port loads its value into
+``reg_rdata`` there, while ``reg_ack`` is held low, and the next edge
+clears it. ``reg_rdata`` then changes at an edge at which ``reg_ack`` does
+not rise, against *Chifeng-FPF interface specification*, section 5.1. The
+changes gate ``reg_rdata`` with the two synchronized resets, as ``reg_ack``
+already is. Each of the 16 bits is the read data register ANDed with the
+port's ready signal, so ``reg_rdata`` is 0 from the edge at which either
+reset reaches the port. The request registers can still take a request at
+that edge, but the ``clk`` side is held in reset through it and the next
+edge, so such a request is never served. Nothing else of the port, the core
+or the test access changes, and the ID register keeps its value.
+
+The same patch is applied to the source of version 1.1 (level
+``fpf_eco2``, top ``fpf``) and to that of version 2.1 (level
+``fpf16_eco2``, top ``fpf16``). The gate is outside every timing path of
+``clk``. Its paths end at the ``reg_rdata`` outputs, whose budget is that of
+the register port.
+
+16.2 Changes on the released layouts
+------------------------------------
+
+Both changes are made on the routed layout that they change, and only the
+nets whose pins change are routed, in a session in which every other net
+is held as it lies. The table below gives the two changes.
+
+=============================  ============================  ============================
+Item                           1.2 on 1.1                    2.2 on 2.1
+=============================  ============================  ============================
+Gates                          16 new AND2 cells             29 spare cells: 3 MUX2 with
+                                                             A0 tied, and 13 NAND-type
+                                                             gates, each with an inverter
+Cells moved or removed         none                          none
+Base layers                    changed where the new cells   unchanged (metal-only)
+                               stand
+Nets whose pins change         33                            58
+=============================  ============================  ============================
+
+Release 1.1 has no spare cells, so each new gate of 1.2 takes a site of a
+run of fill cells near its data register. The site must be clear of the
+Metal1 wires and vias of other nets, and no Metal2 wire of another net may
+cross one of its pins, because those wires are held. The gates of 2.2 take
+the free spares of the four clusters nearest to the register port (section
+14.8). Those clusters do not hold sixteen multiplexers, so most bits use a
+NAND2, an AOI21 with B1 tied or an OAI21 with A2 tied as the NAND, and an
+inverter, a NOR2 with B tied or an OAI21 with its inputs joined as the
+inverter.
+

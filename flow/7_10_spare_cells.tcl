@@ -38,7 +38,7 @@ puts $file "# $design_top spare cells of the final layout, [llength $rows] cells
 puts $file "# Position is the cell's lower left corner in um from the die's lower left corner."
 puts $file "# Inputs are tied through the cluster's tie cells and outputs are left open."
 if {[info exists ::env(FPF_CHANGE_LIST)]} {
-    puts $file "# The spares that $::env(FPF_CHANGE_LIST) names are used and connected as it gives."
+    puts $file "# Spares named in $::env(FPF_CHANGE_LIST) are used and connected as given there."
 }
 puts $file [format "%-28s %-18s %10s %10s %-6s %-20s %s" name cell x_um y_um orient cluster unit]
 foreach row [lsort -dictionary -index 0 $rows] {

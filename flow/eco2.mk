@@ -229,3 +229,91 @@ check-fpf16-eco2-frozen: $(E22)/eco16_map.txt scripts/eco16_frozen.py
 	python3 scripts/eco16_frozen.py $(E22_FROZEN_ARGS) | diff -q - $(E22_FROZEN) \
 	    || { echo "FAIL: $(E22_FROZEN) does not follow from the spare mapping; make fpf16-eco2-frozen"; exit 1; }
 	@echo "PASS: $(E22_FROZEN) follows from the spare mapping"
+
+# ---------------------------------------------------------------- GDS of 2.2 against 2.1
+# Every layer below Metal1 must be that of 2.1.  The report is the mask
+# change list of the hand-off of 2.2.
+E22_CHECKS      := $(CHECKS_ROOT)/fpf16_eco2
+E22_XOR_REPORT  := $(E22_CHECKS)/gds_xor.txt
+
+.PHONY: gds-xor-2.2
+$(E22_XOR_REPORT): $(E22)/6_final.gds scripts/gds_xor.py
+	$(call released,$(F16E)/6_final.gds)
+	@mkdir -p $(@D)
+	$(GDS_XOR) --old $(F16E)/6_final.gds --new $< --report $@ > $(E22_CHECKS)/gds_xor.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(E22_CHECKS)/gds_xor.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $@
+
+gds-xor-2.2: $(E22_XOR_REPORT)
+
+# ---------------------------------------------------------------- change list of 2.2
+# The spares that 2.2 connects and the nets whose wires changed, with the
+# masks that differ from 2.1.  The spare check of 2.2 reads it beside the
+# change list of 2.1, since the layout holds both changes.
+E22_CHANGE_LIST := build/handoff-fpf16-2.2/fpf16_change_list.txt
+
+.PHONY: change-list-2.2
+$(E22_CHANGE_LIST): $(E22)/eco_spares_used.txt $(E22)/eco_nets_rerouted.txt $(E22_XOR_REPORT) scripts/change_list.py
+	@mkdir -p $(@D)
+	python3 scripts/change_list.py --spares $(E22)/eco_spares_used.txt --rerouted $(E22)/eco_nets_rerouted.txt \
+	    --masks $(E22_XOR_REPORT) --top fpf16 --release 2.2 --base 2.1 --out $@
+
+change-list-2.2: $(E22_CHANGE_LIST)
+
+ifeq ($(LEVEL),fpf16_eco2)
+final-spares: $(F16E_CHANGE_LIST) $(E22_CHANGE_LIST)
+endif
+
+# ---------------------------------------------------------------- reset read on the bench
+# Runs reset_core and reset_port of the bench of 1.2 and 2.2 on each level's
+# sources, and on a copy of each with the fix of reg_rdata taken back out.
+# Every run of the fixed sources must pass, and every run of the unfixed
+# copies must fail on a reg_rdata change without a rising reg_ack.  The
+# target fails otherwise, or when a run leaves no outcome line.
+RESET_READ       ?= build/reset_read
+RESET_READ_TESTS := reset_core reset_port
+RESET_READ_CASES := fpf_eco2:$(E12_SRC)/tests/cases fpf16_eco2:$(E22_SRC)/tests/cases/fpf16_eco
+
+.PHONY: reset-read-bench
+reset-read-bench: eco2-src fpf16-eco2-src
+	@rm -rf $(RESET_READ) && mkdir -p $(RESET_READ)
+	@for level in fpf_eco2 fpf16_eco2; do \
+	    for variant in fixed unfixed; do \
+	        folder=$(RESET_READ)/$$level-$$variant; mkdir -p $$folder; \
+	        cp -r build/$$level/src $$folder/src; \
+	        if [ $$variant = unfixed ]; then patch -s -R -p1 -d $$folder/src < eco2/01_rtl.patch || exit 1; fi; \
+	        sed 's|build/'$$level'/src/|'$$folder'/src/|g' build/$$level/src/design.json > $$folder/design.json; \
+	        $(call bench_args,$$folder/design.json,$$folder/src/tb/fpf_tb_pkg.sv $$folder/src/tb/fpf_tb.sv,$$folder/arguments.f) || exit 1; \
+	        grep -q "$$folder/src/rtl/fpf_regport.sv" $$folder/arguments.f || { echo "reset-read-bench: $$folder has no port source"; exit 1; }; \
+	    done; \
+	done
+	@for pair in $(RESET_READ_CASES); do \
+	    level=$${pair%%:*}; cases=$${pair#*:}; \
+	    for variant in fixed unfixed; do \
+	        for test in $(RESET_READ_TESTS); do \
+	            while [ $$(jobs -r | wc -l) -ge 4 ]; do wait -n; done; \
+	            ( folder=$(RESET_READ)/$$level-$$variant; \
+	              $(call bench_run,$$folder/arguments.f,$$folder/cache_$$test,$$folder/$$test.log,+test=$$test +cases=$$cases); \
+	              echo "$$level $$variant $$test: exit $$?, $$(grep -m1 -o '^BENCH .*' $$folder/$$test.log || echo 'BENCH none')" \
+	                  > $$folder/$$test.outcome ) & \
+	        done; \
+	    done; \
+	done; \
+	wait
+	@failed=0; \
+	for level in fpf_eco2 fpf16_eco2; do \
+	    for variant in fixed unfixed; do \
+	        for test in $(RESET_READ_TESTS); do \
+	            folder=$(RESET_READ)/$$level-$$variant; outcome=$$(cat $$folder/$$test.outcome); \
+	            sweep=$$(grep -m1 '^held read of ID' $$folder/$$test.log | cut -c1-110); \
+	            if [ $$variant = fixed ]; then \
+	                echo "$$outcome" | grep -q 'exit 0, BENCH PASS' && verdict=pass || { verdict=FAIL; failed=1; }; \
+	            else \
+	                if echo "$$outcome" | grep -q 'BENCH FAIL' && grep -q 'reg_rdata changed from .* without a rising reg_ack' $$folder/$$test.log; \
+	                then verdict="pass (fails as it must)"; else verdict="FAIL (the unfixed copy was not caught)"; failed=1; fi; \
+	            fi; \
+	            printf '%-11s %-8s %-11s %-24s %s\n' $$level $$variant $$test "$$verdict" "$$sweep"; \
+	        done; \
+	    done; \
+	done; \
+	exit $$failed

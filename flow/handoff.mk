@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views and their checks
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-fpf16 handoff-2.1 handoff-views ir-map
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-fpf16 handoff-2.1 handoff-1.2 handoff-2.2 handoff-views ir-map
 
 # ---------------------------------------------------------------- levels
 # The block keeps its name in both releases.  Release 1.1 is handed off
@@ -16,7 +16,7 @@
 # does not reach the sub-makes below.
 handoff:
 	@failed=0; \
-	for level in 1.1 1.0 fpf16 2.1; do \
+	for level in 1.1 1.0 fpf16 2.1 1.2 2.2; do \
 	    echo "==== hand-off $$level"; \
 	    $(MAKE) --no-print-directory handoff-$$level || { echo "FAILED: hand-off $$level"; failed=1; }; \
 	done; \
@@ -33,6 +33,12 @@ handoff-fpf16:
 
 handoff-2.1:
 	$(MAKE) --no-print-directory LEVEL=fpf16_eco handoff-views
+
+handoff-1.2:
+	$(MAKE) --no-print-directory LEVEL=fpf_eco2 handoff-views
+
+handoff-2.2:
+	$(MAKE) --no-print-directory LEVEL=fpf16_eco2 handoff-views
 
 # ---------------------------------------------------------------- hand-off views
 # Every view comes from the final database.  The timing views and the
@@ -125,10 +131,11 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_WORK)/arrival_%_$(SETUP_CORNER).txt $
 # The spare cells of the final layout, for the next metal-only change.  The
 # releases of fpf have none.
 HANDOFF_SPARES   := $(if $(IS_F16),$(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt)
+CHANGE_LISTS_NAMED := $(if $(filter fpf16_eco2,$(LEVEL)),the change lists of 2.1 and 2.2,$(HANDOFF_TOP)_change_list.txt)
 
 $(HANDOFF)/$(HANDOFF_TOP)_spare_cells.txt: $(LEVEL_BUILD)/6_final.odb flow/7_10_spare_cells.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) FPF_SPARES=$@ $(if $(filter fpf16_eco,$(LEVEL)),FPF_CHANGE_LIST=$(HANDOFF_TOP)_change_list.txt) \
+	$(HANDOFF_ENV) FPF_SPARES=$@ $(if $(METAL_ONLY),FPF_CHANGE_LIST="$(CHANGE_LISTS_NAMED)") \
 	    $(PNR) $(PNR_FLAGS) flow/7_10_spare_cells.tcl > $(HANDOFF_LOGS)/7_10_spare_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/7_10_spare_cells.log; rm -f $@; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/7_10_spare_cells.log
@@ -189,13 +196,13 @@ $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(HANDOFF_LEF) scripts/ir_map
 	    --macro-lef $(SRAM_LEF) --title "fpf static IR drop, stress run" --out $@
 endif
 
-ifeq ($(LEVEL),fpf16_eco)
+ifneq ($(METAL_ONLY),)
 $(IR_MAP): $(wildcard $(STRESSGRID)/*.voltage.csv) $(LEVEL_BUILD)/2_5_supply_taps.txt scripts/ir_map.py
 	@mkdir -p $(@D)
 	@test -s $(STRESSGRID)/VDD.voltage.csv -a -s $(STRESSGRID)/VSS.voltage.csv \
 	    || { echo "FAIL: no voltage files in $(STRESSGRID)"; exit 1; }
 	python3 scripts/ir_map.py --grid $(STRESSGRID) --taps $(LEVEL_BUILD)/2_5_supply_taps.txt --def $(LEVEL_BUILD)/6_final.def \
-	    --macro-lef $(SRAM_LEF) --title "fpf16 2.1 static IR drop, stress run" --out $@
+	    --macro-lef $(SRAM_LEF) --title "fpf16 $(CHANGE_RELEASE) static IR drop, stress run" --out $@
 endif
 
 ir-map: $(IR_MAP)
@@ -220,37 +227,39 @@ endef
 $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),setup,$(SETUP_CORNER),max)))
 $(foreach mode,$(MODES),$(eval $(call timing_rule,$(mode),hold,$(HOLD_CORNER),min)))
 
-# ---------------------------------------------------------------- change 2.1
-# Change 2.1 must drop into the place of 2.0, so its abstract and pin
-# orders are compared with those that the 2.0 database gives, and the
-# change list joins its views.  A differing line passes only if it holds
-# one of the words in ABSTRACT_CHANGES, which is empty because a
-# metal-only change keeps the abstract.  The 2.0 database is read, never
-# named as a prerequisite, because its stage rules would rebuild it.
-REPLACED_VIEWS   := $(HANDOFF_WORK)/release-2.0
+# ---------------------------------------------------------------- changes
+# A change made on a released layout must drop into the place of the
+# release that it changes, so its abstract and pin orders are compared with
+# those that the database of that release gives.  A metal-only change also
+# hands off its change list.  A differing line passes only if it holds one
+# of the words in ABSTRACT_CHANGES, which is empty because the changes keep
+# the abstract.  The earlier database is read, never named as a
+# prerequisite, because its stage rules would rebuild it.
+REPLACED_VIEWS   := $(HANDOFF_WORK)/release-$(CHANGE_BASE)
 ABSTRACT_CHANGES ?=
 
-ifeq ($(LEVEL),fpf16_eco)
-HANDOFF_CHANGE   := $(HANDOFF)/$(HANDOFF_TOP)_change_list.txt
-HANDOFF_REPLACED := --base-abstract $(REPLACED_VIEWS)/fpf16.lef \
+ifneq ($(BASE_BUILD),)
+HANDOFF_CHANGE   := $(if $(METAL_ONLY),$(HANDOFF)/$(HANDOFF_TOP)_change_list.txt)
+HANDOFF_REPLACED := --base-abstract $(REPLACED_VIEWS)/$(HANDOFF_TOP).lef \
                     --base-orders $(foreach edge,west north east,$(REPLACED_VIEWS)/pins_$(edge).txt) \
-                    $(foreach text,$(ABSTRACT_CHANGES),--allow-difference '$(text)') --change-list $(HANDOFF_CHANGE)
+                    $(foreach text,$(ABSTRACT_CHANGES),--allow-difference '$(text)') \
+                    $(if $(HANDOFF_CHANGE),--change-list $(HANDOFF_CHANGE))
 
-$(REPLACED_VIEWS)/fpf16.lef: flow/7_1_abstract.tcl flow/7_5_pin_orders.tcl
-	@test -s build/fpf16/6_final.odb || { echo "FAIL: build/fpf16/6_final.odb of release 2.0 is missing"; exit 1; }
+$(REPLACED_VIEWS)/$(HANDOFF_TOP).lef: flow/7_1_abstract.tcl flow/7_5_pin_orders.tcl
+	@test -s $(BASE_BUILD)/6_final.odb || { echo "FAIL: $(BASE_BUILD)/6_final.odb of release $(CHANGE_BASE) is missing"; exit 1; }
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	FPF_LEVEL=fpf16 FPF_BUILD=build/fpf16 FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_1_abstract.tcl \
-	    > $(HANDOFF_LOGS)/7_1_abstract_2.0.log 2>&1
-	FPF_LEVEL=fpf16 FPF_BUILD=build/fpf16 FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl \
-	    > $(HANDOFF_LOGS)/7_5_pin_orders_2.0.log 2>&1
-	@tail -1 $(HANDOFF_LOGS)/7_1_abstract_2.0.log
+	FPF_LEVEL=$(FLOW_LEVEL) FPF_BUILD=$(BASE_BUILD) FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_1_abstract.tcl \
+	    > $(HANDOFF_LOGS)/7_1_abstract_$(CHANGE_BASE).log 2>&1
+	FPF_LEVEL=$(FLOW_LEVEL) FPF_BUILD=$(BASE_BUILD) FPF_HANDOFF=$(@D) $(PNR) $(PNR_FLAGS) flow/7_5_pin_orders.tcl \
+	    > $(HANDOFF_LOGS)/7_5_pin_orders_$(CHANGE_BASE).log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/7_1_abstract_$(CHANGE_BASE).log
 endif
 
 HANDOFF_VIEWS    := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
                     $(HANDOFF_SDCS) $(PIN_ORDERS) $(HANDOFF_CHAINS) $(HANDOFF_SPARES) $(GRID_REPORTS) $(HANDOFF_CHANGE)
 
 # Both checks run, and the target fails if either finds a fault.
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP) $(if $(HANDOFF_CHANGE),$(REPLACED_VIEWS)/fpf16.lef)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(IR_MAP) $(if $(BASE_BUILD),$(REPLACED_VIEWS)/$(HANDOFF_TOP).lef)
 	@failed=0; \
 	$(HANDOFF_ENV) FPF_NETLIST=$(HANDOFF_NETLIST) FPF_LIBS="$(HANDOFF_LIBS)" \
 	    openroad -no_splash -exit flow/7_8_check_views.tcl > $(HANDOFF_LOGS)/7_8_check_views.log 2>&1 || failed=1; \

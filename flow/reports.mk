@@ -31,7 +31,7 @@ CLOCK_CORNERS   := slow fast
 
 # The speed grade's lead is judged also with the derates on both insertion
 # delays.  The released layouts keep the bar they were signed off with.
-CLOCK_TREE_FLAGS := $(if $(filter fpf16,$(LEVEL)),--derated)
+CLOCK_TREE_FLAGS := $(if $(IS_F16),--derated)
 
 clock-tree: $(LEVEL_BUILD)/6_final.odb flow/clock_tree.tcl flow/annotation.tcl scripts/check_clock_tree.py
 	@mkdir -p $(CLOCK_TREE)

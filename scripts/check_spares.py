@@ -387,14 +387,27 @@ parser.add_argument("def_file", metavar="DEF", help="routed DEF of the level")
 parser.add_argument("--chains", required=True, help="scan chain file of the level")
 parser.add_argument("--lef", required=True, help="standard cell LEF, for pin directions and sizes")
 parser.add_argument("--list", metavar="FILE", help="write the spare cells with master and location")
-parser.add_argument("--change-list", metavar="FILE", help="change list of a metal-only change, whose used spares "
-                    "must be connected as it gives")
+parser.add_argument("--change-list", metavar="FILE", action="append",
+                    help="change list of a metal-only change, whose used spares must be connected as it gives; "
+                         "given once for each change that the layout holds")
 args = parser.parse_args()
 
 try:
     masters = read_lef(args.lef)
     chained = read_chains(args.chains)
-    used, listed_masters = read_change_list(args.change_list) if args.change_list else (None, None)
+    used, listed_masters = (None, None)
+    for change_list in args.change_list or []:
+        listed = read_change_list(change_list)
+        if used is None:
+            used, listed_masters = {}, {}
+        for key, net in listed[0].items():
+            if key in used and used[key] != net:
+                raise Unreadable(f"{change_list}: {key[0]}/{key[1]} is on {net}, an earlier change list gives {used[key]}")
+            used[key] = net
+        for instance, master in listed[1].items():
+            if instance in listed_masters:
+                raise Unreadable(f"{change_list}: {instance} is used by an earlier change list too")
+            listed_masters[instance] = master
     scale, components, nets, special = read_def(args.def_file)
 except OSError as error:
     print(f"FAIL cannot read {error.filename}: {error.strerror}")
