@@ -1196,18 +1196,23 @@ the register port.
 
 Both changes are made on the routed layout that they change, and only the
 nets whose pins change are routed, in a session in which every other net
-is held as it lies. The table below gives the two changes.
+is held as it lies. The library allows a fanout of 8, and the port's ready
+signal already drives six pins in 1.1 and three in 2.1, so two inverters on
+the NAND of the synchronized resets drive eight of the new gates each. The
+table below gives the two changes.
 
 =============================  ============================  ============================
 Item                           1.2 on 1.1                    2.2 on 2.1
 =============================  ============================  ============================
-Gates                          16 new AND2 cells             29 spare cells: 3 MUX2 with
+Gates of the 16 bits           16 new AND2 cells             29 spare cells: 3 MUX2 with
                                                              A0 tied, and 13 NAND-type
                                                              gates, each with an inverter
+Copies of the port's ready     2 new inverters               2 spare inverters
+signal
 Cells moved or removed         none                          none
 Base layers                    changed where the new cells   unchanged (metal-only)
                                stand
-Nets whose pins change         33                            58
+Nets new or with changed pins  35                            61
 =============================  ============================  ============================
 
 Release 1.1 has no spare cells, so each new gate of 1.2 takes a site of a

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco16_picture.tcl  Spare cells and rerouted nets of change 2.1
+# eco16_picture.tcl  Cells and rerouted nets of a change
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -9,10 +9,10 @@ read_lef $sram_lef
 read_def $::env(FPF_DEF)
 
 # ---------------------------------------------------------------- highlight
-# Spares used in the first highlight colour, new and reconnected nets in the
-# third, and nets that the router alone moved in the fifth.
+# The change's cells in the first highlight colour, new and reconnected nets
+# in the third, and nets that the router alone moved in the fifth.
 foreach line [split [read [open $::env(FPF_SPARES)]] \n] {
-    if {[regexp {^(spare_\S+)} $line -> spare]} {
+    if {[regexp {^([^#\s]\S*)} $line -> spare]} {
         select -type Inst -name $spare -highlight 0
     }
 }
@@ -23,7 +23,7 @@ foreach line [split [read [open $::env(FPF_NETS)]] \n] {
 }
 
 # ---------------------------------------------------------------- image
-# Only the highlighted wires are drawn, over the placed cells of 2.0.
+# Only the highlighted wires are drawn, over the placed cells.
 set hidden {}
 foreach group {Signal Clock Power Ground} {
     lappend hidden -display_option [list Nets/$group false]

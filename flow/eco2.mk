@@ -317,3 +317,22 @@ reset-read-bench: eco2-src fpf16-eco2-src
 	    done; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------- pictures
+# The cells of each change and the nets whose wires changed, over the
+# placed cells.
+E12_AREA := 640 900 1320 1228
+E22_AREA := 840 760 1720 1342
+
+.PHONY: eco2-pictures
+eco2-pictures: doc/fpf_eco2_change.png doc/fpf16_eco2_change.png
+
+doc/fpf_eco2_change.png: $(E12)/eco_cells_added.txt flow/eco16_picture.tcl flow/eco2.mk
+	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf FPF_DEF=$(E12)/6_final.def FPF_SPARES=$(E12)/eco_cells_added.txt \
+	    FPF_NETS=$(E12)/eco_nets_rerouted.txt FPF_AREA="$(E12_AREA)" FPF_PNG=$@ \
+	    openroad -gui -exit flow/eco16_picture.tcl > $(E12)/logs/picture.log 2>&1
+
+doc/fpf16_eco2_change.png: $(E22)/eco_spares_used.txt flow/eco16_picture.tcl flow/eco2.mk
+	QT_QPA_PLATFORM=offscreen FPF_LEVEL=fpf16 FPF_DEF=$(E22)/6_final.def FPF_SPARES=$(E22)/eco_spares_used.txt \
+	    FPF_NETS=$(E22)/eco_nets_rerouted.txt FPF_AREA="$(E22_AREA)" FPF_PNG=$@ \
+	    openroad -gui -exit flow/eco16_picture.tcl > $(E22)/logs/picture.log 2>&1

@@ -54,7 +54,7 @@ def read_gates(path):
         if words[0] != "cell" or len(words) < 5:
             sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
         inputs = [word.split("=", 1)[1] for word in words[4:]]
-        cells.append({"name": words[1], "master": words[2], "inputs": inputs})
+        cells.append({"name": words[1], "master": words[2], "output": words[3].split("=", 1)[1], "inputs": inputs})
     return cells
 
 
@@ -178,9 +178,12 @@ def main():
     # A first pass finds the drivers, a second reads the wires around them.
     _, _, _, places, masters, connections, _ = read_def(args.def_path, (0, 0, -1, -1))
     output_pins = {"Q", "Q_N", "X", "Y"}
+    new_nets = {cell["output"]: cell for cell in cells}
     for cell in cells:
         anchors = []
         for net in cell["inputs"]:
+            if net in new_nets:
+                continue
             if net not in connections:
                 sys.exit(f"cell {cell['name']}: net {net} is not in the layout")
             anchors += [places[inst] for inst, pin in connections[net] if pin in output_pins and inst in places]
@@ -211,6 +214,7 @@ def main():
     for cell in cells:
         width, height = sizes[cell["master"]]
         step = 0.48
+        cell["anchors"] += [new_nets[net]["site"] for net in cell["inputs"] if net in new_nets and "site" in new_nets[net]]
         best = None
         for y, start, end in runs:
             if not (window[1] <= y <= window[3]) or end - start < width - 1e-6:
@@ -246,6 +250,7 @@ def main():
             sys.exit(f"cell {cell['name']}: no clear site within {args.reach} um of its drivers")
         cost, x, y, orient = best
         taken.append((x, y, x + width, y + height))
+        cell["site"] = (x + width / 2, y + height / 2)
         reach = max(abs(x + width / 2 - ax) + abs(y + height / 2 - ay) for ax, ay in cell["anchors"])
         chosen.append((cell["name"], cell["master"], x, y, orient, reach))
 

@@ -101,16 +101,17 @@ gds   = "build/fpf_eco2/6_final.gds"
 
 # ---------------------------------------------------------------- change bounds
 # Change 1.2 adds one AND gate for each of the 16 bits of reg_rdata between
-# its register and its output buffer, and moves or removes no cell: 16
-# cells, and 32 nets whose pins change (16 new, the 16 register outputs,
-# and the gate of the synchronized resets), with a fifth more for repair.
+# its register and its output buffer, and two inverters that drive them with
+# port_ready, and moves or removes no cell: 18 cells, and 35 nets whose pins
+# change (18 new, the 16 register outputs and the NAND of the synchronized
+# resets), each with a fifth more for repair.
 [[goal]]
 figure = "cells_moved"
 max    = 0.0
 
 [[goal]]
 figure = "cells_added"
-max    = 20.0
+max    = 22.0
 
 [[goal]]
 figure = "cells_removed"
@@ -120,4 +121,4 @@ max    = 0.0
 # neighbouring nets that the router moves to make room
 [[goal]]
 figure = "nets_rerouted"
-max    = 80.0
+max    = 84.0
