@@ -319,11 +319,19 @@ model-test-eco: eco-src
 	cd $(ECO)/src && python3 model/fpf_model.py --check tests/cases
 
 # ---------------------------------------------------------------- sign-off
-# The six levels are built to GDS, then each gets its whole sign-off run,
-# one after the other, and last the project's own checks of what the
-# command does not measure.  Every step runs even when an earlier one
-# fails.  The target fails unless every verdict is SIGNOFF PASS and every
-# own check passes on every level.
+# The six levels are built to GDS, then each level of SIGNOFF_LEVELS gets
+# its whole sign-off run, one after the other, and last the project's own
+# checks of what the command does not measure.  Every step runs even when
+# an earlier one fails.  The target fails unless every verdict is SIGNOFF
+# PASS and every own check passes on every level signed off.  A release of
+# changed levels can name only those, since the layouts of the others are
+# rebuilt and make check-released-layouts compares their final DEFs with
+# the checksums of their releases (runs R22 and R25).
+SIGNOFF_LEVELS ?= $(LEVELS)
+
+.PHONY: check-released-layouts
+check-released-layouts:
+	sha256sum -c signoff/released_layouts.sha256
 PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 LAYOUT_LEFS   := --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
@@ -339,14 +347,15 @@ signoff:
 	$(MAKE) --no-print-directory eco2 || { echo "FAILED: fpf_eco2: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory fpf16-eco2 || { echo "FAILED: fpf16_eco2: build to GDS"; failed=1; }; \
 	$(MAKE) --no-print-directory check-fpf16-eco2-frozen || { echo "FAILED: fpf16_eco2: frozen table"; failed=1; }; \
-	for level in $(LEVELS); do \
+	$(MAKE) --no-print-directory check-released-layouts || { echo "FAILED: released layouts differ"; failed=1; }; \
+	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=1; \
 	done; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level final-checks || failed=1; \
 	done; \
 	echo "==== summary"; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    cat $(CHECKS_ROOT)/$$level/verdict.txt $(CHECKS_ROOT)/$$level/checks.txt 2>/dev/null \
 	        || echo "FAIL  $$level  no results"; \
 	done; \

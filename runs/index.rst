@@ -96,6 +96,11 @@ R25   release run of 2.1:  f3c729f     +0.616    0         +0.089            0  
       release bars; fix,                                                                        (1.0, 1.1,
       proof, cases,                                                                             2.0, 2.1)
       erratum runs
+R26   changes 1.2 and      2824175     +0.615    0         +0.089            -           0      1,002,100
+      2.2: bench, layout               +0.441              +0.079                                1,345,110
+      changes, whole                                                                            (1.2, 2.2)
+      sign-off and own
+      checks
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -111,6 +116,7 @@ run on the one bench*, *R16 Floorplan and placement of fpf16*, *R17
 First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
 *R19 Survivors 9 a 29 and 8 c 105*, *R20 Hand-off views of fpf16*, *R21 Closure of fpf16*, *R22
 Release run of version 2.0*, *R23 Bench release 2.0.1 and its release
-run*, *R24 Change 2.1 of fpf16 on spare cells* and *R25 Release 2.1
-of fpf16 and its release run*. Runs R10,
+run*, *R24 Change 2.1 of fpf16 on spare cells*, *R25 Release 2.1
+of fpf16 and its release run* and *R26 Changes 1.2 and 2.2: read data at a
+reset*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

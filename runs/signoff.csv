@@ -53,6 +53,24 @@ fpf16_eco,setup_slack_ns,0.441083
 fpf16_eco,synth_cells,79881
 fpf16_eco,timed_endpoints,88883
 fpf16_eco,wire_length_um,5.14094e+06
+fpf16_eco2,bench_cycles_per_pixel,16
+fpf16_eco2,bench_latency_cycles,67
+fpf16_eco2,bench_stress_end_ns,683978
+fpf16_eco2,bench_stress_start_ns,509.3
+fpf16_eco2,cell_area_um2,1.34511e+06
+fpf16_eco2,core_area_um2,3.55532e+06
+fpf16_eco2,die_area_um2,3.58835e+06
+fpf16_eco2,excepted_endpoints,18878
+fpf16_eco2,exceptions,12
+fpf16_eco2,hold_slack_ns,0.079465
+fpf16_eco2,latency_spread_cycles,0
+fpf16_eco2,max_delays_ns,8.333
+fpf16_eco2,period_ns,8.333
+fpf16_eco2,power_mw,47.3198
+fpf16_eco2,setup_slack_ns,0.44109
+fpf16_eco2,synth_cells,80180
+fpf16_eco2,timed_endpoints,88883
+fpf16_eco2,wire_length_um,5.14968e+06
 fpf_eco,bench_cycles_per_pixel,24
 fpf_eco,bench_latency_cycles,67
 fpf_eco,bench_stress_end_ns,1.02543e+06
@@ -71,3 +89,21 @@ fpf_eco,setup_slack_ns,0.615288
 fpf_eco,synth_cells,57877
 fpf_eco,timed_endpoints,71978
 fpf_eco,wire_length_um,3.27149e+06
+fpf_eco2,bench_cycles_per_pixel,24
+fpf_eco2,bench_latency_cycles,67
+fpf_eco2,bench_stress_end_ns,1.02543e+06
+fpf_eco2,bench_stress_start_ns,509.3
+fpf_eco2,cell_area_um2,1.00214e+06
+fpf_eco2,core_area_um2,2.97245e+06
+fpf_eco2,die_area_um2,3.00265e+06
+fpf_eco2,excepted_endpoints,15490
+fpf_eco2,exceptions,12
+fpf_eco2,hold_slack_ns,0.089179
+fpf_eco2,latency_spread_cycles,0
+fpf_eco2,max_delays_ns,8.333
+fpf_eco2,period_ns,8.333
+fpf_eco2,power_mw,38.507
+fpf_eco2,setup_slack_ns,0.615288
+fpf_eco2,synth_cells,57831
+fpf_eco2,timed_endpoints,71978
+fpf_eco2,wire_length_um,3.27265e+06

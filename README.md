@@ -10,7 +10,7 @@ completes its window. Four lines of depth and threshold sit in 16 SRAMs of
 512x16. Registers, memory BIST and scan are reached through a request and
 acknowledge port on the north edge.
 
-The repository holds four levels, each signed off with its own
+The repository holds six levels, each signed off with its own
 configuration in `signoff/`.
 
 | Level | Release | Top | Engines | Cycles per pixel | Die (um) | Made by |
@@ -19,12 +19,18 @@ configuration in `signoff/`.
 | `fpf_eco` | 1.1 | `fpf` | 2 | 24 | 2444.16 x 1228.50 | a functional ECO on the routed 1.0 database (decision counters), patches in `eco/` |
 | `fpf16` | 2.0 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | the flow from the 1.1 sources with `fpf16/01_rtl.patch` and its own settings |
 | `fpf16_eco` | 2.1 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | a metal-only change on the routed 2.0 database (the stale line word fixed on 13 spare cells), `fpf16/02_stale_word.patch` and the model, bench and case patches after it |
+| `fpf_eco2` | 1.2 | `fpf` | 2 | 24 | 2444.16 x 1228.50 | a change on the routed 1.1 database (`reg_rdata` gated with the register port's synchronized resets, on 18 new cells), `eco2/01_rtl.patch` and the bench patch after it |
+| `fpf16_eco2` | 2.2 | `fpf16` | 3 | 16 | 2674.08 x 1341.90 | a metal-only change on the routed 2.1 database (the same fix on 31 spare cells), the same patches |
 
 | Version 1.0 (`fpf`) | Version 2.0 (`fpf16`) |
 |---|---|
 | ![Routed layout of fpf](doc/fpf_routed.png) | ![Routed layout of fpf16](doc/fpf16_routed.png) |
 
 ![Change 2.1 over the 2.0 layout](doc/fpf16_eco_change.png)
+
+| Change 1.2 over the 1.1 layout | Change 2.2 over the 2.1 layout |
+|---|---|
+| ![Change 1.2](doc/fpf_eco2_change.png) | ![Change 2.2](doc/fpf16_eco2_change.png) |
 
 Both pictures show the routed design: the depth line buffers on the north
 edge, the threshold line buffers on the south edge, and the logic between
@@ -37,7 +43,29 @@ the register file (`doc/fpf_eco_cells.png`). The congestion pictures are
 maps `doc/fpf_ir_drop.png` and `doc/fpf16_ir_drop.png`. The third picture
 shows change 2.1 over the placed cells of 2.0: the 13 spare cells that it
 uses and the 39 nets whose wires it changed, from the input unit and line
-buffer control in the west to the register file's read data (run R24).
+buffer control in the west to the register file's read data (run R24). The
+last two show changes 1.2 and 2.2 (run R26): the 18 new cells of 1.2 beside
+the read data registers of the register port and their wires to the output
+buffers under the north pins, and the 31 spare cells of 2.2 in the register
+port's gap of the north SRAM strip and in the clusters below it.
+
+**Releases 1.2 and 2.2.** Versions 1.2 of `fpf` and 2.2 of `fpf16` keep
+`reg_rdata` from taking a read value at the edge at which a reset reaches
+the register port (specification, section 16; integration notes, sections
+13 and 14). One patch, `eco2/01_rtl.patch`, gates `reg_rdata` with the
+port's synchronized resets, as `reg_ack` was gated, on the sources of 1.1
+and of 2.1. Release 1.1 has no spare cells, so 1.2 adds 18 cells on sites
+of the routed 1.1 layout that no other net's wire crosses, and 2.2 is a
+metal-only change on 31 spare cells of the routed 2.1 layout whose GDS
+differs from that of 2.1 on Metal1 to Metal5 and their vias alone. Only
+the changed nets were routed, 35 and 61, with every other wire held. The
+bench patch `eco2/02_bench.patch` checks the rule at every `reg_clk` edge
+and sweeps a read held through each reset. It fails on copies of 1.1 and
+2.1 and passes on 1.2 and 2.2 (`make reset-read-bench`). Run R26 gave
+SIGNOFF PASS on `signoff/fpf_eco2.toml` and `signoff/fpf16_eco2.toml`,
+recorded their figures, and ran every own check on both.
+The layouts of 1.2 and 2.2 are made on those of 1.1 and 2.1, so every
+script of the earlier changes stays in the build.
 
 **Release 2.1, signed off.** Version 2.1 fixes the stale line word of
 `fpf16` (specification, sections 5.1 and 15) as a metal-only change on the
@@ -95,6 +123,22 @@ chip team's notes on it are section 10 of `doc/integration.rst`.
 
 ## Targets and results
 
+The figures of changes 1.2 and 2.2 come from run R26, whose whole sign-off
+runs and own checks read the layouts that the release run R27 rebuilt.
+Every other figure of 1.2 and 2.2 is that of 1.1 and 2.1 below.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Read data at a reset | `reg_rdata` changes only at the edge at which `reg_ack` rises, and either reset clears it to 0 (interface specification, section 5.1) | a read of ID held through `rst_n` and through `reg_rst_n`, each at 200 assertion times 1 ns apart across the access, fails in 100 of 200 on copies of 1.1 and 2.1 and in none on 1.2 and 2.2; every `reg_clk` edge of every run is checked | R26 |
+| Change on the 1.1 layout (1.2) | no cell of 1.1 moved or removed | 18 cells added (16 AND2, 2 inverters), 0 moved or removed; 35 nets routed, no other net's wiring moved; frozen check passes | R26 |
+| Metal-only change on the 2.1 layout (2.2) | base layers of 2.1 untouched, spare cells only | 31 spare cells used (9 INV2, 7 NAND2, 5 NOR2, 4 AOI21, 3 OAI21, 3 MUX2), 0 cells added, moved or removed; 61 nets routed, no other net's wiring moved; masks that differ: Metal1 to Metal5 and Via1 to Via4; frozen check passes | R26 |
+| Setup and hold, every mode | slack >= 0 | 1.2: +0.615 ns setup, +0.089 ns hold; 2.2: +0.441 ns, +0.079 ns; each that of the release it changes | R26 |
+| Electrical | fanout, slew and capacitance limits | pass on both; the port's ready signal drives at most 8 pins through two new inverters | R26 |
+| Equivalence | final netlist against the resynthesized fixed source | passes on both | R26 |
+| Function | bench, coverage, mutants | every run on RTL and on the synthesized and final netlists, the reset sweeps among them, on both levels; coverage and the default mutant draw pass | R26 |
+| Static IR drop, electromigration | 2% per rail at 1.25 x stress power; under 70% | 2.2: 0.708%, worst 40.8% (51.6% with one slot under BIST); 1.2: 0.576%, worst 32.6% (0.709% and 46.5% with one slot under BIST) | R26 |
+| Power, stress run | - | 1.2: 38.51 mW, 2.2: 47.32 mW by sign-off | R26 |
+
 The figures of change 2.1 come from the release run R25 at commit f3c729f
 and from runs R24 and R25 for the change itself. Every other figure of
 `fpf16` holds for 2.1 as given for 2.0 below.
@@ -118,7 +162,7 @@ run R22 again, and the draws on the same bench.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput | 16 cycles per pixel | 16.0 cycles per pixel in the stress run | R23 |
-| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R23 |
+| Latency | a pixel leaves at most 68 cycles after the last pixel of its window enters, identical for every pixel | **missed for border pixels.** Interior pixels leave 67 cycles after the last pixel of their window, spread 0. The last two columns of a line leave up to 2S + 67 = 99 cycles after it at the full input rate, more with line blanking, and the last two rows up to 2WS + 67 = 20,547 cycles at W = 640 (interface specification, section 4.4). Every pixel leaves 67 cycles after the event that completes its window, spread 0. Reason: three windows end with the last pixel of a line and nine with the last pixel of a frame, and one output per cycle cannot give them one latency | R23 |
 | Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.442 ns (func, bist), +0.742 ns (shift) | R23 |
 | Hold, slow and fast corners | slack >= 0 | +0.081 ns (fast) | R23 |
 | Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R23 |
@@ -144,7 +188,7 @@ come from run R23. The run table and the records are in `runs/`.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput | 24 cycles per pixel | 24.0 cycles per pixel in the stress run | R11 |
-| Latency | at most 68 cycles, equal for every pixel | 67 cycles, spread 0 | R11 |
+| Latency | a pixel leaves at most 68 cycles after the last pixel of its window enters, identical for every pixel | **missed for border pixels.** Interior pixels leave 67 cycles after the last pixel of their window, spread 0. The last two columns of a line leave up to 2S + 67 = 115 cycles after it at the full input rate, more with line blanking, and the last two rows up to 2WS + 67 = 30,787 cycles at W = 640 (interface specification, section 4.4). Every pixel leaves 67 cycles after the event that completes its window, spread 0. Reason: three windows end with the last pixel of a line and nine with the last pixel of a frame, and one output per cycle cannot give them one latency | R11 |
 | Setup, 120 MHz, slow corner, 250 ps, 5% OCV | slack >= 0 in every mode | +0.615 ns (func, bist), +0.979 ns (shift); 1.0: +0.616, +0.996 | R11 |
 | Hold, slow and fast corners | slack >= 0 | +0.089 ns (fast) | R11 |
 | Register port 25 MHz, 1 ns uncertainty | slack >= 0 | met in every mode | R11 |
@@ -168,6 +212,19 @@ the specification's size was corrected (run R01). The solver's multipliers
 
 ## Open items and known weaknesses
 
+- **Missed, the latency of border pixels.** The statement of work asks that
+  a pixel leave at most 68 cycles after the last pixel of its window
+  enters, identical for every pixel. Interior pixels leave 67 cycles after
+  it. The last two columns of each line and the last two rows of each frame
+  leave 67 cycles after the event that completes their window, the next
+  line's first two pixels or a flush event, so at the full input rate they
+  leave up to 2S + 67 cycles (115 on `fpf`, 99 on `fpf16`) and 2WS + 67
+  cycles (30,787 and 20,547 at W = 640) after their last pixel, and line
+  blanking adds to the first. The target cannot be met as written by a
+  block that sends one output per cycle, because three windows end with the
+  last pixel of each line and nine with the last pixel of a frame. The
+  specification reads it from the completing event (section 8), and the
+  sign-off goal on the largest latency measures that.
 - **Open, a fault of the sign-off command** (`signoff/pending`, row
   `sram_power`): its power analysis gives each SRAM 3.4 to 4.1 uW in the
   stress run, where the access counts and the Liberty's energy per access
@@ -180,6 +237,22 @@ the specification's size was corrected (run R01). The solver's multipliers
   layout got 7.37 uW against 77.80 uW with the command of this release, as
   did release runs R23 and R25 (on 2.0 and 2.1). The own grid analyses (`make grid-stress`,
   `make bist-grid`) stand in with the counted figures.
+- **Erratum of 1.0, 1.1, 2.0 and 2.1, fixed in 1.2 and 2.2.** A read that
+  completes at the edge at which a reset reaches the register port shows
+  its value on `reg_rdata` for one cycle without `reg_ack`, and an earlier
+  value stays up to the third edge of a reset. A master that reads
+  `reg_rdata` only with `reg_ack` high never sees it (integration notes,
+  section 14). The ID register does not tell 1.2 from 1.1 or 2.2 from 2.1.
+- The bench of 1.2 and 2.2 samples `reg_rdata` at falling edges of
+  `reg_clk`, so a change that comes and goes within half a period is not
+  seen, and a change to the value already there is invisible (each sweep
+  step writes SCAN_IN first so that the read of ID changes it). The sweep
+  does not assert both resets together, which run `reset_both` reaches only
+  through the monitor. A failing sweep reports its first ten assertion
+  times as errors and the count of all in its summary line.
+- Change 1.2 places new cells in fill sites of 1.1, so its base layers
+  differ from those of 1.1 where they stand and every mask is made again.
+  Release 1.1 has no spare cells for a metal-only change.
 - `fpf16`: the flow's final stage now reads 0.21 ns less setup slack than
   sign-off on the same worst path, because its own extraction gives the
   nets about 5.6% more capacitance than sign-off's, and the scale by corner
@@ -284,7 +357,7 @@ the specification's size was corrected (run R01). The solver's multipliers
   from reset.
 - Software cannot tell 1.1 from 1.0 at reset: the ID register is the same
   and 0x0D to 0x0F read 0 in both (review finding DR-22). `fpf16` reads
-  0x4616 in 2.0 and 0x4617 in 2.1.
+  0x4616 in 2.0 and 0x4617 in 2.1 and 2.2.
 - Windows across a depth step of many thresholds end as "no fit", because
   the reweighted passes start from the plain fit between the surfaces and
   every weight falls to zero. This is how the specified filter behaves, and
@@ -307,25 +380,33 @@ added. Change 2.1 of `fpf16` is handed off in `build/handoff-fpf16-2.1/`
 under the same names, with a change list of the spares used, the nets
 rerouted and the mask layers that differ from the 2.0 GDS, and its abstract
 and pin orders are compared with those of 2.0. Each set is read back, and
-the target fails on any mismatch. `make handoff-1.1`, `make handoff-1.0`,
-`make handoff-fpf16` and `make handoff-2.1` build one set each. The
-abstracts and pin orders of 1.0 and 1.1 are the same files.
+the target fails on any mismatch. Changes 1.2 and 2.2 are handed off in
+`build/handoff-1.2/` and `build/handoff-fpf16-2.2/`, each with its abstract
+and pin orders compared with those of 1.1 or 2.1, and 2.2 with a change
+list against 2.1. `make handoff-1.1`, `make handoff-1.0`,
+`make handoff-fpf16`, `make handoff-2.1`, `make handoff-1.2` and
+`make handoff-2.2` build one set each. The abstracts and pin orders of 1.0
+and 1.1 are the same files.
 `doc/integration.rst` gives the chip team what it needs from them.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist, and the model tests and cases of change 2.1 |
+| `make ci` | the test command: reference model tests, the sign-off command's `lock,design,bench,coverage,mutants` groups, the flow through global placement with its constraint, floorplan, tap and chain checks, equivalence of the netlist with the RTL, early sign-off of the placed design, then for change 1.1 and for the speed grade `fpf16`, each on its patched copy, the model tests, the same function groups and early sign-off of the synthesized netlist, the model tests and cases of change 2.1, and the reset runs of the bench of changes 1.2 and 2.2 on their sources and on copies without their fix (`make reset-read-bench`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
-| `make signoff` | the four layouts to GDS, the checks of the two changes' frozen tables, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, for `fpf16` and `fpf16_eco` also spare cells and top names, and for `fpf16_eco` the GDS against 2.0 |
+| `make signoff` | the six layouts to GDS, the checks of the three generated frozen tables, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, for the levels of `fpf16` also spare cells and top names, for `fpf16_eco` the GDS against 2.0 and for `fpf16_eco2` the GDS against 2.1 |
+| `make eco2-src`, `make fpf16-eco2-src`, `make eco2`, `make fpf16-eco2` | the patched copies of changes 1.2 and 2.2 in `build/fpf_eco2/src/` and `build/fpf16_eco2/src/`; the resynthesis of each for the equivalence check, the new cells of 1.2 on sites of 1.1 clear of other wires or the spare cells of 2.1 for 2.2, the route of the changed nets alone with every other net held, and the final views, timing and GDS (under a minute each) |
+| `make reset-read-bench` | runs `reset_core` and `reset_port` of the bench of 1.2 and 2.2 on both levels and on a copy of each without the fix; fails unless the fixed copies pass and the unfixed ones fail on `reg_rdata` (about 15 seconds) |
+| `make fpf16-eco2-frozen`, `make check-fpf16-eco2-frozen`, `make eco2-pictures` | the frozen table of 2.2 written again from its spare mapping, or compared with the committed one; the pictures of both changes in `doc/` |
+| `make LEVEL=fpf16_eco2 gds-xor-2.2`, `make change-list-2.2` | the layer-by-layer comparison of the 2.2 GDS with the 2.1 GDS, which fails on any difference below Metal1; the change list of 2.2 |
 | `make fpf16-eco-src`, `make fpf16-eco` | the patched copy of change 2.1 in `build/fpf16_eco/src/`; the resynthesis of its source for the equivalence check, the mapping of the fix onto named spare cells of 2.0, the route of the changed nets alone with every other net held, and the final views, timing and GDS in `build/fpf16_eco/` (about a minute) |
 | `make fpf16-eco-cases`, `make erratum-cases`, `make model-test-fpf16-eco` | the cases of 2.1 in `tests/cases/fpf16_eco/` and the erratum cases at 24 and 16 cycles in `tests/cases/erratum24/` and `tests/cases/erratum16/`, written by the model of 2.1; the model tests and the check of all three folders |
 | `make erratum`, `make erratum-fpf-trial` | the erratum and workaround cases on the RTL of every level, with the table of what each gave (fails on any result other than the fault on 1.0, 1.1 and 2.0 and none on 2.1 or with the workaround); the fix tried on the 1.1 sources by simulation |
 | `make stale-word-proof`, `make fix-lines-bench` | the proof of the fix on the sources of 2.0 (must fail with the released fault) and 2.1 (must pass), and the bounded checks of each broken line of the fix (about 16 minutes); the bench on a copy of 2.1 with each line of the fix broken, which fails while a broken copy passes (about 7 minutes) |
 | `make fpf16-eco-picture`, `make fpf16-eco-frozen`, `make check-fpf16-eco-frozen` | the picture of change 2.1; its frozen table written again from the spare mapping, or compared with the committed one |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16`, `make handoff-2.1` | the hand-off views of 1.1, 1.0, `fpf16` and its change 2.1 (or of one of them) and their read-back check, after `make signoff` |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0`, `make handoff-fpf16`, `make handoff-2.1`, `make handoff-1.2`, `make handoff-2.2` | the hand-off views of 1.1, 1.0, `fpf16`, 2.1, 1.2 and 2.2 (or of one of them) and their read-back check, after `make signoff` |
 | `make LEVEL=fpf16_eco gds-xor`, `make LEVEL=fpf16_eco change-list` | the layer-by-layer comparison of the 2.1 GDS with the 2.0 GDS (about 4 minutes), which fails on any difference below Metal1; the change list of the hand-off |
 | `make gds-xor-negative`, `make frozen-negative`, `make LEVEL=fpf16_eco spares-negative` | the GDS comparison, the frozen check of 2.1 and the spare check, each run on a copy with one known fault that it must find, and the first two also on an unchanged copy that must pass |
 | `make LEVEL=fpf_eco TARGET` | any single check below on the layout of 1.1 (`LEVEL=fpf`, the default, is 1.0); results go to `build/checks/LEVEL/` and `build/signoff/LEVEL/` |
@@ -360,8 +441,8 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Documents
 
-- `doc/spec.rst`: the specification, version 2.1, with the floorplan, clocking, change 1.1, the speed grade `fpf16` (section 14) and its change 2.1 (section 15).
-- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.1, and what `fpf16` changes at the ports (section 8).
+- `doc/spec.rst`: the specification, version 2.2, with the floorplan, clocking, change 1.1, the speed grade `fpf16` (section 14), its change 2.1 (section 15) and changes 1.2 and 2.2 (section 16).
+- `doc/interface.rst`: ports, pixel stream, registers, BIST and scan access, version 2.2, and what `fpf16` changes at the ports (section 8).
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration, with `fpf16` in section 10, its version 2.1 in section 11 and the erratum of 1.0, 1.1 and 2.0 with its workaround in section 12.
+- `doc/integration.rst`: views, pins, supply taps, keep-outs, clocks, test access and fill for chip integration, with `fpf16` in section 10, its version 2.1 in section 11, the erratum of 1.0, 1.1 and 2.0 with its workaround in section 12, versions 1.2 and 2.2 in section 13 and the erratum of the read data at a reset in section 14.
 - `runs/`: the run table and a record of each run that decided something.
