@@ -6,9 +6,10 @@
 Chifeng-FPF interface specification
 =====================================
 
-:Version: 2.1
-:Release: commit f3c729f, release run R25 of *Chifeng-FPF run table*
-          (change 2.1 of fpf16; version 2.0.1: commit 7abe5d6, release
+:Version: 2.2
+:Release: commit cfa1d8a, release run R27 of *Chifeng-FPF run table*
+          (changes 1.2 of fpf and 2.2 of fpf16; version 2.1: commit
+          f3c729f, release run R25; version 2.0.1: commit 7abe5d6, release
           run R23; version 2.0: commit 91db34e, release run R22; version
           1.1: commit 96be665, release run R11; version 1.0: commit
           891b145, release run R09)

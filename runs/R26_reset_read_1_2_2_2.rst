@@ -137,7 +137,7 @@ Wire length                     3.273 m             5.150 m
 Power, stress run               38.51 mW            47.32 mW
 Bench, coverage, mutants        pass                pass
 Equivalence, frozen             pass                pass
-Own checks                      all 9 pass           all 11 pass
+Own checks                      all 9 pass           12, 11 pass
 ==============================  ==================  ==================
 
 On 2.2 the static drop is 0.708% at the stress run and 0.833% with one
@@ -153,10 +153,12 @@ identical and nine metal and via layers changed:
    Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0),
    Via4.drawing (66/0), Metal5.drawing (67/0) (35 layers, 272 s)
 
-The spare check of 2.2 reads the change lists of 2.1 and 2.2 and finds 44
-used spares connected as they give. Its first run failed because the 2.0
-GDS, which the change list of 2.1 needs, had not been built in that build
-folder, and passed once it was.
+The spare check of 2.2 failed in that pass of the own checks, because the
+2.0 GDS, which the change list of 2.1 needs, had not been built in that
+build folder. Run again once it was, it passed and found 44 used spares
+connected as the change lists of 2.1 and 2.2 give. ``make signoff`` builds
+that GDS first, and in the release run R27 every own check passed in one
+pass.
 
 5 Not run or open
 =================

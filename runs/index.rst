@@ -101,6 +101,13 @@ R26   changes 1.2 and      2824175     +0.615    0         +0.089            -  
       changes, whole                                                                            (1.2, 2.2)
       sign-off and own
       checks
+R27   release run of 1.2   cfa1d8a     +0.615    0         +0.089            0           0      1,002,100
+      and 2.2: six                     +0.441              +0.079                                1,345,110
+      layouts, whole                                                                            (1.2, 2.2)
+      sign-off and own
+      checks of 1.2 and
+      2.2, hand-off,
+      release bars
 ====  ===================  ==========  ========  ========  ================  ==========  =====  ===========
 
 The records are *R01 Trial synthesis with two and three engines*, *R02
@@ -118,5 +125,5 @@ First full pass of fpf16*, *R18 Release run and clean run of fpf16*,
 Release run of version 2.0*, *R23 Bench release 2.0.1 and its release
 run*, *R24 Change 2.1 of fpf16 on spare cells*, *R25 Release 2.1
 of fpf16 and its release run* and *R26 Changes 1.2 and 2.2: read data at a
-reset*. Runs R10,
+reset* and *R27 Release run of versions 1.2 and 2.2*. Runs R10,
 R11 and R13 give the slack and area of version 1.1.

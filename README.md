@@ -49,7 +49,7 @@ the read data registers of the register port and their wires to the output
 buffers under the north pins, and the 31 spare cells of 2.2 in the register
 port's gap of the north SRAM strip and in the clusters below it.
 
-**Releases 1.2 and 2.2.** Versions 1.2 of `fpf` and 2.2 of `fpf16` keep
+**Releases 1.2 and 2.2, signed off.** Versions 1.2 of `fpf` and 2.2 of `fpf16` keep
 `reg_rdata` from taking a read value at the edge at which a reset reaches
 the register port (specification, section 16; integration notes, sections
 13 and 14). One patch, `eco2/01_rtl.patch`, gates `reg_rdata` with the
@@ -63,7 +63,17 @@ bench patch `eco2/02_bench.patch` checks the rule at every `reg_clk` edge
 and sweeps a read held through each reset. It fails on copies of 1.1 and
 2.1 and passes on 1.2 and 2.2 (`make reset-read-bench`). Run R26 gave
 SIGNOFF PASS on `signoff/fpf_eco2.toml` and `signoff/fpf16_eco2.toml`,
-recorded their figures, and ran every own check on both.
+recorded their figures, and ran every own check on both. The release run
+R27 took a fresh checkout of commit cfa1d8a with an empty build folder
+through `make signoff SIGNOFF_LEVELS="fpf_eco2 fpf16_eco2"`. It rebuilt the
+four earlier layouts with their released DEF checksums and those of 1.2
+(`833fd0612b275e37`) and 2.2 (`83a112b43dab7790`), and gave SIGNOFF PASS on
+both configurations, with every own check passing. `make handoff-1.2` and
+`make handoff-2.2` built and read back their views, with no line of the
+abstract or the pin orders differing from 1.1 or 2.1. `signoff run ... --release` on each of the two
+configurations gave SIGNOFF PASS. The four earlier levels keep the
+sign-off of their releases (runs R22 and R25), since their layouts did not
+change.
 The layouts of 1.2 and 2.2 are made on those of 1.1 and 2.1, so every
 script of the earlier changes stays in the build.
 
@@ -87,8 +97,10 @@ build folder, passed with no line of the abstract or the pin orders
 differing from 2.0 (run R25). Releases 1.0, 1.1 and 2.0 keep their
 layouts, bench and verdicts, and the fault is their erratum, with a
 workaround for drivers (integration notes, section 12). Commits after
-f3c729f change only documents, the run records, the hand-off check and the
-proof's files.
+f3c729f add changes 1.2 and 2.2 and let the scripts of change 2.1 take a
+change and its base as arguments. The release run R27 rebuilt the layouts
+of 1.0, 1.1, 2.0 and 2.1 from commit cfa1d8a with the final DEF checksums
+above, which `make check-released-layouts` compares.
 
 **Release 2.0.1, signed off.** Version 2.0.1 releases the bench, the cases
 and the reference model with the silicon of 2.0 unchanged. The bench now
@@ -123,8 +135,9 @@ chip team's notes on it are section 10 of `doc/integration.rst`.
 
 ## Targets and results
 
-The figures of changes 1.2 and 2.2 come from run R26, whose whole sign-off
-runs and own checks read the layouts that the release run R27 rebuilt.
+The figures of changes 1.2 and 2.2 come from run R26 at commit 2824175.
+The release run R27 at commit cfa1d8a rebuilt the same final DEFs, and
+its sign-off runs found the same figures within the bars of the record.
 Every other figure of 1.2 and 2.2 is that of 1.1 and 2.1 below.
 
 | Target | Specification | Result | Run |
@@ -250,6 +263,11 @@ the specification's size was corrected (run R01). The solver's multipliers
   does not assert both resets together, which run `reset_both` reaches only
   through the monitor. A failing sweep reports its first ten assertion
   times as errors and the count of all in its summary line.
+- **CI misses its aim of 20 minutes.** In a fresh clone of cfa1d8a with an
+  empty build folder and an empty HOME, `.ci/run` passed all thirteen
+  steps in 24 minutes 51 seconds while the release run R27 used the
+  machine (21 minutes 8 seconds for twelve steps at f3c729f, under the
+  release run R25). It was not timed on an idle machine or step by step.
 - Change 1.2 places new cells in fill sites of 1.1, so its base layers
   differ from those of 1.1 where they stand and every mask is made again.
   Release 1.1 has no spare cells for a metal-only change.
@@ -397,6 +415,7 @@ and 1.1 are the same files.
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the 1.0 flow stages; each saves its database in `build/fpf/` and is redone only when the content of its inputs changes |
 | `make eco-src`, `make eco` | the patched copy of change 1.1 in `build/fpf_eco/src/`; its synthesis, patch, place and route stages on the 1.0 database, and its final views and GDS in `build/fpf_eco/` |
 | `make signoff` | the six layouts to GDS, the checks of the three generated frozen tables, the whole sign-off run of each level, then the own checks on each final layout: floorplan targets, chains, current density, four-state reset check, scan shift simulation of the final netlist, grid at the stress run and with each line slot under BIST, clock tree and SRAM clock lead, worst paths, for the levels of `fpf16` also spare cells and top names, for `fpf16_eco` the GDS against 2.0 and for `fpf16_eco2` the GDS against 2.1 |
+| `make signoff SIGNOFF_LEVELS="fpf_eco2 fpf16_eco2"`, `make check-released-layouts` | the same with the sign-off runs and own checks of the named levels alone, for a release of changed levels; the comparison of the four released final DEFs with the checksums of their releases, which `make signoff` also runs |
 | `make eco2-src`, `make fpf16-eco2-src`, `make eco2`, `make fpf16-eco2` | the patched copies of changes 1.2 and 2.2 in `build/fpf_eco2/src/` and `build/fpf16_eco2/src/`; the resynthesis of each for the equivalence check, the new cells of 1.2 on sites of 1.1 clear of other wires or the spare cells of 2.1 for 2.2, the route of the changed nets alone with every other net held, and the final views, timing and GDS (under a minute each) |
 | `make reset-read-bench` | runs `reset_core` and `reset_port` of the bench of 1.2 and 2.2 on both levels and on a copy of each without the fix; fails unless the fixed copies pass and the unfixed ones fail on `reg_rdata` (about 15 seconds) |
 | `make fpf16-eco2-frozen`, `make check-fpf16-eco2-frozen`, `make eco2-pictures` | the frozen table of 2.2 written again from its spare mapping, or compared with the committed one; the pictures of both changes in `doc/` |
@@ -428,9 +447,9 @@ and 1.1 are the same files.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit f3c729f with an empty build folder and an empty HOME it passed all
-twelve steps in 21 minutes 8 seconds, while the release run R25 used the
-machine, against an aim of 20 minutes. The layout of `fpf16` runs outside CI. `build/` may be a link
+commit cfa1d8a with an empty build folder and an empty HOME it passed all
+thirteen steps in 24 minutes 51 seconds, while the release run R27 used the
+machine, against an aim of 20 minutes, which it misses. The layout of `fpf16` runs outside CI. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
