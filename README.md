@@ -49,8 +49,8 @@ the read data registers of the register port and their wires to the output
 buffers under the north pins, and the 31 spare cells of 2.2 in the register
 port's gap of the north SRAM strip and in the clusters below it.
 
-**Releases 1.2 and 2.2, signed off.** Versions 1.2 of `fpf` and 2.2 of `fpf16` keep
-`reg_rdata` from taking a read value at the edge at which a reset reaches
+**Releases 1.2 and 2.2, signed off.** Versions 1.2 of `fpf` and 2.2 of
+`fpf16` keep `reg_rdata` from taking a read value at the edge at which a reset reaches
 the register port (specification, section 16; integration notes, sections
 13 and 14). One patch, `eco2/01_rtl.patch`, gates `reg_rdata` with the
 port's synchronized resets, as `reg_ack` was gated, on the sources of 1.1
@@ -70,12 +70,12 @@ four earlier layouts with their released DEF checksums and those of 1.2
 (`833fd0612b275e37`) and 2.2 (`83a112b43dab7790`), and gave SIGNOFF PASS on
 both configurations, with every own check passing. `make handoff-1.2` and
 `make handoff-2.2` built and read back their views, with no line of the
-abstract or the pin orders differing from 1.1 or 2.1. `signoff run ... --release` on each of the two
-configurations gave SIGNOFF PASS. The four earlier levels keep the
-sign-off of their releases (runs R22 and R25), since their layouts did not
-change.
-The layouts of 1.2 and 2.2 are made on those of 1.1 and 2.1, so every
-script of the earlier changes stays in the build.
+abstract or the pin orders differing from 1.1 or 2.1. `signoff run ...
+--release` on each of the two configurations gave SIGNOFF PASS. The four
+earlier levels keep the sign-off of their releases (runs R22 and R25),
+since their layouts did not change. The layouts of 1.2 and 2.2 are made on
+those of 1.1 and 2.1, so every script of the earlier changes stays in the
+build. Commits after cfa1d8a change only documents and run records.
 
 **Release 2.1, signed off.** Version 2.1 fixes the stale line word of
 `fpf16` (specification, sections 5.1 and 15) as a metal-only change on the
