@@ -263,11 +263,11 @@ the specification's size was corrected (run R01). The solver's multipliers
   does not assert both resets together, which run `reset_both` reaches only
   through the monitor. A failing sweep reports its first ten assertion
   times as errors and the count of all in its summary line.
-- **CI misses its aim of 20 minutes.** In a fresh clone of cfa1d8a with an
+- **CI misses its aim of 20 minutes.** In a fresh clone of 17ccc27 with an
   empty build folder and an empty HOME, `.ci/run` passed all thirteen
-  steps in 24 minutes 51 seconds while the release run R27 used the
-  machine (21 minutes 8 seconds for twelve steps at f3c729f, under the
-  release run R25). It was not timed on an idle machine or step by step.
+  steps in 23 minutes 7 seconds on an otherwise idle machine, and in 24
+  minutes 51 seconds at cfa1d8a while the release run R27 used the
+  machine. It was not timed step by step.
 - Change 1.2 places new cells in fill sites of 1.1, so its base layers
   differ from those of 1.1 where they stand and every mask is made again.
   Release 1.1 has no spare cells for a metal-only change.
@@ -447,9 +447,10 @@ and 1.1 are the same files.
 | `make equivalence`, `make equivalence-scan`, `make early` | equivalence of the 1.0 netlist with the RTL, also with the scan chains held, and early sign-off of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`; in a fresh clone of
-commit cfa1d8a with an empty build folder and an empty HOME it passed all
-thirteen steps in 24 minutes 51 seconds, while the release run R27 used the
-machine, against an aim of 20 minutes, which it misses. The layout of `fpf16` runs outside CI. `build/` may be a link
+commit 17ccc27 with an empty build folder and an empty HOME it passed all
+thirteen steps in 23 minutes 7 seconds on an otherwise idle machine (24
+minutes 51 seconds at cfa1d8a while the release run R27 used the machine),
+against an aim of 20 minutes, which it misses. The layout of `fpf16` runs outside CI. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files.
 
 Tools that the project needs: the sign-off command `signoff` (1.6d), which
